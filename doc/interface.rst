@@ -1,0 +1,457 @@
+Interface
+=========
+
+Wurzburg-BFE is a per-bit ECMP BIER forwarding engine. It accepts a 256-bit BitString with its set identifier,
+entropy field and packet handle from the header parser, and emits one replica for each neighbor that serves at least
+one of the packet's bits. This page gives everything that can be seen at the ports of ``bfe_top`` and ``bfe_slice``,
+and the tables that the configuration ring reaches. A testbench can be written from it alone.
+
+All ports are synchronous to ``core_clk`` unless the table says otherwise. Every output of ``bfe_top`` is driven
+from a register, and every input is registered next to its pin.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     -
+     - Core clock, 1.0 GHz in functional mode, 100 MHz in shift mode.
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset, active low. See `Resets`_.
+   * - ``ring_clk``
+     - in
+     -
+     - Configuration ring clock, 100 MHz, asynchronous to ``core_clk``.
+   * - ``ring_rst_n``
+     - in
+     - async
+     - Ring reset, active low.
+   * - ``pr_valid``
+     - in
+     - core
+     - A packet is offered.
+   * - ``pr_ready``
+     - out
+     - core
+     - The engine takes the packet in this cycle if ``pr_valid`` is high.
+   * - ``pr_bitstring[255:0]``
+     - in
+     - core
+     - BitString. Bit *i* stands for BFR-id *i* + 1 of the set.
+   * - ``pr_set[4:0]``
+     - in
+     - core
+     - Set identifier, 0 to 31.
+   * - ``pr_entropy[19:0]``
+     - in
+     - core
+     - Entropy field, hashed to choose among equal-cost candidates.
+   * - ``pr_handle[15:0]``
+     - in
+     - core
+     - Packet handle, returned with every replica of the packet.
+   * - ``rp_valid``
+     - out
+     - core
+     - A replica (or a drop) is offered.
+   * - ``rp_ready``
+     - in
+     - core
+     - The egress side takes the replica in this cycle if ``rp_valid`` is high.
+   * - ``rp_neighbor[7:0]``
+     - out
+     - core
+     - Neighbor of the replica. Zero in a drop transfer.
+   * - ``rp_bitstring[255:0]``
+     - out
+     - core
+     - The packet's bits that this neighbor serves. Zero in a drop transfer.
+   * - ``rp_record[63:0]``
+     - out
+     - core
+     - The neighbor's egress record. Zero in a drop transfer.
+   * - ``rp_handle[15:0]``
+     - out
+     - core
+     - Handle of the packet.
+   * - ``rp_last``
+     - out
+     - core
+     - Last transfer of the packet.
+   * - ``rp_drop``
+     - out
+     - core
+     - The packet selected no neighbor. Always sent with ``rp_last``.
+   * - ``ring_in_valid``
+     - in
+     - ring
+     - A ring word is offered.
+   * - ``ring_in_ready``
+     - out
+     - ring
+     - The ring takes the word in this ``ring_clk`` cycle if ``ring_in_valid`` is high.
+   * - ``ring_in_data[31:0]``
+     - in
+     - ring
+     - Ring word.
+   * - ``ring_out_valid``
+     - out
+     - ring
+     - A ring word leaves. There is no back pressure on the ring output.
+   * - ``ring_out_data[31:0]``
+     - out
+     - ring
+     - Ring word.
+   * - ``scan_en``
+     - in
+     - core, ring
+     - Scan shift enable. Low in functional mode. Also the test enable of every clock gate.
+   * - ``scan_in[4:0]``
+     - in
+     - see `Scan`_
+     - Scan chain inputs. Chains 0 to 3 are on ``core_clk``, chain 4 on ``ring_clk``.
+   * - ``scan_out[4:0]``
+     - out
+     - see `Scan`_
+     - Scan chain outputs.
+
+Handshakes
+~~~~~~~~~~
+
+Both packet interfaces use valid and ready. A transfer takes place at a rising edge of ``core_clk`` at which valid
+and ready are both high. Once ``pr_valid`` is high it is not required to stay high, and the engine never relies on
+it. ``rp_valid`` stays high, with every ``rp_`` output stable, until the transfer takes place. ``pr_ready`` may fall
+and rise in any cycle. ``rp_ready`` may be held low for any time, and the engine then stops taking packets once its
+queues are full, without losing or reordering anything.
+
+Forwarding
+----------
+
+The result of a packet depends only on its fields and on the tables at the time it is looked up. For a packet with
+BitString *B*, set *s*, entropy *e* and handle *h*:
+
+1. The hash *H* is a CRC-16 of the 20-bit entropy field with the polynomial
+   x\ :sup:`16` + x\ :sup:`12` + x\ :sup:`5` + 1 (0x1021), initial value 0xFFFF, bits taken from bit 19 down to
+   bit 0, without reflection and without a final XOR. `Hash examples`_ gives values to check a model against.
+2. The masked BitString is *M* = *B* AND *R*\ [*s*], where *R*\ [*s*] is word *s* of the reachability mask.
+3. For each bit *i* that is set in *M*, the entry *E* = *T*\ [*i* / 64][*s*, *i* mod 64] of the bit-index table of
+   slice *i* / 64 gives four candidates *n*\ :sub:`0` to *n*\ :sub:`3` and a count *c*. The bit's neighbor is
+   *n*\ :sub:`k` with *k* = *H* mod (*c* + 1).
+4. Every neighbor *N* that at least one bit maps to receives one replica. Its ``rp_bitstring`` holds exactly the bits
+   of *M* that map to *N*, its ``rp_record`` is word *N* of the egress record table, and its ``rp_handle`` is *h*.
+5. The replicas of a packet leave in ascending neighbor order, and the last one has ``rp_last`` set.
+6. A packet with no neighbor (*M* is zero) leaves as one drop transfer: ``rp_drop`` and ``rp_last`` set, ``rp_handle``
+   *h*, and ``rp_neighbor``, ``rp_bitstring`` and ``rp_record`` zero.
+
+Packets leave in the order they were accepted, and every accepted handle comes back exactly once, unless a core
+reset discards the packet.
+
+Hash examples
+~~~~~~~~~~~~~
+
+The hash is given by the rule above. These values follow from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entropy
+     - Hash
+     - mod 2
+     - mod 3
+     - mod 4
+   * - 0x00000
+     - 0xC0D1
+     - 1
+     - 2
+     - 1
+   * - 0x00001
+     - 0xD0F0
+     - 0
+     - 1
+     - 0
+   * - 0x80000
+     - 0x6970
+     - 0
+     - 1
+     - 0
+   * - 0xFFFFF
+     - 0xF1EF
+     - 1
+     - 0
+     - 3
+   * - 0x12345
+     - 0xBC35
+     - 1
+     - 1
+     - 1
+
+Rate and latency
+~~~~~~~~~~~~~~~~
+
+With ``LANES`` = 8, a packet whose bits meet no bank conflict (see `Bank conflicts`_) and that has at most eight
+replicas takes 8 cycles of the engine, so a sustained stream of such packets is accepted at one packet every 8 cycles.
+The first replica of such a packet leaves at most 28 cycles after the edge at which it was accepted, when the engine
+was idle and ``rp_ready`` is high. With ``LANES`` = 4 these figures are 16 and 36.
+
+Bank conflicts
+~~~~~~~~~~~~~~
+
+A slice handles its quarter in 64 / ``LANES`` steps. In step *t*, lane *l* handles bit ``LANES`` * *t* + *l* of the
+quarter. The slice's accumulator is split into eight banks by neighbor bits [2:0]. In each step, a bank can take one
+neighbor per cycle. Lanes of one step whose neighbors differ but fall in the same bank conflict: the bank takes the
+neighbor of the lowest lane first, together with every lane bound for the same neighbor, and each further neighbor in
+that bank costs one replay cycle. A step therefore takes as many cycles as the largest number of distinct neighbors
+that its lanes send to one bank, and at least one. Conflicts change the timing only, never the result.
+
+Configuration ring
+------------------
+
+The ring carries frames of two 32-bit words: a header word and a data word. The host sends a command frame into
+``ring_in``, and receives exactly one frame for it from ``ring_out``: the response, or the command itself if no node
+took it. Only one command may be outstanding. ``ring_in_ready`` enforces this: it falls after the data word of a
+command has been taken, and rises again after the last word of that command's frame has left ``ring_out``. Words on
+``ring_out`` leave in consecutive ``ring_clk`` cycles with ``ring_out_valid`` high.
+
+Header word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31
+     - response
+     - 0 in a command, 1 in a response.
+   * - 30
+     - write
+     - 1 for a write, 0 for a read.
+   * - 29:27
+     - node
+     - 0 for the top, 1 to 4 for slices 0 to 3. A command for nodes 5 to 7 returns unchanged.
+   * - 26
+     - table
+     - Node 0: 0 for the reachability mask, 1 for the egress records. Slices: must be 0 (bit-index table).
+   * - 25:15
+     - address
+     - Reachability mask: the set, 0 to 31. Egress record: the neighbor, 0 to 255. Bit-index table: {set[4:0],
+       bit[5:0]}, where bit is the bit's position in the slice's 64-bit quarter.
+   * - 14:12
+     - chunk
+     - Which 32 bits of a wide word: 0 to 7 for a reachability mask word (bits 32 * chunk + 31 down to 32 * chunk),
+       0 to 1 for an egress record, 0 for a bit-index entry.
+   * - 11:4
+     - reserved
+     - Zero in a command, ignored by the engine, zero in a response.
+   * - 3:2
+     - status
+     - Zero in a command. In a response: 0 done, 1 refused because the node's core logic is in reset or entered reset
+       during the command, 2 refused because the table, address or chunk is out of range.
+   * - 1:0
+     - count
+     - Bit-index entry only: the count *c* (entry bits 33:32) to write, or the count read. Zero otherwise.
+
+The data word holds the 32 bits to write, or the 32 bits read (zero in a refused response). A bit-index entry's data
+word holds the candidates: *n*\ :sub:`0` in bits 7:0, *n*\ :sub:`1` in 15:8, *n*\ :sub:`2` in 23:16 and
+*n*\ :sub:`3` in 31:24. A response copies every header field of its command except response and status.
+
+Writes of wide words
+~~~~~~~~~~~~~~~~~~~~
+
+A bit-index entry is written in one command. A reachability mask word or an egress record is written chunk by chunk,
+with the highest chunk last (chunk 7 and chunk 1). Node 0 keeps the lower chunks in a staging register and writes the
+whole word to the table when the highest chunk arrives, so a lookup sees either the old word or the new one. A write of
+a lower chunk is answered at once with status 0 and does not reach the table. The staging register is shared by both
+tables, is not cleared by the highest chunk, and is cleared by a ring reset. Reads take one chunk at a time from the
+table, never from the staging register.
+
+Table access and lookups
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A command that reaches a table takes one cycle of the table's port from the lookups, which wait for that cycle. The
+order between a table write and a lookup of the same entry is free: a packet that is being looked up while the write
+takes place may see the old or the new entry, and packets accepted after the response has left ``ring_out`` see the
+new entry. Within one packet, bit-index entries read before the write are old and those read after are new, since a
+slice reads a step's entries together. A table read returns the entry as it was in the cycle of the read.
+
+Tables
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Table
+     - Entries
+     - Width
+     - Content after power-up
+   * - 0
+     - reachability mask
+     - 32 (sets 0 to 31)
+     - 256
+     - undefined until written
+   * - 0
+     - egress record
+     - 256 (neighbors 0 to 255)
+     - 64
+     - undefined until written
+   * - 1 to 4
+     - bit-index table of slice 0 to 3
+     - 2048 ({set, bit})
+     - 34
+     - undefined until written
+
+Tables keep their contents through both resets.
+
+Resets
+------
+
+Each clock domain has its own reset. ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously, low, and each must
+be held low for at least 16 ``ring_clk`` periods (160 ns). A reset that is shorter may leave a command half done. The
+length is derived in the specification, section Resets.
+
+Each raw reset enters a synchronizer in its own clock domain. The engine's logic enters reset two to five cycles of
+that clock after the raw reset falls, and leaves it three to six cycles after it rises. No port takes or offers a
+transfer while the logic behind it is in reset: ``pr_ready`` and ``rp_valid`` are low from the cycle before the core
+logic enters reset until it has left reset in every slice, and ``ring_in_ready`` and ``ring_out_valid`` likewise for
+the ring logic. ``pr_ready`` rises within 10 ``core_clk`` cycles after ``core_rst_n`` rises, and ``ring_in_ready``
+within 10 ``ring_clk`` cycles after ``ring_rst_n`` rises, provided the other reset is not asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - Every packet in the engine is discarded, including a packet that was accepted in the last cycles before the
+       reset. Its handle does not return, and a replica that was being offered is withdrawn. Tables keep their
+       contents. A command whose table is in a node's core logic is answered with status 1 if it arrives while the
+       core logic is in reset, or if the core reset begins before the command completed. A write answered so may or
+       may not have taken place. Ring commands that only write the staging register are not affected.
+   * - ``ring_rst_n`` alone
+     - The frame in the ring is discarded, and no response comes for it. A write that was on its way into a table may
+       or may not have taken place. The staging register is cleared. Packets flow on unaffected.
+   * - both
+     - Both of the above.
+
+In shift mode both raw resets are held high.
+
+Scan
+----
+
+Scan chains exist only after synthesis. In shift mode (``scan_en`` high) both clocks run at 100 MHz, and chain *c*
+shifts on ``core_clk`` for *c* = 0 to 3 and on ``ring_clk`` for *c* = 4. Each top chain runs through the top's own
+segment, then slices 0 to 3. ``scan_out`` is driven low in the RTL. The functional ports are not used in shift mode.
+
+Slice ports
+-----------
+
+The slice is seen only by the top. Its ports are listed here because each slice is a hardened partition with its own
+sign-off. Every slice input is registered inside the slice, and every output is driven from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``core_clk``, ``ring_clk``
+     - in
+     - Clocks.
+   * - ``core_rst``, ``ring_rst``
+     - in
+     - Synchronous resets, active high, from the top's synchronizers. The slice registers each once more.
+   * - ``in_valid``
+     - in
+     - A packet is issued. The top issues only with a credit.
+   * - ``in_buffer``
+     - in
+     - Accumulator buffer of the packet, alternating 0, 1, 0, ... from reset.
+   * - ``in_quarter[63:0]``
+     - in
+     - The slice's quarter of the masked BitString: bits 64 * slice + 63 down to 64 * slice.
+   * - ``in_set[4:0]``
+     - in
+     - Set.
+   * - ``in_select[5:0]``
+     - in
+     - *H* mod 2 in bits 1:0, *H* mod 3 in bits 3:2, *H* mod 4 in bits 5:4.
+   * - ``in_credit``
+     - out
+     - One pulse for each entry of the slice's two-entry issue queue that is freed. The top starts with two credits.
+   * - ``acc_done``
+     - out
+     - One pulse for each packet, in packet order, when its accumulator words can be read.
+   * - ``acc_done_buffer``
+     - out
+     - The packet's buffer.
+   * - ``acc_touched[255:0]``
+     - out
+     - The neighbors that the slice's bits of the packet map to. Valid with ``acc_done``.
+   * - ``acc_rd_valid``
+     - in
+     - Read of one accumulator word.
+   * - ``acc_rd_buffer``, ``acc_rd_neighbor[7:0]``
+     - in
+     - Buffer and neighbor of the read.
+   * - ``acc_release``, ``acc_release_buffer``
+     - in
+     - The buffer's last read. Sent with the last read of the packet, or alone for a packet without neighbors.
+   * - ``acc_rd_data[63:0]``
+     - out
+     - The read word: the slice's bits of the packet that map to the neighbor, bit *j* for quarter bit *j*, and zero
+       for a neighbor that the slice's bits do not map to. Driven three cycles after the read was sampled at the
+       slice's input.
+   * - ``ring_in_valid``, ``ring_in_data[31:0]``
+     - in
+     - Ring words from the previous node, on ``ring_clk``.
+   * - ``ring_out_valid``, ``ring_out_data[31:0]``
+     - out
+     - Ring words to the next node, on ``ring_clk``.
+   * - ``node_id[1:0]``
+     - in
+     - Strap: the slice number. The slice is ring node ``node_id`` + 1.
+   * - ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``
+     - in, in, out
+     - Scan, as at the top.
+
+Meetings on one resource
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests that meet
+     - Outcome
+   * - A ring write and a lookup of the same table entry
+     - Order is free, as stated under `Table access and lookups`_.
+   * - A ring command for a node whose core logic enters reset
+     - Status 1, as stated under `Resets`_.
+   * - A read and a write of one accumulator word in one cycle
+     - Never happens: the slice orders every write of a packet before the packet's first read, and every read of a
+       packet before the first write of the next packet in that buffer. The register file's result for such a cycle
+       is undefined and is not relied on.
+   * - A release and a read of one buffer
+     - The release travels with the buffer's last read, and takes effect in the cycle after that read has sampled the
+       buffer.
+   * - Two lanes of one step bound for one neighbor
+     - Merged into one write.
+   * - Two lanes of one step bound for different neighbors in one bank
+     - The lower lane's neighbor first, as under `Bank conflicts`_.
+   * - ``rp_ready`` low while reads are in flight
+     - Reads are issued only with a free entry in the replica queue, so nothing is lost.

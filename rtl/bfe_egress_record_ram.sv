@@ -1,0 +1,21 @@
+module bfe_egress_record_ram
+  import bfe_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     enable,
+  input  logic                     write,
+  input  logic [NEIGHBOR_BITS-1:0] address,
+  input  logic [RECORD_BITS-1:0]   write_data,
+  output logic [RECORD_BITS-1:0]   read_data
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
