@@ -1,0 +1,335 @@
+Wurzburg-BFE specification
+==========================
+
+Wurzburg-BFE is the per-bit ECMP BIER forwarding engine of a spine router, one engine for each of eight forwarding
+pipelines. It is built in ASAP7 at 1.0 GHz for a long-life grade as four hardened slices (``bfe_slice``, instances
+``u_slice0`` to ``u_slice3``) under a shared top (``bfe_top``). The top takes the packet, hashes its entropy field,
+masks the BitString with the set's reachability mask and gives each slice its 64-bit quarter. Each slice maps its
+bits to neighbors and accumulates one 64-bit mask per neighbor. The top then reads, for each neighbor that any slice
+touched, the four quarters and the neighbor's egress record, and emits one replica per cycle.
+
+What is seen at the ports, the forwarding rule, the ring frame and the outcome of every meeting on one resource are
+in the Interface document. This document gives the structure behind them.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Top level
+     - ``bfe_top``
+   * - Hardened partition
+     - ``bfe_slice``, four copies, north row R0 and south row MX
+   * - Clocks
+     - ``core_clk`` 1.0 GHz (func) or 100 MHz (shift), ``ring_clk`` 100 MHz, asynchronous to each other
+   * - Resets
+     - ``core_rst_n`` and ``ring_rst_n``, asserted asynchronously at the top ports
+   * - Modes
+     - ``func`` and ``shift``
+   * - Corners
+     - ``SS``, ``SS_aged``, ``TT``, ``FF``, ``FF_aged``
+   * - Sizing parameter
+     - ``LANES`` in the package ``bfe_pkg``, 8 or 4, used by both levels
+
+``LANES`` is 8. The first synthesis of each level is recorded in the run records, and ``LANES`` = 4 would be chosen
+only if a slice at 8 lanes came out far above its planned 24,000 cells.
+
+Pipeline
+--------
+
+A packet moves through a fixed pipeline from the parser port to the replica port. The table counts rising edges of
+``core_clk`` from the edge at which the packet is accepted, for a packet that meets no conflict in an idle engine
+with ``rp_ready`` high. The register named on each line is loaded at that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Edge
+     - Register
+     - Work before the edge
+   * - 0
+     - ``u_ingress`` input register
+     - Parser port, registered next to its pins.
+   * - 1
+     - reach-mask macro address (``u_reach_mask``)
+     - The macro samples the set. The entropy hash is computed.
+   * - 2
+     - ``u_ingress`` mask register
+     - Macro output and hash residues registered, with no logic before the register.
+   * - 3
+     - ``u_ingress`` issue register
+     - AND of BitString and mask, credit check, buffer choice. Drives ``in_valid`` and the quarters.
+   * - 4
+     - slice input register (``u_issue``)
+     - Slice port registered.
+   * - 5
+     - bit-index bank macro address (``u_bit_bank[l]``)
+     - Step 0 address {set, step} sampled by every bank.
+   * - 6
+     - bank output register (``u_lane``)
+     - Macro output registered.
+   * - 7
+     - lane select register (``u_lane``)
+     - Candidate chosen by the hash residues, requests from the quarter's bits, pairwise neighbor and bank compare.
+   * - 8 to 15
+     - grant register (``u_arbiter``)
+     - One grant cycle per step, steps 0 to 7.
+   * - 16
+     - completion register (``u_touched``)
+     - ``acc_done`` and ``acc_touched`` of the packet.
+   * - 17
+     - union register (``u_union``)
+     - The four slices' maps ORed into the buffer's union.
+   * - 18
+     - find-next register (``u_find_next``)
+     - Lowest neighbor of the union.
+   * - 19
+     - slice read address register (``u_readout``)
+     - Slice port registered.
+   * - 20
+     - register file read (``u_acc_bank[b]``)
+     - The accumulator macro samples the read address.
+   * - 21
+     - slice output register (``u_readout``)
+     - Macro output, forced to zero unless the write map has the neighbor, drives ``acc_rd_data``.
+   * - 22
+     - top capture register (``u_emission``)
+     - The four quarters and the egress record registered.
+   * - 23
+     - replica register (``u_replica_queue`` output)
+     - First replica on the port.
+
+The first replica therefore leaves 23 cycles after its packet is accepted, against the specification's limit of
+64 / ``LANES`` + 20 = 28. Five cycles are left for wire stages that placement may add. The edge-1 macro read and the
+edge-2 register are one cycle more than the plan's first count, because a macro output is registered before any logic.
+
+The write of a grant reaches its accumulator bank four edges after the grant register (edges 12 to 19 for steps 0 to
+7), so the last write (edge 19) lands one edge before the first read (edge 20).
+
+Ingress
+-------
+
+``u_ingress`` registers the parser port, reads the set's reachability word, computes the hash and issues the packet
+to all four slices in one cycle. ``pr_ready`` is a register. It is high when the input register can take a packet in
+the next cycle. A packet waits in the mask register while any slice has no credit, while the handle queue is full, or
+while ring node 0 has taken the reach-mask port for that cycle.
+
+The hash is the CRC-16 of the Interface document, computed in one cycle. Its residues mod 2, 3 and 4 are computed in
+the next cycle and travel with the packet as ``in_select``.
+
+Each slice starts with two credits. An issue uses one credit of every slice, and an ``in_credit`` pulse returns one.
+The buffer bit alternates with every issue, starting at 0 after reset, in the top and in every slice alike.
+
+Slice
+-----
+
+Issue queue and steps
+~~~~~~~~~~~~~~~~~~~~~
+
+``u_issue`` holds up to two packets. ``u_step`` takes the oldest and walks its quarter in 64 / ``LANES`` steps, one
+step per cycle while the lane pipeline has room. In step *t* lane *l* handles bit ``LANES`` * *t* + *l* and reads bank
+*l* at address {set, *t*}. When the last step of a packet has been read, the packet's queue entry is freed and
+``in_credit`` pulses once. Lookups are issued only when the grant stage has room for the step's result, so no stall
+reaches a macro's output: a step issued is always registered one cycle after its read.
+
+A ring command for the slice's table takes the port of one bank for one cycle. ``u_step`` issues no lookup in that
+cycle.
+
+Lane select and compare
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_lane`` registers the macro output, then picks candidate *n*\ :sub:`k`, *k* = *H* mod (*c* + 1), and marks the
+lane as requesting when the quarter's bit is set. In the same cycle it compares every pair of requesting lanes for
+an equal neighbor and for an equal bank (neighbor bits [2:0]). The step's neighbors, request bits and both compare
+matrices are registered together.
+
+Arbiter
+~~~~~~~
+
+``u_arbiter`` holds the remaining-lanes register *R* of the step in progress. In each cycle, in every bank, the
+lowest lane in *R* leads, and every lane in *R* with the leader's neighbor is granted with it. *R* loses the granted
+lanes. When *R* becomes empty the next step is loaded in the same edge, otherwise the step replays. The register *R*
+and its grant form the one-cycle loop of the slice, and the step's compare matrices are registered before it so that
+the loop holds only the leader and grant logic.
+
+The arbiter keeps a 256-bit grant map of the packet in ``u_touched``. A grant sets the neighbor's bit. At the packet's
+last grant the map is copied into the completion register and cleared, and the next packet's grants start from an
+empty map in the next cycle.
+
+Write path
+~~~~~~~~~~
+
+A grant produces, for its bank, the neighbor, the buffer, the packet's lap bit (below), the step and the mask of
+granted lanes. ``u_crossbar`` carries these through a delay line of four registers to the bank, and there expands
+them into the 64-bit write data and write mask: bit ``LANES`` * *t* + *l* is set for every granted lane *l* of step
+*t*. The write address is {buffer, neighbor[7:3]}.
+
+``u_touched`` holds two write maps of 256 bits, one for each buffer. When a write reaches its bank and the neighbor's
+bit in the buffer's write map is clear, the write uses a full mask, which clears whatever an older packet left in the
+word, and sets the bit. Later writes of that neighbor use only their own bits.
+
+Write gate
+~~~~~~~~~~
+
+Packet *k* writes buffer *k* mod 2, and packet *k* + 2 reuses it once the top has read packet *k*. Every packet
+carries a lap bit, which flips every second packet, so that a write can tell which use of the buffer it belongs to.
+Each buffer has an open lap, 0 after reset for both buffers. A write whose lap is the buffer's open lap passes. A
+write of the next lap waits at the end of the delay line, and the whole delay line and the arbiter hold with it, until
+the buffer's release has arrived. The release of buffer *b* arrives with the last read of the packet in *b*: it is
+registered at edge *X* in the read address register, the last read samples the register file at *X* + 1, and the
+buffer's write map is cleared at *X* + 1, after that read has sampled it. The buffer's open lap flips at *X* + 1, so
+the first write of the next lap can land at *X* + 2.
+
+Completion rule
+~~~~~~~~~~~~~~~
+
+The top's first read of a packet samples the register file four edges after ``acc_done`` is registered (union,
+find-next, read address, read). ``acc_done`` of packet *k* is registered at the first edge *E* at which:
+
+- the packet's last grant has been registered (*E* is at least the last grant plus one),
+- the packet's lap has been open in its buffer since *E* - 1 or earlier (*E* is at least *X* + 2 when the release
+  arrived at *X*), and
+- ``acc_done`` of packet *k* - 1 has been sent at an earlier edge.
+
+Every write of the packet then lands at *E* + 3 or earlier, one edge before the first read. A held delay line holds at
+most four writes of the packet, which drain at *X* + 2 to *X* + 5 when its release arrives at *X*. At full rate the
+release arrives before the last grant, so no cycle is lost. Sending ``acc_done`` at *X* + 1 instead lets the first
+read meet the last write at *X* + 5, and is the failing case of the second review.
+
+Readout
+~~~~~~~
+
+``u_readout`` registers ``acc_rd_*`` and ``acc_release*``, reads the word {buffer, neighbor[7:3]} of bank
+neighbor[2:0] one edge later, and samples the buffer's write-map bit of the neighbor at the same edge. At the next edge
+the word is registered as ``acc_rd_data``, or zero when the bit was clear. A stale word therefore never leaves the
+slice. ``acc_rd_data`` is valid in the cycle after the output register loads, three edges after the read was sampled
+at the slice's input.
+
+Emission
+--------
+
+``u_union`` holds one 256-bit union register and one completion count for each buffer. A slice's ``acc_done`` ORs its
+``acc_touched`` into the union of ``acc_done_buffer`` and counts one. A slice that runs a packet ahead of another
+writes the other buffer's union, so no packet's map is overwritten. Emission of the next packet, in accept order,
+starts when its buffer's count reaches four.
+
+``u_find_next`` yields the lowest set neighbor of the union in each cycle and clears it. It keeps a 16-bit summary of
+the union's 16-bit groups, so that a cycle needs a 16-way priority over the summary and a 16-way priority inside one
+group. The loop from the union through the priority and the clear back to the union is kept under one leaf clock
+branch.
+
+For each neighbor the emission sends ``acc_rd_valid`` with the buffer and neighbor to all four slices, and reads the
+neighbor's egress record from ``u_egress_record`` in the cycle that the slices read their register files. With the
+packet's last neighbor it sends ``acc_release`` with the buffer. A packet whose union is empty sends ``acc_release``
+alone, with ``acc_rd_valid`` low, and queues its drop transfer. The union count of the buffer is cleared with the
+release.
+
+A read is issued only when the replica queue (``u_replica_queue``) has an entry free for its result, counting the
+reads in flight, so ``rp_ready`` never stalls a read. The queue's output register drives every ``rp_`` port. Back
+pressure from ``rp_ready`` stops the reads, which holds the release of the buffer, then the slices' writes and
+completions, then their credits and finally ``pr_ready``.
+
+``u_handle_queue`` holds the handles of accepted packets in order. The handle of a packet leaves the queue with its
+last replica or its drop.
+
+Configuration ring
+------------------
+
+Node 0 (the top's tables) is ``u_ring_node`` in the top, and nodes 1 to 4 are the slices' ``u_ring_node``. The ring
+runs from ``ring_in`` through node 0, slices 0 to 3, back to the top and out to ``ring_out``. Every hop is a register
+on ``ring_clk``, and every slice's ring ports are registered inside the slice.
+
+A node forwards every frame that is not a command for itself unchanged. It takes a command for itself off the ring
+and sends its response on once the response is ready. Only one command is on the ring at a time, so no frame can
+overtake another. The top's
+``ring_in_ready`` falls once a command's data word has been taken, and rises when that frame has left ``ring_out``.
+
+A node's ring side turns a command for one of its tables into a four-phase request to its core side: the command is
+held stable while the request is high, the core side acts only on a rising request, steals one cycle of the table's
+port, and raises its acknowledge with the status and read data held stable under it. The ring side then registers the
+response, lowers the request, and waits for the acknowledge to fall before it raises another request. Request and
+acknowledge each cross through a three-flop synchronizer (``bfe_sync``). The command and the response fields are
+sampled only while the synchronized request or acknowledge is high, so they are stable when read.
+
+Each side's crossing flops are cleared by both resets, the other domain's through its own synchronizer, so a reset of
+either domain alone can neither start nor repeat a command. The ring side checks a synchronized core-in-reset flag
+before it raises a request, and answers with status 1 at once when the flag is set. If the flag rises while a request
+is pending, the ring side lowers the request and answers with status 1. A write answered so may or may not have taken
+place.
+
+Node 0 checks the range of a command (table, address, chunk) on its ring side and answers status 2 without a request.
+It also keeps the 224-bit staging register for the lower chunks of wide words on its ring side, so that only the
+highest chunk of a write, with the whole word, crosses to the core side. A slice node accepts table 0, any of its 2048
+addresses and chunk 0.
+
+The core side of a node offers the command to its unit as a one-cycle request with the write flag, table, address and
+whole write word. The unit takes the table's port in a cycle of its choice, at most four cycles later, and returns a
+one-cycle done with the whole word read. The core side picks the command's 32-bit chunk and, for a bit-index entry,
+the count, and holds them under the acknowledge.
+
+Resets
+------
+
+Each raw reset enters ``bfe_reset_sync`` in the top: three of the kit's asynchronous set and reset flops, which assert
+at once and release on the third edge of the reset's own clock. Two plain flops follow, so that the logic enters and
+leaves reset on a clock edge. The port handshake registers (``pr_ready``, ``rp_valid``, ``ring_in_ready``,
+``ring_out_valid``) are cleared synchronously from the first plain flop, and everything else from the second, so the
+ports close one cycle before the logic behind them enters reset. Each slice registers ``core_rst`` and ``ring_rst``
+once more, and ``pr_ready`` and ``ring_in_ready`` rise only after the slices have left reset. No flop other than the
+three synchronizer stages has an asynchronous reset.
+
+Each node synchronizes the other domain's reset into its own clock with ``bfe_sync`` to clear its crossing flops and
+to form the core-in-reset flag.
+
+The minimum length of each raw reset is 16 ``ring_clk`` periods (160 ns). It covers the slower clock's path through
+every stage that the reset must clear, counted in the worst case: three synchronizer edges and two plain flops in the
+reset's own domain, one slice register, three synchronizer edges in the other domain, one edge for the ring side to
+lower a pending request, and three edges for the core side to see the request low, in all 13 ring periods, with one
+period of phase uncertainty at each of the three crossings.
+
+A reset of one domain alone does what the Interface document states. Resets are held inactive in shift mode.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Kit cell
+     - Count
+     - Level
+     - Wrapper
+   * - bit-index table bank
+     - ``fakeram7_256x34``
+     - 8 a slice, 32 in all
+     - slice
+     - ``bfe_bit_bank_ram``
+   * - accumulator bank
+     - ``fakeregfile_64x64`` (1R1W, write mask)
+     - 8 a slice, 32 in all
+     - slice
+     - ``bfe_acc_bank_ram``
+   * - reachability mask
+     - ``fakeram7_64x256``
+     - 1
+     - top
+     - ``bfe_reach_mask_ram``
+   * - egress record
+     - ``fakeram_256x64``
+     - 1
+     - top
+     - ``bfe_egress_record_ram``
+
+With ``LANES`` = 4 a bank holds 512 words in two macros, and the bank keeps 66 macros in all. The reachability mask
+uses words 0 to 31. The kit's views of these macros are typical only, so every figure that rests on them is an
+estimate. The kit ships no usable model of ``fakeregfile_64x64`` (its model has other ports) or ``fakeram7_64x256``
+(an empty stub), and its fakeram models OR a write into the old word. The project's own models of all four cells
+write the whole word (the register file under its mask), and the register file model returns the inverted old word
+when a read and a write meet on one address, so that any reliance on that order fails in simulation.
+
+Every macro output is registered with no logic before the register.
