@@ -333,3 +333,98 @@ write the whole word (the register file under its mask), and the register file m
 when a read and a write meet on one address, so that any reliance on that order fails in simulation.
 
 Every macro output is registered with no logic before the register.
+
+Timing budgets
+--------------
+
+Setup is checked at ``SS`` (0.63 V, 100 C) and ``SS_aged``, hold at ``FF`` and ``FF_aged`` as well as at the slow
+corners, each with 5% OCV early and late on cells and nets. The aged corners use the kit's views unchanged and raise
+the late cell derate to 1.05 x 1.06 = 1.113 in the SDC, on macros too (1.10 x 1.06 = 1.166, since their views are
+typical only). Early arcs are never aged, so a capture clock is never credited with aging. A flow session that loads
+several corners applies the aged late derate at all of them, so that repair covers the fresh and aged corners at once.
+
+At ``SS_aged`` one cycle of ``core_clk`` leaves this much for logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 1000
+   * - Setup uncertainty
+     - -30
+   * - LVT scan flop, clock to output and setup, aged
+     - -119
+   * - 5% OCV on about 300 ps of clock path that launch and capture do not share
+     - -30
+   * - Left for aged logic
+     - 821
+   * - The same as fresh logic (/ 1.113)
+     - 738
+
+Logic is sized to 700 ps of fresh delay per cycle. A macro read costs 218 x 1.10 x 1.06 = 254 ps before OCV, which
+is why every macro output goes straight into a register. The arbiter's grant loop and the find-next loop are each
+kept under one leaf clock branch, so that their launch and capture share all but the last buffer.
+
+Each slice pin has half the period on either side (500 ps on ``core_clk``, 5 ns on ``ring_clk``), and no path
+crosses a slice without a register. The top's port budgets are the specification's: 400 ps outside for the parser
+ports, 500 ps for the replica ports, 4.5 ns for the ring, and 40% of the 10 ns period for every port in shift mode.
+
+Clock insertion from ``core_clk`` to any flop or macro pin is at most 590 ps, split as at most 300 ps from the port to
+a slice's clock pin and at most 230 ps inside a slice, with 60 ps held back. Skew over the whole flat design is at
+most 100 ps, and the top's own flops are balanced to the slices' sinks.
+
+Every crossing between ``core_clk`` and ``ring_clk`` is a single bit into a three-flop synchronizer, or a field held
+stable under a synchronized handshake. Such paths are bounded by ``set_max_delay`` to one period of the faster clock,
+without clock latency, and have no hold check.
+
+Floorplan
+---------
+
+The slice is square. From the plan's 24,000 cells of about 0.13 um\ :sup:`2` (3,120 um\ :sup:`2`) and 4,873
+um\ :sup:`2` of macros (8 x 8.93 x 42 um plus 8 x 8.36 x 28 um), a utilization of 52% gives 15,370 um\ :sup:`2`, a
+square of about 124 um. The first synthesis resets this figure, and the run records give the outline in use.
+
+Inside a slice the macros form two rows along its north and south edges. In each row the bit-index banks lie toward
+the west and the accumulator banks toward the east, in facing pairs whose pin edges share one channel. The lane,
+arbiter and crossbar logic fills the band between the rows. The ``in_`` pins lie on the west edge near the inner
+end (the edge that faces the channel between the slice rows), the ``acc_`` pins on the east edge near the outer
+end, the clock pin at the centre of the inner edge, the ring pins on the outer edge and the scan pins on the inner
+edge. In the slice's own frame the inner edge is south.
+
+The top is a 3:2 rectangle. With 124 to 126 um slices, 12 um channels, a 70 um west strip, a 120 um east strip and
+20 um margins along the north and south edges, it measures about 456 x 304 um. The four slices sit as a 2x2 block,
+the north row in R0 and the south row in MX, so that every slice's inner edge faces the horizontal channel. The west
+strip holds ingress and the reach-mask macro, and the east strip holds emission and the egress-record macro. Parser
+pins lie on the west edge, replica pins on the east edge, ring pins on the north edge, and ``core_clk`` and the scan
+pins at the centre of the south edge. The east column's completion and read data face the east strip directly. The
+west column's run through the vertical channel into the 20 um margins, one slice each, and the horizontal channel
+carries the issue traffic to the east column.
+
+Signal routing uses M1 to M6 in a slice and M1 to M7 at the top. M8 and M9 carry power only.
+
+Clocking
+--------
+
+``core_clk`` enters at the centre of the south edge, rises on M7 through the central vertical channel, and splits on
+M6 along the horizontal channel to the four slice clock pins and the two strips. Above the leaf level, clock nets use
+only M5 and M6 in a slice and only M6 and M7 at the top. ``ring_clk`` enters on the north edge and has a tree of its
+own. The transition limit is 40 ps on clock nets and 60 ps on data nets.
+
+Power
+-----
+
+A slice has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. The top adds M7 straps that reach the slices'
+M6 pins and an M8 and M9 mesh, fed from a bump array on M9 with VDD and VSS each on a 50 um pitch. The static IR limit
+of 2% per rail is shared as 0.5% in a slice and 1.5% at the top, since the drops add. For IR analysis each
+``fakeram7_256x34`` draws 1.5 mW, each ``fakeregfile_64x64`` 1.2 mW and each top macro 2.0 mW.
+
+Test
+----
+
+Scan flops replace every flop except the three stages of each reset synchronizer, which are the kit's asynchronous
+flops. Chains never mix clocks. A slice and the top's own logic each have four chains on ``core_clk`` and one on
+``ring_clk``. Top chain *c* runs through the top's segment *c* and then through slices 0 to 3. No chain ends on a
+synchronizer's first stage. Clock gates are the kit's ICG cells behind ``bfe_clock_gate``, with ``scan_en`` on their
+test enable. In shift mode both raw resets are held inactive.
