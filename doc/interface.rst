@@ -322,8 +322,9 @@ Each clock domain has its own reset. ``core_rst_n`` and ``ring_rst_n`` are asser
 be held low for at least 16 ``ring_clk`` periods (160 ns). A reset that is shorter may leave a command half done. The
 length is derived in the specification, section Resets.
 
-Each raw reset enters a synchronizer in its own clock domain. The engine's logic enters reset two to five cycles of
-that clock after the raw reset falls, and leaves it three to six cycles after it rises. No port takes or offers a
+Each raw reset enters a synchronizer in its own clock domain. The engine's logic enters reset two to four rising
+edges of that clock after the raw reset falls, and leaves it four to seven rising edges after it rises (one more if the
+synchronizer's first stage resolves late). No port takes or offers a
 transfer while the logic behind it is in reset: ``pr_ready`` and ``rp_valid`` are low from the cycle before the core
 logic enters reset until it has left reset in every slice, and ``ring_in_ready`` and ``ring_out_valid`` likewise for
 the ring logic. ``pr_ready`` rises within 10 ``core_clk`` cycles after ``core_rst_n`` rises, and ``ring_in_ready``
@@ -340,9 +341,13 @@ within 10 ``ring_clk`` cycles after ``ring_rst_n`` rises, provided the other res
        reset. Its handle does not return, and a replica that was being offered is withdrawn. Tables keep their
        contents. A command whose table is in a node's core logic is answered with status 1 if it arrives while the
        core logic is in reset, or if the core reset begins before the command completed. A write answered so may or
-       may not have taken place. Ring commands that only write the staging register are not affected.
+       may not have taken place. A command that reaches its node within 8 ``ring_clk`` cycles after ``core_rst_n``
+       rises may be answered with status 0 or status 1, since the node learns of the end of the reset through a
+       synchronizer. Ring commands that only write the staging register are not affected.
    * - ``ring_rst_n`` alone
-     - The frame in the ring is discarded, and no response comes for it. A write that was on its way into a table may
+     - The frame in the ring is discarded, and no response comes for it. A frame may be cut: a header may leave
+       ``ring_out`` without its data word, and a header taken on ``ring_in`` before the reset is forgotten. After a
+       ring reset the host drops any partial frame and starts again with a header. A write that was on its way into a table may
        or may not have taken place. The staging register is cleared. Packets flow on unaffected.
    * - both
      - Both of the above.

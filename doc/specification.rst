@@ -104,8 +104,15 @@ with ``rp_ready`` high. The register named on each line is loaded at that edge.
      - First replica on the port.
 
 The first replica therefore leaves 23 cycles after its packet is accepted, against the specification's limit of
-64 / ``LANES`` + 20 = 28. Five cycles are left for wire stages that placement may add. The edge-1 macro read and the
-edge-2 register are one cycle more than the plan's first count, because a macro output is registered before any logic.
+64 / ``LANES`` + 20 = 28. The edge-1 macro read and the edge-2 register are one cycle more than the plan's first
+count, because a macro output is registered before any logic.
+
+Five cycles are left for wire stages that placement may add, but only ahead of the slice input register (edges 0 to
+4) or after the top capture register (edges 22 and 23). The loop from a grant through its write, ``acc_done``, the
+union, find-next and the read to the release that opens the buffer for the packet two behind has no slack at the
+full rate: the first write of packet *k* + 2 lands exactly two edges after the release of packet *k* arrives. One
+register added anywhere in that loop costs half a cycle per packet, and one added to the write delay line also breaks
+the completion rule, which assumes a delay line of exactly four registers.
 
 The write of a grant reaches its accumulator bank four edges after the grant register (edges 12 to 19 for steps 0 to
 7), so the last write (edge 19) lands one edge before the first read (edge 20).
@@ -115,8 +122,10 @@ Ingress
 
 ``u_ingress`` registers the parser port, reads the set's reachability word, computes the hash and issues the packet
 to all four slices in one cycle. ``pr_ready`` is a register. It is high when the input register can take a packet in
-the next cycle. A packet waits in the mask register while any slice has no credit, while the handle queue is full, or
-while ring node 0 has taken the reach-mask port for that cycle.
+the next cycle. A packet waits in the mask register while any slice has no credit or while the handle queue is full.
+While it waits, the next packet stays in the input register and its reach-mask read is not issued, so a mask word is
+read only when the mask register can take it in the next cycle. Ring node 0 takes the reach-mask port only in a cycle
+in which ingress issues no read.
 
 The hash is the CRC-16 of the Interface document, computed in one cycle. Its residues mod 2, 3 and 4 are computed in
 the next cycle and travel with the packet as ``in_select``.
@@ -134,7 +143,10 @@ Issue queue and steps
 step per cycle while the lane pipeline has room. In step *t* lane *l* handles bit ``LANES`` * *t* + *l* and reads bank
 *l* at address {set, *t*}. When the last step of a packet has been read, the packet's queue entry is freed and
 ``in_credit`` pulses once. Lookups are issued only when the grant stage has room for the step's result, so no stall
-reaches a macro's output: a step issued is always registered one cycle after its read.
+reaches a macro's output: a step issued is always registered one cycle after its read. With only the bank output
+and lane select registers between the macro and the arbiter, that needs a look-ahead on the arbiter's replay, so a
+queue of steps (at least two entries beyond the lane select register) lies between the lane select register and the
+arbiter, and ``u_step`` counts its free entries. In the conflict-free case a step passes the queue without delay.
 
 A ring command for the slice's table takes the port of one bank for one cycle. ``u_step`` issues no lookup in that
 cycle.
@@ -229,7 +241,8 @@ alone, with ``acc_rd_valid`` low, and queues its drop transfer. The union count 
 release.
 
 A read is issued only when the replica queue (``u_replica_queue``) has an entry free for its result, counting the
-reads in flight, so ``rp_ready`` never stalls a read. The queue's output register drives every ``rp_`` port. Back
+reads in flight, so ``rp_ready`` never stalls a read. Five reads are in flight at the full rate, so the queue holds
+at least eight entries, its output register included. The queue's output register drives every ``rp_`` port. Back
 pressure from ``rp_ready`` stops the reads, which holds the release of the buffer, then the slices' writes and
 completions, then their credits and finally ``pr_ready``.
 
@@ -256,12 +269,16 @@ acknowledge each cross through a three-flop synchronizer (``bfe_sync``). The com
 sampled only while the synchronized request or acknowledge is high, so they are stable when read.
 
 Each side's crossing flops are cleared by both resets, the other domain's through its own synchronizer, so a reset of
-either domain alone can neither start nor repeat a command. The ring side checks a synchronized core-in-reset flag
+either domain alone can neither start nor repeat a command. The crossing flops are the request, the acknowledge and
+their synchronizers. The command fields held under the request and the response fields held under the acknowledge
+have no reset: clearing them while the other side samples them could turn a completed read into a status 0 with zero
+data. The ring side checks a synchronized core-in-reset flag
 before it raises a request, and answers with status 1 at once when the flag is set. If the flag rises while a request
 is pending, the ring side lowers the request and answers with status 1. A write answered so may or may not have taken
 place.
 
-Node 0 checks the range of a command (table, address, chunk) on its ring side and answers status 2 without a request.
+Every node checks the range of a command (table, address, chunk) on its ring side and answers status 2 without a
+request. A slice node answers status 2 for table 1 or a chunk other than 0.
 It also keeps the 224-bit staging register for the lower chunks of wide words on its ring side, so that only the
 highest chunk of a write, with the whole word, crosses to the core side. A slice node accepts table 0, any of its 2048
 addresses and chunk 0.
@@ -282,7 +299,8 @@ ports close one cycle before the logic behind them enters reset. Each slice regi
 once more, and ``pr_ready`` and ``ring_in_ready`` rise only after the slices have left reset. No flop other than the
 three synchronizer stages has an asynchronous reset.
 
-Each node synchronizes the other domain's reset into its own clock with ``bfe_sync`` to clear its crossing flops and
+A clock gate's enable includes the synchronous reset of the registers behind it, so that a gated register group is
+cleared by a reset like any other. Each node synchronizes the other domain's reset into its own clock with ``bfe_sync`` to clear its crossing flops and
 to form the core-in-reset flag.
 
 The minimum length of each raw reset is 16 ``ring_clk`` periods (160 ns). It covers the slower clock's path through
@@ -332,7 +350,10 @@ estimate. The kit ships no usable model of ``fakeregfile_64x64`` (its model has 
 write the whole word (the register file under its mask), and the register file model returns the inverted old word
 when a read and a write meet on one address, so that any reliance on that order fails in simulation.
 
-Every macro output is registered with no logic before the register.
+Every macro output is registered with no logic before the register, with one exception. In the slice's readout the
+word of the bank that was read is picked from the eight banks and forced to zero in front of the output register.
+That path is a 254 ps macro read, an 8-way multiplexer and one gate, and stays well inside the period, whereas a
+register on every bank output would add 512 flops to each slice and a cycle to the latency.
 
 Timing budgets
 --------------
@@ -356,14 +377,17 @@ At ``SS_aged`` one cycle of ``core_clk`` leaves this much for logic:
      - -30
    * - LVT scan flop, clock to output and setup, aged
      - -119
-   * - 5% OCV on about 300 ps of clock path that launch and capture do not share
-     - -30
+   * - OCV and aging on about 300 ps of clock path that launch and capture do not share (late 1.113, early 0.95)
+     - -49
    * - Left for aged logic
-     - 821
+     - 802
    * - The same as fresh logic (/ 1.113)
-     - 738
+     - 720
 
-Logic is sized to 700 ps of fresh delay per cycle. A macro read costs 218 x 1.10 x 1.06 = 254 ps before OCV, which
+Logic is sized to 700 ps of fresh delay per cycle. A path between a slice and the top shares only the clock trunk,
+and about 450 ps of its clock is unshared, which costs 73 ps and leaves 699 ps of fresh logic. Such paths are
+therefore sized to half a period on each side of the slice pin, with a register on both sides, and hold no more than
+wire and a few gates. A macro read costs 218 x 1.10 x 1.06 = 254 ps before OCV, which
 is why every macro output goes straight into a register. The arbiter's grant loop and the find-next loop are each
 kept under one leaf clock branch, so that their launch and capture share all but the last buffer.
 
@@ -371,8 +395,10 @@ Each slice pin has half the period on either side (500 ps on ``core_clk``, 5 ns 
 crosses a slice without a register. The top's port budgets are the specification's: 400 ps outside for the parser
 ports, 500 ps for the replica ports, 4.5 ns for the ring, and 40% of the 10 ns period for every port in shift mode.
 
-Clock insertion from ``core_clk`` to any flop or macro pin is at most 590 ps, split as at most 300 ps from the port to
-a slice's clock pin and at most 230 ps inside a slice, with 60 ps held back. Skew over the whole flat design is at
+Clock insertion from ``core_clk`` to any flop or macro pin is at most 590 ps at ``SS_aged``, late, with OCV and aging.
+It is split as at most 300 ps from the port to a slice's clock pin and at most 230 ps inside a slice, each measured at
+``SS_aged`` in the same way, with 60 ps held back for the difference between the slice alone and the slice in
+place. Skew over the whole flat design is at
 most 100 ps, and the top's own flops are balanced to the slices' sinks.
 
 Every crossing between ``core_clk`` and ``ring_clk`` is a single bit into a three-flop synchronizer, or a field held
@@ -398,7 +424,7 @@ The top is a 3:2 rectangle. With 124 to 126 um slices, 12 um channels, a 70 um w
 the north row in R0 and the south row in MX, so that every slice's inner edge faces the horizontal channel. The west
 strip holds ingress and the reach-mask macro, and the east strip holds emission and the egress-record macro. Parser
 pins lie on the west edge, replica pins on the east edge, ring pins on the north edge, and ``core_clk`` and the scan
-pins at the centre of the south edge. The east column's completion and read data face the east strip directly. The
+pins on the south edge below the vertical channel. The east column's completion and read data face the east strip directly. The
 west column's run through the vertical channel into the 20 um margins, one slice each, and the horizontal channel
 carries the issue traffic to the east column.
 
@@ -407,8 +433,10 @@ Signal routing uses M1 to M6 in a slice and M1 to M7 at the top. M8 and M9 carry
 Clocking
 --------
 
-``core_clk`` enters at the centre of the south edge, rises on M7 through the central vertical channel, and splits on
-M6 along the horizontal channel to the four slice clock pins and the two strips. Above the leaf level, clock nets use
+``core_clk`` enters on the south edge below the vertical channel between the slice columns (about 202 um from the
+west edge, not the die's centre), rises on M7 through that channel, and splits on M6 along the horizontal channel to
+the four slice clock pins and the two strips. A slice's clock pin is an M6 shape at the centre of its inner edge, so
+that the top reaches it on M6 and no clock net above the leaf level at the top touches M5. Above the leaf level, clock nets use
 only M5 and M6 in a slice and only M6 and M7 at the top. ``ring_clk`` enters on the north edge and has a tree of its
 own. The transition limit is 40 ps on clock nets and 60 ps on data nets.
 
