@@ -1,0 +1,135 @@
+# Synthesis, floorplan and placement of both levels. A stage is redone only when the content of its inputs
+# changes: its hash file is rewritten only when the hash differs, and its outputs depend on that file alone.
+BUILD ?= build
+NUM_CORES ?= 4
+PYTHON ?= python3
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+SIGNOFF_HELPERS ?= /opt/signoff
+
+# CPUS pins every run to a list of processors, as taskset takes it
+PIN = $(if $(CPUS),taskset -c $(CPUS))
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+include tools/tools.mk
+
+# the kit's slow and fast cells in LVT and RVT, LVT first, and their LEF
+KIT_VTS = L R
+KIT_SLOW_LIBS = $(foreach vt,$(KIT_VTS),$(foreach kind,AO INVBUF OA SEQ SIMPLE, \
+    $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)VT_SS_nldm_*.lib*)))
+KIT_FAST_LIBS = $(subst _SS_,_FF_,$(KIT_SLOW_LIBS))
+KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(KIT_VTS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+RTL = rtl/bfe_pkg.sv $(filter-out rtl/bfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MEMORIES_bfe_slice = fakeram7_256x34 fakeregfile_64x64
+MEMORIES_bfe_top = fakeram7_64x256 fakeram_256x64
+BLACKBOXES_bfe_top = bfe_slice
+MEMORY_LIBS = $(foreach name,$(MEMORIES_$(1)),$(KIT_DIR)/lib/NLDM/$(name).lib)
+SLICE_VIEWS = $(BUILD)/bfe_slice/abstract/bfe_slice
+VIEWS_bfe_top = $(SLICE_VIEWS)_slow.lib
+RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# $(call content_hash,FILES,SETTINGS)
+define content_hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# $(call write_def,LEVEL,DATABASE,DEF)
+define write_def
+	@mkdir -p $(dir $(3))
+	$(call pnr_script,flow/common/write_def.tcl,$(3:.def=.log),DATABASE=$(2) DEF=$(3))
+endef
+
+.PHONY: synth-slice floorplan-slice place-slice abstract-slice synth-top floorplan-top place-top
+.PHONY: ci-place-slice ci-equivalence equivalence-slice check-floorplan check-slice check-top picture-slice picture-top
+.PHONY: FORCE
+FORCE:
+
+synth-slice: $(BUILD)/bfe_slice/synth/bfe_slice.v
+floorplan-slice: $(BUILD)/bfe_slice/floorplan/2_floorplan.def
+place-slice: $(BUILD)/bfe_slice/place/3_place.def
+abstract-slice: $(BUILD)/bfe_slice/abstract/bfe_slice.lef
+synth-top: $(BUILD)/bfe_top/synth/bfe_top.v
+floorplan-top: $(BUILD)/bfe_top/floorplan/2_floorplan.def
+place-top: $(BUILD)/bfe_top/place/3_place.def
+
+# CI: the slice through placement, its equivalence with the RTL, and its floorplan and scan targets
+ci-place-slice: place-slice
+ci-equivalence: equivalence-slice
+check-floorplan: check-slice
+
+# synthesis
+$(BUILD)/%/synth.hash: FORCE
+	$(call content_hash,$(RTL) constraints/$*.sdc tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(DONT_USE) $(RTL))
+
+$(BUILD)/bfe_slice/synth/bfe_slice.v: $(BUILD)/bfe_slice/synth.hash
+	$(call synthesize,bfe_slice,$(RTL),,$(MEMORIES_bfe_slice))
+$(BUILD)/bfe_top/synth/bfe_top.v: $(BUILD)/bfe_top/synth.hash
+	$(call synthesize,bfe_top,$(RTL),$(BLACKBOXES_bfe_top),$(MEMORIES_bfe_top))
+
+# floorplan: the netlist into a database, the die, scan flops, memories, pins, taps and the power grid
+FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth/$(1).v constraints/$(1).sdc flow/$(1)/config.mk flow/common/scan_swap.tcl \
+    $(wildcard flow/$(1)/*.tcl)
+$(BUILD)/bfe_slice/floorplan.hash: $(BUILD)/bfe_slice/synth/bfe_slice.v FORCE
+	$(call content_hash,$(call FLOORPLAN_INPUTS,bfe_slice),$(TOOL_VERSIONS) $(DONT_USE))
+$(BUILD)/bfe_top/floorplan.hash: $(BUILD)/bfe_top/synth/bfe_top.v $(BUILD)/bfe_slice/abstract/bfe_slice.lef FORCE
+	$(call content_hash,$(call FLOORPLAN_INPUTS,bfe_top) $(SLICE_VIEWS).lef $(SLICE_VIEWS)_slow.lib $(SLICE_VIEWS)_fast.lib,$(TOOL_VERSIONS) $(DONT_USE))
+
+$(BUILD)/%/floorplan/2_floorplan.def: $(BUILD)/%/floorplan.hash
+	rm -rf $(call RESULTS,$*)/1_* $(call RESULTS,$*)/2_* $(call RESULTS,$*)/3_*
+	$(call pnr_stages,$*,do-yosys do-1_synth do-floorplan)
+	$(call write_def,$*,$(call RESULTS,$*)/2_floorplan.odb,$@)
+
+# placement: global placement, scan stitching, repair and detailed placement, then the worst paths at SS_aged
+$(BUILD)/%/place.hash: $(BUILD)/%/floorplan/2_floorplan.def FORCE
+	$(call content_hash,$(call RESULTS,$*)/2_floorplan.odb constraints/$*.sdc flow/$*/config.mk flow/common/scan_stitch.tcl \
+	    flow/common/timing.tcl,$(TOOL_VERSIONS) $(DONT_USE))
+
+$(BUILD)/%/place/3_place.def: $(BUILD)/%/place.hash
+	rm -rf $(call RESULTS,$*)/3_*
+	$(call pnr_stages,$*,do-place)
+	$(call write_def,$*,$(call RESULTS,$*)/3_3_place_gp.odb,$(@D)/3_3_place_gp.def)
+	$(call write_def,$*,$(call RESULTS,$*)/3_place.odb,$@)
+	$(call pnr_script,flow/common/timing.tcl,$(@D)/timing_SS_aged.log,DATABASE=$(call RESULTS,$*)/3_place.odb \
+	    SDC=constraints/$*.sdc LIBS="$(KIT_SLOW_LIBS) $(call MEMORY_LIBS,$*) $(VIEWS_$*)" SIGNOFF_MODE=func SIGNOFF_CORNER=SS_aged)
+	@grep -A4 "^worst setup" $(@D)/timing_SS_aged.log
+
+# the slice's views for the top, one corner a session and without the SDC's port drivers
+$(BUILD)/bfe_slice/abstract.hash: $(BUILD)/bfe_slice/place/3_place.def FORCE
+	$(call content_hash,$(call RESULTS,bfe_slice)/3_place.odb constraints/bfe_slice.sdc flow/common/abstract.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/bfe_slice/abstract/bfe_slice.lef: $(BUILD)/bfe_slice/abstract.hash
+	@mkdir -p $(@D)
+	$(call pnr_script,flow/common/abstract.tcl,$(@D)/slow.log,DATABASE=$(call RESULTS,bfe_slice)/3_place.odb \
+	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_SLOW_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=slow \
+	    VIEW=$(SLICE_VIEWS)_slow.lib SIGNOFF_MODE=func SIGNOFF_CORNER=SS_aged TIMING_VIEW=1)
+	$(call pnr_script,flow/common/abstract.tcl,$(@D)/fast.log,DATABASE=$(call RESULTS,bfe_slice)/3_place.odb \
+	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_FAST_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=fast \
+	    VIEW=$(SLICE_VIEWS)_fast.lib SIGNOFF_MODE=func SIGNOFF_CORNER=FF TIMING_VIEW=1 LEF=$@)
+
+# pictures of the placed levels, committed under doc/
+picture-slice: doc/bfe_slice_placed.png
+picture-top: doc/bfe_top_placed.png
+doc/%_placed.png: $(BUILD)/%/place/3_place.def flow/common/picture.tcl
+	LEFS="$(KIT_LEFS) $(foreach name,$(MEMORIES_$*),$(KIT_DIR)/lef/$(name).lef) \
+	    $(if $(BLACKBOXES_$*),$(SLICE_VIEWS).lef)" DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(PIN) openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+# the placed levels against their floorplan and scan targets
+check-slice: $(BUILD)/bfe_slice/place/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --level bfe_slice --def $< --config flow/bfe_slice/config.mk --kit $(KIT_DIR) \
+	    --netlist $(BUILD)/bfe_slice/synth/bfe_slice.v
+check-top: $(BUILD)/bfe_top/place/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --level bfe_top --def $< --config flow/bfe_top/config.mk --kit $(KIT_DIR) \
+	    --block-lef $(SLICE_VIEWS).lef
+
+# the placed slice against its RTL
+equivalence-slice: $(BUILD)/bfe_slice/place/3_place.def
+	$(call pnr_script,flow/common/write_netlist.tcl,$(BUILD)/bfe_slice/place/3_place_netlist.log, \
+	    DATABASE=$(call RESULTS,bfe_slice)/3_place.odb NETLIST=$(BUILD)/bfe_slice/place/3_place.v)
+	$(call equivalence,bfe_slice,$(RTL),,$(MEMORIES_bfe_slice),$(BUILD)/bfe_slice/place/3_place.v)

@@ -1,0 +1,52 @@
+BFE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BFE_BUILD ?= $(BFE_ROOT)/build
+
+export DESIGN_NAME = bfe_slice
+export PLATFORM = asap7
+
+# synthesis
+export VERILOG_FILES = $(BFE_SLICE_SOURCES)
+export SYNTH_NETLIST_FILES = $(BFE_BUILD)/bfe_slice/synth/bfe_slice.v
+export SDC_FILE = $(BFE_ROOT)/constraints/bfe_slice.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export SYNTH_HIERARCHICAL = 0
+
+# memories, with their typical views at both corners
+MEMORIES = fakeram7_256x34 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach name,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan: a square die at 52% starting utilization. The first synthesis gave 6,313 um2 of cells and memories,
+# so the core is 110.16 um on a side (52.0%), and the die adds 1.08 um all round, on the site and row grid.
+export DIE_AREA = 0 0 112.32 112.32
+export CORE_AREA = 1.08 1.08 111.24 111.24
+export POST_FLOORPLAN_TCL = $(BFE_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(BFE_ROOT)/flow/bfe_slice/macros.tcl
+export POST_MACRO_PLACE_TCL = $(BFE_ROOT)/flow/bfe_slice/pins.tcl
+export MACRO_ROWS_HALO_X = 7.2
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PDN_TCL = $(BFE_ROOT)/flow/bfe_slice/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.58
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS = core_clk core_clk core_clk core_clk ring_clk
+export POST_GLOBAL_PLACE_TCL = $(BFE_ROOT)/flow/common/scan_stitch.tcl
+
+# clock tree: above the leaves only M5 and M6
+export MIN_CLK_ROUTING_LAYER = M5
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_DISTANCE = 60
+export CTS_CLUSTER_SIZE = 20
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,58 @@
+BFE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BFE_BUILD ?= $(BFE_ROOT)/build
+
+export DESIGN_NAME = bfe_top
+export PLATFORM = asap7
+
+# synthesis, with the slices as black boxes
+export VERILOG_FILES = $(BFE_TOP_SOURCES)
+export SYNTH_NETLIST_FILES = $(BFE_BUILD)/bfe_top/synth/bfe_top.v
+export SDC_FILE = $(BFE_ROOT)/constraints/bfe_top.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export SYNTH_HIERARCHICAL = 0
+
+# the slice's abstract and the top's memories, at both corners
+SLICE = $(BFE_BUILD)/bfe_slice/abstract/bfe_slice
+MEMORIES = fakeram7_64x256 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach name,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef) $(SLICE).lef
+export ADDITIONAL_LIBS = $(foreach name,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE)_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan: 2x2 slices with a 12 um channel, 20 um margins north and south, a 70 um ingress strip in the
+# west, and the rest of a 3:2 outline as the emission strip in the east
+SLICE_SIDE := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(SLICE).lef 2>/dev/null)
+TOP_OUTLINE := $(shell awk -v side=$(SLICE_SIDE) 'BEGIN { \
+    height = 2 * side + 12 + 40; width = 70 + 2 * side + 12 + 120; \
+    if (width > 1.5 * height) height = width / 1.5; \
+    height = int(height / 0.54 + 0.999) * 0.54; printf "%.3f %.3f", 1.5 * height, height }')
+export DIE_AREA = 0 0 $(TOP_OUTLINE)
+export CORE_AREA = 1.08 1.08 $(shell awk -v w=$(word 1,$(TOP_OUTLINE)) -v h=$(word 2,$(TOP_OUTLINE)) 'BEGIN { printf "%.3f %.3f", w - 1.08, h - 1.08 }')
+export POST_FLOORPLAN_TCL = $(BFE_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(BFE_ROOT)/flow/bfe_top/macros.tcl
+export POST_MACRO_PLACE_TCL = $(BFE_ROOT)/flow/bfe_top/pins.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PDN_TCL = $(BFE_ROOT)/flow/bfe_top/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS = core_clk core_clk core_clk core_clk ring_clk
+export POST_GLOBAL_PLACE_TCL = $(BFE_ROOT)/flow/common/scan_stitch.tcl
+
+# clock tree: above the leaves only M6 and M7
+export MIN_CLK_ROUTING_LAYER = M6
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_DISTANCE = 80
+export CTS_CLUSTER_SIZE = 20
+
+# routing; M8 and M9 carry only the supply
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
