@@ -66,7 +66,7 @@ module bfe_slice_arbiter
   assign retire = select_valid & single & advance;
   assign load = ~select_valid | retire;
 
-  // leader per bank: the lowest remaining lane
+  // leader per bank, the lowest remaining lane
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [LANES-1:0] blocked;
     logic [LANES-1:0] joined;

@@ -52,7 +52,7 @@ module bfe_slice_crossbar
   assign grant.neighbor = grant_bank_neighbor;
   assign grant.lanes = grant_bank_lanes;
 
-  // delay line behind the grant register; with the grant it makes the four edges from grant to bank
+  // delay line of three registers behind the grant register, four edges from grant to bank
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     logic                 in_valid;
     logic [ACC_BANKS-1:0] in_bank_valid;
@@ -95,8 +95,8 @@ module bfe_slice_crossbar
   assign last_valid = |last_bank_valid;
   assign last = g_stage[STAGES-1].stage_write;
 
-  // write gate: a write of the buffer's next lap waits for the release. The decision is registered for the
-  // write that holds the end of the line in the next cycle, against the open lap of that cycle.
+  // the gate holds a write of the buffer's next lap until the release, and its decision is registered for the
+  // write that holds the end of the line in the next cycle, against that cycle's open lap
   assign wait_valid = advance ? |g_stage[STAGES-2].bank_valid : last_valid;
   assign wait_buffer = advance ? g_stage[STAGES-2].stage_write.buffer : last.buffer;
   assign wait_lap = advance ? g_stage[STAGES-2].stage_write.lap : last.lap;
@@ -107,8 +107,8 @@ module bfe_slice_crossbar
     else
       gate_wait <= wait_valid & (wait_lap != open_lap_next[wait_buffer]);
 
-  // A write whose neighbor is not yet in the buffer's write map writes the whole word. The flag is registered
-  // for the write that holds the end of the line in the next cycle, against the map of that cycle.
+  // a neighbor's first write in a buffer takes the whole mask, which clears an older packet's word, and the flag
+  // is registered like the gate's decision, against the write map of the next cycle
   for (genvar b = 0; b < ACC_BANKS; b++) begin : g_first
     logic [NEIGHBOR_BITS-4:0] neighbor;
 

@@ -75,7 +75,7 @@ module bfe_slice_issue
   assign incoming.set = input_set;
   assign incoming.select = input_select;
 
-  // two-entry queue; the credits keep the input register and the queue to two packets
+  // two-entry queue, which the credits keep to two packets with the input register
   assign slot = count[1] | (count[0] & ~head_done);
   assign load_first = (input_valid & ~slot) | (head_done & count[1]);
   assign load_second = input_valid & slot;

@@ -125,7 +125,7 @@ module bfe_slice_lane
         table_read_data = table_read_data | read_word[l];
   end
 
-  // candidate by hash: count c selects H mod (c + 1)
+  // candidate by hash, H mod (c + 1) for count c
   for (genvar l = 0; l < LANES; l++) begin : g_select
     logic [1:0] count;
     logic [3:0] counted;

@@ -60,9 +60,9 @@ module bfe_slice_readout
     else
       read_select <= read_enable & {ACC_BANKS{written}};
 
-  // Output register; a word that the buffer's write map lacks leaves as zero. The bank select and the forcing
-  // sit between the macro outputs and this register, because the read latency leaves no edge for a register
-  // behind each bank. The select is one-hot and registered, so only an AND-OR of eight words remains.
+  // output register, zero for a word that the buffer's write map lacks
+  // the bank select and the forcing sit between the macro outputs and this register, because the read latency
+  // leaves no edge for a register behind each bank, and the registered one-hot select leaves one AND-OR level
   always_comb begin
     read_word = '0;
     for (int b = 0; b < ACC_BANKS; b++)

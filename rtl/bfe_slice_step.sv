@@ -71,8 +71,8 @@ module bfe_slice_step
       ring_data <= table_write_data;
     end
 
-  // Issue a step only when a slot waits for its result. The count leaves out a step that retires in the same
-  // cycle, so the issue decision rests on registers alone.
+  // a step issues only with a slot for its result, and the count leaves out a step that retires in the same
+  // cycle, so the decision rests on registers alone
   assign room = outstanding != 3'(SLOTS);
   assign issue = head_valid & ~ring_pending & room;
   assign last_step = step == STEP_BITS'(STEPS - 1);

@@ -86,9 +86,9 @@ module bfe_slice_touched
   always_ff @(posedge touched_clk)
     acc_touched <= grant_map | grant_bits;
 
-  // The next packet's last grant waits while this one's acc_done is pending. This keeps the completion register
-  // from being overwritten, and keeps every write within one lap of its buffer's open lap, so the lap bit cannot
-  // alias when packets without writes in this slice run ahead.
+  // the next packet's last grant waits while this packet's acc_done is pending, so the completion register is
+  // never overwritten and no write runs two laps ahead of its buffer, which packets without writes in this
+  // slice would otherwise allow
   assign completion_wait = grant_valid & grant_last & pending;
 
   // acc_done once the packet's lap has been open since the edge before
@@ -108,12 +108,15 @@ module bfe_slice_touched
     end
 
   always_ff @(posedge clk)
-    if (packet_end) begin
+    if (rst) begin
+      acc_done_buffer <= 1'b0;
+      pending_lap <= 1'b0;
+    end else if (packet_end) begin
       acc_done_buffer <= grant_buffer;
       pending_lap <= grant_lap;
     end
 
-  // open lap and write map of each buffer; the release takes effect after the last read has sampled the map
+  // open lap and write map of each buffer, changed by the release after the last read has sampled the map
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic clear;
     logic set;
