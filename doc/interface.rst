@@ -263,9 +263,16 @@ Header word
      - count
      - Bit-index entry only: the count *c* (entry bits 33:32) to write, or the count read. Zero otherwise.
 
-The data word holds the 32 bits to write, or the 32 bits read (zero in a refused response). A bit-index entry's data
+The data word holds the 32 bits to write, or the 32 bits read. A write's response carries the data word of its
+command, and a refused response carries zero. A bit-index entry's data
 word holds the candidates: *n*\ :sub:`0` in bits 7:0, *n*\ :sub:`1` in 15:8, *n*\ :sub:`2` in 23:16 and
-*n*\ :sub:`3` in 31:24. A response copies every header field of its command except response and status.
+*n*\ :sub:`3` in 31:24. A response copies every header field of its command except response and status, and the count of a bit-index read
+that is done, which is the count read. Reserved bits are zero in a response. ``ring_out_data`` is zero while
+``ring_out_valid`` is low.
+
+A node checks a command in this order: a command out of range is answered with status 2, then a write of a lower chunk
+is answered with status 0, and only then can the core-in-reset flag give status 1. A word that follows a header is
+always taken as its data word, and any other word as a header.
 
 Writes of wide words
 ~~~~~~~~~~~~~~~~~~~~

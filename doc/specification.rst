@@ -142,7 +142,8 @@ Issue queue and steps
 ``u_issue`` holds up to two packets. ``u_step`` takes the oldest and walks its quarter in 64 / ``LANES`` steps, one
 step per cycle while the lane pipeline has room. In step *t* lane *l* handles bit ``LANES`` * *t* + *l* and reads bank
 *l* at address {set, *t*}. When the last step of a packet has been read, the packet's queue entry is freed and
-``in_credit`` pulses once. Lookups are issued only when the grant stage has room for the step's result, so no stall
+``in_credit`` pulses once, in the cycle after the edge at which the banks sample the
+packet's last step. Lookups are issued only when the grant stage has room for the step's result, so no stall
 reaches a macro's output: a step issued is always registered one cycle after its read. With only the bank output
 and lane select registers between the macro and the arbiter, that needs a look-ahead on the arbiter's replay, so a
 queue of steps (at least two entries beyond the lane select register) lies between the lane select register and the
@@ -209,7 +210,14 @@ find-next, read address, read). ``acc_done`` of packet *k* is registered at the 
 
 Every write of the packet then lands at *E* + 3 or earlier, one edge before the first read. A held delay line holds at
 most four writes of the packet, which drain at *X* + 2 to *X* + 5 when its release arrives at *X*. At full rate the
-release arrives before the last grant, so no cycle is lost. Sending ``acc_done`` at *X* + 1 instead lets the first
+release arrives before the last grant, so no cycle is lost.
+
+A one-bit lap can alias. If packet 0 is still being read and packets 2 and 3 have no bits in a slice, packet 4
+(buffer 0, lap 0 again) would find its lap open and write into words that the top is reading. The arbiter therefore
+holds a packet's last grant in the grant register while the previous packet's ``acc_done`` is still pending, and the
+delay line holds with it. Packet 4 then cannot grant before ``acc_done`` of packet 2 has left, which needs the
+release of packet 0. At the full rate the previous packet's ``acc_done`` has left seven cycles before the last grant,
+so the hold costs nothing there. Sending ``acc_done`` at *X* + 1 instead lets the first
 read meet the last write at *X* + 5, and is the failing case of the second review.
 
 Readout
@@ -254,7 +262,8 @@ Configuration ring
 
 Node 0 (the top's tables) is ``u_ring_node`` in the top, and nodes 1 to 4 are the slices' ``u_ring_node``. The ring
 runs from ``ring_in`` through node 0, slices 0 to 3, back to the top and out to ``ring_out``. Every hop is a register
-on ``ring_clk``, and every slice's ring ports are registered inside the slice.
+on ``ring_clk``, and every slice's ring inputs are registered inside the slice before its node, which adds one ring
+cycle a slice.
 
 A node forwards every frame that is not a command for itself unchanged. It takes a command for itself off the ring
 and sends its response on once the response is ready. Only one command is on the ring at a time, so no frame can
