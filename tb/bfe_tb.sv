@@ -1,0 +1,1567 @@
+module tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import bfe_reference_pkg::*;
+
+  localparam int LOW_FROM_EDGE = 4;
+  localparam int LOW_AFTER_RISE_EDGES = 4;
+  localparam int READY_WITHIN_EDGES = 10;
+  localparam int MIN_RESET_RING_PERIODS = 16;
+
+  // clocks, resets, ports
+  real core_period = 1.0;
+  real ring_period = 10.0;
+  real ring_phase = 0.0;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  logic pr_valid = 1'b0;
+  logic pr_ready;
+  logic [255:0] pr_bitstring = '0;
+  logic [4:0] pr_set = '0;
+  logic [19:0] pr_entropy = '0;
+  logic [15:0] pr_handle = '0;
+  logic rp_valid;
+  logic rp_ready = 1'b0;
+  logic [7:0] rp_neighbor;
+  logic [255:0] rp_bitstring;
+  logic [63:0] rp_record;
+  logic [15:0] rp_handle;
+  logic rp_last;
+  logic rp_drop;
+  logic ring_in_valid = 1'b0;
+  logic ring_in_ready;
+  logic [31:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic [4:0] scan_in = '0;
+  logic [4:0] scan_out;
+
+  bfe_top dut (
+    .core_clk,
+    .core_rst_n,
+    .ring_clk,
+    .ring_rst_n,
+    .pr_valid,
+    .pr_ready,
+    .pr_bitstring,
+    .pr_set,
+    .pr_entropy,
+    .pr_handle,
+    .rp_valid,
+    .rp_ready,
+    .rp_neighbor,
+    .rp_bitstring,
+    .rp_record,
+    .rp_handle,
+    .rp_last,
+    .rp_drop,
+    .ring_in_valid,
+    .ring_in_ready,
+    .ring_in_data,
+    .ring_out_valid,
+    .ring_out_data,
+    .scan_en,
+    .scan_in,
+    .scan_out
+  );
+
+  bfe_reference model;
+  string test_name = "workload";
+  bit trace = 0;
+  int seed = 1;
+  bit failed = 0;
+
+  // random streams: sequence, core port, ring host, traffic
+  longint unsigned rng[4];
+
+  function automatic int unsigned draw(int stream);
+    longint unsigned x;
+    x = rng[stream];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 7);
+    x = x ^ (x << 17);
+    rng[stream] = x;
+    return x[63:32];
+  endfunction
+
+  function automatic int below(int stream, int n);
+    if (n <= 1) return 0;
+    return int'(draw(stream) % n);
+  endfunction
+
+  function automatic bit chance(int stream, int percent);
+    return below(stream, 100) < percent;
+  endfunction
+
+  function automatic logic [255:0] draw_bits(int stream, int percent);
+    logic [255:0] bits;
+    for (int i = 0; i < 256; i++) bits[i] = chance(stream, percent);
+    return bits;
+  endfunction
+
+  function automatic logic [63:0] draw64(int stream);
+    return {draw(stream), draw(stream)};
+  endfunction
+
+  task automatic fail(string reason);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL: %s (at %0.3f ns)", reason, $realtime / 1ns);
+      $finish;
+    end
+  endtask
+
+  // clocks
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    trace = $test$plusargs("trace");
+    rng[0] = 64'h9E3779B97F4A7C15 ^ longint'(seed);
+    rng[1] = 64'hD1B54A32D192ED03 ^ (longint'(seed) << 8);
+    rng[2] = 64'hA0761D6478BD642F ^ (longint'(seed) << 16);
+    rng[3] = 64'hE7037ED1A0B428DB ^ (longint'(seed) << 24);
+    for (int i = 0; i < 4; i++) repeat (8) void'(draw(i));
+
+    // the ring clock runs within 0.5% of its nominal period, at a phase drawn per seed
+    ring_period = 10.0 * (1.0 + (real'(below(0, 1001)) - 500.0) / 100000.0);
+    ring_phase = ring_period * real'(below(0, 1000)) / 1000.0;
+  end
+
+  initial begin
+    #(0.001ns);
+    forever begin
+      #(core_period / 2.0 * 1ns);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(0.001ns);
+    #(ring_phase * 1ns);
+    forever begin
+      #(ring_period / 2.0 * 1ns);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // edge times, for placing reset edges away from clock edges
+  real core_edge_time = 0.0;
+  real ring_edge_time = 0.0;
+  always @(posedge core_clk) core_edge_time = $realtime / 1ns;
+  always @(posedge ring_clk) ring_edge_time = $realtime / 1ns;
+
+  // core reset history, for the status a ring command may get
+  real core_fall_times[$];
+  real core_rise_times[$];
+  always @(negedge core_rst_n) core_fall_times.push_back($realtime / 1ns);
+  always @(posedge core_rst_n) core_rise_times.push_back($realtime / 1ns);
+
+  function automatic bit core_reset_may(real t_start, real t_done);
+    real margin;
+    real rise;
+
+    // a command reaching its node within 8 ring cycles after the rise may still see the reset
+    margin = 9.0 * ring_period;
+    foreach (core_fall_times[i]) begin
+      rise = i < core_rise_times.size() ? core_rise_times[i] : NEVER;
+      if (core_fall_times[i] <= t_done && rise + margin >= t_start) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit core_reset_must(real t_start, real t_done);
+    real rise;
+    foreach (core_fall_times[i]) begin
+      rise = i < core_rise_times.size() ? core_rise_times[i] : NEVER;
+      if (core_fall_times[i] + 6.0 * core_period <= t_start && rise >= t_done) return 1;
+    end
+    return 0;
+  endfunction
+
+  // packet side state
+  packet_t offers[$];
+  int handle_next = 0;
+  longint core_cycle = 0;
+  int core_fall_edges = 0;
+  int core_rise_edges = 0;
+  bit core_was_low = 1;
+  bit core_judging = 0;
+  int offer_gap_percent = 0;
+  int rp_ready_percent = 100;
+  int stall_percent = 0;
+  int stall_max = 0;
+  int stall_left = 0;
+  bit rp_hold_low = 0;
+  bit hold_pending = 0;
+  logic [7:0] held_neighbor;
+  logic [255:0] held_bitstring;
+  logic [63:0] held_record;
+  logic [15:0] held_handle;
+  logic held_last;
+  logic held_drop;
+  int stuck_cycles = 0;
+  int pr_ready_wait = -1;
+
+  // counters and figures
+  int packets_accepted = 0;
+  int packets_returned = 0;
+  int packets_discarded = 0;
+  int replicas_seen = 0;
+  int drops_seen = 0;
+  int core_resets = 0;
+  int ring_resets = 0;
+  bit measuring = 0;
+  longint accept_cycles[$];
+  int latency_max = -1;
+  int latency_last = -1;
+  longint offer_first_cycle = 0;
+
+  always @(posedge core_clk) begin
+    string message;
+    bit withdrawn;
+    packet_t packet;
+
+    core_cycle++;
+
+    // reset bookkeeping
+    if (!core_rst_n) begin
+      core_fall_edges++;
+      core_rise_edges = 0;
+      core_was_low = 1;
+      if (core_fall_edges == LOW_FROM_EDGE) core_judging = 1;
+    end else begin
+      if (core_was_low) begin
+        core_was_low = 0;
+        core_fall_edges = 0;
+        core_rise_edges = 0;
+        if (core_judging) begin
+          packets_discarded += model.flights.size();
+          model.packet_flush();
+          pr_ready_wait = READY_WITHIN_EDGES;
+          core_resets++;
+        end
+      end
+      if (core_rise_edges < 1000000) core_rise_edges++;
+    end
+
+    if (core_judging) begin
+      // control outputs are never unknown once reset has acted
+      if ($isunknown(pr_ready) || $isunknown(rp_valid)) fail("pr_ready or rp_valid unknown");
+      if (rp_valid === 1'b1 &&
+          $isunknown({rp_neighbor, rp_bitstring, rp_record, rp_handle, rp_last, rp_drop}))
+        fail("replica outputs unknown while rp_valid is high");
+
+      // no transfer while the core logic is in reset
+      if ((!core_rst_n && core_fall_edges >= LOW_FROM_EDGE) ||
+          (core_rst_n && core_rise_edges <= LOW_AFTER_RISE_EDGES)) begin
+        if (pr_ready !== 1'b0) fail("pr_ready high while the core logic is in reset");
+        if (rp_valid !== 1'b0) fail("rp_valid high while the core logic is in reset");
+      end
+
+      // pr_ready returns after a core reset
+      if (pr_ready_wait >= 0) begin
+        if (pr_ready === 1'b1 || !ring_rst_n || !core_rst_n) pr_ready_wait = -1;
+        else if (pr_ready_wait == 0) fail("pr_ready still low 10 cycles after core_rst_n rose");
+        else pr_ready_wait--;
+      end
+
+      // an offered replica holds until taken
+      withdrawn = !core_rst_n || core_rise_edges < 2;
+      if (hold_pending && !withdrawn) begin
+        if (rp_valid !== 1'b1) fail("rp_valid fell before the replica was taken");
+        else if (rp_neighbor !== held_neighbor || rp_bitstring !== held_bitstring || rp_record !== held_record ||
+                 rp_handle !== held_handle || rp_last !== held_last || rp_drop !== held_drop)
+          fail("replica outputs changed while rp_valid waited for rp_ready");
+      end
+      if (rp_valid === 1'b1 && !hold_pending) offer_first_cycle = core_cycle;
+      hold_pending = rp_valid === 1'b1 && rp_ready !== 1'b1;
+      held_neighbor = rp_neighbor;
+      held_bitstring = rp_bitstring;
+      held_record = rp_record;
+      held_handle = rp_handle;
+      held_last = rp_last;
+      held_drop = rp_drop;
+
+      // packet accepted
+      if (pr_valid && pr_ready === 1'b1) begin
+        packet.bitstring = pr_bitstring;
+        packet.set = pr_set;
+        packet.entropy = pr_entropy;
+        packet.handle = pr_handle;
+        model.packet_accept(packet, $realtime / 1ns, core_cycle);
+        if (trace) $display("%0.3f packet %h set %0d accepted", $realtime / 1ns, packet.handle, packet.set);
+        void'(offers.pop_front());
+        packets_accepted++;
+        stuck_cycles = 0;
+        if (measuring) accept_cycles.push_back(core_cycle);
+      end
+
+      // replica taken
+      if (rp_valid === 1'b1 && rp_ready) begin
+        // latency counts to the edge that loaded the replica register, as the specification's edge table does
+        if (model.flights.size() > 0 && model.flights[0].replicas == 0) begin
+          latency_last = int'(offer_first_cycle - 1 - model.flights[0].cycle_accept);
+          if (measuring && latency_last > latency_max) latency_max = latency_last;
+        end
+        message = model.check_replica(rp_neighbor, rp_bitstring, rp_record, rp_handle, rp_last, rp_drop);
+        if (message != "") fail(message);
+        replicas_seen++;
+        if (rp_drop) drops_seen++;
+        if (model.completed) packets_returned++;
+        stuck_cycles = 0;
+      end
+
+      // no progress
+      if (core_rst_n && core_rise_edges > 40 && rp_ready && (model.flights.size() > 0 || offers.size() > 0)) begin
+        stuck_cycles++;
+        if (stuck_cycles > 6000)
+          fail($sformatf("no progress for 6000 cycles with %0d packets in flight and %0d offered",
+                         model.flights.size(), offers.size()));
+      end
+    end
+
+    // drive the parser port
+    if (offers.size() > 0 && !chance(1, offer_gap_percent)) begin
+      pr_valid <= 1'b1;
+      pr_bitstring <= offers[0].bitstring;
+      pr_set <= offers[0].set;
+      pr_entropy <= offers[0].entropy;
+      pr_handle <= offers[0].handle;
+    end else begin
+      pr_valid <= 1'b0;
+    end
+
+    // drive the replica port
+    if (rp_hold_low) begin
+      rp_ready <= 1'b0;
+    end else if (stall_left > 0) begin
+      stall_left--;
+      rp_ready <= 1'b0;
+    end else if (stall_percent > 0 && chance(1, stall_percent)) begin
+      stall_left = below(1, stall_max);
+      rp_ready <= 1'b0;
+    end else begin
+      rp_ready <= chance(1, rp_ready_percent);
+    end
+  end
+
+  // ring side state
+  typedef struct {
+    logic [31:0] header;
+    logic [31:0] data;
+  } frame_t;
+
+  frame_t host_queue[$];
+  int host_phase = 0;
+  int host_gap_percent = 0;
+  int commands_sent = 0;
+  int commands_done = 0;
+  int commands_lost = 0;
+  int commands_queued = 0;
+  logic [31:0] command_log[int];
+  logic [31:0] response_headers[int];
+  logic [31:0] response_data[int];
+  longint ring_cycle = 0;
+  int ring_fall_edges = 0;
+  int ring_rise_edges = 0;
+  bit ring_was_low = 1;
+  bit ring_judging = 0;
+  bit out_half = 0;
+  logic [31:0] out_header;
+  int ring_stuck = 0;
+  int ring_ready_wait = -1;
+  real command_taken_time = 0.0;
+  real command_response_time = 0.0;
+
+  always @(posedge ring_clk) begin
+    string message;
+    real now;
+    now = $realtime / 1ns;
+    ring_cycle++;
+
+    // reset bookkeeping
+    if (!ring_rst_n) begin
+      ring_fall_edges++;
+      ring_rise_edges = 0;
+      ring_was_low = 1;
+      if (ring_fall_edges == LOW_FROM_EDGE) ring_judging = 1;
+    end else begin
+      if (ring_was_low) begin
+        ring_was_low = 0;
+        ring_fall_edges = 0;
+        ring_rise_edges = 0;
+        if (ring_judging) begin
+          // the frame in the ring is discarded
+          if (model.command_open) begin
+            model.command_lost();
+            commands_lost++;
+            commands_done++;
+          end
+          out_half = 0;
+          host_phase = 0;
+          model.ring_reset();
+          ring_ready_wait = READY_WITHIN_EDGES;
+          ring_resets++;
+        end
+      end
+      if (ring_rise_edges < 1000000) ring_rise_edges++;
+    end
+
+    if (ring_judging) begin
+      if ($isunknown(ring_in_ready) || $isunknown(ring_out_valid)) fail("ring_in_ready or ring_out_valid unknown");
+      // a data word may be unknown only where it reads an entry that may never have been written
+      if (ring_out_valid === 1'b1 && !out_half && $isunknown(ring_out_data[31:2])) fail("ring_out_data unknown in a header");
+
+      if ((!ring_rst_n && ring_fall_edges >= LOW_FROM_EDGE) ||
+          (ring_rst_n && ring_rise_edges <= LOW_AFTER_RISE_EDGES)) begin
+        if (ring_in_ready !== 1'b0) fail("ring_in_ready high while the ring logic is in reset");
+        if (ring_out_valid !== 1'b0) fail("ring_out_valid high while the ring logic is in reset");
+      end
+
+      if (ring_ready_wait >= 0) begin
+        if (ring_in_ready === 1'b1 || !ring_rst_n || !core_rst_n) ring_ready_wait = -1;
+        else if (ring_ready_wait == 0) fail("ring_in_ready still low 10 cycles after ring_rst_n rose");
+        else ring_ready_wait--;
+      end
+
+      // responses
+      if (ring_out_valid === 1'b1) begin
+        if (!out_half) begin
+          out_header = ring_out_data;
+          out_half = 1;
+        end else begin
+          out_half = 0;
+          if (!model.command_open) begin
+            fail($sformatf("frame %h %h left the ring with no command outstanding", out_header, ring_out_data));
+          end else begin
+            message = model.command_response(out_header, ring_out_data, now,
+                                             core_reset_may(command_taken_time, now),
+                                             core_reset_must(command_taken_time, now));
+            if (message != "") fail(message);
+            if (trace) $display("%0.3f ring response %0d: %h %h", now, commands_done, out_header, ring_out_data);
+            response_headers[commands_done] = out_header;
+            response_data[commands_done] = ring_out_data;
+            commands_done++;
+            command_response_time = now;
+            ring_stuck = 0;
+          end
+        end
+      end else if (out_half && ring_rst_n && ring_rise_edges > 1) begin
+        fail("ring_out_valid fell between the words of a frame");
+      end
+
+      // one command at a time
+      if (ring_in_ready === 1'b1 && model.command_open)
+        fail("ring_in_ready high while a command is outstanding");
+
+      // words taken
+      if (ring_in_valid && ring_in_ready === 1'b1) begin
+        if (host_phase == 0) begin
+          host_phase = 1;
+        end else begin
+          host_phase = 0;
+          model.command_start(host_queue[0].header, host_queue[0].data, now);
+          command_log[commands_sent] = host_queue[0].header;
+          if (trace) $display("%0.3f ring command %0d: %h %h", now, commands_sent, host_queue[0].header, host_queue[0].data);
+          command_taken_time = now;
+          void'(host_queue.pop_front());
+          commands_sent++;
+          ring_stuck = 0;
+        end
+      end
+
+      if (model.command_open && ring_rst_n) begin
+        ring_stuck++;
+        if (ring_stuck > 2000) fail($sformatf("no response to ring command %h", model.command_header));
+      end
+    end
+
+    // drive the ring input, data word right after its header
+    if (host_queue.size() > 0 && (host_phase == 1 || !chance(2, host_gap_percent))) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= host_phase == 1 ? host_queue[0].data : host_queue[0].header;
+    end else begin
+      ring_in_valid <= 1'b0;
+    end
+  end
+
+  // ring commands
+
+  function automatic int ring_send(logic [31:0] header, logic [31:0] data);
+    frame_t frame;
+    frame.header = header;
+    frame.data = data;
+    host_queue.push_back(frame);
+    return commands_queued++;
+  endfunction
+
+  task automatic ring_wait(int index);
+    while (commands_done <= index) @(negedge ring_clk);
+  endtask
+
+  task automatic ring_idle();
+    while (host_queue.size() > 0 || model.command_open || host_phase != 0) @(negedge ring_clk);
+  endtask
+
+  bit written[ENTRY_IDS];
+
+  // reuse asks the ring to be idle first, so that the staging register is known
+  task automatic write_egress(int neighbor, logic [63:0] record, bit reuse_low = 0);
+    if (reuse_low) ring_idle();
+    if (!reuse_low || !model.staging_known[0] || model.staging[0] !== record[31:0])
+      void'(ring_send(ring_header(1, 0, 1, neighbor, 0, 0), record[31:0]));
+    void'(ring_send(ring_header(1, 0, 1, neighbor, 1, 0), record[63:32]));
+    written[EGRESS_BASE + 2 * neighbor] = 1;
+    written[EGRESS_BASE + 2 * neighbor + 1] = 1;
+  endtask
+
+  // lower chunks that the staging register already holds are skipped when reuse is asked for
+  task automatic write_reach(int set, logic [255:0] word, bit reuse = 0);
+    if (reuse) ring_idle();
+    for (int c = 0; c < 7; c++)
+      if (!reuse || !model.staging_known[c] || model.staging[c] !== word[32*c +: 32])
+        void'(ring_send(ring_header(1, 0, 0, set, c, 0), word[32*c +: 32]));
+    void'(ring_send(ring_header(1, 0, 0, set, 7, 0), word[255:224]));
+    for (int c = 0; c < 8; c++) written[REACH_BASE + set * 8 + c] = 1;
+  endtask
+
+  task automatic write_entry(int slice, int set, int bit_index, logic [31:0] candidates, int count);
+    void'(ring_send(ring_header(1, slice + 1, 0, set * 64 + bit_index, 0, count), candidates));
+    written[bit_entry(slice, set, bit_index)] = 1;
+  endtask
+
+  function automatic logic [31:0] read_header(int id);
+    if (id < EGRESS_BASE) return ring_header(0, 0, 0, (id - REACH_BASE) / 8, (id - REACH_BASE) % 8, 0);
+    if (id < BIT_BASE) return ring_header(0, 0, 1, (id - EGRESS_BASE) / 2, (id - EGRESS_BASE) % 2, 0);
+    return ring_header(0, (id - BIT_BASE) / 2048 + 1, 0, (id - BIT_BASE) % 2048, 0, 0);
+  endfunction
+
+  // a written entry in [first, last], since a read of an unwritten one returns unknown data
+  function automatic int pick_written(int first, int last);
+    int id;
+    for (int tries = 0; tries < 100000; tries++) begin
+      id = first + below(0, last - first + 1);
+      if (written[id]) return id;
+    end
+    return first;
+  endfunction
+
+  task automatic read_entry(int id);
+    void'(ring_send(read_header(id), 32'h0));
+  endtask
+
+  task automatic read_back_written();
+    for (int id = 0; id < ENTRY_IDS; id++) if (written[id]) read_entry(id);
+    ring_idle();
+  endtask
+
+  // packets
+
+  function automatic void offer(logic [255:0] bitstring, int set, logic [19:0] entropy);
+    packet_t packet;
+    packet.bitstring = bitstring;
+    packet.set = 5'(set);
+    packet.entropy = entropy;
+    packet.handle = 16'(handle_next);
+    handle_next++;
+    offers.push_back(packet);
+  endfunction
+
+  task automatic drain(int limit_cycles = 200000);
+    int waited;
+    waited = 0;
+    while (offers.size() > 0 || model.flights.size() > 0) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit_cycles) fail("packets did not drain");
+    end
+  endtask
+
+  task automatic core_cycles(int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  // background traffic over the listed sets
+  bit traffic_on = 0;
+  int traffic_sets[$];
+  int traffic_density = 20;
+  int traffic_density_min = 0;
+  int traffic_drop_percent = 0;
+  int traffic_sent = 0;
+  int traffic_limit = 0;
+
+  task automatic traffic_loop();
+    forever begin
+      @(negedge core_clk);
+      if (traffic_on && offers.size() < 2 && traffic_sets.size() > 0 &&
+          (traffic_limit == 0 || traffic_sent < traffic_limit)) begin
+        int set;
+        int density;
+        logic [255:0] bits;
+        set = traffic_sets[below(3, traffic_sets.size())];
+        if (!model.reach_usable(set, $realtime / 1ns)) continue;
+        density = traffic_density_min + below(3, traffic_density * 2 + 1);
+        bits = draw_bits(3, density);
+        if (chance(3, traffic_drop_percent)) bits = bits & ~model.reach_value(set, $realtime / 1ns);
+        offer(bits, set, 20'(draw(3)));
+        traffic_sent++;
+      end
+    end
+  endtask
+
+  // resets
+
+  function automatic real edge_distance(real t, real last_edge, real period);
+    real phase;
+    phase = t - last_edge;
+    while (phase >= period) phase -= period;
+    while (phase < 0.0) phase += period;
+    return phase < period - phase ? phase : period - phase;
+  endfunction
+
+  // delay from now to the first time at which t and t + length both keep off every clock edge
+  function automatic real clear_delay(real length);
+    real now;
+    real t;
+    now = $realtime / 1ns;
+    for (int i = 0; i < 400; i++) begin
+      t = now + 0.05 * i;
+      if (edge_distance(t, core_edge_time, core_period) > 0.12 && edge_distance(t, ring_edge_time, ring_period) > 0.12 &&
+          edge_distance(t + length, core_edge_time, core_period) > 0.12 &&
+          edge_distance(t + length, ring_edge_time, ring_period) > 0.12)
+        return t - now;
+    end
+    return 0.0;
+  endfunction
+
+  real minimum_reset;
+
+  // asserts the chosen resets for length ns, with both edges off the clock edges
+  task automatic pulse_reset(bit core, bit ring, real length);
+    #(clear_delay(length) * 1ns);
+    if (core) core_rst_n = 1'b0;
+    if (ring) ring_rst_n = 1'b0;
+    #(length * 1ns);
+    if (core) core_rst_n = 1'b1;
+    if (ring) ring_rst_n = 1'b1;
+  endtask
+
+  // both resets, overlapping, each at its own length and start
+  task automatic pulse_overlapping(real core_start, real core_length, real ring_start, real ring_length);
+    fork
+      begin
+        #(core_start * 1ns);
+        pulse_reset(1, 0, core_length);
+      end
+      begin
+        #(ring_start * 1ns);
+        pulse_reset(0, 1, ring_length);
+      end
+    join
+  endtask
+
+  // configuration shapes
+
+  int pool[$];
+
+  function automatic void choose_pool(int count);
+    bit taken[256];
+    int neighbor;
+    pool.delete();
+    while (pool.size() < count) begin
+      neighbor = below(0, 256);
+      if (!taken[neighbor]) begin
+        taken[neighbor] = 1;
+        pool.push_back(neighbor);
+      end
+    end
+  endfunction
+
+  task automatic config_pool();
+    foreach (pool[i]) write_egress(pool[i], draw64(0), chance(0, 30));
+    ring_idle();
+  endtask
+
+  function automatic logic [31:0] random_candidates();
+    logic [31:0] candidates;
+    for (int k = 0; k < 4; k++) candidates[8*k +: 8] = 8'(pool[below(0, pool.size())]);
+    return candidates;
+  endfunction
+
+  // sparse random entries over the pool, then the set's mask covering exactly them
+  task automatic config_random_set(int set, int per_slice);
+    logic [255:0] mask;
+    int bit_index;
+    mask = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int n = 0; n < per_slice; n++) begin
+        bit_index = below(0, 64);
+        if (mask[64 * slice + bit_index]) continue;
+        mask[64 * slice + bit_index] = 1'b1;
+        write_entry(slice, set, bit_index, random_candidates(), below(0, 4));
+      end
+    end
+    ring_idle();
+    write_reach(set, mask, 1);
+    ring_idle();
+  endtask
+
+  bit set_used[32];
+
+  function automatic int pick_set();
+    int set;
+    do set = below(0, 32); while (set_used[set]);
+    set_used[set] = 1;
+    return set;
+  endfunction
+
+  // tests
+
+  task automatic passed(string check);
+    if (!failed) $display("check %s:%s passed at %0.1f ns", test_name, check, $realtime / 1ns);
+  endtask
+
+  task automatic start_reset();
+    minimum_reset = real'(MIN_RESET_RING_PERIODS) * ring_period;
+    core_fall_times.push_back(0.0);
+    #(minimum_reset * 1ns);
+    #(clear_delay(0.0) * 1ns);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    core_cycles(20);
+  endtask
+
+  task automatic finish_test();
+    drain();
+    ring_idle();
+    core_cycles(50);
+    if (model.flights.size() != 0) fail("packets still outstanding at the end");
+    if (commands_done != commands_queued) fail("ring commands without a response at the end");
+    $display("packets %0d accepted, %0d returned, %0d discarded by core resets; %0d transfers, %0d drops",
+             packets_accepted, packets_returned, packets_discarded, replicas_seen, drops_seen);
+    $display("ring commands %0d sent, %0d answered or lost, %0d lost to ring resets; resets: %0d core, %0d ring",
+             commands_sent, commands_done, commands_lost, core_resets, ring_resets);
+    if (packets_accepted != packets_returned + packets_discarded) fail("handles lost or duplicated");
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // conflict-free workload, at most eight replicas, rp_ready high
+
+  task automatic test_workload();
+    int sets[2];
+    int groups[2][8][2];
+    int counts[2][8];
+    logic [255:0] mask[2];
+    logic [31:0] candidates;
+    bit needed[256];
+    int bit_index;
+    int warm;
+    real start_ns;
+    int idle_latency;
+
+    // lane l of every step serves neighbors of bank l, and one neighbor per lane and hash
+    for (int s = 0; s < 2; s++) begin
+      sets[s] = pick_set();
+      mask[s] = '0;
+      for (int l = 0; l < 8; l++) begin
+        counts[s][l] = below(0, 2);
+        groups[s][l][0] = below(0, 32);
+        do groups[s][l][1] = below(0, 32); while (groups[s][l][1] == groups[s][l][0]);
+        for (int k = 0; k <= counts[s][l]; k++) needed[8 * groups[s][l][k] + l] = 1;
+      end
+    end
+    for (int n = 0; n < 256; n++) if (needed[n]) write_egress(n, draw64(0), chance(0, 40));
+    ring_idle();
+
+    for (int s = 0; s < 2; s++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int l = 0; l < 8; l++) begin
+          for (int k = 0; k < 4; k++) candidates[8*k +: 8] = 8'(8 * groups[s][l][k % 2] + l);
+          for (int j = 0; j < 2; j++) begin
+            bit_index = 8 * ((l + slice + 4 * j) % 8) + l;
+            write_entry(slice, sets[s], bit_index, candidates, counts[s][l]);
+            mask[s][64 * slice + bit_index] = 1'b1;
+          end
+        end
+      end
+    end
+    ring_idle();
+    write_reach(sets[0], mask[0], 1);
+    write_reach(sets[1], mask[1], 1);
+    ring_idle();
+    core_cycles(20);
+
+    // the latency limit holds for packets that find the engine idle
+    idle_latency = 0;
+    for (int i = 0; i < 16; i++) begin
+      offer(i % 4 == 0 ? mask[i % 2] : draw_bits(3, 50), sets[i % 2], 20'(draw(3)));
+      drain();
+      if (latency_last > idle_latency) idle_latency = latency_last;
+      core_cycles(10 + below(0, 8));
+    end
+    passed("idle_latency");
+    measuring = 1;
+
+    // sustained stream
+    accept_cycles.delete();
+    start_ns = $realtime / 1ns;
+    traffic_sets.delete();
+    traffic_sets.push_back(sets[0]);
+    traffic_sets.push_back(sets[1]);
+    traffic_density = 20;
+    traffic_density_min = 20;
+    traffic_limit = 640;
+    traffic_sent = 0;
+    traffic_on = 1;
+    while (traffic_sent < traffic_limit) core_cycles(16);
+    drain();
+    traffic_on = 0;
+    measuring = 0;
+    passed("sustained");
+
+    warm = 32;
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", $realtime / 1ns);
+    $display("FIGURE loaded_first_replica_latency %0d", latency_max);
+    $display("FIGURE cycles_per_bitstring %0.2f",
+             real'(accept_cycles[accept_cycles.size() - 1] - accept_cycles[warm]) /
+             real'(accept_cycles.size() - 1 - warm));
+    $display("FIGURE first_replica_latency %0d", idle_latency);
+  endtask
+
+  // conflicts and replays, with merges
+
+  task automatic test_conflicts();
+    int sets[3];
+    int dense;
+    int directed;
+    int slice;
+    int bank;
+    int same_bank[8];
+    logic [255:0] mask;
+    logic [31:0] candidates;
+
+    choose_pool(40);
+    config_pool();
+    for (int s = 0; s < 3; s++) begin
+      sets[s] = pick_set();
+      config_random_set(sets[s], 24);
+    end
+
+    // neighbors of one bank, for replays
+    bank = below(0, 8);
+    for (int j = 0; j < 8; j++) begin
+      same_bank[j] = 8 * (4 * j + below(0, 4)) + bank;
+      write_egress(same_bank[j], draw64(0));
+    end
+    ring_idle();
+
+    // every slice dense with neighbors of one bank
+    dense = pick_set();
+    mask = '0;
+    for (int s = 0; s < 4; s++) begin
+      for (int n = 0; n < 20; n++) begin
+        int position;
+        position = below(0, 64);
+        for (int k = 0; k < 4; k++) candidates[8*k +: 8] = 8'(same_bank[below(0, 6)]);
+        write_entry(s, dense, position, candidates, below(0, 4));
+        mask[64 * s + position] = 1'b1;
+      end
+    end
+    ring_idle();
+    write_reach(dense, mask, 1);
+
+    // directed steps in one slice (eight-way replay, full merge, pairs, three-way mix)
+    directed = pick_set();
+    slice = below(0, 4);
+    mask = '0;
+    for (int l = 0; l < 8; l++) begin
+      write_entry(slice, directed, 8 + l, {4{8'(same_bank[l])}}, 0);
+      write_entry(slice, directed, 24 + l, {4{8'(same_bank[2])}}, 0);
+      write_entry(slice, directed, 40 + l, {4{8'(same_bank[(l / 2) % 3])}}, 0);
+      write_entry(slice, directed, 48 + l, {4{8'(same_bank[below(0, 3) + 3])}}, 0);
+      mask[64 * slice + 8 + l] = 1'b1;
+      mask[64 * slice + 24 + l] = 1'b1;
+      mask[64 * slice + 40 + l] = 1'b1;
+      mask[64 * slice + 48 + l] = 1'b1;
+    end
+    write_entry((slice + 1) % 4, directed, 5, {4{8'(pool[0])}}, 0);
+    mask[64 * ((slice + 1) % 4) + 5] = 1'b1;
+    ring_idle();
+    write_reach(directed, mask, 1);
+    ring_idle();
+
+    for (int i = 0; i < 6; i++) offer('1, directed, 20'(draw(0)));
+    drain();
+    passed("directed_steps");
+    for (int i = 0; i < 6; i++) offer(draw_bits(0, 70), dense, 20'(draw(0)));
+    drain();
+    passed("dense_banks");
+
+    // mixed traffic
+    rp_ready_percent = 90;
+    traffic_sets.delete();
+    foreach (sets[s]) traffic_sets.push_back(sets[s]);
+    traffic_sets.push_back(dense);
+    traffic_sets.push_back(directed);
+    traffic_density = 30;
+    traffic_limit = 260;
+    traffic_sent = 0;
+    traffic_on = 1;
+    while (traffic_sent < traffic_limit) core_cycles(32);
+    drain();
+    traffic_on = 0;
+    passed("mixed");
+  endtask
+
+  // back pressure, large packets, the 24-replica buffer case
+
+  task automatic test_backpressure();
+    int wide;
+    int folded;
+    logic [31:0] low;
+    logic [255:0] mask;
+    logic [255:0] first;
+    logic [255:0] third;
+    int position;
+
+    // every bit its own neighbor, records sharing one low word through the staging register
+    wide = pick_set();
+    low = draw(0);
+    for (int n = 0; n < 256; n++) write_egress(n, {draw(0), low}, 1);
+    ring_idle();
+    for (int i = 0; i < 256; i++) write_entry(i / 64, wide, i % 64, {4{8'(i)}}, 0);
+    ring_idle();
+    write_reach(wide, '1, 1);
+
+    // positions 0 to 31 of each slice fold onto neighbors 0 to 31
+    folded = pick_set();
+    mask = '0;
+    for (int s = 0; s < 4; s++) begin
+      for (int p = 0; p < 32; p++) begin
+        write_entry(s, folded, p, {4{8'(p)}}, 0);
+        mask[64 * s + p] = 1'b1;
+      end
+    end
+    ring_idle();
+    write_reach(folded, mask, 1);
+    ring_idle();
+
+    // full packets
+    offer('1, wide, 20'(draw(0)));
+    offer('1, wide, 20'(draw(0)));
+    offer('1, folded, 20'(draw(0)));
+    drain();
+    passed("full_packets");
+
+    // a 24-replica packet holds its buffer, and the packet after next reuses it at the same neighbors
+    for (int round = 0; round < 6; round++) begin
+      first = '0;
+      while ($countones(first) < (round % 2 == 0 ? 24 : 8)) first[below(0, 32)] = 1'b1;
+      third = '0;
+      for (int p = 0; p < 32; p++) if (first[p] || chance(0, 20)) third[64 * (1 + below(0, 3)) + p] = 1'b1;
+      if (round >= 2) third[below(0, 32)] = 1'b1;
+      offer(first, wide, 20'(draw(0)));
+      offer(256'(1) << (200 + round), wide, 20'(draw(0)));
+      offer(third, folded, 20'(draw(0)));
+      offer(draw_bits(0, 30), folded, 20'(draw(0)));
+      if (round >= 4) begin
+        while (model.flights.size() == 0) @(negedge core_clk);
+        core_cycles(20 + below(0, 10));
+        rp_hold_low = 1;
+        core_cycles(100 + below(0, 100));
+        rp_hold_low = 0;
+      end
+      drain();
+    end
+    passed("buffer_reuse");
+
+    // random sizes under random and long stalls
+    rp_ready_percent = 70;
+    stall_percent = 2;
+    stall_max = 400;
+    offer_gap_percent = 10;
+    traffic_sets.delete();
+    traffic_sets.push_back(wide);
+    traffic_sets.push_back(folded);
+    traffic_density = 50;
+    traffic_limit = 110;
+    traffic_sent = 0;
+    traffic_on = 1;
+    while (traffic_sent < traffic_limit) core_cycles(64);
+    drain(400000);
+    traffic_on = 0;
+    passed("stalls");
+  endtask
+
+  // configuration in traffic
+
+  task automatic config_rewrite_entry(int set);
+    int slice;
+    int position;
+    slice = below(0, 4);
+    position = below(0, 64);
+    write_entry(slice, set, position, random_candidates(), below(0, 4));
+  endtask
+
+  function automatic logic [255:0] usable_bits(int set);
+    logic [255:0] bits;
+    real now;
+    now = $realtime / 1ns;
+    for (int i = 0; i < 256; i++) bits[i] = model.entry_usable(i / 64, set, i % 64, now);
+    return bits;
+  endfunction
+
+  task automatic config_bad_command();
+    case (below(0, 6))
+      0: void'(ring_send(ring_header(chance(0, 50), 1 + below(0, 4), 1, below(0, 2048), 0, below(0, 4)), draw(0)));
+      1: void'(ring_send(ring_header(chance(0, 50), 1 + below(0, 4), 0, below(0, 2048), 1 + below(0, 7), 0), draw(0)));
+      2: void'(ring_send(ring_header(chance(0, 50), 0, 0, 32 + below(0, 2016), below(0, 8), 0), draw(0)));
+      3: void'(ring_send(ring_header(chance(0, 50), 0, 1, 256 + below(0, 1792), below(0, 2), 0), draw(0)));
+      4: void'(ring_send(ring_header(chance(0, 50), 0, 1, below(0, 256), 2 + below(0, 6), 0), draw(0)));
+      default: void'(ring_send(ring_header(chance(0, 50), 5 + below(0, 3), chance(0, 50), below(0, 2048), below(0, 8),
+                                           below(0, 4)), draw(0)));
+    endcase
+  endtask
+
+  task automatic config_random_op(int sets[$]);
+    int set;
+    int id;
+    set = sets[below(0, sets.size())];
+    case (below(0, 10))
+      0, 1: config_rewrite_entry(set);
+      2: write_reach(set, usable_bits(set) & draw_bits(0, 60), chance(0, 50));
+      3: write_egress(pool[below(0, pool.size())], draw64(0), chance(0, 50));
+      4, 5, 6: begin
+        read_entry(pick_written(0, ENTRY_IDS - 1));
+      end
+      7: config_bad_command();
+      8: for (int i = 0; i < 4; i++) read_entry(REACH_BASE + set * 8 + below(0, 8));
+      default: begin
+        id = EGRESS_BASE + 2 * pool[below(0, pool.size())];
+        read_entry(id);
+        read_entry(id + 1);
+      end
+    endcase
+  endtask
+
+  task automatic test_config();
+    int sets[$];
+    choose_pool(48);
+    config_pool();
+    for (int s = 0; s < 3; s++) begin
+      sets.push_back(pick_set());
+      config_random_set(sets[s], 16);
+    end
+
+    // commands queue back to back, so ring_in_ready alone spaces them
+    rp_ready_percent = 85;
+    offer_gap_percent = 10;
+    traffic_sets = sets;
+    traffic_density = 20;
+    traffic_on = 1;
+    for (int op = 0; op < 320; op++) begin
+      config_random_op(sets);
+      while (host_queue.size() > 2) @(negedge ring_clk);
+    end
+    ring_idle();
+    traffic_on = 0;
+    drain();
+    passed("writes_in_traffic");
+
+    // every chunk and entry written, read back
+    read_back_written();
+    passed("read_back");
+  endtask
+
+  // drops
+
+  task automatic test_drops();
+    int normal;
+    int empty;
+    logic [255:0] mask;
+    choose_pool(24);
+    config_pool();
+    normal = pick_set();
+    config_random_set(normal, 12);
+    empty = pick_set();
+    write_reach(empty, '0, 1);
+    ring_idle();
+    mask = model.reach_value(normal, $realtime / 1ns);
+
+    // a drop followed by two packets
+    for (int i = 0; i < 6; i++) begin
+      case (i % 3)
+        0: offer(draw_bits(0, 50), empty, 20'(draw(0)));
+        1: offer(draw_bits(0, 50) & ~mask, normal, 20'(draw(0)));
+        default: offer('0, normal, 20'(draw(0)));
+      endcase
+      offer(draw_bits(0, 30) | mask & (256'(1) << below(0, 256)), normal, 20'(draw(0)));
+      offer(mask, normal, 20'(draw(0)));
+      drain();
+    end
+    passed("drop_then_two");
+
+    // drops back to back
+    for (int i = 0; i < 16; i++) offer(i % 2 ? draw_bits(0, 50) & ~mask : draw_bits(0, 50), i % 2 ? normal : empty,
+                                       20'(draw(0)));
+    drain();
+    passed("back_to_back");
+
+    // alternating, then random with stalls
+    for (int i = 0; i < 20; i++) offer(i % 2 ? mask : '0, normal, 20'(draw(0)));
+    drain();
+    passed("alternating");
+    rp_ready_percent = 75;
+    stall_percent = 1;
+    stall_max = 60;
+    traffic_sets.delete();
+    traffic_sets.push_back(normal);
+    traffic_sets.push_back(empty);
+    traffic_drop_percent = 40;
+    traffic_density = 20;
+    traffic_limit = 400;
+    traffic_sent = 0;
+    traffic_on = 1;
+    while (traffic_sent < traffic_limit) core_cycles(32);
+    drain();
+    traffic_on = 0;
+    passed("mixed");
+  endtask
+
+  // reads and rewrites that keep a command in the ring
+  bit chatter_on = 0;
+  int chatter_sets[$];
+
+  task automatic chatter_loop();
+    int id;
+    forever begin
+      @(negedge ring_clk);
+      if (chatter_on && host_queue.size() == 0 && ring_rst_n) begin
+        case (below(2, 4))
+          0: write_entry(below(2, 4), chatter_sets[below(2, chatter_sets.size())], below(2, 64), random_candidates(),
+                         below(2, 4));
+          1: write_egress(pool[below(2, pool.size())], draw64(2), chance(2, 50));
+          default: begin
+            read_entry(pick_written(0, ENTRY_IDS - 1));
+          end
+        endcase
+      end
+    end
+  endtask
+
+  // keeps a packet and a ring word waiting, so both are offered in the first cycle after a reset
+  task automatic queue_accesses();
+    if (offers.size() == 0) offer(draw_bits(0, 20), traffic_sets[0], 20'(draw(0)));
+    if (host_queue.size() == 0) read_entry(REACH_BASE + traffic_sets[0] * 8 + below(0, 8));
+  endtask
+
+  task automatic reset_in_traffic(bit core, bit ring, real length);
+    core_cycles(200 + below(0, 400));
+    queue_accesses();
+    pulse_reset(core, ring, length);
+    core_cycles(30);
+  endtask
+
+  task automatic test_resets();
+    int sets[$];
+    real length;
+    choose_pool(32);
+    config_pool();
+    for (int s = 0; s < 3; s++) begin
+      sets.push_back(pick_set());
+      config_random_set(sets[s], 10);
+    end
+
+    rp_ready_percent = 85;
+    traffic_sets = sets;
+    chatter_sets = sets;
+    traffic_density = 25;
+    traffic_on = 1;
+    chatter_on = 1;
+
+    // each reset alone at the minimum length, then every written entry read back
+    reset_in_traffic(1, 0, minimum_reset);
+    chatter_on = 0;
+    read_back_written();
+    passed("core_alone");
+    chatter_on = 1;
+    reset_in_traffic(0, 1, minimum_reset);
+    chatter_on = 0;
+    read_back_written();
+    passed("ring_alone");
+    chatter_on = 1;
+
+    // both at once, and overlapping either way round
+    reset_in_traffic(1, 1, minimum_reset);
+    core_cycles(300);
+    queue_accesses();
+    pulse_overlapping(0.0, minimum_reset, 37.0, minimum_reset);
+    core_cycles(300);
+    queue_accesses();
+    pulse_overlapping(53.0, minimum_reset, 0.0, minimum_reset);
+    passed("both");
+
+    // longer and random ones
+    for (int i = 0; i < 10; i++) begin
+      length = minimum_reset * (1.0 + real'(below(0, 200)) / 100.0);
+      case (below(0, 3))
+        0: reset_in_traffic(1, 0, length);
+        1: reset_in_traffic(0, 1, length);
+        default: reset_in_traffic(1, 1, length);
+      endcase
+    end
+
+    chatter_on = 0;
+    ring_idle();
+    traffic_on = 0;
+    drain();
+    read_back_written();
+    passed("random_lengths");
+  endtask
+
+  // resets swept over a ring command, each kind in each ring cycle of the command
+
+  task automatic test_reset_sweep();
+    int set;
+    int steps;
+    int index;
+    int id;
+    real target;
+    real duration;
+    logic [255:0] mask;
+
+    choose_pool(16);
+    config_pool();
+    set = pick_set();
+    config_random_set(set, 8);
+    mask = model.reach_value(set, $realtime / 1ns);
+    traffic_sets.push_back(set);
+    traffic_density = 10;
+    traffic_on = 1;
+
+    index = ring_send(read_header(pick_written(bit_entry(3, set, 0), bit_entry(3, set, 63))), 32'h0);
+    ring_wait(index);
+    duration = command_response_time - command_taken_time;
+    steps = int'(duration / ring_period) + 3;
+    $display("a command to slice 3 takes %0.1f ns; sweeping %0d ring cycles", duration, steps);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k < steps; k++) begin
+        case ((k + kind) % 4)
+          0: begin
+            id = bit_entry(3, set, below(0, 64));
+            write_entry(3, set, id % 64, random_candidates(), below(0, 4));
+          end
+          1: begin
+            id = pick_written(bit_entry(0, set, 0), bit_entry(3, set, 63));
+            read_entry(id);
+          end
+          2: begin
+            id = REACH_BASE + set * 8 + 7;
+            write_reach(set, mask, 1);
+          end
+          default: begin
+            id = EGRESS_BASE + 2 * pool[below(0, pool.size())] + 1;
+            write_egress((id - EGRESS_BASE) / 2, draw64(0), 1);
+          end
+        endcase
+        index = commands_queued - 1;
+        while (commands_sent <= index) @(negedge core_clk);
+        target = command_taken_time + (real'(k) + real'((k * 7 + kind * 3) % 10) / 10.0) * ring_period;
+        if (target > $realtime / 1ns) #((target - $realtime / 1ns) * 1ns);
+        queue_accesses();
+        pulse_reset(kind != 1, kind != 0, minimum_reset);
+        ring_idle();
+        read_entry(id);
+        ring_idle();
+        core_cycles(20);
+      end
+      passed(kind == 0 ? "core_sweep" : kind == 1 ? "ring_sweep" : "both_sweep");
+    end
+    traffic_on = 0;
+  endtask
+
+  // ring read-back of all 2048 entries of one slice, across a core and a ring reset
+
+  task automatic test_readback();
+    int slice;
+    int sets[$];
+    logic [255:0] mask;
+    choose_pool(32);
+    config_pool();
+    slice = below(0, 4);
+    for (int a = 0; a < 2048; a++) write_entry(slice, a / 64, a % 64, random_candidates(), below(0, 4));
+    ring_idle();
+    for (int s = 0; s < 4; s++) begin
+      sets.push_back(pick_set());
+      mask = '0;
+      mask[64 * slice +: 64] = {draw(0), draw(0)};
+      write_reach(sets[s], mask, 1);
+    end
+    ring_idle();
+
+    traffic_sets = sets;
+    traffic_density = 30;
+    rp_ready_percent = 90;
+    traffic_on = 1;
+    reset_in_traffic(1, 0, minimum_reset);
+    for (int a = 0; a < 40; a++) read_entry(bit_entry(slice, below(0, 32), below(0, 64)));
+    while (commands_done < commands_queued - 20) @(negedge ring_clk);
+    reset_in_traffic(0, 1, minimum_reset);
+    ring_idle();
+    traffic_on = 0;
+    drain();
+
+    for (int a = 0; a < 2048; a++) read_entry(bit_entry(slice, a / 64, a % 64));
+    ring_idle();
+    passed("full_slice");
+  endtask
+
+  // design review cases
+
+  task automatic review_shared_neighbor();
+    int set;
+    int groups[8];
+    logic [255:0] mask;
+    logic [255:0] low;
+    logic [255:0] high;
+    set = pick_set();
+    mask = '0;
+    for (int l = 0; l < 8; l++) begin
+      groups[l] = below(0, 32);
+      write_egress(8 * groups[l] + l, draw64(0));
+    end
+    ring_idle();
+    for (int s = 0; s < 4; s++) begin
+      for (int l = 0; l < 8; l++) begin
+        write_entry(s, set, 8 * (s + 2) + l, {4{8'(8 * groups[l] + l)}}, 0);
+        mask[64 * s + 8 * (s + 2) + l] = 1'b1;
+      end
+    end
+    ring_idle();
+    write_reach(set, mask, 1);
+    ring_idle();
+
+    // packet k serves eight neighbors from slices 0 and 1, k+2 shares some of them from slices 2 and 3
+    for (int round = 0; round < 4; round++) begin
+      low = mask & {128'h0, {128{1'b1}}};
+      high = mask & {{128{1'b1}}, 128'h0} & draw_bits(0, 40);
+      offer(low, set, 20'(draw(0)));
+      offer(mask & draw_bits(0, 15), set, 20'(draw(0)));
+      offer(high | (256'(1) << (64 * 2 + 32 + below(0, 8))), set, 20'(draw(0)));
+      offer(low & draw_bits(0, 50), set, 20'(draw(0)));
+      drain();
+    end
+  endtask
+
+  task automatic review_late_lowest();
+    int first;
+    int single;
+    int late;
+    logic [255:0] mask;
+    first = pick_set();
+    single = pick_set();
+    late = pick_set();
+    for (int n = 8; n < 28; n++) write_egress(n, draw64(0));
+    write_egress(100, draw64(0));
+    ring_idle();
+
+    // packet 0 with twenty neighbors, 8 to 27, conflict-free
+    mask = '0;
+    for (int i = 0; i < 20; i++) begin
+      write_entry(i / 8, first, i % 8, {4{8'(8 + i)}}, 0);
+      mask[64 * (i / 8) + i % 8] = 1'b1;
+    end
+    write_reach(first, mask, 1);
+
+    // packet 1 with one neighbor
+    write_entry(3, single, 0, {4{8'd100}}, 0);
+    write_reach(single, 256'(1) << 192, 1);
+
+    // packet 2, whose slice 0 bits are in steps 4 to 7 and whose lowest neighbor (8) is in step 7
+    mask = '0;
+    write_entry(0, late, 8 * 7 + 0, {4{8'd8}}, 0);
+    write_entry(0, late, 8 * 4 + 1, {4{8'd9}}, 0);
+    write_entry(0, late, 8 * 5 + 2, {4{8'd10}}, 0);
+    write_entry(0, late, 8 * 6 + 3, {4{8'd11}}, 0);
+    write_entry(0, late, 8 * 7 + 4, {4{8'd12}}, 0);
+    write_entry(1, late, 2, {4{8'd18}}, 0);
+    write_entry(2, late, 63, {4{8'd27}}, 0);
+    mask[56] = 1'b1;
+    mask[33] = 1'b1;
+    mask[42] = 1'b1;
+    mask[51] = 1'b1;
+    mask[60] = 1'b1;
+    mask[64 + 2] = 1'b1;
+    mask[128 + 63] = 1'b1;
+    ring_idle();
+    write_reach(late, mask, 1);
+    ring_idle();
+
+    for (int round = 0; round < 4; round++) begin
+      offer('1, first, 20'(draw(0)));
+      offer('1, single, 20'(draw(0)));
+      offer('1, late, 20'(draw(0)));
+      if (round == 3) begin
+        while (model.flights.size() == 0) @(negedge core_clk);
+        core_cycles(25);
+        rp_hold_low = 1;
+        core_cycles(60);
+        rp_hold_low = 0;
+      end
+      drain();
+    end
+  endtask
+
+  task automatic review_dense_slice();
+    int dense[4];
+    logic [255:0] mask;
+    for (int n = 0; n < 68; n++) write_egress(n, draw64(0));
+    ring_idle();
+
+    // in slice d every step sends its eight lanes to eight neighbors of one bank
+    for (int d = 0; d < 4; d++) begin
+      dense[d] = pick_set();
+      mask = '0;
+      for (int t = 0; t < 8; t++) begin
+        for (int l = 0; l < 8; l++) begin
+          write_entry(d, dense[d], 8 * t + l, {4{8'(8 * l + t)}}, 0);
+          mask[64 * d + 8 * t + l] = 1'b1;
+        end
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (s == d) continue;
+        write_entry(s, dense[d], 17 + s, {4{8'(64 + s)}}, 0);
+        mask[64 * s + 17 + s] = 1'b1;
+      end
+      ring_idle();
+      write_reach(dense[d], mask, 1);
+    end
+    ring_idle();
+
+    for (int round = 0; round < 3; round++) begin
+      for (int d = 0; d < 4; d++) offer('1, dense[d], 20'(draw(0)));
+      for (int d = 3; d >= 0; d--) offer(draw_bits(0, 50), dense[d], 20'(draw(0)));
+      drain();
+    end
+  endtask
+
+  task automatic review_core_reset_command();
+    int index;
+    int id;
+    int set;
+
+    // a core reset while a slice command is in its crossing
+    set = pick_set();
+    for (int round = 0; round < 4; round++) begin
+      id = bit_entry(round, set, 5);
+      write_entry(round, set, 5, draw(0), below(0, 4));
+      index = commands_queued - 1;
+      while (commands_sent <= index) @(negedge ring_clk);
+      #((real'(round) * 7.3 + 5.0) * 1ns);
+      #(clear_delay(0.0) * 1ns);
+      core_rst_n = 1'b0;
+      ring_wait(index);
+      core_cycles(50);
+      #(clear_delay(0.0) * 1ns);
+      core_rst_n = 1'b1;
+      core_cycles(40);
+      read_entry(id);
+      ring_idle();
+    end
+
+    // commands that arrive while the core logic is in reset
+    #(clear_delay(0.0) * 1ns);
+    core_rst_n = 1'b0;
+    core_cycles(20);
+    read_entry(bit_entry(1, set, 5));
+    write_entry(2, set, 9, draw(0), 1);
+    void'(ring_send(ring_header(1, 0, 0, 3, 2, 0), draw(0)));
+    void'(ring_send(ring_header(0, 0, 1, 4, 0, 0), 32'h0));
+    void'(ring_send(ring_header(0, 6, 0, 4, 0, 0), 32'h5A5A5A5A));
+    void'(ring_send(ring_header(1, 2, 1, 4, 0, 0), 32'h0));
+    index = commands_queued - 1;
+    ring_wait(index);
+    for (int i = index - 5; i <= index; i++)
+      $display("command in core reset: %h -> %h %h", command_log[i], response_headers[i], response_data[i]);
+    #(clear_delay(0.0) * 1ns);
+    core_rst_n = 1'b1;
+    core_cycles(40);
+    read_entry(bit_entry(2, set, 9));
+    ring_idle();
+  endtask
+
+  task automatic review_ring_first_cycle();
+    int index;
+    for (int round = 0; round < 4; round++) begin
+      #(clear_delay(0.0) * 1ns);
+      ring_rst_n = 1'b0;
+      if (round == 3) core_rst_n = 1'b0;
+      #(minimum_reset * 1ns);
+      index = ring_send(read_header(pick_written(REACH_BASE, EGRESS_BASE - 1)), 32'h0);
+      #(clear_delay(0.0) * 1ns);
+      ring_rst_n = 1'b1;
+      core_rst_n = 1'b1;
+      ring_wait(index);
+      if (response_headers[index][31] !== 1'b1) fail("the command offered after the ring reset was not answered");
+      core_cycles(30);
+    end
+  endtask
+
+  task automatic test_review();
+    choose_pool(16);
+    config_pool();
+    review_shared_neighbor();
+    passed("shared_neighbor");
+    review_late_lowest();
+    passed("late_lowest");
+    review_dense_slice();
+    passed("dense_slice");
+    review_core_reset_command();
+    passed("core_reset_command");
+    review_ring_first_cycle();
+    passed("ring_first_cycle");
+  endtask
+
+  initial begin
+    model = new();
+    fork
+      traffic_loop();
+      chatter_loop();
+    join_none
+    #(0.002ns);
+    $display("test %s seed %0d core %0.3f ns ring %0.4f ns", test_name, seed, core_period, ring_period);
+    if (entropy_hash(20'h00000) != 16'hC0D1 || entropy_hash(20'h12345) != 16'hBC35 ||
+        entropy_hash(20'hFFFFF) != 16'hF1EF)
+      fail("reference hash disagrees with the hash examples");
+    start_reset();
+    case (test_name)
+      "workload": test_workload();
+      "conflicts": test_conflicts();
+      "backpressure": test_backpressure();
+      "config": test_config();
+      "drops": test_drops();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "readback": test_readback();
+      "review": test_review();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+  // watchdog
+  initial begin
+    #(4000000.0 * 1ns);
+    fail("watchdog: the test did not finish in 4 ms of simulated time");
+  end
+
+endmodule
