@@ -25,7 +25,7 @@ UTILIZATION = (52.0, 3.0, 65.0)
 SLICE_CHANNEL_MAX = 12.0
 TOP_MARGIN = 20.0
 TOP_WEST_STRIP = 70.0
-TOP_EAST_STRIP = 120.0
+TOP_EAST_STRIP = 100.0
 
 # where the pins of a macro lie once it is turned, for macros with all pins on their west edge
 PIN_EDGE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}

@@ -22,13 +22,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE)_slow.li
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE)_fast.lib
 export GDS_ALLOW_EMPTY = fake.*
 
-# floorplan: 2x2 slices with a 12 um channel, 20 um margins north and south, a 70 um ingress strip in the
-# west, and the rest of a 3:2 outline as the emission strip in the east
+# Floorplan: 2x2 slices with a 12 um channel and 20 um margins north and south set the height, the 3:2
+# outline the width. The ingress strip in the west is 70 um, and the emission strip in the east takes the
+# rest, 120 um for a 126 um slice.
 SLICE_SIDE := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(SLICE).lef 2>/dev/null)
 TOP_OUTLINE := $(shell awk -v side=$(SLICE_SIDE) 'BEGIN { \
-    height = 2 * side + 12 + 40; width = 70 + 2 * side + 12 + 120; \
-    if (width > 1.5 * height) height = width / 1.5; \
-    height = int(height / 0.54 + 0.999) * 0.54; printf "%.3f %.3f", 1.5 * height, height }')
+    height = int((2 * side + 12 + 40) / 0.54 + 0.999) * 0.54; printf "%.3f %.3f", 1.5 * height, height }')
 export DIE_AREA = 0 0 $(TOP_OUTLINE)
 export CORE_AREA = 1.08 1.08 $(shell awk -v w=$(word 1,$(TOP_OUTLINE)) -v h=$(word 2,$(TOP_OUTLINE)) 'BEGIN { printf "%.3f %.3f", w - 1.08, h - 1.08 }')
 export POST_FLOORPLAN_TCL = $(BFE_ROOT)/flow/common/scan_swap.tcl

@@ -56,16 +56,17 @@ foreach inst $slices column {0 1 1 0} row {0 0 1 1} {
         $core $site_width $row_height
 }
 
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+# the memories take the north ends of their strips and leave the middle of the west and east edges to the ports
 set reach_master [[lindex $reach 0] getMaster]
-place_fixed [lindex $reach 0] [$core xMin] [expr {$middle - [$reach_master getHeight] / 2}] MY \
+place_fixed [lindex $reach 0] [$core xMin] [expr {[$core yMax] - [$reach_master getHeight]}] MY \
     $core $site_width $row_height
 set record_master [[lindex $record 0] getMaster]
 place_fixed [lindex $record 0] [expr {[$core xMax] - [$record_master getWidth]}] \
-    [expr {$middle - [$record_master getHeight] / 2}] R0 $core $site_width $row_height
+    [expr {[$core yMax] - [$record_master getHeight]}] R0 $core $site_width $row_height
 
 # The rows are cut 2.16 um round every macro (MACRO_ROWS_HALO_X), which keeps the cells off the memories'
 # pin edges and the slices' pins; the halos say so to the placer.
 foreach inst [concat $slices $reach $record] {
     set_macro_halo -macro_name [$inst getName] -halo {2.16 1.08}
 }
+

@@ -38,8 +38,11 @@ foreach inst [$block getInsts] {
 set channel [lsort -unique -real $channel]
 set centre [expr {([lindex $channel 1] + [lindex $channel 2]) / 2}]
 
-set_io_pin_constraint -region left:* -pin_names [port_names $block {pr_*}]
-set_io_pin_constraint -region right:* -pin_names [port_names $block {rp_*}]
+# The parser and replica ports take the middle of their edges, next to the horizontal channel that carries the
+# issue traffic, which keeps the port registers and the replica queue together.
+set middle [expr {([$die yMin] + [$die yMax]) / 2 / $dbu}]
+set_io_pin_constraint -region left:[expr {$middle - 100}]-[expr {$middle + 100}] -pin_names [port_names $block {pr_*}]
+set_io_pin_constraint -region right:[expr {$middle - 80}]-[expr {$middle + 80}] -pin_names [port_names $block {rp_*}]
 set_io_pin_constraint -region top:* -pin_names [port_names $block {ring_*}]
 set_io_pin_constraint -region bottom:[expr {$centre - 20}]-[expr {$centre + 20}] \
     -pin_names [port_names $block {core_rst_n scan_*}]
