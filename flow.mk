@@ -20,6 +20,7 @@ KIT_VTS = L R
 KIT_SLOW_LIBS = $(foreach vt,$(KIT_VTS),$(foreach kind,AO INVBUF OA SEQ SIMPLE, \
     $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)VT_SS_nldm_*.lib*)))
 KIT_FAST_LIBS = $(subst _SS_,_FF_,$(KIT_SLOW_LIBS))
+KIT_TYPICAL_LIBS = $(subst _SS_,_TT_,$(KIT_SLOW_LIBS))
 KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(KIT_VTS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
@@ -29,6 +30,7 @@ MEMORIES_bfe_top = fakeram7_64x256 fakeram_256x64
 BLACKBOXES_bfe_top = bfe_slice
 MEMORY_LIBS = $(foreach name,$(MEMORIES_$(1)),$(KIT_DIR)/lib/NLDM/$(name).lib)
 SLICE_VIEWS = $(BUILD)/bfe_slice/abstract/bfe_slice
+SLICE_CORNERS = slow typical fast
 VIEWS_bfe_top = $(SLICE_VIEWS)_slow.lib
 RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
 
@@ -99,15 +101,19 @@ $(BUILD)/%/place/3_place.def: $(BUILD)/%/place.hash
 	    SDC=constraints/$*.sdc LIBS="$(KIT_SLOW_LIBS) $(call MEMORY_LIBS,$*) $(VIEWS_$*)" SIGNOFF_MODE=func SIGNOFF_CORNER=SS_aged)
 	@grep -A4 "^worst setup" $(@D)/timing_SS_aged.log
 
-# the slice's views for the top, one corner a session and without the SDC's port drivers
+# the slice's views for the top, one corner a session and without the SDC's port drivers; the slow view is
+# aged, so that the top times the slices as the slices time themselves
 $(BUILD)/bfe_slice/abstract.hash: $(BUILD)/bfe_slice/place/3_place.def FORCE
-	$(call content_hash,$(call RESULTS,bfe_slice)/3_place.odb constraints/bfe_slice.sdc flow/common/abstract.tcl,$(TOOL_VERSIONS))
+	$(call content_hash,$(call RESULTS,bfe_slice)/3_place.odb constraints/bfe_slice.sdc flow/common/abstract.tcl,$(TOOL_VERSIONS) $(SLICE_CORNERS))
 
 $(BUILD)/bfe_slice/abstract/bfe_slice.lef: $(BUILD)/bfe_slice/abstract.hash
 	@mkdir -p $(@D)
 	$(call pnr_script,flow/common/abstract.tcl,$(@D)/slow.log,DATABASE=$(call RESULTS,bfe_slice)/3_place.odb \
 	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_SLOW_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=slow \
 	    VIEW=$(SLICE_VIEWS)_slow.lib SIGNOFF_MODE=func SIGNOFF_CORNER=SS_aged TIMING_VIEW=1)
+	$(call pnr_script,flow/common/abstract.tcl,$(@D)/typical.log,DATABASE=$(call RESULTS,bfe_slice)/3_place.odb \
+	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_TYPICAL_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=typical \
+	    VIEW=$(SLICE_VIEWS)_typical.lib SIGNOFF_MODE=func SIGNOFF_CORNER=TT TIMING_VIEW=1)
 	$(call pnr_script,flow/common/abstract.tcl,$(@D)/fast.log,DATABASE=$(call RESULTS,bfe_slice)/3_place.odb \
 	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_FAST_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=fast \
 	    VIEW=$(SLICE_VIEWS)_fast.lib SIGNOFF_MODE=func SIGNOFF_CORNER=FF TIMING_VIEW=1 LEF=$@)

@@ -55,3 +55,4 @@ export CTS_CLUSTER_SIZE = 20
 # routing; M8 and M9 carry only the supply
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export LAYER_PARASITICS_FILE = $(BFE_ROOT)/flow/bfe_top/layer_rc.tcl
