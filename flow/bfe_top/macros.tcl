@@ -70,3 +70,12 @@ foreach inst [concat $slices $reach $record] {
     set_macro_halo -macro_name [$inst getName] -halo {2.16 1.08}
 }
 
+# The channels between the slices are soft blockages: global placement leaves them to the wires, and repair
+# may still put its buffers there.
+set channel_boxes [list \
+    [list [expr {$west + $side}] $south [expr {$east}] [expr {$north + $side}]] \
+    [list $west [expr {$south + $side}] [expr {$east + $side}] $north]]
+foreach box $channel_boxes {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setSoft
+}
