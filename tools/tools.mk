@@ -45,14 +45,15 @@ endef
 # leave both sides, scan_en is held low, and with two clocks the pulse guards are off.
 # $(call equivalence,LEVEL,SOURCES,BLACKBOXES,MEMORIES,NETLIST)
 define equivalence
-	rm -rf $(BUILD)/$(1)/equivalence && mkdir -p $(BUILD)/$(1)/equivalence/in
-	$(SYNTHESIS_EXE) ref --top $(1) $(foreach box,$(3),--blackbox $(box)) --remove-port scan_out \
+	@rm -rf $(BUILD)/$(1)/equivalence && mkdir -p $(BUILD)/$(1)/equivalence/in
+	@echo "equivalence of $(1) with its RTL"
+	@$(SYNTHESIS_EXE) ref --top $(1) $(foreach box,$(3),--blackbox $(box)) --remove-port scan_out \
 	    $(foreach lib,$(KIT_SLOW_LIBS),--lib $(lib)) $(foreach name,$(4),--lib $(KIT_DIR)/lib/NLDM/$(name).lib) \
 	    -o $(BUILD)/$(1)/equivalence/in/ref.v --findings $(BUILD)/$(1)/equivalence/in/ref.found $(2) \
 	    > $(BUILD)/$(1)/equivalence/ref.log 2>&1 || { tail -20 $(BUILD)/$(1)/equivalence/ref.log; exit 1; }
-	$(PYTHON) scripts/drop_port.py scan_out $(5) $(BUILD)/$(1)/equivalence/in/net.v
-	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equivalence/in/stages
-	{ echo "input_paths:"; \
+	@$(PYTHON) scripts/drop_port.py scan_out $(5) $(BUILD)/$(1)/equivalence/in/net.v
+	@cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equivalence/in/stages
+	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(1)'"; \
@@ -69,7 +70,9 @@ define equivalence
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $(BUILD)/$(1)/equivalence/job.yaml
-	cd $(realpath $(BUILD))/$(1)/equivalence && $(PIN) $(EQUIVALENCE_EXE) --config job.yaml
+	cd $(realpath $(BUILD))/$(1)/equivalence && $(PIN) $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1 \
+	    || { tail -5 run.log; exit 1; }
+	@grep -h "Verdict" $(BUILD)/$(1)/equivalence/run.log
 endef
 
 endif
