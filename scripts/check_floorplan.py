@@ -250,6 +250,22 @@ def check_pins(design, level, failures):
                        f"pin {name} is on {pin['layer']}, above {LAYERS[level][0]}")
 
 
+def check_clock_pin(design, masters, units, level, failures):
+    die = design["die"]
+    pin = design["pins"].get("core_clk")
+    if not failures.check(pin is not None and pin["x"] is not None, "core_clk has no place"):
+        return
+    if level == "bfe_slice":
+        centre = (die[0] + die[2]) / 2
+        failures.check(pin["layer"] == "M6", f"core_clk is on {pin['layer']}, not M6")
+    else:
+        edges = sorted({edge for component in design["components"].values() if component["master"] == "bfe_slice"
+                        for edge in box_of(component, masters, units)[0:3:2]})
+        centre = (edges[1] + edges[2]) / 2 if len(edges) == 4 else (die[0] + die[2]) / 2
+        failures.check(pin["layer"] == "M7", f"core_clk is on {pin['layer']}, not M7")
+    failures.check(abs(pin["x"] - centre) <= units, f"core_clk is {abs(pin['x'] - centre) / units:.2f} um from its centre")
+
+
 def check_settings(settings, level, failures):
     top, clock = LAYERS[level]
     failures.check(settings.get("MAX_ROUTING_LAYER") == top,
@@ -465,6 +481,7 @@ def main():
     failures.check(design["die"] is not None, "the DEF has no die")
     check_settings(settings, level, failures)
     check_pins(design, level, failures)
+    check_clock_pin(design, masters, units, level, failures)
     macros, intruders = check_halos(design, masters, units, settings, failures)
     if level == "bfe_slice":
         width = design["die"][2] - design["die"][0]

@@ -53,7 +53,9 @@ set_io_pin_constraint -region top:[expr {$centre - 15}]-[expr {$centre + 15}] \
 set_io_pin_constraint -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}] \
     -pin_names [port_names $block {core_rst scan_*}]
 
-place_pin -pin_name core_clk -layer M5 -location [list $centre [expr {[$die yMin] / $dbu}]] -force_to_die_boundary
+# The clock pin is an M6 shape at the centre of the inner edge, so that the top's clock reaches it on M6
+# without touching M5. M6 runs across that edge, so the pin is placed where it is, not pushed to an edge.
+place_pin -pin_name core_clk -layer M6 -location [list $centre [expr {[$die yMin] / $dbu + 0.016}]] -pin_size {0.07 0.032}
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
 # fixed, so that the flow's own pin step leaves them

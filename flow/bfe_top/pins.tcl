@@ -47,7 +47,9 @@ set_io_pin_constraint -region top:* -pin_names [port_names $block {ring_*}]
 set_io_pin_constraint -region bottom:[expr {$centre - 20}]-[expr {$centre + 20}] \
     -pin_names [port_names $block {core_rst_n scan_*}]
 
-place_pin -pin_name core_clk -layer M5 -location [list $centre [expr {[$die yMin] / $dbu}]] -force_to_die_boundary
+# the clock enters on M7, on which it rises through the vertical channel, so that no clock net above the leaves
+# touches M5
+place_pin -pin_name core_clk -layer M7 -location [list $centre [expr {[$die yMin] / $dbu}]] -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 {*}$excluded
 
 # fixed, so that the flow's own pin step leaves them
