@@ -302,7 +302,7 @@ package bfe_reference_pkg;
 
       status = header[3:2];
       case (kind)
-        KIND_BAD: status_ok = status == 2 || (may_reset && status == 1);
+        KIND_BAD: status_ok = status == 2;
         KIND_STAGING: status_ok = status == 0;
         default: status_ok = must_reset ? status == 1 : (status == 0 || (may_reset && status == 1));
       endcase

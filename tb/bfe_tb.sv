@@ -360,6 +360,8 @@ module tb;
   frame_t host_queue[$];
   int host_phase = 0;
   int host_gap_percent = 0;
+  int data_gap = 0;
+  int data_gap_left = 0;
   int commands_sent = 0;
   int commands_done = 0;
   int commands_lost = 0;
@@ -375,6 +377,7 @@ module tb;
   bit out_half = 0;
   logic [31:0] out_header;
   int ring_stuck = 0;
+  logic ring_ready_seen = 1'b0;
   int ring_ready_wait = -1;
   real command_taken_time = 0.0;
   real command_response_time = 0.0;
@@ -417,6 +420,8 @@ module tb;
       if ($isunknown(ring_in_ready) || $isunknown(ring_out_valid)) fail("ring_in_ready or ring_out_valid unknown");
       // a data word may be unknown only where it reads an entry that may never have been written
       if (ring_out_valid === 1'b1 && !out_half && $isunknown(ring_out_data[31:2])) fail("ring_out_data unknown in a header");
+      if (ring_out_valid === 1'b0 && ring_rst_n && ring_rise_edges > 8 && ring_out_data !== '0)
+        fail("ring_out_data not zero while ring_out_valid is low");
 
       if ((!ring_rst_n && ring_fall_edges >= LOW_FROM_EDGE) ||
           (ring_rst_n && ring_rise_edges <= LOW_AFTER_RISE_EDGES)) begin
@@ -460,6 +465,11 @@ module tb;
       if (ring_in_ready === 1'b1 && model.command_open)
         fail("ring_in_ready high while a command is outstanding");
 
+      if (trace && (ring_in_valid || ring_out_valid || ring_in_ready !== ring_ready_seen))
+        $display("%0.3f ring port: in %b/%b %h out %b %h", now, ring_in_valid, ring_in_ready, ring_in_data, ring_out_valid,
+                 ring_out_data);
+      ring_ready_seen = ring_in_ready;
+
       // words taken
       if (ring_in_valid && ring_in_ready === 1'b1) begin
         if (host_phase == 0) begin
@@ -482,8 +492,12 @@ module tb;
       end
     end
 
-    // drive the ring input, data word right after its header
-    if (host_queue.size() > 0 && (host_phase == 1 || !chance(2, host_gap_percent))) begin
+    // drive the ring input, with data_gap idle cycles between a header and its data word
+    if (host_phase == 0) data_gap_left = data_gap;
+    if (host_queue.size() > 0 && host_phase == 1 && data_gap_left > 0) begin
+      data_gap_left--;
+      ring_in_valid <= 1'b0;
+    end else if (host_queue.size() > 0 && !chance(2, host_gap_percent)) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= host_phase == 1 ? host_queue[0].data : host_queue[0].header;
     end else begin
@@ -509,7 +523,7 @@ module tb;
     while (host_queue.size() > 0 || model.command_open || host_phase != 0) @(negedge ring_clk);
   endtask
 
-  bit written[ENTRY_IDS];
+  bit written[ENTRY_IDS] = '{default: 1'b0};
 
   // reuse asks the ring to be idle first, so that the staging register is known
   task automatic write_egress(int neighbor, logic [63:0] record, bit reuse_low = 0);
@@ -673,6 +687,7 @@ module tb;
   function automatic void choose_pool(int count);
     bit taken[256];
     int neighbor;
+    taken = '{default: 1'b0};
     pool.delete();
     while (pool.size() < count) begin
       neighbor = below(0, 256);
@@ -712,7 +727,7 @@ module tb;
     ring_idle();
   endtask
 
-  bit set_used[32];
+  bit set_used[32] = '{default: 1'b0};
 
   function automatic int pick_set();
     int set;
@@ -767,6 +782,7 @@ module tb;
     int idle_latency;
 
     // lane l of every step serves neighbors of bank l, and one neighbor per lane and hash
+    needed = '{default: 1'b0};
     for (int s = 0; s < 2; s++) begin
       sets[s] = pick_set();
       mask[s] = '0;
@@ -1079,6 +1095,17 @@ module tb;
     // every chunk and entry written, read back
     read_back_written();
     passed("read_back");
+
+    // idle ring cycles before a header and between a header and its data word
+    host_gap_percent = 30;
+    for (int gap = 1; gap <= 3; gap++) begin
+      data_gap = gap;
+      for (int i = 0; i < 4; i++) config_random_op(sets);
+      ring_idle();
+    end
+    data_gap = 0;
+    host_gap_percent = 0;
+    passed("header_gap");
   endtask
 
   // drops
@@ -1163,8 +1190,15 @@ module tb;
     if (host_queue.size() == 0) read_entry(REACH_BASE + traffic_sets[0] * 8 + below(0, 8));
   endtask
 
+  // a ring reset lands inside a command whenever commands are flowing
   task automatic reset_in_traffic(bit core, bit ring, real length);
+    int started;
     core_cycles(200 + below(0, 400));
+    if (ring && (host_queue.size() > 0 || model.command_open)) begin
+      started = commands_sent;
+      while (commands_sent == started) @(negedge ring_clk);
+      #(real'(below(0, 150)) * 1ns);
+    end
     queue_accesses();
     pulse_reset(core, ring, length);
     core_cycles(30);
@@ -1516,6 +1550,47 @@ module tb;
     end
   endtask
 
+  // packets 2 and 3 have no bits in one slice while packet 0 is still read, and packet 4 reuses packet 0's buffer
+  task automatic review_lap_alias();
+    int plain;
+    int swapped;
+    int quiet;
+    logic [255:0] mask;
+    logic [255:0] quiet_quarter;
+    for (int q = 0; q < 4; q++) for (int p = 0; p < 16; p++) write_egress(64 * q + p, draw64(0));
+    ring_idle();
+    plain = pick_set();
+    swapped = pick_set();
+    mask = '0;
+    for (int q = 0; q < 4; q++) begin
+      for (int p = 0; p < 16; p++) begin
+        write_entry(q, plain, p, {4{8'(64 * q + p)}}, 0);
+        write_entry(q, swapped, p, {4{8'(64 * q + (p ^ 1))}}, 0);
+        mask[64 * q + p] = 1'b1;
+      end
+    end
+    ring_idle();
+    write_reach(plain, mask, 1);
+    write_reach(swapped, mask, 1);
+    ring_idle();
+
+    for (int round = 0; round < 4; round++) begin
+      quiet = round;
+      quiet_quarter = ~(256'({64{1'b1}}) << (64 * quiet));
+      offer(mask, plain, 20'(draw(0)));
+      offer(draw_bits(0, 30), plain, 20'(draw(0)));
+      offer(draw_bits(0, 30) & quiet_quarter, plain, 20'(draw(0)));
+      offer(draw_bits(0, 30) & quiet_quarter, swapped, 20'(draw(0)));
+      offer(draw_bits(0, 60) & ~quiet_quarter, swapped, 20'(draw(0)));
+      offer(draw_bits(0, 60), swapped, 20'(draw(0)));
+      while (model.flights.size() == 0 || model.flights[0].replicas < 3 + round) @(negedge core_clk);
+      rp_hold_low = 1;
+      core_cycles(150 + 50 * round);
+      rp_hold_low = 0;
+      drain();
+    end
+  endtask
+
   task automatic test_review();
     choose_pool(16);
     config_pool();
@@ -1529,6 +1604,8 @@ module tb;
     passed("core_reset_command");
     review_ring_first_cycle();
     passed("ring_first_cycle");
+    review_lap_alias();
+    passed("lap_alias");
   endtask
 
   initial begin
@@ -1558,10 +1635,19 @@ module tb;
     finish_test();
   end
 
-  // watchdog
+  // watchdog, about twice each run's simulated time
   initial begin
-    #(4000000.0 * 1ns);
-    fail("watchdog: the test did not finish in 4 ms of simulated time");
+    real limit_us;
+    #(0.01ns);
+    case (test_name)
+      "workload", "drops": limit_us = 120.0;
+      "conflicts", "reset_sweep": limit_us = 250.0;
+      "backpressure", "resets", "review": limit_us = 450.0;
+      "config": limit_us = 600.0;
+      default: limit_us = 1700.0;
+    endcase
+    #(limit_us * 1000.0 * 1ns);
+    fail($sformatf("watchdog: the test did not finish in %0.0f us of simulated time", limit_us));
   end
 
 endmodule
