@@ -30,7 +30,6 @@ if {[llength $bit_banks] != 8 || [llength $acc_banks] != 8} {
 set bit_channel 5.4
 set acc_channel 9.0
 set centre_channel 8.0
-set halo 1.08
 
 set bit_width [[[lindex $bit_banks 0] getMaster] getWidth]
 set acc_width [[[lindex $acc_banks 0] getMaster] getWidth]
@@ -44,12 +43,8 @@ if {$spare < 0} {
 # the rest of the width goes to the centre channel, less what snapping to the sites may add
 set centre_width [expr {round($centre_channel * $dbu) + $spare - 8 * $site_width}]
 
-proc snap {value step} {
-    expr {($value / $step) * $step}
-}
-
 # a row from west to east: bit-index pair, bit-index pair, centre channel, accumulator pair, accumulator pair
-proc place_row {block core macros channels centre_after centre_width north site_width row_height halo dbu} {
+proc place_row {block core macros channels centre_after centre_width north site_width row_height dbu} {
     set x [$core xMin]
     set placed {}
     set index 0
@@ -86,11 +81,12 @@ set north_macros [concat [lrange $bit_banks 0 3] [lrange $acc_banks 0 3]]
 set south_macros [concat [lrange $bit_banks 4 7] [lrange $acc_banks 4 7]]
 set channels [list $bit_channel $bit_channel $acc_channel $acc_channel]
 set placed [concat \
-    [place_row $block $core $north_macros $channels 2 $centre_width 1 $site_width $row_height $halo $dbu] \
-    [place_row $block $core $south_macros $channels 2 $centre_width 0 $site_width $row_height $halo $dbu]]
+    [place_row $block $core $north_macros $channels 2 $centre_width 1 $site_width $row_height $dbu] \
+    [place_row $block $core $south_macros $channels 2 $centre_width 0 $site_width $row_height $dbu]]
 
 # Each pair, with its channel, is a hard blockage reaching the core edge, and its band side carries the halo.
 # Cells then stay out of the pin channels, where rows beside the macros would be too short for taps.
+set halo 1.08
 foreach {west east} $placed {
     set box_west [$west getBBox]
     set box_east [$east getBBox]

@@ -73,7 +73,7 @@ foreach inst [concat $slices $reach $record] {
 # The channels between the slices are soft blockages: global placement leaves them to the wires, and repair
 # may still put its buffers there.
 set channel_boxes [list \
-    [list [expr {$west + $side}] $south [expr {$east}] [expr {$north + $side}]] \
+    [list [expr {$west + $side}] $south $east [expr {$north + $side}]] \
     [list $west [expr {$south + $side}] [expr {$east + $side}] $north]]
 foreach box $channel_boxes {
     set blockage [odb::dbBlockage_create $block {*}$box]
