@@ -1,5 +1,6 @@
 # Synthesis, floorplan and placement of both levels. A stage is redone only when the content of its inputs
-# changes: its hash file is rewritten only when the hash differs, and its outputs depend on that file alone.
+# changes: its hash file is rewritten only when the hash differs, and its outputs depend on that file alone. A
+# stage therefore removes only its own results, since a later stage whose inputs came out the same is kept.
 BUILD ?= build
 NUM_CORES ?= 4
 PYTHON ?= python3
@@ -83,7 +84,7 @@ $(BUILD)/bfe_top/floorplan.hash: $(BUILD)/bfe_top/synth/bfe_top.v $(BUILD)/bfe_s
 	$(call content_hash,$(call FLOORPLAN_INPUTS,bfe_top) $(SLICE_VIEWS).lef $(SLICE_VIEWS)_slow.lib $(SLICE_VIEWS)_fast.lib,$(TOOL_VERSIONS) $(DONT_USE))
 
 $(BUILD)/%/floorplan/2_floorplan.def: $(BUILD)/%/floorplan.hash
-	rm -rf $(call RESULTS,$*)/1_* $(call RESULTS,$*)/2_* $(call RESULTS,$*)/3_*
+	rm -rf $(call RESULTS,$*)/1_* $(call RESULTS,$*)/2_*
 	$(call pnr_stages,$*,do-yosys do-1_synth do-floorplan)
 	$(call write_def,$*,$(call RESULTS,$*)/2_floorplan.odb,$@)
 
