@@ -38,7 +38,8 @@ RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
 # $(call content_hash,FILES,SETTINGS)
 define content_hash
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } | sha256sum > $@.new
+	@sha256sum $(1) > $@.files
+	@{ cut -d' ' -f1 $@.files; echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
