@@ -56,7 +56,7 @@ bench-verilator: $(BENCH_DIR)/verilator/Vtb
 
 bench-4state: $(BENCH_DIR)/files.f
 ifeq ($(strip $(BENCH_SIM_RUN)),)
-	@echo "bench-4state: no simulator command, $(BENCH_SIM_INCLUDE) is missing"; exit 1
+	@echo "bench-4state: $(BENCH_SIM_INCLUDE) defines no BENCH_SIM_RUN"; exit 1
 else
 	@$(call bench_runs,$(call BENCH_SIM_RUN,$(BENCH_DIR)/files.f,$(BENCH_TOP),$$seed,$$plusargs),$(BENCH_DIR)/sim)
 endif

@@ -446,6 +446,47 @@ package bfe_reference_pkg;
       return low_ok && high_ok;
     endfunction
 
+    // cycles of the slowest slice for a packet, one per step plus one for each further neighbor in a bank
+    function int lookup_cycles(packet_t packet, real t);
+      logic [15:0] hash;
+      logic [255:0] masked;
+      logic [33:0] value;
+      logic [7:0] neighbors[8];
+      bit requests[8];
+      int total;
+      int worst;
+      int distinct;
+      int slowest;
+      hash = entropy_hash(packet.entropy);
+      masked = packet.bitstring & reach_value(int'(packet.set), t);
+      slowest = 0;
+      for (int slice = 0; slice < 4; slice++) begin
+        total = 0;
+        for (int step = 0; step < 8; step++) begin
+          for (int l = 0; l < 8; l++) begin
+            requests[l] = masked[64 * slice + 8 * step + l];
+            void'(single(bit_entry(slice, int'(packet.set), 8 * step + l), t, value));
+            neighbors[l] = pick_candidate(value, hash);
+          end
+          worst = 1;
+          for (int bank = 0; bank < 8; bank++) begin
+            distinct = 0;
+            for (int l = 0; l < 8; l++) begin
+              bit repeated;
+              if (!requests[l] || neighbors[l][2:0] != 3'(bank)) continue;
+              repeated = 0;
+              for (int j = 0; j < l; j++) if (requests[j] && neighbors[j] == neighbors[l]) repeated = 1;
+              if (!repeated) distinct++;
+            end
+            if (distinct > worst) worst = distinct;
+          end
+          total += worst;
+        end
+        if (total > slowest) slowest = total;
+      end
+      return slowest;
+    endfunction
+
     function bit chunk_possible(int c, logic [31:0] bits, logic [31:0] masked_source);
       for (int i = 0; i < chunk_values[c].size(); i++) if ((masked_source & chunk_values[c][i]) === bits) return 1;
       return 0;

@@ -779,6 +779,7 @@ module tb;
     int bit_index;
     int warm;
     real start_ns;
+    real rate;
     int idle_latency;
 
     // lane l of every step serves neighbors of bank l, and one neighbor per lane and hash
@@ -843,13 +844,18 @@ module tb;
     passed("sustained");
 
     warm = 32;
+    rate = real'(accept_cycles[accept_cycles.size() - 1] - accept_cycles[warm]) / real'(accept_cycles.size() - 1 - warm);
     $display("FIGURE workload_start_ns %0.1f", start_ns);
     $display("FIGURE workload_end_ns %0.1f", $realtime / 1ns);
     $display("FIGURE loaded_first_replica_latency %0d", latency_max);
-    $display("FIGURE cycles_per_bitstring %0.2f",
-             real'(accept_cycles[accept_cycles.size() - 1] - accept_cycles[warm]) /
-             real'(accept_cycles.size() - 1 - warm));
+    $display("FIGURE cycles_per_bitstring %0.2f", rate);
     $display("FIGURE first_replica_latency %0d", idle_latency);
+
+    // the interface's rate and latency, 64 / LANES and 64 / LANES + 20 cycles
+    if (rate > real'(64 / bfe_pkg::LANES) + 0.05)
+      fail($sformatf("conflict-free stream takes %0.2f cycles a packet", rate));
+    if (idle_latency > 64 / bfe_pkg::LANES + 20)
+      fail($sformatf("first replica %0d cycles after the accept edge", idle_latency));
   endtask
 
   // conflicts and replays, with merges
@@ -917,6 +923,28 @@ module tb;
     for (int i = 0; i < 6; i++) offer('1, directed, 20'(draw(0)));
     drain();
     passed("directed_steps");
+
+    // a stream of one conflicting packet is accepted at the rate that its replays allow
+    begin
+      packet_t probe;
+      int expected;
+      real measured;
+      probe.bitstring = '1;
+      probe.set = 5'(directed);
+      probe.entropy = '0;
+      expected = model.lookup_cycles(probe, $realtime / 1ns);
+      measuring = 1;
+      accept_cycles.delete();
+      for (int i = 0; i < 40; i++) offer('1, directed, 20'(draw(0)));
+      drain();
+      measuring = 0;
+      measured = real'(accept_cycles[39] - accept_cycles[8]) / 31.0;
+      $display("FIGURE replay_cycles_per_bitstring %0.2f", measured);
+      $display("FIGURE replay_expected_cycles %0d", expected);
+      if (measured > real'(expected) + 0.25)
+        fail($sformatf("conflicting stream takes %0.2f cycles a packet, the replay rule gives %0d", measured, expected));
+    end
+    passed("replay_rate");
     for (int i = 0; i < 6; i++) offer(draw_bits(0, 70), dense, 20'(draw(0)));
     drain();
     passed("dense_banks");
