@@ -1174,6 +1174,21 @@ module tb;
     for (int i = 0; i < 20; i++) offer(i % 2 ? mask : '0, normal, 20'(draw(0)));
     drain();
     passed("alternating");
+
+    // a drop right behind a packet whose reads are still in flight, with the replica port stalling now and then
+    for (int i = 0; i < 8; i++) begin
+      offer(mask, normal, 20'(draw(0)));
+      offer(draw_bits(0, 50), empty, 20'(draw(0)));
+      offer(mask & draw_bits(0, 50), normal, 20'(draw(0)));
+      if (i % 2 == 1) begin
+        while (model.flights.size() == 0 || model.flights[0].replicas < 2) @(negedge core_clk);
+        rp_hold_low = 1;
+        core_cycles(3 + i);
+        rp_hold_low = 0;
+      end
+      drain();
+    end
+    passed("drop_after_replicas");
     rp_ready_percent = 75;
     stall_percent = 1;
     stall_max = 60;
