@@ -200,8 +200,11 @@ Rate and latency
 
 With ``LANES`` = 8, a packet whose bits meet no bank conflict (see `Bank conflicts`_) and that has at most eight
 replicas takes 8 cycles of the engine, so a sustained stream of such packets is accepted at one packet every 8 cycles.
-The first replica of such a packet leaves at most 28 cycles after the edge at which it was accepted, when the engine
-was idle and ``rp_ready`` is high. With ``LANES`` = 4 these figures are 16 and 36.
+The first replica of such a packet is offered (``rp_valid`` high) at most 28 cycles after the edge at which the
+packet was accepted, counted to the edge that raises ``rp_valid``, whenever ``rp_ready`` has been high and the packets
+ahead of it met no conflict and had at most eight replicas. This holds for a parser that offers packets in every
+cycle: the engine takes at most one packet every 8 cycles, its conflict-free rate, so that no packet waits in a queue
+inside the engine when nothing ahead of it was slowed. With ``LANES`` = 4 these figures are 16 and 36.
 
 Bank conflicts
 ~~~~~~~~~~~~~~
@@ -219,7 +222,8 @@ Configuration ring
 The ring carries frames of two 32-bit words: a header word and a data word. The host sends a command frame into
 ``ring_in``, and receives exactly one frame for it from ``ring_out``: the response, or the command itself if no node
 took it. Only one command may be outstanding. ``ring_in_ready`` enforces this: it falls after the data word of a
-command has been taken, and rises again after the last word of that command's frame has left ``ring_out``. Words on
+command has been taken, and rises again no earlier than the cycle in which the last word of that command's frame
+leaves ``ring_out``. The host may leave idle cycles between a header and its data word. Words on
 ``ring_out`` leave in consecutive ``ring_clk`` cycles with ``ring_out_valid`` high.
 
 Header word
@@ -268,7 +272,8 @@ command, and a refused response carries zero. A bit-index entry's data
 word holds the candidates: *n*\ :sub:`0` in bits 7:0, *n*\ :sub:`1` in 15:8, *n*\ :sub:`2` in 23:16 and
 *n*\ :sub:`3` in 31:24. A response copies every header field of its command except response and status, and the count of a bit-index read
 that is done, which is the count read. Reserved bits are zero in a response. ``ring_out_data`` is zero while
-``ring_out_valid`` is low.
+``ring_out_valid`` is low, in reset too. A read of an entry that was never written returns undefined data and, for a
+bit-index entry, an undefined count. A refused write of a lower chunk leaves the staging register unchanged.
 
 A node checks a command in this order: a command out of range is answered with status 2, then a write of a lower chunk
 is answered with status 0, and only then can the core-in-reset flag give status 1. A word that follows a header is
@@ -348,9 +353,9 @@ within 10 ``ring_clk`` cycles after ``ring_rst_n`` rises, provided the other res
        reset. Its handle does not return, and a replica that was being offered is withdrawn. Tables keep their
        contents. A command whose table is in a node's core logic is answered with status 1 if it arrives while the
        core logic is in reset, or if the core reset begins before the command completed. A write answered so may or
-       may not have taken place. A command that reaches its node within 8 ``ring_clk`` cycles after ``core_rst_n``
-       rises may be answered with status 0 or status 1, since the node learns of the end of the reset through a
-       synchronizer. Ring commands that only write the staging register are not affected.
+       may not have taken place. A command whose data word is taken within 12 ``ring_clk`` cycles after
+       ``core_rst_n`` rises may be answered with status 0 or status 1, since the node learns of the end of the reset
+       through a synchronizer. Ring commands that only write the staging register are not affected.
    * - ``ring_rst_n`` alone
      - The frame in the ring is discarded, and no response comes for it. A frame may be cut: a header may leave
        ``ring_out`` without its data word, and a header taken on ``ring_in`` before the reset is forgotten. After a

@@ -1,0 +1,100 @@
+{
+  "top": "bfe_slice",
+  "files": [
+    "rtl/bfe_pkg.sv",
+    "rtl/bfe_acc_bank_ram.sv",
+    "rtl/bfe_bit_bank_ram.sv",
+    "rtl/bfe_clock_gate.sv",
+    "rtl/bfe_ring_core_side.sv",
+    "rtl/bfe_ring_node.sv",
+    "rtl/bfe_ring_ring_side.sv",
+    "rtl/bfe_slice.sv",
+    "rtl/bfe_slice_arbiter.sv",
+    "rtl/bfe_slice_crossbar.sv",
+    "rtl/bfe_slice_issue.sv",
+    "rtl/bfe_slice_lane.sv",
+    "rtl/bfe_slice_readout.sv",
+    "rtl/bfe_slice_step.sv",
+    "rtl/bfe_slice_touched.sv",
+    "rtl/bfe_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst",
+    "active": "high",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst",
+      "active": "high",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "tb",
+    "files": [
+      "rtl/bfe_egress_record_ram.sv",
+      "rtl/bfe_emission.sv",
+      "rtl/bfe_find_next.sv",
+      "rtl/bfe_handle_queue.sv",
+      "rtl/bfe_ingress.sv",
+      "rtl/bfe_reach_mask_ram.sv",
+      "rtl/bfe_replica_queue.sv",
+      "rtl/bfe_reset_sync.sv",
+      "rtl/bfe_ring_port.sv",
+      "rtl/bfe_top.sv",
+      "rtl/bfe_union.sv",
+      "tb/bfe_reference.sv",
+      "tb/bfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=conflicts +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=config +seed=4",
+      "+test=drops +seed=5",
+      "+test=resets +seed=6",
+      "+test=reset_sweep +seed=7",
+      "+test=readback +seed=8",
+      "+test=review +seed=9"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/bfe_reference.sv",
+  "macros": [
+    "fakeram7_256x34",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/bfe_slice/config.mk",
+    "sdc": [
+      "constraints/bfe_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
