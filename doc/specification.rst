@@ -131,6 +131,12 @@ The hash is the CRC-16 of the Interface document, computed in one cycle. Its res
 the next cycle and travel with the packet as ``in_select``.
 
 Each slice starts with two credits. An issue uses one credit of every slice, and an ``in_credit`` pulse returns one.
+
+``pr_ready`` stays low for 64 / ``LANES`` - 1 cycles after every accept, so the engine takes at most one packet per
+conflict-free packet time. Without that pacing a parser that offers a packet in every cycle fills both issue queue
+entries and the ingress registers, and a packet accepted into a full pipeline waits up to 18 cycles before its first
+step, which breaks the latency limit (41 cycles were measured before the pacing was added). With the pacing a packet
+reaches a slice just as the previous one finishes its last step.
 The buffer bit alternates with every issue, starting at 0 after reset, in the top and in every slice alike.
 
 Slice
