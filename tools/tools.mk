@@ -75,4 +75,7 @@ define equivalence
 	@grep -h "Verdict" $(BUILD)/$(1)/equivalence/run.log
 endef
 
+# the four-state simulator for the testbench: $(call BENCH_SIM_RUN,FILELIST,TOP,SEED,PLUSARGS)
+BENCH_SIM_RUN = poppy sim --timescale 1ns/1ps --threads 1 --build-threads 4 -f $(1) --top $(2) --seed $(3) $(4)
+
 endif
