@@ -8,6 +8,8 @@ module tb;
   localparam int LOW_AFTER_RISE_EDGES = 4;
   localparam int READY_WITHIN_EDGES = 10;
   localparam int MIN_RESET_RING_PERIODS = 16;
+  localparam int STATUS_WINDOW_RING_CYCLES = 12;
+  localparam int STREAM_PACKETS = 1024;
 
   // clocks, resets, ports
   real core_period = 1.0;
@@ -108,6 +110,20 @@ module tb;
     return {draw(stream), draw(stream)};
   endfunction
 
+  // A missed limit or port rule that leaves the scoreboard sound lets the run go on, so that every figure and
+  // later check still prints. The first miss of each check is shown, and the run fails at its end.
+  string misses[$];
+  int miss_counts[string];
+
+  function automatic void miss(string check, string message);
+    if (!miss_counts.exists(check)) begin
+      miss_counts[check] = 0;
+      misses.push_back(check);
+      $display("check %s:%s missed: %s (at %0.3f ns)", test_name, check, message, $realtime / 1ns);
+    end
+    miss_counts[check]++;
+  endfunction
+
   task automatic fail(string reason);
     if (!failed) begin
       failed = 1;
@@ -166,8 +182,8 @@ module tb;
     real margin;
     real rise;
 
-    // a command reaching its node within 8 ring cycles after the rise may still see the reset
-    margin = 9.0 * ring_period;
+    // a command whose data word is taken up to the 12th ring edge after the rise may still see the reset
+    margin = real'(STATUS_WINDOW_RING_CYCLES) * ring_period;
     foreach (core_fall_times[i]) begin
       rise = i < core_rise_times.size() ? core_rise_times[i] : NEVER;
       if (core_fall_times[i] <= t_done && rise + margin >= t_start) return 1;
@@ -217,6 +233,9 @@ module tb;
   int core_resets = 0;
   int ring_resets = 0;
   bit measuring = 0;
+  bit latency_on = 0;
+  bit saturating = 0;
+  int parser_gaps = 0;
   longint accept_cycles[$];
   int latency_max = -1;
   int latency_last = -1;
@@ -288,6 +307,9 @@ module tb;
       held_last = rp_last;
       held_drop = rp_drop;
 
+      // a saturating parser offers a packet in every cycle while any is queued
+      if (saturating && offers.size() > 0 && pr_valid !== 1'b1) parser_gaps++;
+
       // packet accepted
       if (pr_valid && pr_ready === 1'b1) begin
         packet.bitstring = pr_bitstring;
@@ -304,10 +326,10 @@ module tb;
 
       // replica taken
       if (rp_valid === 1'b1 && rp_ready) begin
-        // latency counts to the edge that loaded the replica register, as the specification's edge table does
+        // latency counts to the edge that raised rp_valid, one before the edge that first saw it high
         if (model.flights.size() > 0 && model.flights[0].replicas == 0) begin
           latency_last = int'(offer_first_cycle - 1 - model.flights[0].cycle_accept);
-          if (measuring && latency_last > latency_max) latency_max = latency_last;
+          if (latency_on && latency_last > latency_max) latency_max = latency_last;
         end
         message = model.check_replica(rp_neighbor, rp_bitstring, rp_record, rp_handle, rp_last, rp_drop);
         if (message != "") fail(message);
@@ -420,8 +442,9 @@ module tb;
       if ($isunknown(ring_in_ready) || $isunknown(ring_out_valid)) fail("ring_in_ready or ring_out_valid unknown");
       // a data word may be unknown only where it reads an entry that may never have been written
       if (ring_out_valid === 1'b1 && !out_half && $isunknown(ring_out_data[31:2])) fail("ring_out_data unknown in a header");
-      if (ring_out_valid === 1'b0 && ring_rst_n && ring_rise_edges > 8 && ring_out_data !== '0)
-        fail("ring_out_data not zero while ring_out_valid is low");
+      if (ring_out_valid === 1'b0 && ring_out_data !== '0)
+        miss("ring_out_data_idle", $sformatf("ring_out_data %h while ring_out_valid is low%s", ring_out_data,
+                                             ring_rst_n ? "" : ", in ring reset"));
 
       if ((!ring_rst_n && ring_fall_edges >= LOW_FROM_EDGE) ||
           (ring_rst_n && ring_rise_edges <= LOW_AFTER_RISE_EDGES)) begin
@@ -461,9 +484,9 @@ module tb;
         fail("ring_out_valid fell between the words of a frame");
       end
 
-      // one command at a time
+      // one command at a time; ready may rise in the cycle that carries the response's last word
       if (ring_in_ready === 1'b1 && model.command_open)
-        fail("ring_in_ready high while a command is outstanding");
+        fail("ring_in_ready high before the outstanding command's frame left ring_out");
 
       if (trace && (ring_in_valid || ring_out_valid || ring_in_ready !== ring_ready_seen))
         $display("%0.3f ring port: in %b/%b %h out %b %h", now, ring_in_valid, ring_in_ready, ring_in_data, ring_out_valid,
@@ -605,7 +628,6 @@ module tb;
   bit traffic_on = 0;
   int traffic_sets[$];
   int traffic_density = 20;
-  int traffic_density_min = 0;
   int traffic_drop_percent = 0;
   int traffic_sent = 0;
   int traffic_limit = 0;
@@ -620,7 +642,7 @@ module tb;
         logic [255:0] bits;
         set = traffic_sets[below(3, traffic_sets.size())];
         if (!model.reach_usable(set, $realtime / 1ns)) continue;
-        density = traffic_density_min + below(3, traffic_density * 2 + 1);
+        density = below(3, traffic_density * 2 + 1);
         bits = draw_bits(3, density);
         if (chance(3, traffic_drop_percent)) bits = bits & ~model.reach_value(set, $realtime / 1ns);
         offer(bits, set, 20'(draw(3)));
@@ -742,6 +764,11 @@ module tb;
     if (!failed) $display("check %s:%s passed at %0.1f ns", test_name, check, $realtime / 1ns);
   endtask
 
+  task automatic judge(string check, bit ok, string message);
+    if (ok) passed(check);
+    else miss(check, message);
+  endtask
+
   task automatic start_reset();
     minimum_reset = real'(MIN_RESET_RING_PERIODS) * ring_period;
     core_fall_times.push_back(0.0);
@@ -763,6 +790,14 @@ module tb;
     $display("ring commands %0d sent, %0d answered or lost, %0d lost to ring resets; resets: %0d core, %0d ring",
              commands_sent, commands_done, commands_lost, core_resets, ring_resets);
     if (packets_accepted != packets_returned + packets_discarded) fail("handles lost or duplicated");
+    if (misses.size() > 0) begin
+      string names;
+      names = "";
+      foreach (misses[i])
+        names = {names, i > 0 ? ", " : "", test_name, ":", misses[i],
+                 miss_counts[misses[i]] > 1 ? $sformatf(" (%0d times)", miss_counts[misses[i]]) : ""};
+      fail($sformatf("%0d checks missed: %s", misses.size(), names));
+    end
     if (!failed) $display("BENCH PASS");
     $finish;
   endtask
@@ -779,8 +814,13 @@ module tb;
     int bit_index;
     int warm;
     real start_ns;
+    real end_ns;
     real rate;
+    int spacing;
     int idle_latency;
+    int latency_limit;
+
+    latency_limit = 64 / bfe_pkg::LANES + 20;
 
     // lane l of every step serves neighbors of bank l, and one neighbor per lane and hash
     needed = '{default: 1'b0};
@@ -814,48 +854,68 @@ module tb;
     write_reach(sets[1], mask[1], 1);
     ring_idle();
     core_cycles(20);
+    latency_max = -1;
+    latency_on = 1;
 
-    // the latency limit holds for packets that find the engine idle
-    idle_latency = 0;
+    // packets that find the engine idle
+    idle_latency = -1;
     for (int i = 0; i < 16; i++) begin
       offer(i % 4 == 0 ? mask[i % 2] : draw_bits(3, 50), sets[i % 2], 20'(draw(3)));
       drain();
       if (latency_last > idle_latency) idle_latency = latency_last;
       core_cycles(10 + below(0, 8));
     end
-    passed("idle_latency");
-    measuring = 1;
+    $display("FIGURE idle_first_replica_latency %0d", idle_latency);
+    judge("idle_latency", idle_latency <= latency_limit,
+          $sformatf("first replica of an idle engine %0d cycles after the accept edge, limit %0d", idle_latency,
+                    latency_limit));
 
-    // sustained stream
+    // saturating parser: the whole stream is queued at once, so pr_valid stays high until its last accept
+    for (int i = 0; i < STREAM_PACKETS; i++) begin
+      packet_t probe;
+      probe.set = 5'(sets[below(3, 2)]);
+      probe.bitstring = draw_bits(3, 20 + below(3, 41));
+      probe.entropy = 20'(draw(3));
+      if (model.lookup_cycles(probe, $realtime / 1ns) != 64 / bfe_pkg::LANES)
+        fail("stimulus: a workload packet meets a bank conflict");
+      offer(probe.bitstring, int'(probe.set), probe.entropy);
+    end
     accept_cycles.delete();
+    measuring = 1;
+    @(posedge core_clk iff pr_valid === 1'b1);
     start_ns = $realtime / 1ns;
-    traffic_sets.delete();
-    traffic_sets.push_back(sets[0]);
-    traffic_sets.push_back(sets[1]);
-    traffic_density = 20;
-    traffic_density_min = 20;
-    traffic_limit = 640;
-    traffic_sent = 0;
-    traffic_on = 1;
-    while (traffic_sent < traffic_limit) core_cycles(16);
+    parser_gaps = 0;
+    saturating = 1;
     drain();
-    traffic_on = 0;
+    saturating = 0;
     measuring = 0;
+    latency_on = 0;
+    end_ns = $realtime / 1ns;
+    if (parser_gaps != 0) fail($sformatf("stimulus: pr_valid low in %0d cycles of the stream", parser_gaps));
+    if (accept_cycles.size() != STREAM_PACKETS)
+      fail($sformatf("stimulus: %0d of %0d stream packets accepted", accept_cycles.size(), STREAM_PACKETS));
     passed("sustained");
 
     warm = 32;
-    rate = real'(accept_cycles[accept_cycles.size() - 1] - accept_cycles[warm]) / real'(accept_cycles.size() - 1 - warm);
+    rate = real'(accept_cycles[STREAM_PACKETS - 1] - accept_cycles[warm]) / real'(STREAM_PACKETS - 1 - warm);
+    spacing = 1000000;
+    for (int i = 1; i < STREAM_PACKETS; i++) begin
+      int gap;
+      gap = int'(accept_cycles[i] - accept_cycles[i - 1]);
+      if (gap < spacing) spacing = gap;
+    end
     $display("FIGURE workload_start_ns %0.1f", start_ns);
-    $display("FIGURE workload_end_ns %0.1f", $realtime / 1ns);
-    $display("FIGURE loaded_first_replica_latency %0d", latency_max);
+    $display("FIGURE workload_end_ns %0.1f", end_ns);
     $display("FIGURE cycles_per_bitstring %0.2f", rate);
-    $display("FIGURE first_replica_latency %0d", idle_latency);
+    $display("FIGURE first_replica_latency %0d", latency_max);
 
     // the interface's rate and latency, 64 / LANES and 64 / LANES + 20 cycles
-    if (rate > real'(64 / bfe_pkg::LANES) + 0.05)
-      fail($sformatf("conflict-free stream takes %0.2f cycles a packet", rate));
-    if (idle_latency > 64 / bfe_pkg::LANES + 20)
-      fail($sformatf("first replica %0d cycles after the accept edge", idle_latency));
+    judge("rate", rate <= real'(64 / bfe_pkg::LANES) + 0.05,
+          $sformatf("conflict-free stream takes %0.2f cycles a packet", rate));
+    judge("accept_spacing", spacing >= 64 / bfe_pkg::LANES,
+          $sformatf("two packets accepted %0d cycles apart under a saturating parser", spacing));
+    judge("latency", latency_max <= latency_limit,
+          $sformatf("first replica %0d cycles after the accept edge, limit %0d", latency_max, latency_limit));
   endtask
 
   // conflicts and replays, with merges
@@ -1096,6 +1156,57 @@ module tb;
     endcase
   endtask
 
+  // refused writes of lower chunks, between the lower chunks of a word and its highest, must leave staging alone
+  task automatic config_refused_staging();
+    int set;
+    int neighbor;
+    logic [255:0] word;
+    logic [63:0] record;
+    set = pick_set();
+    word = {draw64(0), draw64(0), draw64(0), draw64(0)};
+    ring_idle();
+    for (int c = 0; c < 7; c++) void'(ring_send(ring_header(1, 0, 0, set, c, 0), word[32*c +: 32]));
+    void'(ring_send(ring_header(1, 0, 0, 32 + below(0, 2016), below(0, 7), 0), draw(0)));
+    void'(ring_send(ring_header(1, 0, 1, below(0, 256), 2 + below(0, 5), 0), draw(0)));
+    void'(ring_send(ring_header(1, 0, 1, 256 + below(0, 1792), 0, 0), draw(0)));
+    void'(ring_send(ring_header(1, 0, 0, set, 7, 0), word[255:224]));
+    for (int c = 0; c < 8; c++) written[REACH_BASE + set * 8 + c] = 1;
+    ring_idle();
+    for (int c = 0; c < 8; c++) read_entry(REACH_BASE + set * 8 + c);
+
+    neighbor = pool[below(0, pool.size())];
+    record = draw64(0);
+    ring_idle();
+    void'(ring_send(ring_header(1, 0, 1, neighbor, 0, 0), record[31:0]));
+    void'(ring_send(ring_header(1, 0, 1, 256 + below(0, 1792), below(0, 2), 0), draw(0)));
+    void'(ring_send(ring_header(1, 0, 0, 32 + below(0, 2016), 0, 0), draw(0)));
+    void'(ring_send(ring_header(1, 0, 1, neighbor, 1, 0), record[63:32]));
+    ring_idle();
+    read_entry(EGRESS_BASE + 2 * neighbor);
+    read_entry(EGRESS_BASE + 2 * neighbor + 1);
+    ring_idle();
+  endtask
+
+  // an entry that was never written answers status 0, with undefined data and count
+  task automatic config_unwritten_read();
+    int first[3] = '{REACH_BASE, EGRESS_BASE, BIT_BASE};
+    int last[3] = '{EGRESS_BASE - 1, BIT_BASE - 1, ENTRY_IDS - 1};
+    int id;
+    int found;
+    ring_idle();
+    for (int table_index = 0; table_index < 3; table_index++) begin
+      found = 0;
+      for (int tries = 0; tries < 1000 && found < 2; tries++) begin
+        id = first[table_index] + below(0, last[table_index] - first[table_index] + 1);
+        if (model.newest[id] >= 0) continue;
+        read_entry(id);
+        found++;
+      end
+      if (found == 0) fail("stimulus: no entry left unwritten");
+    end
+    ring_idle();
+  endtask
+
   task automatic test_config();
     int sets[$];
     choose_pool(48);
@@ -1123,6 +1234,11 @@ module tb;
     // every chunk and entry written, read back
     read_back_written();
     passed("read_back");
+
+    config_refused_staging();
+    passed("refused_staging");
+    config_unwritten_read();
+    passed("unwritten_read");
 
     // idle ring cycles before a header and between a header and its data word
     host_gap_percent = 30;
@@ -1247,6 +1363,35 @@ module tb;
     core_cycles(30);
   endtask
 
+  // commands whose data word is taken 3 to 16 ring edges after core_rst_n rises, status 0 only after the 12th
+  task automatic reset_status_window(int sets[$]);
+    int index;
+    int edge_count;
+    real rise;
+    string line;
+    line = "";
+    for (int wait_edges = 0; wait_edges < 14; wait_edges++) begin
+      ring_idle();
+      pulse_reset(1, 0, minimum_reset);
+      rise = $realtime / 1ns;
+      repeat (wait_edges) @(posedge ring_clk);
+      if (wait_edges > 0) @(negedge ring_clk);
+      case (wait_edges % 3)
+        0: index = ring_send(read_header(pick_written(BIT_BASE, ENTRY_IDS - 1)), 32'h0);
+        1: index = ring_send(read_header(pick_written(REACH_BASE, BIT_BASE - 1)), 32'h0);
+        default: begin
+          write_entry(below(0, 4), sets[below(0, sets.size())], below(0, 64), random_candidates(), below(0, 4));
+          index = commands_queued - 1;
+        end
+      endcase
+      ring_wait(index);
+      edge_count = int'($floor((command_taken_time - rise) / ring_period)) + 1;
+      line = {line, $sformatf(" %0d:%0d", edge_count, response_headers[index][3:2])};
+      core_cycles(20);
+    end
+    $display("status by ring edge of the data word after core_rst_n rose:%s", line);
+  endtask
+
   task automatic test_resets();
     int sets[$];
     real length;
@@ -1302,6 +1447,12 @@ module tb;
     drain();
     read_back_written();
     passed("random_lengths");
+
+    traffic_on = 1;
+    reset_status_window(sets);
+    traffic_on = 0;
+    drain();
+    passed("status_window");
   endtask
 
   // resets swept over a ring command, each kind in each ring cycle of the command
