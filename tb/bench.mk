@@ -39,7 +39,9 @@ endef
 
 .PHONY: bench bench-verilator bench-4state
 
-bench: bench-verilator bench-4state
+# both simulators run even when the first has a failing run
+bench:
+	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) bench-verilator bench-4state
 
 $(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)
