@@ -70,7 +70,7 @@
       "+test=backpressure +seed=3",
       "+test=config +seed=4",
       "+test=drops +seed=5",
-      "+test=resets +seed=6",
+      "+test=resets +seed=6 +verilator+rand+reset+2",
       "+test=reset_sweep +seed=7",
       "+test=readback +seed=8",
       "+test=review +seed=9"
