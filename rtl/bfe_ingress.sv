@@ -1,0 +1,248 @@
+module bfe_ingress
+  import bfe_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      port_rst,
+  input  logic                      slices_in_reset,
+  input  logic                      scan_en,
+
+  // parser
+  input  logic                      pr_valid,
+  output logic                      pr_ready,
+  input  logic [BITSTRING_BITS-1:0] pr_bitstring,
+  input  logic [SET_BITS-1:0]       pr_set,
+  input  logic [ENTROPY_BITS-1:0]   pr_entropy,
+  input  logic [HANDLE_BITS-1:0]    pr_handle,
+
+  // credits and handle queue
+  input  logic [3:0]                slice_credit,
+  input  logic                      handle_space,
+  output logic                      issue,
+  output logic [HANDLE_BITS-1:0]    issue_handle,
+
+  // issue register
+  output logic                      in_valid,
+  output logic                      in_buffer,
+  output logic [BITSTRING_BITS-1:0] in_bitstring,
+  output logic [SET_BITS-1:0]       in_set,
+  output logic [SELECT_BITS-1:0]    in_select,
+
+  // ring access to the reachability mask
+  input  logic                      table_request,
+  input  logic                      table_write,
+  input  logic                      table_select,
+  input  logic [5:0]                table_address,
+  input  logic [BITSTRING_BITS-1:0] table_write_data,
+  output logic                      reach_done,
+  output logic [BITSTRING_BITS-1:0] reach_read_data
+);
+
+  function automatic logic [15:0] entropy_hash(input logic [ENTROPY_BITS-1:0] entropy);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    for (int i = ENTROPY_BITS - 1; i >= 0; i--) begin
+      if (crc[15] ^ entropy[i])
+        crc = {crc[14:0], 1'b0} ^ 16'h1021;
+      else
+        crc = {crc[14:0], 1'b0};
+    end
+    return crc;
+  endfunction
+
+  // base-4 digits all weigh 1 mod 3
+  function automatic logic [1:0] residue3(input logic [15:0] value);
+    logic [4:0] digit_sum;
+    digit_sum = '0;
+    for (int i = 0; i < 8; i++)
+      digit_sum = digit_sum + {3'b000, value[2*i +: 2]};
+    return 2'(digit_sum % 5'd3);
+  endfunction
+
+  localparam int PACE_CYCLES = STEPS - 3;
+
+  logic                      input_valid;
+  logic [BITSTRING_BITS-1:0] input_bitstring;
+  logic [SET_BITS-1:0]       input_set;
+  logic [ENTROPY_BITS-1:0]   input_entropy;
+  logic [HANDLE_BITS-1:0]    input_handle;
+  logic                      input_clk;
+
+  logic                      accepted;
+  logic [STEP_BITS-1:0]      pace;
+  logic                      ring_want;
+  logic                      ring_pending;
+  logic                      ring_access;
+  logic                      read_go;
+  logic                      lookup_valid;
+  logic [15:0]               hash;
+  logic [BITSTRING_BITS-1:0] reach_word;
+
+  logic                      mask_valid;
+  logic [BITSTRING_BITS-1:0] mask_word;
+  logic [BITSTRING_BITS-1:0] mask_bitstring;
+  logic [SET_BITS-1:0]       mask_set;
+  logic [HANDLE_BITS-1:0]    mask_handle;
+  logic [SELECT_BITS-1:0]    mask_select;
+  logic                      mask_clk;
+
+  logic [3:0][1:0]           credit;
+  logic                      credit_ok;
+  logic                      next_buffer;
+  logic                      issue_clk;
+
+  logic                      ring_access_q;
+  logic                      ring_data_clk;
+
+  // input register
+  // pr_ready falls after every cycle in which it was high, because an accept is seen one edge late, and
+  // stays low for 64 / LANES - 1 cycles after an accept, which paces the engine at its conflict-free rate
+  always_ff @(posedge clk)
+    if (port_rst)
+      pr_ready <= 1'b0;
+    else
+      pr_ready <= ~pr_ready & ~accepted & (pace == '0) & (~input_valid | read_go) & ~slices_in_reset;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      accepted <= 1'b0;
+      pace <= '0;
+      input_valid <= 1'b0;
+    end else begin
+      accepted <= pr_valid & pr_ready;
+      pace <= accepted ? STEP_BITS'(PACE_CYCLES) : pace - STEP_BITS'(pace != '0);
+      input_valid <= (pr_valid & pr_ready) | (input_valid & ~read_go);
+    end
+
+  bfe_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (pr_ready),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_bitstring <= pr_bitstring;
+    input_set <= pr_set;
+    input_entropy <= pr_entropy;
+    input_handle <= pr_handle;
+  end
+
+  // reach-mask read and hash
+  // pr_ready is low in the cycle before a read and the mask register loads in the cycle after it, so the
+  // input register still holds the packet when its fields move to the mask register
+  assign read_go = input_valid & ~lookup_valid & (~mask_valid | issue);
+
+  // a ring command takes the port in a cycle without a read, at most one cycle late because reads are
+  // never back to back, and the node holds the command fields until table_done
+  assign ring_want = ring_pending | (table_request & ~table_select);
+  assign ring_access = ring_want & ~read_go;
+
+  always_ff @(posedge clk)
+    if (rst)
+      ring_pending <= 1'b0;
+    else
+      ring_pending <= ring_want & read_go;
+
+  bfe_reach_mask_ram u_reach_mask (
+    .clk        (clk),
+    .enable     (read_go | ring_access),
+    .write      (ring_access & table_write),
+    .address    (ring_access ? table_address : {1'b0, input_set}),
+    .write_data (table_write_data),
+    .read_data  (reach_word)
+  );
+
+  always_ff @(posedge clk)
+    if (rst)
+      lookup_valid <= 1'b0;
+    else
+      lookup_valid <= read_go;
+
+  always_ff @(posedge clk)
+    hash <= entropy_hash(input_entropy);
+
+  // mask register
+  always_ff @(posedge clk)
+    if (rst)
+      mask_valid <= 1'b0;
+    else
+      mask_valid <= lookup_valid | (mask_valid & ~issue);
+
+  bfe_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (lookup_valid),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    mask_word <= reach_word;
+    mask_bitstring <= input_bitstring;
+    mask_set <= input_set;
+    mask_handle <= input_handle;
+    mask_select <= {hash[1:0], residue3(hash), 1'b0, hash[0]};
+  end
+
+  // credits, two per slice
+  always_comb begin
+    credit_ok = 1'b1;
+    for (int s = 0; s < 4; s++)
+      credit_ok = credit_ok & (credit[s] != 2'd0);
+  end
+
+  assign issue = mask_valid & credit_ok & handle_space;
+  assign issue_handle = mask_handle;
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < 4; s++)
+      if (rst)
+        credit[s] <= 2'd2;
+      else
+        credit[s] <= credit[s] - {1'b0, issue} + {1'b0, slice_credit[s]};
+
+  // issue register
+  always_ff @(posedge clk)
+    if (rst) begin
+      in_valid <= 1'b0;
+      next_buffer <= 1'b0;
+    end else begin
+      in_valid <= issue;
+      next_buffer <= next_buffer ^ issue;
+    end
+
+  bfe_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    in_buffer <= next_buffer;
+    in_bitstring <= mask_bitstring & mask_word;
+    in_set <= mask_set;
+    in_select <= mask_select;
+  end
+
+  // ring read data
+  always_ff @(posedge clk)
+    if (rst) begin
+      ring_access_q <= 1'b0;
+      reach_done <= 1'b0;
+    end else begin
+      ring_access_q <= ring_access;
+      reach_done <= ring_access_q;
+    end
+
+  bfe_clock_gate u_ring_data_gate (
+    .clk         (clk),
+    .enable      (ring_access_q),
+    .test_enable (scan_en),
+    .gated_clk   (ring_data_clk)
+  );
+
+  always_ff @(posedge ring_data_clk)
+    reach_read_data <= reach_word;
+
+endmodule
