@@ -38,4 +38,408 @@ module bfe_top
   output logic [4:0]                scan_out
 );
 
+  // resets
+  // the first plain flop clears the port handshake registers and the second everything else, and a third
+  // copy of the slices' own reset register holds pr_ready and ring_in_ready low until the slices are out
+  logic core_rst_sync_n;
+  logic core_rst_port;
+  logic core_rst;
+  logic core_rst_slices;
+  logic ring_rst_sync_n;
+  logic ring_rst_port;
+  logic ring_rst;
+  logic ring_rst_slices;
+
+  bfe_reset_sync u_core_reset_sync (
+    .clk       (core_clk),
+    .raw_rst_n (core_rst_n),
+    .rst_n     (core_rst_sync_n)
+  );
+
+  always_ff @(posedge core_clk) begin
+    core_rst_port <= ~core_rst_sync_n;
+    core_rst <= core_rst_port;
+    core_rst_slices <= core_rst;
+  end
+
+  bfe_reset_sync u_ring_reset_sync (
+    .clk       (ring_clk),
+    .raw_rst_n (ring_rst_n),
+    .rst_n     (ring_rst_sync_n)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    ring_rst_port <= ~ring_rst_sync_n;
+    ring_rst <= ring_rst_port;
+    ring_rst_slices <= ring_rst;
+  end
+
+  // issue to the slices
+  logic                            in_valid;
+  logic                            in_buffer;
+  logic [BITSTRING_BITS-1:0]       in_bitstring;
+  logic [SET_BITS-1:0]             in_set;
+  logic [SELECT_BITS-1:0]          in_select;
+  logic [3:0]                      in_credit;
+
+  // completion and read
+  logic [3:0]                      acc_done;
+  logic [3:0]                      acc_done_buffer;
+  logic [3:0][NEIGHBORS-1:0]       acc_touched;
+  logic [3:0][QUARTER_BITS-1:0]    acc_rd_data;
+
+  // handle queue
+  logic                            issue;
+  logic [HANDLE_BITS-1:0]          issue_handle;
+  logic                            handle_space;
+  logic                            handle_pop;
+  logic [HANDLE_BITS-1:0]          head_handle;
+
+  // union and find-next
+  logic [1:0][NEIGHBORS-1:0]       union_map;
+  logic [1:0][15:0]                summary;
+  logic [1:0]                      complete;
+  logic                            read_issue;
+  logic                            take;
+  logic                            take_buffer;
+  logic [15:0]                     take_group;
+  logic [NEIGHBORS-1:0]            take_map;
+  logic                            take_group_empty;
+  logic                            release_now;
+  logic                            rd_valid;
+  logic                            rd_drop;
+  logic                            rd_last;
+  logic                            rd_buffer;
+  logic [NEIGHBOR_BITS-1:0]        rd_neighbor;
+
+  // capture and replica queue
+  logic                            queue_space;
+  logic                            capture_valid;
+  logic                            capture_drop;
+  logic                            capture_last;
+  logic [NEIGHBOR_BITS-1:0]        capture_neighbor;
+  logic [BITSTRING_BITS-1:0]       capture_bitstring;
+  logic [RECORD_BITS-1:0]          capture_record;
+  logic [HANDLE_BITS-1:0]          capture_handle;
+
+  // table access from ring node 0
+  logic                            table_request;
+  logic                            table_write;
+  logic                            table_select;
+  logic [10:0]                     table_address;
+  logic [BITSTRING_BITS-1:0]       table_write_data;
+  logic                            table_done;
+  logic [BITSTRING_BITS-1:0]       table_read_data;
+  logic                            reach_done;
+  logic [BITSTRING_BITS-1:0]       reach_read_data;
+  logic                            record_hold;
+  logic                            record_done;
+  logic [RECORD_BITS-1:0]          record_read_data;
+
+  // ring chain and scan chain
+  logic [5:0]                      chain_valid;
+  logic [5:0][RING_BITS-1:0]       chain_data;
+  logic [4:0][4:0]                 scan_chain;
+
+  // ingress
+  bfe_ingress u_ingress (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .port_rst         (core_rst_port),
+    .slices_in_reset  (core_rst_slices),
+    .scan_en          (scan_en),
+    .pr_valid         (pr_valid),
+    .pr_ready         (pr_ready),
+    .pr_bitstring     (pr_bitstring),
+    .pr_set           (pr_set),
+    .pr_entropy       (pr_entropy),
+    .pr_handle        (pr_handle),
+    .slice_credit     (in_credit),
+    .handle_space     (handle_space),
+    .issue            (issue),
+    .issue_handle     (issue_handle),
+    .in_valid         (in_valid),
+    .in_buffer        (in_buffer),
+    .in_bitstring     (in_bitstring),
+    .in_set           (in_set),
+    .in_select        (in_select),
+    .table_request    (table_request),
+    .table_write      (table_write),
+    .table_select     (table_select),
+    .table_address    (table_address[5:0]),
+    .table_write_data (table_write_data),
+    .reach_done       (reach_done),
+    .reach_read_data  (reach_read_data)
+  );
+
+  bfe_handle_queue u_handle_queue (
+    .clk         (core_clk),
+    .rst         (core_rst),
+    .push        (issue),
+    .push_handle (issue_handle),
+    .space       (handle_space),
+    .pop         (handle_pop),
+    .head_handle (head_handle)
+  );
+
+  // slices
+  bfe_slice u_slice0 (
+    .core_clk           (core_clk),
+    .core_rst           (core_rst),
+    .ring_clk           (ring_clk),
+    .ring_rst           (ring_rst),
+    .in_valid           (in_valid),
+    .in_buffer          (in_buffer),
+    .in_quarter         (in_bitstring[0*QUARTER_BITS +: QUARTER_BITS]),
+    .in_set             (in_set),
+    .in_select          (in_select),
+    .in_credit          (in_credit[0]),
+    .acc_done           (acc_done[0]),
+    .acc_done_buffer    (acc_done_buffer[0]),
+    .acc_touched        (acc_touched[0]),
+    .acc_rd_valid       (rd_valid),
+    .acc_rd_buffer      (rd_buffer),
+    .acc_rd_neighbor    (rd_neighbor),
+    .acc_release        (rd_last),
+    .acc_release_buffer (rd_buffer),
+    .acc_rd_data        (acc_rd_data[0]),
+    .ring_in_valid      (chain_valid[1]),
+    .ring_in_data       (chain_data[1]),
+    .ring_out_valid     (chain_valid[2]),
+    .ring_out_data      (chain_data[2]),
+    .node_id            (2'd0),
+    .scan_en            (scan_en),
+    .scan_in            (scan_chain[0]),
+    .scan_out           (scan_chain[1])
+  );
+
+  bfe_slice u_slice1 (
+    .core_clk           (core_clk),
+    .core_rst           (core_rst),
+    .ring_clk           (ring_clk),
+    .ring_rst           (ring_rst),
+    .in_valid           (in_valid),
+    .in_buffer          (in_buffer),
+    .in_quarter         (in_bitstring[1*QUARTER_BITS +: QUARTER_BITS]),
+    .in_set             (in_set),
+    .in_select          (in_select),
+    .in_credit          (in_credit[1]),
+    .acc_done           (acc_done[1]),
+    .acc_done_buffer    (acc_done_buffer[1]),
+    .acc_touched        (acc_touched[1]),
+    .acc_rd_valid       (rd_valid),
+    .acc_rd_buffer      (rd_buffer),
+    .acc_rd_neighbor    (rd_neighbor),
+    .acc_release        (rd_last),
+    .acc_release_buffer (rd_buffer),
+    .acc_rd_data        (acc_rd_data[1]),
+    .ring_in_valid      (chain_valid[2]),
+    .ring_in_data       (chain_data[2]),
+    .ring_out_valid     (chain_valid[3]),
+    .ring_out_data      (chain_data[3]),
+    .node_id            (2'd1),
+    .scan_en            (scan_en),
+    .scan_in            (scan_chain[1]),
+    .scan_out           (scan_chain[2])
+  );
+
+  bfe_slice u_slice2 (
+    .core_clk           (core_clk),
+    .core_rst           (core_rst),
+    .ring_clk           (ring_clk),
+    .ring_rst           (ring_rst),
+    .in_valid           (in_valid),
+    .in_buffer          (in_buffer),
+    .in_quarter         (in_bitstring[2*QUARTER_BITS +: QUARTER_BITS]),
+    .in_set             (in_set),
+    .in_select          (in_select),
+    .in_credit          (in_credit[2]),
+    .acc_done           (acc_done[2]),
+    .acc_done_buffer    (acc_done_buffer[2]),
+    .acc_touched        (acc_touched[2]),
+    .acc_rd_valid       (rd_valid),
+    .acc_rd_buffer      (rd_buffer),
+    .acc_rd_neighbor    (rd_neighbor),
+    .acc_release        (rd_last),
+    .acc_release_buffer (rd_buffer),
+    .acc_rd_data        (acc_rd_data[2]),
+    .ring_in_valid      (chain_valid[3]),
+    .ring_in_data       (chain_data[3]),
+    .ring_out_valid     (chain_valid[4]),
+    .ring_out_data      (chain_data[4]),
+    .node_id            (2'd2),
+    .scan_en            (scan_en),
+    .scan_in            (scan_chain[2]),
+    .scan_out           (scan_chain[3])
+  );
+
+  bfe_slice u_slice3 (
+    .core_clk           (core_clk),
+    .core_rst           (core_rst),
+    .ring_clk           (ring_clk),
+    .ring_rst           (ring_rst),
+    .in_valid           (in_valid),
+    .in_buffer          (in_buffer),
+    .in_quarter         (in_bitstring[3*QUARTER_BITS +: QUARTER_BITS]),
+    .in_set             (in_set),
+    .in_select          (in_select),
+    .in_credit          (in_credit[3]),
+    .acc_done           (acc_done[3]),
+    .acc_done_buffer    (acc_done_buffer[3]),
+    .acc_touched        (acc_touched[3]),
+    .acc_rd_valid       (rd_valid),
+    .acc_rd_buffer      (rd_buffer),
+    .acc_rd_neighbor    (rd_neighbor),
+    .acc_release        (rd_last),
+    .acc_release_buffer (rd_buffer),
+    .acc_rd_data        (acc_rd_data[3]),
+    .ring_in_valid      (chain_valid[4]),
+    .ring_in_data       (chain_data[4]),
+    .ring_out_valid     (chain_valid[5]),
+    .ring_out_data      (chain_data[5]),
+    .node_id            (2'd3),
+    .scan_en            (scan_en),
+    .scan_in            (scan_chain[3]),
+    .scan_out           (scan_chain[4])
+  );
+
+  // emission
+  bfe_union u_union (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .scan_en          (scan_en),
+    .done             (acc_done),
+    .done_buffer      (acc_done_buffer),
+    .touched          (acc_touched),
+    .take             (take),
+    .take_buffer      (take_buffer),
+    .take_group       (take_group),
+    .take_map         (take_map),
+    .take_group_empty (take_group_empty),
+    .release_now      (release_now),
+    .release_buffer   (take_buffer),
+    .union_map        (union_map),
+    .summary          (summary),
+    .complete         (complete)
+  );
+
+  bfe_find_next u_find_next (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .union_map        (union_map),
+    .summary          (summary),
+    .complete         (complete),
+    .space            (queue_space),
+    .hold             (record_hold),
+    .issue            (read_issue),
+    .take             (take),
+    .take_buffer      (take_buffer),
+    .take_group       (take_group),
+    .take_map         (take_map),
+    .take_group_empty (take_group_empty),
+    .release_now      (release_now),
+    .rd_valid         (rd_valid),
+    .rd_drop          (rd_drop),
+    .rd_last          (rd_last),
+    .rd_buffer        (rd_buffer),
+    .rd_neighbor      (rd_neighbor)
+  );
+
+  bfe_emission u_emission (
+    .clk               (core_clk),
+    .rst               (core_rst),
+    .scan_en           (scan_en),
+    .rd_valid          (rd_valid),
+    .rd_drop           (rd_drop),
+    .rd_last           (rd_last),
+    .rd_neighbor       (rd_neighbor),
+    .slice_data        (acc_rd_data),
+    .head_handle       (head_handle),
+    .handle_pop        (handle_pop),
+    .table_request     (table_request),
+    .table_write       (table_write),
+    .table_select      (table_select),
+    .table_address     (table_address[NEIGHBOR_BITS-1:0]),
+    .table_write_data  (table_write_data[RECORD_BITS-1:0]),
+    .record_hold       (record_hold),
+    .record_done       (record_done),
+    .record_read_data  (record_read_data),
+    .capture_valid     (capture_valid),
+    .capture_drop      (capture_drop),
+    .capture_last      (capture_last),
+    .capture_neighbor  (capture_neighbor),
+    .capture_bitstring (capture_bitstring),
+    .capture_record    (capture_record),
+    .capture_handle    (capture_handle)
+  );
+
+  bfe_replica_queue u_replica_queue (
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .port_rst       (core_rst_port),
+    .scan_en        (scan_en),
+    .reserve        (read_issue),
+    .space          (queue_space),
+    .push           (capture_valid),
+    .push_drop      (capture_drop),
+    .push_last      (capture_last),
+    .push_neighbor  (capture_neighbor),
+    .push_bitstring (capture_bitstring),
+    .push_record    (capture_record),
+    .push_handle    (capture_handle),
+    .rp_valid       (rp_valid),
+    .rp_ready       (rp_ready),
+    .rp_neighbor    (rp_neighbor),
+    .rp_bitstring   (rp_bitstring),
+    .rp_record      (rp_record),
+    .rp_handle      (rp_handle),
+    .rp_last        (rp_last),
+    .rp_drop        (rp_drop)
+  );
+
+  // configuration ring
+  bfe_ring_port u_ring_port (
+    .clk             (ring_clk),
+    .rst             (ring_rst),
+    .port_rst        (ring_rst_port),
+    .slices_in_reset (ring_rst_slices),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_ready   (ring_in_ready),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .chain_out_valid (chain_valid[0]),
+    .chain_out_data  (chain_data[0]),
+    .chain_in_valid  (chain_valid[5]),
+    .chain_in_data   (chain_data[5])
+  );
+
+  bfe_ring_node #(
+    .TOP_NODE (1'b1)
+  ) u_ring_node (
+    .ring_clk         (ring_clk),
+    .ring_rst         (ring_rst),
+    .core_clk         (core_clk),
+    .core_rst         (core_rst),
+    .node             (NODE_TOP),
+    .ring_in_valid    (chain_valid[0]),
+    .ring_in_data     (chain_data[0]),
+    .ring_out_valid   (chain_valid[1]),
+    .ring_out_data    (chain_data[1]),
+    .table_request    (table_request),
+    .table_write      (table_write),
+    .table_select     (table_select),
+    .table_address    (table_address),
+    .table_write_data (table_write_data),
+    .table_done       (table_done),
+    .table_read_data  (table_read_data)
+  );
+
+  assign table_done = reach_done | record_done;
+  assign table_read_data = record_done ? {{(BITSTRING_BITS-RECORD_BITS){1'b0}}, record_read_data} : reach_read_data;
+
+  // scan, the top's own segment is stitched in by the flow
+  assign scan_chain[0] = scan_in;
+  assign scan_out = scan_chain[4];
+
 endmodule
