@@ -62,6 +62,15 @@ model = ["macros/fakeram7_256x34.v"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# the top's memories, for the testbench that tests the slice where it stands
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
 # partition budgets: half the period on either side of a slice pin
 [[timing.port]]
 name = "ring_*"
