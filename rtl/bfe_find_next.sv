@@ -18,12 +18,9 @@ module bfe_find_next
 
   // neighbor taken, to the union and the replica queue
   output logic                         issue,
-  output logic                         take,
-  output logic                         take_buffer,
-  output logic [GROUPS-1:0]            take_group,
-  output logic [NEIGHBORS-1:0]         take_map,
-  output logic                         take_group_empty,
-  output logic                         release_now,
+  output logic [1:0]                   take,
+  output logic [1:0][NEIGHBORS-1:0]    take_map,
+  output logic [1:0][GROUPS-1:0]       emptied_groups,
 
   // find-next register
   output logic                         rd_valid,
@@ -32,6 +29,29 @@ module bfe_find_next
   output logic                         rd_buffer,
   output logic [NEIGHBOR_BITS-1:0]     rd_neighbor
 );
+
+  // the priorities and counts below are written as trees of four levels, since a ripple form is what
+  // synthesis keeps
+  function automatic logic [15:0] lowest_one(input logic [15:0] value);
+    logic [15:0] below;
+    below = {value[14:0], 1'b0};
+    for (int d = 1; d < 16; d = d * 2)
+      below = below | (below << d);
+    return value & ~below;
+  endfunction
+
+  function automatic logic multiple_ones(input logic [15:0] value);
+    logic [15:0] any;
+    logic [15:0] two;
+    any = value;
+    two = '0;
+    for (int w = 1; w < 16; w = w * 2)
+      for (int i = 0; i < 16; i = i + 2 * w) begin
+        two[i] = two[i] | two[i + w] | (any[i] & any[i + w]);
+        any[i] = any[i] | any[i + w];
+      end
+    return two[0];
+  endfunction
 
   function automatic logic [3:0] encode(input logic [15:0] one_hot);
     logic [3:0] index;
@@ -42,68 +62,56 @@ module bfe_find_next
     return index;
   endfunction
 
-  logic                     active;
-  logic [NEIGHBORS-1:0]     map;
-  logic [GROUPS-1:0]        groups;
-  logic [NEIGHBORS-1:0]     lowest;
-  logic [GROUPS-1:0]        group_multiple;
-  logic                     groups_multiple;
-  logic [GROUP_WIDTH-1:0]   take_bit;
-  logic                     seen_group;
-  logic                     empty;
-  logic                     last;
-  logic                     drop;
+  logic [1:0]                     empty;
+  logic [1:0]                     last;
+  logic [1:0][NEIGHBOR_BITS-1:0]  neighbor;
+  logic                           active;
+  logic                           drop;
+  logic                           release_now;
 
-  // buffer of the packet in emission
-  assign map = union_map[active];
-  assign groups = summary[active];
+  // both buffers are searched at once, so that the buffer in emission selects only the results and the
+  // union registers see no multiplexer in the loop
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic [NEIGHBORS-1:0]   lowest;
+    logic [GROUPS-1:0]      take_group;
+    logic [GROUPS-1:0]      group_multiple;
+    logic [GROUPS-1:0][3:0] lowest_index;
+    logic [3:0]             take_index;
 
-  // the lowest bit of every group is found in parallel with the lowest group, so that the clear of the
-  // union waits for one priority only
-  always_comb
-    for (int g = 0; g < GROUPS; g++) begin
-      logic seen_bit;
-      seen_bit = 1'b0;
-      for (int i = 0; i < GROUP_WIDTH; i++) begin
-        lowest[g*GROUP_WIDTH + i] = map[g*GROUP_WIDTH + i] & ~seen_bit;
-        seen_bit = seen_bit | map[g*GROUP_WIDTH + i];
+    // lowest bit of every group, in parallel with the lowest group
+    always_comb
+      for (int g = 0; g < GROUPS; g++) begin
+        lowest[g*GROUP_WIDTH +: GROUP_WIDTH] = lowest_one(union_map[b][g*GROUP_WIDTH +: GROUP_WIDTH]);
+        group_multiple[g] = multiple_ones(union_map[b][g*GROUP_WIDTH +: GROUP_WIDTH]);
+        lowest_index[g] = encode(lowest[g*GROUP_WIDTH +: GROUP_WIDTH]);
       end
+
+    assign take_group = lowest_one(summary[b]);
+
+    always_comb
+      for (int g = 0; g < GROUPS; g++)
+        take_map[b][g*GROUP_WIDTH +: GROUP_WIDTH] = {GROUP_WIDTH{take_group[g]}} & lowest[g*GROUP_WIDTH +: GROUP_WIDTH];
+
+    always_comb begin
+      take_index = '0;
+      for (int g = 0; g < GROUPS; g++)
+        take_index = take_index | ({4{take_group[g]}} & lowest_index[g]);
     end
 
-  always_comb begin
-    seen_group = 1'b0;
-    for (int g = 0; g < GROUPS; g++) begin
-      take_group[g] = groups[g] & ~seen_group;
-      seen_group = seen_group | groups[g];
-    end
+    // group and packet end
+    assign emptied_groups[b] = take_group & ~group_multiple;
+    assign empty[b] = ~|summary[b];
+    assign last[b] = ~multiple_ones(summary[b]) & ~|(take_group & group_multiple);
+    assign neighbor[b] = {encode(take_group), take_index};
   end
 
-  always_comb
-    for (int g = 0; g < GROUPS; g++)
-      take_map[g*GROUP_WIDTH +: GROUP_WIDTH] = {GROUP_WIDTH{take_group[g]}} & lowest[g*GROUP_WIDTH +: GROUP_WIDTH];
-
-  always_comb begin
-    take_bit = '0;
-    for (int g = 0; g < GROUPS; g++)
-      take_bit = take_bit | take_map[g*GROUP_WIDTH +: GROUP_WIDTH];
-  end
-
-  // group and packet end
-  always_comb
-    for (int g = 0; g < GROUPS; g++)
-      group_multiple[g] = |(map[g*GROUP_WIDTH +: GROUP_WIDTH] & ~lowest[g*GROUP_WIDTH +: GROUP_WIDTH]);
-
-  assign groups_multiple = |(groups & ~take_group);
-  assign take_group_empty = ~|(take_group & group_multiple);
-  assign empty = ~|groups;
-  assign last = ~groups_multiple & take_group_empty;
-
-  // one read or one drop a cycle
+  // one read or one drop a cycle, with the take of each buffer decoded from its own registers so that the
+  // other buffer stays out of the path to the union
   assign issue = complete[active] & space & ~hold;
-  assign take = issue & ~empty;
-  assign drop = issue & empty;
-  assign release_now = drop | (take & last);
-  assign take_buffer = active;
+  assign take[0] = ~active & complete[0] & ~empty[0] & space & ~hold;
+  assign take[1] = active & complete[1] & ~empty[1] & space & ~hold;
+  assign drop = issue & empty[active];
+  assign release_now = drop | (|take & last[active]);
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -113,7 +121,7 @@ module bfe_find_next
       rd_last <= 1'b0;
     end else begin
       active <= active ^ release_now;
-      rd_valid <= take;
+      rd_valid <= |take;
       rd_drop <= drop;
       rd_last <= release_now;
     end
@@ -121,7 +129,7 @@ module bfe_find_next
   always_ff @(posedge clk)
     if (issue) begin
       rd_buffer <= active;
-      rd_neighbor <= {encode(take_group), encode(take_bit)};
+      rd_neighbor <= neighbor[active];
     end
 
 endmodule

@@ -50,13 +50,21 @@ module bfe_ingress
     return crc;
   endfunction
 
-  // base-4 digits all weigh 1 mod 3
+  function automatic logic [1:0] add3(input logic [1:0] a, input logic [1:0] b);
+    logic [2:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
+
+  // base-4 digits all weigh 1 mod 3, so the residue is a tree of small mod-3 adders
   function automatic logic [1:0] residue3(input logic [15:0] value);
-    logic [4:0] digit_sum;
-    digit_sum = '0;
+    logic [7:0][1:0] digit;
+    logic [3:0][1:0] pair;
     for (int i = 0; i < 8; i++)
-      digit_sum = digit_sum + {3'b000, value[2*i +: 2]};
-    return 2'(digit_sum % 5'd3);
+      digit[i] = (value[2*i +: 2] == 2'd3) ? 2'd0 : value[2*i +: 2];
+    for (int i = 0; i < 4; i++)
+      pair[i] = add3(digit[2*i], digit[2*i + 1]);
+    return add3(add3(pair[0], pair[1]), add3(pair[2], pair[3]));
   endfunction
 
   localparam int PACE_CYCLES = STEPS - 3;

@@ -34,17 +34,19 @@ module bfe_replica_queue
 
   localparam int SLOT_BITS = 2 + HANDLE_BITS + NEIGHBOR_BITS + RECORD_BITS + BITSTRING_BITS;
   localparam int INDEX_BITS = $clog2(DEPTH);
-  localparam int COUNT_BITS = $clog2(2 * DEPTH + 2);
+  localparam int COUNT_BITS = $clog2(DEPTH + 2);
 
   logic [SLOT_BITS-1:0]  push_entry;
   logic [SLOT_BITS-1:0]  slot [DEPTH];
   logic [INDEX_BITS-1:0]  write_index;
   logic                   write_lap;
-  logic [INDEX_BITS-1:0]  read_index;
+  logic [DEPTH-1:0]       read_select;
   logic                   read_lap;
+  logic [SLOT_BITS-1:0]   read_entry;
   logic                   stored_any;
-  logic [COUNT_BITS-1:0]  stored;
-  logic [COUNT_BITS-1:0]  in_flight;
+  logic [COUNT_BITS-1:0]  reserved;
+  logic                   pop_parity;
+  logic                   pop_parity_seen;
   logic [SLOT_BITS-1:0]  next_entry;
   logic                   output_clk;
 
@@ -84,27 +86,31 @@ module bfe_replica_queue
       write_lap <= write_lap ^ (write_index == INDEX_BITS'(DEPTH - 1));
     end
 
-  // occupancy, counting reads in flight
-  assign stored_any = (write_index != read_index) | (write_lap != read_lap);
+  assign stored_any = ~read_select[write_index] | (write_lap != read_lap);
 
-  always_comb
-    if (write_lap == read_lap)
-      stored = COUNT_BITS'(write_index) - COUNT_BITS'(read_index);
-    else
-      stored = COUNT_BITS'(write_index) + COUNT_BITS'(DEPTH) - COUNT_BITS'(read_index);
-
+  // entries reserved by reads in flight or held, freed one edge after the replica leaves, as seen from a
+  // parity that the output register flips with every replica taken
   always_ff @(posedge clk)
-    if (rst)
-      in_flight <= '0;
-    else
-      in_flight <= in_flight + COUNT_BITS'(reserve) - COUNT_BITS'(push);
+    if (rst) begin
+      pop_parity_seen <= 1'b0;
+      reserved <= '0;
+    end else begin
+      pop_parity_seen <= pop_parity;
+      reserved <= reserved + COUNT_BITS'(reserve) - COUNT_BITS'(pop_parity ^ pop_parity_seen);
+    end
 
-  assign space = (in_flight + stored + COUNT_BITS'(rp_valid)) < COUNT_BITS'(DEPTH + 1);
+  assign space = reserved < COUNT_BITS'(DEPTH + 1);
 
   // output register
   // rp_ready enters only the enable of this clock gate, so that a replica is replaced at the edge that
   // takes it, and a capture that finds the storage empty bypasses it and is consumed from it at once
-  assign next_entry = stored_any ? slot[read_index] : push_entry;
+  always_comb begin
+    read_entry = '0;
+    for (int i = 0; i < DEPTH; i++)
+      read_entry = read_entry | ({SLOT_BITS{read_select[i]}} & slot[i]);
+  end
+
+  assign next_entry = stored_any ? read_entry : push_entry;
 
   bfe_clock_gate u_output_gate (
     .clk         (clk),
@@ -121,14 +127,18 @@ module bfe_replica_queue
 
   always_ff @(posedge output_clk)
     if (rst) begin
-      read_index <= '0;
+      read_select <= DEPTH'(1);
       read_lap <= 1'b0;
+      pop_parity <= 1'b0;
       rp_last <= 1'b0;
       rp_drop <= 1'b0;
-    end else if (stored_any || push) begin
-      read_index <= advance(read_index);
-      read_lap <= read_lap ^ (read_index == INDEX_BITS'(DEPTH - 1));
-      {rp_drop, rp_last, rp_handle, rp_neighbor, rp_record, rp_bitstring} <= next_entry;
+    end else begin
+      pop_parity <= pop_parity ^ rp_valid;
+      if (stored_any || push) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        read_lap <= read_lap ^ read_select[DEPTH-1];
+        {rp_drop, rp_last, rp_handle, rp_neighbor, rp_record, rp_bitstring} <= next_entry;
+      end
     end
 
 endmodule

@@ -100,12 +100,9 @@ module bfe_top
   logic [1:0][15:0]                summary;
   logic [1:0]                      complete;
   logic                            read_issue;
-  logic                            take;
-  logic                            take_buffer;
-  logic [15:0]                     take_group;
-  logic [NEIGHBORS-1:0]            take_map;
-  logic                            take_group_empty;
-  logic                            release_now;
+  logic [1:0]                      take;
+  logic [1:0][NEIGHBORS-1:0]       take_map;
+  logic [1:0][15:0]                emptied_groups;
   logic                            rd_valid;
   logic                            rd_drop;
   logic                            rd_last;
@@ -305,44 +302,39 @@ module bfe_top
 
   // emission
   bfe_union u_union (
-    .clk              (core_clk),
-    .rst              (core_rst),
-    .scan_en          (scan_en),
-    .done             (acc_done),
-    .done_buffer      (acc_done_buffer),
-    .touched          (acc_touched),
-    .take             (take),
-    .take_buffer      (take_buffer),
-    .take_group       (take_group),
-    .take_map         (take_map),
-    .take_group_empty (take_group_empty),
-    .release_now      (release_now),
-    .release_buffer   (take_buffer),
-    .union_map        (union_map),
-    .summary          (summary),
-    .complete         (complete)
+    .clk             (core_clk),
+    .rst             (core_rst),
+    .scan_en         (scan_en),
+    .done            (acc_done),
+    .done_buffer     (acc_done_buffer),
+    .touched         (acc_touched),
+    .take            (take),
+    .take_map        (take_map),
+    .emptied_groups  (emptied_groups),
+    .released        (rd_last),
+    .released_buffer (rd_buffer),
+    .union_map       (union_map),
+    .summary         (summary),
+    .complete        (complete)
   );
 
   bfe_find_next u_find_next (
-    .clk              (core_clk),
-    .rst              (core_rst),
-    .union_map        (union_map),
-    .summary          (summary),
-    .complete         (complete),
-    .space            (queue_space),
-    .hold             (record_hold),
-    .issue            (read_issue),
-    .take             (take),
-    .take_buffer      (take_buffer),
-    .take_group       (take_group),
-    .take_map         (take_map),
-    .take_group_empty (take_group_empty),
-    .release_now      (release_now),
-    .rd_valid         (rd_valid),
-    .rd_drop          (rd_drop),
-    .rd_last          (rd_last),
-    .rd_buffer        (rd_buffer),
-    .rd_neighbor      (rd_neighbor)
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .union_map      (union_map),
+    .summary        (summary),
+    .complete       (complete),
+    .space          (queue_space),
+    .hold           (record_hold),
+    .issue          (read_issue),
+    .take           (take),
+    .take_map       (take_map),
+    .emptied_groups (emptied_groups),
+    .rd_valid       (rd_valid),
+    .rd_drop        (rd_drop),
+    .rd_last        (rd_last),
+    .rd_buffer      (rd_buffer),
+    .rd_neighbor    (rd_neighbor)
   );
 
   bfe_emission u_emission (
