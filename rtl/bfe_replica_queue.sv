@@ -36,8 +36,8 @@ module bfe_replica_queue
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 2);
 
-  logic [SLOT_BITS-1:0]  push_entry;
-  logic [SLOT_BITS-1:0]  slot [DEPTH];
+  logic [SLOT_BITS-1:0]   push_entry;
+  logic [SLOT_BITS-1:0]   slot [DEPTH];
   logic [INDEX_BITS-1:0]  write_index;
   logic                   write_lap;
   logic [DEPTH-1:0]       read_select;
@@ -47,7 +47,7 @@ module bfe_replica_queue
   logic [COUNT_BITS-1:0]  reserved;
   logic                   pop_parity;
   logic                   pop_parity_seen;
-  logic [SLOT_BITS-1:0]  next_entry;
+  logic [SLOT_BITS-1:0]   next_entry;
   logic                   output_clk;
 
   function automatic logic [INDEX_BITS-1:0] advance(input logic [INDEX_BITS-1:0] index);
