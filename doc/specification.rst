@@ -62,60 +62,76 @@ with ``rp_ready`` high. The register named on each line is loaded at that edge.
      - Macro output and hash residues registered, with no logic before the register.
    * - 3
      - ``u_ingress`` issue register
-     - AND of BitString and mask, credit check, buffer choice. Drives ``in_valid`` and the quarters.
+     - AND of BitString and mask, credit check, buffer choice.
    * - 4
+     - issue transport register (``u_issue_transport``)
+     - Wire from the west strip toward the slices. Drives ``in_valid`` and the quarters.
+   * - 5
      - slice input register (``u_issue``)
      - Slice port registered.
-   * - 5
+   * - 6
      - bit-index bank macro address (``u_bit_bank[l]``)
      - Step 0 address {set, step} sampled by every bank.
-   * - 6
+   * - 7
      - bank output register (``u_lane``)
      - Macro output registered.
-   * - 7
+   * - 8
      - lane select register (``u_lane``)
      - Candidate chosen by the hash residues, requests from the quarter's bits, pairwise neighbor and bank compare.
-   * - 8 to 15
+   * - 9 to 16
      - grant register (``u_arbiter``)
      - One grant cycle per step, steps 0 to 7.
-   * - 16
+   * - 17
      - completion register (``u_touched``)
      - ``acc_done`` and ``acc_touched`` of the packet.
-   * - 17
+   * - 18
+     - completion transport register (``u_done_transport``)
+     - Wire from each slice toward the east strip.
+   * - 19
      - union register (``u_union``)
      - The four slices' maps ORed into the buffer's union.
-   * - 18
+   * - 20
      - find-next register (``u_find_next``)
      - Lowest neighbor of the union.
-   * - 19
+   * - 21
+     - read transport register (``u_read_transport``)
+     - Wire from the east strip toward each slice.
+   * - 22
      - slice read address register (``u_readout``)
      - Slice port registered.
-   * - 20
+   * - 23
      - register file read (``u_acc_bank[b]``)
      - The accumulator macro samples the read address.
-   * - 21
+   * - 24
      - slice output register (``u_readout``)
-     - Macro output, forced to zero unless the write map has the neighbor, drives ``acc_rd_data``.
-   * - 22
+     - Word of the bank read, forced to zero unless the write map has the neighbor, drives ``acc_rd_data``.
+   * - 25
+     - data transport register (``u_data_transport``)
+     - Wire from each slice toward the east strip.
+   * - 26
      - top capture register (``u_emission``)
      - The four quarters and the egress record registered.
-   * - 23
+   * - 27
      - replica register (``u_replica_queue`` output)
      - First replica on the port.
 
-The first replica therefore leaves 23 cycles after its packet is accepted, against the specification's limit of
+The first replica therefore leaves 27 cycles after its packet is accepted, against the specification's limit of
 64 / ``LANES`` + 20 = 28. The edge-1 macro read and the edge-2 register are one cycle more than the plan's first
-count, because a macro output is registered before any logic.
+count, because a macro output is registered before any logic. The four transport registers carry the slice
+interfaces across the die: the first placement of the top with direct connections missed the period by up to 598 ps
+on these wires alone (run records, first placement of the top), since the west column's slices lie about 300 um from
+the east strip. A transport register is placed at every slice, so all four slices see the same latency.
 
-Five cycles are left for wire stages that placement may add, but only ahead of the slice input register (edges 0 to
-4) or after the top capture register (edges 22 and 23). The loop from a grant through its write, ``acc_done``, the
-union, find-next and the read to the release that opens the buffer for the packet two behind has no slack at the
-full rate: the first write of packet *k* + 2 lands exactly two edges after the release of packet *k* arrives. One
-register added anywhere in that loop costs half a cycle per packet, and one added to the write delay line also breaks
-the completion rule, which assumes a delay line of exactly four registers.
+The write of a grant reaches its accumulator bank *D* edges after the grant register, and the first read of the
+packet samples the register file *T* + 1 edges after the completion register, where *T* is the number of registers
+from the completion register to the slice's read address register. The slice keeps the last write one edge ahead of
+the first read, and the buffer turnover keeps the first write of packet *k* + 2 two edges behind the release of
+packet *k*. At the full rate both hold only with *D* = *T* + 1, so a register added on one side needs one on the
+other. With the transport registers *T* is 5 and the delay line has *D* = 6 registers (``WRITE_DELAY`` in the
+package). Writes of steps 0 to 7 land at edges 15 to 22, and the first read samples the register file at edge 23.
 
-The write of a grant reaches its accumulator bank four edges after the grant register (edges 12 to 19 for steps 0 to
-7), so the last write (edge 19) lands one edge before the first read (edge 20).
+One cycle is left for a further wire stage, which placement may add only ahead of the slice input register or after
+the top capture register.
 
 Ingress
 -------
@@ -183,7 +199,7 @@ Write path
 ~~~~~~~~~~
 
 A grant produces, for its bank, the neighbor, the buffer, the packet's lap bit (below), the step and the mask of
-granted lanes. ``u_crossbar`` carries these through a delay line of four registers to the bank, and there expands
+granted lanes. ``u_crossbar`` carries these through a delay line of ``WRITE_DELAY`` registers to the bank, and there expands
 them into the 64-bit write data and write mask: bit ``LANES`` * *t* + *l* is set for every granted lane *l* of step
 *t*. The write address is {buffer, neighbor[7:3]}.
 
@@ -206,16 +222,16 @@ the first write of the next lap can land at *X* + 2.
 Completion rule
 ~~~~~~~~~~~~~~~
 
-The top's first read of a packet samples the register file four edges after ``acc_done`` is registered (union,
-find-next, read address, read). ``acc_done`` of packet *k* is registered at the first edge *E* at which:
+The top's first read of a packet samples the register file *T* + 1 edges after ``acc_done`` is registered. ``acc_done`` of packet *k* is registered at the first edge *E* at which:
 
 - the packet's last grant has been registered (*E* is at least the last grant plus one),
 - the packet's lap has been open in its buffer since *E* - 1 or earlier (*E* is at least *X* + 2 when the release
   arrived at *X*), and
 - ``acc_done`` of packet *k* - 1 has been sent at an earlier edge.
 
-Every write of the packet then lands at *E* + 3 or earlier, one edge before the first read. A held delay line holds at
-most four writes of the packet, which drain at *X* + 2 to *X* + 5 when its release arrives at *X*. At full rate the
+Every write of the packet then lands at *E* + *T* or earlier, one edge before the first read. A held delay line holds
+at most *D* writes of the packet, which drain at *X* + 2 to *X* + *D* + 1 when its release arrives at *X*, and the
+first read comes at *X* + *T* + 3 = *X* + *D* + 2 at the earliest. At full rate the
 release arrives before the last grant, so no cycle is lost.
 
 A one-bit lap can alias. If packet 0 is still being read and packets 2 and 3 have no bits in a slice, packet 4
@@ -224,7 +240,7 @@ holds a packet's last grant in the grant register while the previous packet's ``
 delay line holds with it. Packet 4 then cannot grant before ``acc_done`` of packet 2 has left, which needs the
 release of packet 0. At the full rate the previous packet's ``acc_done`` has left seven cycles before the last grant,
 so the hold costs nothing there. Sending ``acc_done`` at *X* + 1 instead lets the first
-read meet the last write at *X* + 5, and is the failing case of the second review.
+read meet the last write, and is the failing case of the second review.
 
 Readout
 ~~~~~~~
