@@ -63,7 +63,7 @@ floorplan-top: $(BUILD)/bfe_top/floorplan/2_floorplan.def
 place-top: $(BUILD)/bfe_top/place/3_place.def
 
 # CI: the slice through placement, its equivalence with the RTL, and its floorplan and scan targets
-ci-place-slice: place-slice
+ci-place-slice: placement-checks-slice
 ci-equivalence: equivalence-slice
 check-floorplan: check-slice
 
@@ -147,3 +147,22 @@ equivalence-slice: $(BUILD)/bfe_slice/place/3_place.def
 	$(call pnr_script,flow/common/write_netlist.tcl,$(BUILD)/bfe_slice/place/3_place_netlist.log, \
 	    DATABASE=$(call RESULTS,bfe_slice)/3_place.odb NETLIST=$(BUILD)/bfe_slice/place/3_place.v)
 	$(call equivalence,bfe_slice,$(RTL),,$(MEMORIES_bfe_slice),$(BUILD)/bfe_slice/place/3_place.v)
+
+# The placed slice fails CI on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+# an unconnected supply. The script prints each fault as FAULT, and the timer's own warnings are read from its log.
+.PHONY: placement-checks-slice placement-checks-top
+placement-checks-slice: $(BUILD)/bfe_slice/place/3_place.def
+	$(call placement_checks,bfe_slice,3_place)
+placement-checks-top: $(BUILD)/bfe_top/place/3_place.def
+	$(call placement_checks,bfe_top,3_place)
+
+# $(call placement_checks,LEVEL,STAGE)
+define placement_checks
+	$(call pnr_script,flow/common/placement_checks.tcl,$(BUILD)/$(1)/place/checks.log,DATABASE=$(call RESULTS,$(1))/$(2).odb \
+	    SDC=constraints/$(1).sdc LIBS="$(KIT_SLOW_LIBS) $(call MEMORY_LIBS,$(1)) $(VIEWS_$(1))" SIGNOFF_MODE=func SIGNOFF_CORNER=SS)
+	@log=$(BUILD)/$(1)/place/checks.log; \
+	if grep -E "^FAULT|not found|matched no|unconstrained endpoint|[1-9][0-9]* (placement|site|overlap|instance).*(violation|fault)" $$log; then \
+	  echo "placement checks of $(1) failed; see $$log"; exit 1; \
+	fi; \
+	grep -E "^macros checked|^unconnected supply" $$log
+endef
