@@ -27,6 +27,7 @@
     "rtl/bfe_slice_touched.sv",
     "rtl/bfe_sync.sv",
     "rtl/bfe_top.sv",
+    "rtl/bfe_transport.sv",
     "rtl/bfe_union.sv"
   ],
   "inc": [],

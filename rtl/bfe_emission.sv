@@ -36,105 +36,105 @@ module bfe_emission
   output logic [HANDLE_BITS-1:0]        capture_handle
 );
 
-  logic [3:1]                     stage_valid;
-  logic [3:1]                     stage_drop;
-  logic [3:1]                     stage_last;
-  logic [3:1][NEIGHBOR_BITS-1:0]  stage_neighbor;
+  // find-next register to top capture register: read transport, slice read address, register file, slice
+  // output and data transport
+  localparam int STAGES = 5;
 
-  logic                           ring_access;
-  logic [3:1]                     ring_stage;
-  logic                           ring_write;
-  logic [NEIGHBOR_BITS-1:0]       ring_address;
-  logic [RECORD_BITS-1:0]         ring_write_data;
+  logic [STAGES:1]                     stage_valid;
+  logic [STAGES:1]                     stage_drop;
+  logic [STAGES:1]                     stage_last;
+  logic [STAGES:1][NEIGHBOR_BITS-1:0]  stage_neighbor;
 
-  logic                           record_read;
-  logic [RECORD_BITS-1:0]         record_word;
-  logic [RECORD_BITS-1:0]         record_q;
-  logic                           capture_clk;
+  logic                                ring_request;
+  logic [4:1]                          ring_stage;
+  logic                                ring_access;
+  logic                                ring_write;
+  logic [NEIGHBOR_BITS-1:0]            ring_address;
+  logic [RECORD_BITS-1:0]              ring_write_data;
 
-  // read pipeline, in step with the slices' read address, register file and output registers
+  logic                                record_read;
+  logic [RECORD_BITS-1:0]              record_word;
+  logic [RECORD_BITS-1:0]              record_q;
+  logic [RECORD_BITS-1:0]              record_aligned;
+  logic                                capture_clk;
+
+  // read pipeline, in step with the slices
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst)
       stage_valid <= '0;
-    end else begin
-      stage_valid[1] <= rd_valid | rd_drop;
-      stage_valid[2] <= stage_valid[1];
-      stage_valid[3] <= stage_valid[2];
-    end
+    else
+      stage_valid <= {stage_valid[STAGES-1:1], rd_valid | rd_drop};
 
   always_ff @(posedge clk) begin
-    stage_drop[1] <= rd_drop;
-    stage_last[1] <= rd_last;
-    stage_neighbor[1] <= rd_neighbor;
-    stage_drop[2] <= stage_drop[1];
-    stage_last[2] <= stage_last[1];
-    stage_neighbor[2] <= stage_neighbor[1];
-    stage_drop[3] <= stage_drop[2];
-    stage_last[3] <= stage_last[2];
-    stage_neighbor[3] <= stage_neighbor[2];
+    stage_drop <= {stage_drop[STAGES-1:1], rd_drop};
+    stage_last <= {stage_last[STAGES-1:1], rd_last};
+    stage_neighbor <= {stage_neighbor[STAGES-1:1], rd_neighbor};
   end
 
   // ring command for the egress records
-  // the request stops find-next for one cycle, which frees the record port two cycles later, when the
-  // command has reached ring_stage[2]
-  assign ring_access = table_request & table_select;
-  assign record_hold = ring_access;
+  // the request stops find-next for one cycle, which frees the record port three cycles later, when the
+  // command has reached ring_stage[3]
+  assign ring_request = table_request & table_select;
+  assign record_hold = ring_request;
+  assign ring_access = ring_stage[3];
 
   always_ff @(posedge clk)
     if (rst) begin
       ring_stage <= '0;
       record_done <= 1'b0;
     end else begin
-      ring_stage <= {ring_stage[2:1], ring_access};
-      record_done <= ring_stage[3];
+      ring_stage <= {ring_stage[3:1], ring_request};
+      record_done <= ring_stage[4];
     end
 
   always_ff @(posedge clk)
-    if (ring_access) begin
+    if (ring_request) begin
       ring_write <= table_write;
       ring_address <= table_address;
       ring_write_data <= table_write_data;
     end
 
   // egress record read, in the cycle the slices read their register files
-  assign record_read = stage_valid[1] & ~stage_drop[1];
+  assign record_read = stage_valid[2] & ~stage_drop[2];
 
   bfe_egress_record_ram u_egress_record (
     .clk        (clk),
-    .enable     (record_read | ring_stage[2]),
-    .write      (ring_stage[2] & ring_write),
-    .address    (ring_stage[2] ? ring_address : stage_neighbor[1]),
+    .enable     (record_read | ring_access),
+    .write      (ring_access & ring_write),
+    .address    (ring_access ? ring_address : stage_neighbor[2]),
     .write_data (ring_write_data),
     .read_data  (record_word)
   );
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     record_q <= record_word;
+    record_aligned <= record_q;
+  end
 
   assign record_read_data = record_q;
 
   // capture register
-  assign handle_pop = stage_valid[3] & stage_last[3];
+  assign handle_pop = stage_valid[STAGES] & stage_last[STAGES];
 
   always_ff @(posedge clk)
     if (rst)
       capture_valid <= 1'b0;
     else
-      capture_valid <= stage_valid[3];
+      capture_valid <= stage_valid[STAGES];
 
   bfe_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (stage_valid[3]),
+    .enable      (stage_valid[STAGES]),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
-    capture_drop <= stage_drop[3];
-    capture_last <= stage_last[3];
-    capture_neighbor <= stage_neighbor[3];
-    capture_bitstring <= stage_drop[3] ? '0 : slice_data;
-    capture_record <= stage_drop[3] ? '0 : record_q;
+    capture_drop <= stage_drop[STAGES];
+    capture_last <= stage_last[STAGES];
+    capture_neighbor <= stage_neighbor[STAGES];
+    capture_bitstring <= stage_drop[STAGES] ? '0 : slice_data;
+    capture_record <= stage_drop[STAGES] ? '0 : record_aligned;
     capture_handle <= head_handle;
   end
 

@@ -9,6 +9,10 @@ package bfe_pkg;
   localparam int BANK_ADDR_BITS = $clog2(BANK_WORDS);
   localparam int ACC_BANKS = 8;
 
+  // edges from a grant to its accumulator bank, one more than the registers from the completion register to
+  // the slice's read address register, so that the last write lands one edge ahead of the first read
+  localparam int WRITE_DELAY = 6;
+
   // packet fields
   localparam int BITSTRING_BITS = 256;
   localparam int QUARTER_BITS = 64;

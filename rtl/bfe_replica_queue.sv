@@ -1,7 +1,7 @@
 module bfe_replica_queue
   import bfe_pkg::*;
 #(
-  parameter int DEPTH = 7
+  parameter int DEPTH = 9
 ) (
   input  logic                      clk,
   input  logic                      rst,

@@ -35,7 +35,7 @@ module bfe_slice_crossbar
     logic [ACC_BANKS-1:0][LANES-1:0]         lanes;
   } write_t;
 
-  localparam int STAGES = 3;
+  localparam int STAGES = WRITE_DELAY - 1;
 
   write_t               grant;
   logic                 last_valid;
@@ -52,7 +52,7 @@ module bfe_slice_crossbar
   assign grant.neighbor = grant_bank_neighbor;
   assign grant.lanes = grant_bank_lanes;
 
-  // delay line of three registers behind the grant register, four edges from grant to bank
+  // delay line behind the grant register, WRITE_DELAY edges from grant to bank
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     logic                 in_valid;
     logic [ACC_BANKS-1:0] in_bank_valid;

@@ -74,7 +74,7 @@ module bfe_top
     ring_rst_slices <= ring_rst;
   end
 
-  // issue to the slices
+  // issue to the slices, at the ingress strip
   logic                            in_valid;
   logic                            in_buffer;
   logic [BITSTRING_BITS-1:0]       in_bitstring;
@@ -82,11 +82,39 @@ module bfe_top
   logic [SELECT_BITS-1:0]          in_select;
   logic [3:0]                      in_credit;
 
-  // completion and read
+  // completion and read data, at the emission strip
   logic [3:0]                      acc_done;
   logic [3:0]                      acc_done_buffer;
   logic [3:0][NEIGHBORS-1:0]       acc_touched;
   logic [3:0][QUARTER_BITS-1:0]    acc_rd_data;
+
+  // transport registers between the strips and each slice
+  localparam int ISSUE_BITS = SELECT_BITS + SET_BITS + QUARTER_BITS + 2;
+  localparam int DONE_BITS = NEIGHBORS + 2;
+  localparam int READ_BITS = NEIGHBOR_BITS + 3;
+
+  logic [3:0][ISSUE_BITS-1:0]      issue_strip;
+  logic [3:0][ISSUE_BITS-1:0]      issue_slice;
+  logic [3:0][DONE_BITS-1:0]       done_slice;
+  logic [3:0][DONE_BITS-1:0]       done_strip;
+  logic [3:0][READ_BITS-1:0]       read_strip;
+  logic [3:0][READ_BITS-1:0]       read_slice;
+
+  // slice pins
+  logic [3:0]                      slice_in_valid;
+  logic [3:0]                      slice_in_buffer;
+  logic [3:0][QUARTER_BITS-1:0]    slice_in_quarter;
+  logic [3:0][SET_BITS-1:0]        slice_in_set;
+  logic [3:0][SELECT_BITS-1:0]     slice_in_select;
+  logic [3:0]                      slice_in_credit;
+  logic [3:0]                      slice_acc_done;
+  logic [3:0]                      slice_acc_done_buffer;
+  logic [3:0][NEIGHBORS-1:0]       slice_acc_touched;
+  logic [3:0]                      slice_acc_rd_valid;
+  logic [3:0]                      slice_acc_rd_buffer;
+  logic [3:0][NEIGHBOR_BITS-1:0]   slice_acc_rd_neighbor;
+  logic [3:0]                      slice_acc_release;
+  logic [3:0][QUARTER_BITS-1:0]    slice_acc_rd_data;
 
   // handle queue
   logic                            issue;
@@ -179,27 +207,96 @@ module bfe_top
     .head_handle (head_handle)
   );
 
+  // transport registers, the same for every slice so that all four see one latency
+  for (genvar s = 0; s < 4; s++) begin : g_transport
+    assign issue_strip[s] = {in_select, in_set, in_bitstring[s*QUARTER_BITS +: QUARTER_BITS], in_buffer, in_valid};
+    assign {slice_in_select[s], slice_in_set[s], slice_in_quarter[s]} = issue_slice[s][ISSUE_BITS-1:2];
+    assign {slice_in_buffer[s], slice_in_valid[s]} = issue_slice[s][1:0];
+
+    assign done_slice[s] = {slice_acc_touched[s], slice_acc_done_buffer[s], slice_acc_done[s]};
+    assign {acc_touched[s], acc_done_buffer[s], acc_done[s]} = done_strip[s];
+
+    assign read_strip[s] = {rd_neighbor, rd_buffer, rd_last, rd_valid};
+    assign {slice_acc_rd_neighbor[s], slice_acc_rd_buffer[s]} = read_slice[s][READ_BITS-1:2];
+    assign {slice_acc_release[s], slice_acc_rd_valid[s]} = read_slice[s][1:0];
+  end
+
+  bfe_transport #(
+    .WIDTH (ISSUE_BITS),
+    .FLAGS (1)
+  ) u_issue_transport [3:0] (
+    .clk      (core_clk),
+    .rst      (core_rst),
+    .scan_en  (scan_en),
+    .data_in  (issue_strip),
+    .data_out (issue_slice)
+  );
+
+  bfe_transport #(
+    .WIDTH (1),
+    .FLAGS (1)
+  ) u_credit_transport [3:0] (
+    .clk      (core_clk),
+    .rst      (core_rst),
+    .scan_en  (scan_en),
+    .data_in  (slice_in_credit),
+    .data_out (in_credit)
+  );
+
+  bfe_transport #(
+    .WIDTH (DONE_BITS),
+    .FLAGS (1)
+  ) u_done_transport [3:0] (
+    .clk      (core_clk),
+    .rst      (core_rst),
+    .scan_en  (scan_en),
+    .data_in  (done_slice),
+    .data_out (done_strip)
+  );
+
+  bfe_transport #(
+    .WIDTH (READ_BITS),
+    .FLAGS (2)
+  ) u_read_transport [3:0] (
+    .clk      (core_clk),
+    .rst      (core_rst),
+    .scan_en  (scan_en),
+    .data_in  (read_strip),
+    .data_out (read_slice)
+  );
+
+  bfe_transport #(
+    .WIDTH (QUARTER_BITS),
+    .FLAGS (0)
+  ) u_data_transport [3:0] (
+    .clk      (core_clk),
+    .rst      (core_rst),
+    .scan_en  (scan_en),
+    .data_in  (slice_acc_rd_data),
+    .data_out (acc_rd_data)
+  );
+
   // slices
   bfe_slice u_slice0 (
     .core_clk           (core_clk),
     .core_rst           (core_rst),
     .ring_clk           (ring_clk),
     .ring_rst           (ring_rst),
-    .in_valid           (in_valid),
-    .in_buffer          (in_buffer),
-    .in_quarter         (in_bitstring[0*QUARTER_BITS +: QUARTER_BITS]),
-    .in_set             (in_set),
-    .in_select          (in_select),
-    .in_credit          (in_credit[0]),
-    .acc_done           (acc_done[0]),
-    .acc_done_buffer    (acc_done_buffer[0]),
-    .acc_touched        (acc_touched[0]),
-    .acc_rd_valid       (rd_valid),
-    .acc_rd_buffer      (rd_buffer),
-    .acc_rd_neighbor    (rd_neighbor),
-    .acc_release        (rd_last),
-    .acc_release_buffer (rd_buffer),
-    .acc_rd_data        (acc_rd_data[0]),
+    .in_valid           (slice_in_valid[0]),
+    .in_buffer          (slice_in_buffer[0]),
+    .in_quarter         (slice_in_quarter[0]),
+    .in_set             (slice_in_set[0]),
+    .in_select          (slice_in_select[0]),
+    .in_credit          (slice_in_credit[0]),
+    .acc_done           (slice_acc_done[0]),
+    .acc_done_buffer    (slice_acc_done_buffer[0]),
+    .acc_touched        (slice_acc_touched[0]),
+    .acc_rd_valid       (slice_acc_rd_valid[0]),
+    .acc_rd_buffer      (slice_acc_rd_buffer[0]),
+    .acc_rd_neighbor    (slice_acc_rd_neighbor[0]),
+    .acc_release        (slice_acc_release[0]),
+    .acc_release_buffer (slice_acc_rd_buffer[0]),
+    .acc_rd_data        (slice_acc_rd_data[0]),
     .ring_in_valid      (chain_valid[1]),
     .ring_in_data       (chain_data[1]),
     .ring_out_valid     (chain_valid[2]),
@@ -215,21 +312,21 @@ module bfe_top
     .core_rst           (core_rst),
     .ring_clk           (ring_clk),
     .ring_rst           (ring_rst),
-    .in_valid           (in_valid),
-    .in_buffer          (in_buffer),
-    .in_quarter         (in_bitstring[1*QUARTER_BITS +: QUARTER_BITS]),
-    .in_set             (in_set),
-    .in_select          (in_select),
-    .in_credit          (in_credit[1]),
-    .acc_done           (acc_done[1]),
-    .acc_done_buffer    (acc_done_buffer[1]),
-    .acc_touched        (acc_touched[1]),
-    .acc_rd_valid       (rd_valid),
-    .acc_rd_buffer      (rd_buffer),
-    .acc_rd_neighbor    (rd_neighbor),
-    .acc_release        (rd_last),
-    .acc_release_buffer (rd_buffer),
-    .acc_rd_data        (acc_rd_data[1]),
+    .in_valid           (slice_in_valid[1]),
+    .in_buffer          (slice_in_buffer[1]),
+    .in_quarter         (slice_in_quarter[1]),
+    .in_set             (slice_in_set[1]),
+    .in_select          (slice_in_select[1]),
+    .in_credit          (slice_in_credit[1]),
+    .acc_done           (slice_acc_done[1]),
+    .acc_done_buffer    (slice_acc_done_buffer[1]),
+    .acc_touched        (slice_acc_touched[1]),
+    .acc_rd_valid       (slice_acc_rd_valid[1]),
+    .acc_rd_buffer      (slice_acc_rd_buffer[1]),
+    .acc_rd_neighbor    (slice_acc_rd_neighbor[1]),
+    .acc_release        (slice_acc_release[1]),
+    .acc_release_buffer (slice_acc_rd_buffer[1]),
+    .acc_rd_data        (slice_acc_rd_data[1]),
     .ring_in_valid      (chain_valid[2]),
     .ring_in_data       (chain_data[2]),
     .ring_out_valid     (chain_valid[3]),
@@ -245,21 +342,21 @@ module bfe_top
     .core_rst           (core_rst),
     .ring_clk           (ring_clk),
     .ring_rst           (ring_rst),
-    .in_valid           (in_valid),
-    .in_buffer          (in_buffer),
-    .in_quarter         (in_bitstring[2*QUARTER_BITS +: QUARTER_BITS]),
-    .in_set             (in_set),
-    .in_select          (in_select),
-    .in_credit          (in_credit[2]),
-    .acc_done           (acc_done[2]),
-    .acc_done_buffer    (acc_done_buffer[2]),
-    .acc_touched        (acc_touched[2]),
-    .acc_rd_valid       (rd_valid),
-    .acc_rd_buffer      (rd_buffer),
-    .acc_rd_neighbor    (rd_neighbor),
-    .acc_release        (rd_last),
-    .acc_release_buffer (rd_buffer),
-    .acc_rd_data        (acc_rd_data[2]),
+    .in_valid           (slice_in_valid[2]),
+    .in_buffer          (slice_in_buffer[2]),
+    .in_quarter         (slice_in_quarter[2]),
+    .in_set             (slice_in_set[2]),
+    .in_select          (slice_in_select[2]),
+    .in_credit          (slice_in_credit[2]),
+    .acc_done           (slice_acc_done[2]),
+    .acc_done_buffer    (slice_acc_done_buffer[2]),
+    .acc_touched        (slice_acc_touched[2]),
+    .acc_rd_valid       (slice_acc_rd_valid[2]),
+    .acc_rd_buffer      (slice_acc_rd_buffer[2]),
+    .acc_rd_neighbor    (slice_acc_rd_neighbor[2]),
+    .acc_release        (slice_acc_release[2]),
+    .acc_release_buffer (slice_acc_rd_buffer[2]),
+    .acc_rd_data        (slice_acc_rd_data[2]),
     .ring_in_valid      (chain_valid[3]),
     .ring_in_data       (chain_data[3]),
     .ring_out_valid     (chain_valid[4]),
@@ -275,21 +372,21 @@ module bfe_top
     .core_rst           (core_rst),
     .ring_clk           (ring_clk),
     .ring_rst           (ring_rst),
-    .in_valid           (in_valid),
-    .in_buffer          (in_buffer),
-    .in_quarter         (in_bitstring[3*QUARTER_BITS +: QUARTER_BITS]),
-    .in_set             (in_set),
-    .in_select          (in_select),
-    .in_credit          (in_credit[3]),
-    .acc_done           (acc_done[3]),
-    .acc_done_buffer    (acc_done_buffer[3]),
-    .acc_touched        (acc_touched[3]),
-    .acc_rd_valid       (rd_valid),
-    .acc_rd_buffer      (rd_buffer),
-    .acc_rd_neighbor    (rd_neighbor),
-    .acc_release        (rd_last),
-    .acc_release_buffer (rd_buffer),
-    .acc_rd_data        (acc_rd_data[3]),
+    .in_valid           (slice_in_valid[3]),
+    .in_buffer          (slice_in_buffer[3]),
+    .in_quarter         (slice_in_quarter[3]),
+    .in_set             (slice_in_set[3]),
+    .in_select          (slice_in_select[3]),
+    .in_credit          (slice_in_credit[3]),
+    .acc_done           (slice_acc_done[3]),
+    .acc_done_buffer    (slice_acc_done_buffer[3]),
+    .acc_touched        (slice_acc_touched[3]),
+    .acc_rd_valid       (slice_acc_rd_valid[3]),
+    .acc_rd_buffer      (slice_acc_rd_buffer[3]),
+    .acc_rd_neighbor    (slice_acc_rd_neighbor[3]),
+    .acc_release        (slice_acc_release[3]),
+    .acc_release_buffer (slice_acc_rd_buffer[3]),
+    .acc_rd_data        (slice_acc_rd_data[3]),
     .ring_in_valid      (chain_valid[4]),
     .ring_in_data       (chain_data[4]),
     .ring_out_valid     (chain_valid[5]),
