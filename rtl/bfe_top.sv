@@ -40,15 +40,18 @@ module bfe_top
 
   // resets
   // the first plain flop clears the port handshake registers and the second everything else, and a third
-  // copy of the slices' own reset register holds pr_ready and ring_in_ready low until the slices are out
-  logic core_rst_sync_n;
-  logic core_rst_port;
-  logic core_rst;
-  logic core_rst_slices;
-  logic ring_rst_sync_n;
-  logic ring_rst_port;
-  logic ring_rst;
-  logic ring_rst_slices;
+  // copy of the slices' own reset register holds pr_ready and ring_in_ready low until the slices are out.
+  // Each slice and its transport registers take their own copy of the second flop, which can sit next to them.
+  logic       core_rst_sync_n;
+  logic       core_rst_port;
+  logic       core_rst;
+  logic [3:0] slice_core_rst;
+  logic       core_rst_slices;
+  logic       ring_rst_sync_n;
+  logic       ring_rst_port;
+  logic       ring_rst;
+  logic [3:0] slice_ring_rst;
+  logic       ring_rst_slices;
 
   bfe_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -59,6 +62,7 @@ module bfe_top
   always_ff @(posedge core_clk) begin
     core_rst_port <= ~core_rst_sync_n;
     core_rst <= core_rst_port;
+    slice_core_rst <= {4{core_rst_port}};
     core_rst_slices <= core_rst;
   end
 
@@ -71,6 +75,7 @@ module bfe_top
   always_ff @(posedge ring_clk) begin
     ring_rst_port <= ~ring_rst_sync_n;
     ring_rst <= ring_rst_port;
+    slice_ring_rst <= {4{ring_rst_port}};
     ring_rst_slices <= ring_rst;
   end
 
@@ -226,7 +231,7 @@ module bfe_top
     .FLAGS (1)
   ) u_issue_transport [3:0] (
     .clk      (core_clk),
-    .rst      (core_rst),
+    .rst      (slice_core_rst),
     .scan_en  (scan_en),
     .data_in  (issue_strip),
     .data_out (issue_slice)
@@ -237,7 +242,7 @@ module bfe_top
     .FLAGS (1)
   ) u_credit_transport [3:0] (
     .clk      (core_clk),
-    .rst      (core_rst),
+    .rst      (slice_core_rst),
     .scan_en  (scan_en),
     .data_in  (slice_in_credit),
     .data_out (in_credit)
@@ -248,7 +253,7 @@ module bfe_top
     .FLAGS (1)
   ) u_done_transport [3:0] (
     .clk      (core_clk),
-    .rst      (core_rst),
+    .rst      (slice_core_rst),
     .scan_en  (scan_en),
     .data_in  (done_slice),
     .data_out (done_strip)
@@ -259,7 +264,7 @@ module bfe_top
     .FLAGS (2)
   ) u_read_transport [3:0] (
     .clk      (core_clk),
-    .rst      (core_rst),
+    .rst      (slice_core_rst),
     .scan_en  (scan_en),
     .data_in  (read_strip),
     .data_out (read_slice)
@@ -270,7 +275,7 @@ module bfe_top
     .FLAGS (0)
   ) u_data_transport [3:0] (
     .clk      (core_clk),
-    .rst      (core_rst),
+    .rst      (slice_core_rst),
     .scan_en  (scan_en),
     .data_in  (slice_acc_rd_data),
     .data_out (acc_rd_data)
@@ -279,9 +284,9 @@ module bfe_top
   // slices
   bfe_slice u_slice0 (
     .core_clk           (core_clk),
-    .core_rst           (core_rst),
+    .core_rst           (slice_core_rst[0]),
     .ring_clk           (ring_clk),
-    .ring_rst           (ring_rst),
+    .ring_rst           (slice_ring_rst[0]),
     .in_valid           (slice_in_valid[0]),
     .in_buffer          (slice_in_buffer[0]),
     .in_quarter         (slice_in_quarter[0]),
@@ -309,9 +314,9 @@ module bfe_top
 
   bfe_slice u_slice1 (
     .core_clk           (core_clk),
-    .core_rst           (core_rst),
+    .core_rst           (slice_core_rst[1]),
     .ring_clk           (ring_clk),
-    .ring_rst           (ring_rst),
+    .ring_rst           (slice_ring_rst[1]),
     .in_valid           (slice_in_valid[1]),
     .in_buffer          (slice_in_buffer[1]),
     .in_quarter         (slice_in_quarter[1]),
@@ -339,9 +344,9 @@ module bfe_top
 
   bfe_slice u_slice2 (
     .core_clk           (core_clk),
-    .core_rst           (core_rst),
+    .core_rst           (slice_core_rst[2]),
     .ring_clk           (ring_clk),
-    .ring_rst           (ring_rst),
+    .ring_rst           (slice_ring_rst[2]),
     .in_valid           (slice_in_valid[2]),
     .in_buffer          (slice_in_buffer[2]),
     .in_quarter         (slice_in_quarter[2]),
@@ -369,9 +374,9 @@ module bfe_top
 
   bfe_slice u_slice3 (
     .core_clk           (core_clk),
-    .core_rst           (core_rst),
+    .core_rst           (slice_core_rst[3]),
     .ring_clk           (ring_clk),
-    .ring_rst           (ring_rst),
+    .ring_rst           (slice_ring_rst[3]),
     .in_valid           (slice_in_valid[3]),
     .in_buffer          (slice_in_buffer[3]),
     .in_quarter         (slice_in_quarter[3]),
