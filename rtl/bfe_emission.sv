@@ -45,8 +45,7 @@ module bfe_emission
   logic [STAGES:1]                     stage_last;
   logic [STAGES:1][NEIGHBOR_BITS-1:0]  stage_neighbor;
 
-  logic                                ring_request;
-  logic [4:1]                          ring_stage;
+  logic [5:1]                          ring_stage;
   logic                                ring_access;
   logic                                ring_write;
   logic [NEIGHBOR_BITS-1:0]            ring_address;
@@ -72,23 +71,22 @@ module bfe_emission
   end
 
   // ring command for the egress records
-  // the request stops find-next for one cycle, which frees the record port three cycles later, when the
-  // command has reached ring_stage[3]
-  assign ring_request = table_request & table_select;
-  assign record_hold = ring_request;
-  assign ring_access = ring_stage[3];
-
+  // the node's request is registered here before it holds find-next, so that no path runs from the node into
+  // the emission loops, and the hold frees the record port when the command has reached ring_stage[4]
   always_ff @(posedge clk)
     if (rst) begin
       ring_stage <= '0;
       record_done <= 1'b0;
     end else begin
-      ring_stage <= {ring_stage[3:1], ring_request};
-      record_done <= ring_stage[4];
+      ring_stage <= {ring_stage[4:1], table_request & table_select};
+      record_done <= ring_stage[5];
     end
 
+  assign record_hold = ring_stage[1];
+  assign ring_access = ring_stage[4];
+
   always_ff @(posedge clk)
-    if (ring_request) begin
+    if (ring_stage[1]) begin
       ring_write <= table_write;
       ring_address <= table_address;
       ring_write_data <= table_write_data;

@@ -78,6 +78,9 @@ module bfe_ingress
 
   logic                      accepted;
   logic [STEP_BITS-1:0]      pace;
+  logic                      ring_request;
+  logic                      ring_write;
+  logic [5:0]                ring_address;
   logic                      ring_want;
   logic                      ring_pending;
   logic                      ring_access;
@@ -141,9 +144,23 @@ module bfe_ingress
   // input register still holds the packet when its fields move to the mask register
   assign read_go = input_valid & ~lookup_valid & (~mask_valid | issue);
 
+  // the node's request and its address are registered here, wherever the node is placed, and the node holds
+  // the write word until table_done
+  always_ff @(posedge clk)
+    if (rst)
+      ring_request <= 1'b0;
+    else
+      ring_request <= table_request & ~table_select;
+
+  always_ff @(posedge clk)
+    if (table_request) begin
+      ring_write <= table_write;
+      ring_address <= table_address;
+    end
+
   // a ring command takes the port in a cycle without a read, at most one cycle late because reads are
-  // never back to back, and the node holds the command fields until table_done
-  assign ring_want = ring_pending | (table_request & ~table_select);
+  // never back to back
+  assign ring_want = ring_pending | ring_request;
   assign ring_access = ring_want & ~read_go;
 
   always_ff @(posedge clk)
@@ -155,8 +172,8 @@ module bfe_ingress
   bfe_reach_mask_ram u_reach_mask (
     .clk        (clk),
     .enable     (read_go | ring_access),
-    .write      (ring_access & table_write),
-    .address    (ring_access ? table_address : {1'b0, input_set}),
+    .write      (ring_access & ring_write),
+    .address    (ring_access ? ring_address : {1'b0, input_set}),
     .write_data (table_write_data),
     .read_data  (reach_word)
   );

@@ -165,6 +165,8 @@ module bfe_top
   logic                            record_hold;
   logic                            record_done;
   logic [RECORD_BITS-1:0]          record_read_data;
+  logic                            record_response_done;
+  logic [RECORD_BITS-1:0]          record_response_data;
 
   // ring chain and scan chain
   logic [5:0]                      chain_valid;
@@ -529,8 +531,21 @@ module bfe_top
     .table_read_data  (table_read_data)
   );
 
-  assign table_done = reach_done | record_done;
-  assign table_read_data = record_done ? {{(BITSTRING_BITS-RECORD_BITS){1'b0}}, record_read_data} : reach_read_data;
+  // the egress record's response crosses from the emission strip to the node through a transport register,
+  // which keeps the node's word and chunk select off the long wire
+  bfe_transport #(
+    .WIDTH (RECORD_BITS + 1),
+    .FLAGS (1)
+  ) u_record_transport (
+    .clk      (core_clk),
+    .rst      (core_rst),
+    .scan_en  (scan_en),
+    .data_in  ({record_read_data, record_done}),
+    .data_out ({record_response_data, record_response_done})
+  );
+
+  assign table_done = reach_done | record_response_done;
+  assign table_read_data = record_response_done ? BITSTRING_BITS'(record_response_data) : reach_read_data;
 
   // scan, the top's own segment is stitched in by the flow
   assign scan_chain[0] = scan_in;
