@@ -71,8 +71,8 @@ module bfe_emission
   end
 
   // ring command for the egress records
-  // the node's request is registered here before it holds find-next, so that no path runs from the node into
-  // the emission loops, and the hold frees the record port when the command has reached ring_stage[4]
+  // The node's request is registered here before it holds find-next, so that no path runs from the node into
+  // the emission loops. The hold frees the record port when the command has reached ring_stage[4].
   always_ff @(posedge clk)
     if (rst) begin
       ring_stage <= '0;
@@ -85,8 +85,9 @@ module bfe_emission
   assign record_hold = ring_stage[1];
   assign ring_access = ring_stage[4];
 
+  // the fields are taken with every request, so that ring_stage[1] drives only the emission's own logic
   always_ff @(posedge clk)
-    if (ring_stage[1]) begin
+    if (table_request) begin
       ring_write <= table_write;
       ring_address <= table_address;
       ring_write_data <= table_write_data;
@@ -111,8 +112,12 @@ module bfe_emission
 
   assign record_read_data = record_q;
 
-  // capture register
-  assign handle_pop = stage_valid[STAGES] & stage_last[STAGES];
+  // capture register, with the handle popped from a register at the same edge
+  always_ff @(posedge clk)
+    if (rst)
+      handle_pop <= 1'b0;
+    else
+      handle_pop <= stage_valid[STAGES-1] & stage_last[STAGES-1];
 
   always_ff @(posedge clk)
     if (rst)

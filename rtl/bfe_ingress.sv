@@ -1,6 +1,8 @@
 module bfe_ingress
   import bfe_pkg::*;
-(
+#(
+  parameter int HANDLES = 8
+) (
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      port_rst,
@@ -15,18 +17,17 @@ module bfe_ingress
   input  logic [ENTROPY_BITS-1:0]   pr_entropy,
   input  logic [HANDLE_BITS-1:0]    pr_handle,
 
-  // credits and handle queue
+  // credits of the slices and the handle queue
   input  logic [3:0]                slice_credit,
-  input  logic                      handle_space,
-  output logic                      issue,
-  output logic [HANDLE_BITS-1:0]    issue_handle,
+  input  logic                      handle_returned,
 
-  // issue register
+  // issue register, to the slices and the handle queue
   output logic                      in_valid,
   output logic                      in_buffer,
   output logic [BITSTRING_BITS-1:0] in_bitstring,
   output logic [SET_BITS-1:0]       in_set,
   output logic [SELECT_BITS-1:0]    in_select,
+  output logic [HANDLE_BITS-1:0]    in_handle,
 
   // ring access to the reachability mask
   input  logic                      table_request,
@@ -68,6 +69,7 @@ module bfe_ingress
   endfunction
 
   localparam int PACE_CYCLES = STEPS - 3;
+  localparam int HANDLE_COUNT_BITS = $clog2(HANDLES + 1);
 
   logic                      input_valid;
   logic [BITSTRING_BITS-1:0] input_bitstring;
@@ -99,8 +101,11 @@ module bfe_ingress
 
   logic [3:0][1:0]           credit;
   logic                      credit_ok;
+  logic                      issue;
   logic                      next_buffer;
   logic                      issue_clk;
+
+  logic [HANDLE_COUNT_BITS-1:0] handle_credit;
 
   logic                      ring_access_q;
   logic                      ring_data_clk;
@@ -216,8 +221,7 @@ module bfe_ingress
       credit_ok = credit_ok & (credit[s] != 2'd0);
   end
 
-  assign issue = mask_valid & credit_ok & handle_space;
-  assign issue_handle = mask_handle;
+  assign issue = mask_valid & credit_ok & (handle_credit != '0);
 
   always_ff @(posedge clk)
     for (int s = 0; s < 4; s++)
@@ -225,6 +229,13 @@ module bfe_ingress
         credit[s] <= 2'd2;
       else
         credit[s] <= credit[s] - {1'b0, issue} + {1'b0, slice_credit[s]};
+
+  // one credit for each entry of the handle queue
+  always_ff @(posedge clk)
+    if (rst)
+      handle_credit <= HANDLE_COUNT_BITS'(HANDLES);
+    else
+      handle_credit <= handle_credit - HANDLE_COUNT_BITS'(issue) + HANDLE_COUNT_BITS'(handle_returned);
 
   // issue register
   always_ff @(posedge clk)
@@ -248,6 +259,7 @@ module bfe_ingress
     in_bitstring <= mask_bitstring & mask_word;
     in_set <= mask_set;
     in_select <= mask_select;
+    in_handle <= mask_handle;
   end
 
   // ring read data

@@ -41,10 +41,12 @@ module bfe_top
   // resets
   // the first plain flop clears the port handshake registers and the second everything else, and a third
   // copy of the slices' own reset register holds pr_ready and ring_in_ready low until the slices are out.
-  // Each slice and its transport registers take their own copy of the second flop, which can sit next to them.
+  // The second core flop has a copy for each strip and one for each slice with its transport registers, so
+  // that each copy can sit next to the logic it clears.
   logic       core_rst_sync_n;
   logic       core_rst_port;
-  logic       core_rst;
+  logic       ingress_core_rst;
+  logic       emission_core_rst;
   logic [3:0] slice_core_rst;
   logic       core_rst_slices;
   logic       ring_rst_sync_n;
@@ -61,9 +63,10 @@ module bfe_top
 
   always_ff @(posedge core_clk) begin
     core_rst_port <= ~core_rst_sync_n;
-    core_rst <= core_rst_port;
+    ingress_core_rst <= core_rst_port;
+    emission_core_rst <= core_rst_port;
     slice_core_rst <= {4{core_rst_port}};
-    core_rst_slices <= core_rst;
+    core_rst_slices <= ingress_core_rst;
   end
 
   bfe_reset_sync u_ring_reset_sync (
@@ -85,6 +88,7 @@ module bfe_top
   logic [BITSTRING_BITS-1:0]       in_bitstring;
   logic [SET_BITS-1:0]             in_set;
   logic [SELECT_BITS-1:0]          in_select;
+  logic [HANDLE_BITS-1:0]          in_handle;
   logic [3:0]                      in_credit;
 
   // completion and read data, at the emission strip
@@ -122,9 +126,9 @@ module bfe_top
   logic [3:0][QUARTER_BITS-1:0]    slice_acc_rd_data;
 
   // handle queue
-  logic                            issue;
-  logic [HANDLE_BITS-1:0]          issue_handle;
-  logic                            handle_space;
+  localparam int HANDLES = 8;
+
+  logic                            handle_returned;
   logic                            handle_pop;
   logic [HANDLE_BITS-1:0]          head_handle;
 
@@ -174,9 +178,11 @@ module bfe_top
   logic [4:0][4:0]                 scan_chain;
 
   // ingress
-  bfe_ingress u_ingress (
+  bfe_ingress #(
+    .HANDLES (HANDLES)
+  ) u_ingress (
     .clk              (core_clk),
-    .rst              (core_rst),
+    .rst              (ingress_core_rst),
     .port_rst         (core_rst_port),
     .slices_in_reset  (core_rst_slices),
     .scan_en          (scan_en),
@@ -187,14 +193,13 @@ module bfe_top
     .pr_entropy       (pr_entropy),
     .pr_handle        (pr_handle),
     .slice_credit     (in_credit),
-    .handle_space     (handle_space),
-    .issue            (issue),
-    .issue_handle     (issue_handle),
+    .handle_returned  (handle_returned),
     .in_valid         (in_valid),
     .in_buffer        (in_buffer),
     .in_bitstring     (in_bitstring),
     .in_set           (in_set),
     .in_select        (in_select),
+    .in_handle        (in_handle),
     .table_request    (table_request),
     .table_write      (table_write),
     .table_select     (table_select),
@@ -204,14 +209,16 @@ module bfe_top
     .reach_read_data  (reach_read_data)
   );
 
-  bfe_handle_queue u_handle_queue (
+  bfe_handle_queue #(
+    .DEPTH (HANDLES)
+  ) u_handle_queue (
     .clk         (core_clk),
-    .rst         (core_rst),
-    .push        (issue),
-    .push_handle (issue_handle),
-    .space       (handle_space),
+    .rst         (ingress_core_rst),
+    .push        (in_valid),
+    .push_handle (in_handle),
     .pop         (handle_pop),
-    .head_handle (head_handle)
+    .head_handle (head_handle),
+    .returned    (handle_returned)
   );
 
   // transport registers, the same for every slice so that all four see one latency
@@ -407,7 +414,7 @@ module bfe_top
   // emission
   bfe_union u_union (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (emission_core_rst),
     .scan_en         (scan_en),
     .done            (acc_done),
     .done_buffer     (acc_done_buffer),
@@ -424,7 +431,7 @@ module bfe_top
 
   bfe_find_next u_find_next (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (emission_core_rst),
     .union_map      (union_map),
     .summary        (summary),
     .complete       (complete),
@@ -443,7 +450,7 @@ module bfe_top
 
   bfe_emission u_emission (
     .clk               (core_clk),
-    .rst               (core_rst),
+    .rst               (emission_core_rst),
     .scan_en           (scan_en),
     .rd_valid          (rd_valid),
     .rd_drop           (rd_drop),
@@ -471,7 +478,7 @@ module bfe_top
 
   bfe_replica_queue u_replica_queue (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (emission_core_rst),
     .port_rst       (core_rst_port),
     .scan_en        (scan_en),
     .reserve        (read_issue),
@@ -516,7 +523,7 @@ module bfe_top
     .ring_clk         (ring_clk),
     .ring_rst         (ring_rst),
     .core_clk         (core_clk),
-    .core_rst         (core_rst),
+    .core_rst         (ingress_core_rst),
     .node             (NODE_TOP),
     .ring_in_valid    (chain_valid[0]),
     .ring_in_data     (chain_data[0]),
@@ -538,7 +545,7 @@ module bfe_top
     .FLAGS (1)
   ) u_record_transport (
     .clk      (core_clk),
-    .rst      (core_rst),
+    .rst      (emission_core_rst),
     .scan_en  (scan_en),
     .data_in  ({record_read_data, record_done}),
     .data_out ({record_response_data, record_response_done})
