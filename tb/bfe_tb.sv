@@ -818,9 +818,14 @@ module tb;
     real rate;
     int spacing;
     int idle_latency;
+    int idle_fastest;
     int latency_limit;
+    int pipeline_edges;
 
     latency_limit = 64 / bfe_pkg::LANES + 20;
+
+    // accept edge to replica register, idle engine
+    pipeline_edges = 64 / bfe_pkg::LANES + 19;
 
     // lane l of every step serves neighbors of bank l, and one neighbor per lane and hash
     needed = '{default: 1'b0};
@@ -859,16 +864,21 @@ module tb;
 
     // packets that find the engine idle
     idle_latency = -1;
+    idle_fastest = 1000000;
     for (int i = 0; i < 16; i++) begin
       offer(i % 4 == 0 ? mask[i % 2] : draw_bits(3, 50), sets[i % 2], 20'(draw(3)));
       drain();
       if (latency_last > idle_latency) idle_latency = latency_last;
+      if (latency_last < idle_fastest) idle_fastest = latency_last;
       core_cycles(10 + below(0, 8));
     end
     $display("FIGURE idle_first_replica_latency %0d", idle_latency);
     judge("idle_latency", idle_latency <= latency_limit,
           $sformatf("first replica of an idle engine %0d cycles after the accept edge, limit %0d", idle_latency,
                     latency_limit));
+    judge("idle_edges", idle_fastest == pipeline_edges && idle_latency == pipeline_edges,
+          $sformatf("first replica of an idle engine %0d to %0d cycles after the accept edge, the pipeline has %0d",
+                    idle_fastest, idle_latency, pipeline_edges));
 
     // saturating parser: the whole stream is queued at once, so pr_valid stays high until its last accept
     for (int i = 0; i < STREAM_PACKETS; i++) begin
