@@ -930,6 +930,27 @@ module tb;
 
   // conflicts and replays, with merges
 
+  // saturating stream of one packet, at exactly the replay rule's rate
+  task automatic stream_rate(string check, logic [255:0] bits, int set, int packets, string figure);
+    packet_t probe;
+    int expected;
+    real measured;
+    probe.bitstring = bits;
+    probe.set = 5'(set);
+    probe.entropy = '0;
+    expected = model.lookup_cycles(probe, $realtime / 1ns);
+    measuring = 1;
+    accept_cycles.delete();
+    for (int i = 0; i < packets; i++) offer(bits, set, 20'(draw(0)));
+    drain();
+    measuring = 0;
+    measured = real'(accept_cycles[packets - 1] - accept_cycles[8]) / real'(packets - 9);
+    $display("FIGURE %s_cycles_per_bitstring %0.2f", figure, measured);
+    $display("FIGURE %s_expected_cycles %0d", figure, expected);
+    judge(check, measured <= real'(expected) + 0.25 && measured >= real'(expected) - 0.25,
+          $sformatf("stream takes %0.2f cycles a packet, the replay rule gives %0d", measured, expected));
+  endtask
+
   task automatic test_conflicts();
     int sets[3];
     int dense;
@@ -937,6 +958,8 @@ module tb;
     int slice;
     int bank;
     int same_bank[8];
+    int lanes;
+    int lane_neighbor[8];
     logic [255:0] mask;
     logic [31:0] candidates;
 
@@ -995,26 +1018,7 @@ module tb;
     passed("directed_steps");
 
     // a stream of one conflicting packet is accepted at the rate that its replays allow
-    begin
-      packet_t probe;
-      int expected;
-      real measured;
-      probe.bitstring = '1;
-      probe.set = 5'(directed);
-      probe.entropy = '0;
-      expected = model.lookup_cycles(probe, $realtime / 1ns);
-      measuring = 1;
-      accept_cycles.delete();
-      for (int i = 0; i < 40; i++) offer('1, directed, 20'(draw(0)));
-      drain();
-      measuring = 0;
-      measured = real'(accept_cycles[39] - accept_cycles[8]) / 31.0;
-      $display("FIGURE replay_cycles_per_bitstring %0.2f", measured);
-      $display("FIGURE replay_expected_cycles %0d", expected);
-      if (measured > real'(expected) + 0.25)
-        fail($sformatf("conflicting stream takes %0.2f cycles a packet, the replay rule gives %0d", measured, expected));
-    end
-    passed("replay_rate");
+    stream_rate("replay_rate", '1, directed, 40, "replay");
     for (int i = 0; i < 6; i++) offer(draw_bits(0, 70), dense, 20'(draw(0)));
     drain();
     passed("dense_banks");
@@ -1033,6 +1037,31 @@ module tb;
     drain();
     traffic_on = 0;
     passed("mixed");
+
+    // full steps, each lane in a bank of its own
+    rp_ready_percent = 100;
+    lanes = pick_set();
+    for (int l = 0; l < 8; l++) begin
+      lane_neighbor[l] = 8 * below(0, 32) + l;
+      write_egress(lane_neighbor[l], draw64(0));
+    end
+    ring_idle();
+    mask = '0;
+    for (int s = 0; s < 4; s++) begin
+      int steps[2];
+      steps[0] = below(0, 8);
+      do steps[1] = below(0, 8); while (steps[1] == steps[0]);
+      foreach (steps[j]) begin
+        for (int l = 0; l < 8; l++) begin
+          write_entry(s, lanes, 8 * steps[j] + l, {4{8'(lane_neighbor[l])}}, below(0, 4));
+          mask[64 * s + 8 * steps[j] + l] = 1'b1;
+        end
+      end
+    end
+    ring_idle();
+    write_reach(lanes, mask, 1);
+    ring_idle();
+    stream_rate("lane_banks", '1, lanes, 40, "lane_banks");
   endtask
 
   // back pressure, large packets, the 24-replica buffer case
