@@ -1246,6 +1246,47 @@ module tb;
     ring_idle();
   endtask
 
+  // A saturating stream of drops keeps every slice stepping in each cycle, so a ring command that held a table port
+  // for more than its one cycle would slow the stream. Each command may cost it at most that cycle.
+  task automatic config_table_steal();
+    int empty;
+    int packets;
+    int slice;
+    int commands;
+    int loss;
+    int span;
+    empty = pick_set();
+    write_reach(empty, '0, 1);
+    ring_idle();
+    rp_ready_percent = 100;
+    offer_gap_percent = 0;
+    packets = 240;
+    for (int i = 0; i < packets; i++) offer(draw_bits(0, 40), empty, 20'(draw(0)));
+    accept_cycles.delete();
+    measuring = 1;
+    while (accept_cycles.size() == 0) @(negedge core_clk);
+    commands = commands_sent;
+    slice = 0;
+    while (offers.size() > 0) begin
+      if (host_queue.size() == 0) begin
+        read_entry(pick_written(bit_entry(slice, 0, 0), bit_entry(slice, 31, 63)));
+        slice = (slice + 1) % 4;
+      end
+      @(negedge ring_clk);
+    end
+    commands = commands_sent - commands + 1;
+    drain();
+    measuring = 0;
+    ring_idle();
+    span = int'(accept_cycles[packets - 1] - accept_cycles[0]);
+    loss = span - (packets - 1) * (64 / bfe_pkg::LANES);
+    $display("FIGURE table_steal_cycles %0d", loss);
+    $display("FIGURE table_steal_commands %0d", commands);
+    judge("table_steal", loss <= commands + 64 / bfe_pkg::LANES,
+          $sformatf("%0d packets took %0d cycles more than the conflict-free rate with %0d table commands", packets,
+                    loss, commands));
+  endtask
+
   task automatic test_config();
     int sets[$];
     choose_pool(48);
@@ -1289,6 +1330,8 @@ module tb;
     data_gap = 0;
     host_gap_percent = 0;
     passed("header_gap");
+
+    config_table_steal();
   endtask
 
   // drops
