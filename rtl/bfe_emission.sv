@@ -71,8 +71,8 @@ module bfe_emission
   end
 
   // ring command for the egress records
-  // The node's request is registered here before it holds find-next, so that no path runs from the node into
-  // the emission loops. The hold frees the record port when the command has reached ring_stage[4].
+  // the node's request is registered here before it holds find-next, so that no path runs from the node
+  // into the emission loops, and the hold frees the record port when the command reaches ring_stage[4]
   always_ff @(posedge clk)
     if (rst) begin
       ring_stage <= '0;

@@ -40,9 +40,7 @@ module bfe_top
 
   // resets
   // the first plain flop clears the port handshake registers and the second everything else, and a third
-  // copy of the slices' own reset register holds pr_ready and ring_in_ready low until the slices are out.
-  // The second core flop has a copy for each strip and one for each slice with its transport registers, so
-  // that each copy can sit next to the logic it clears.
+  // copy of the slices' own reset register holds pr_ready and ring_in_ready low until the slices are out
   logic       core_rst_sync_n;
   logic       core_rst_port;
   logic       ingress_core_rst;
@@ -61,6 +59,8 @@ module bfe_top
     .rst_n     (core_rst_sync_n)
   );
 
+  // the second flop has a copy for each strip and for each slice, so that every copy can sit next to the
+  // logic it clears
   always_ff @(posedge core_clk) begin
     core_rst_port <= ~core_rst_sync_n;
     ingress_core_rst <= core_rst_port;
