@@ -56,6 +56,7 @@
       "rtl/bfe_reset_sync.sv",
       "rtl/bfe_ring_port.sv",
       "rtl/bfe_top.sv",
+      "rtl/bfe_transport.sv",
       "rtl/bfe_union.sv",
       "tb/bfe_reference.sv",
       "tb/bfe_tb.sv"
