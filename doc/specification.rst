@@ -271,13 +271,19 @@ alone, with ``acc_rd_valid`` low, and queues its drop transfer. The union count 
 release.
 
 A read is issued only when the replica queue (``u_replica_queue``) has an entry free for its result, counting the
-reads in flight, so ``rp_ready`` never stalls a read. Five reads are in flight at the full rate, so the queue holds
-at least eight entries, its output register included. The queue's output register drives every ``rp_`` port. Back
+reads in flight, so ``rp_ready`` never stalls a read. Seven reads are in flight at the full rate (find-next to
+capture), so the queue holds ten entries, its output register included. With eight the rate fell to 8.6 cycles a
+packet in the workload run. The queue's output register drives every ``rp_`` port. Back
 pressure from ``rp_ready`` stops the reads, which holds the release of the buffer, then the slices' writes and
 completions, then their credits and finally ``pr_ready``.
 
-``u_handle_queue`` holds the handles of accepted packets in order. The handle of a packet leaves the queue with its
-last replica or its drop.
+``u_handle_queue`` holds the handles of accepted packets in order. It is written from the issue register, and
+ingress holds one credit for each of its eight entries, which the queue returns from a register, so that no path
+runs from the east strip's queue back into the issue decision in one cycle. The handle of a packet leaves the queue
+with its last replica or its drop.
+
+The egress record is read in the cycle that the slices read their register files and waits in one more register, so
+that it meets the four quarters at the top capture register.
 
 Configuration ring
 ------------------
@@ -314,7 +320,9 @@ It also keeps the 224-bit staging register for the lower chunks of wide words on
 highest chunk of a write, with the whole word, crosses to the core side. A slice node accepts table 0, any of its 2048
 addresses and chunk 0.
 
-The core side of a node offers the command to its unit as a one-cycle request with the write flag, table, address and
+In the top, node 0's request is registered in the strip whose table it uses before it holds ingress or find-next,
+and the egress record's read data returns to the node through ``u_record_transport``, since the node may lie far from
+either strip. The core side of a node offers the command to its unit as a one-cycle request with the write flag, table, address and
 whole write word. The unit takes the table's port in a cycle of its choice, at most four cycles later, and returns a
 one-cycle done with the whole word read. The core side picks the command's 32-bit chunk and, for a bit-index entry,
 the count, and holds them under the acknowledge.
@@ -326,7 +334,8 @@ Each raw reset enters ``bfe_reset_sync`` in the top: three of the kit's asynchro
 at once and release on the third edge of the reset's own clock. Two plain flops follow, so that the logic enters and
 leaves reset on a clock edge. The port handshake registers (``pr_ready``, ``rp_valid``, ``ring_in_ready``,
 ``ring_out_valid``) are cleared synchronously from the first plain flop, and everything else from the second, so the
-ports close one cycle before the logic behind them enters reset. Each slice registers ``core_rst`` and ``ring_rst``
+ports close one cycle before the logic behind them enters reset. The top keeps one copy of the second plain flop for each slice, one for the ingress strip and one for the emission
+strip, so that each copy lies next to its loads. Each slice registers ``core_rst`` and ``ring_rst``
 once more, and ``pr_ready`` and ``ring_in_ready`` rise only after the slices have left reset. No flop other than the
 three synchronizer stages has an asynchronous reset.
 
