@@ -24,58 +24,58 @@ Review of the plan
      - high
      - A grant map per packet for ``acc_touched``, and a write map per buffer, set when a delayed write reaches its
        bank and cleared by the buffer's release.
-     - pending
+     - ``review:shared_neighbor``, ``workload:sustained``; slice pipeline model
    * - 2
      - A packet with no neighbor issues no read, so its buffer is never released and ``pr_ready`` stays low after
        the first drop.
      - high
      - The drop sends the release with ``acc_rd_valid`` low.
-     - pending
+     - ``drops:drop_then_two``, ``drops:back_to_back``; buffer protocol model
    * - 3
      - ``acc_done`` at the last grant does not bound the last write when the release holds the writes, so a read can
        return an older packet's word.
      - high
      - ``acc_done`` waits for the buffer's release as well (refined by case S1 below).
-     - pending
+     - ``backpressure:buffer_reuse`` (24 replicas), ``backpressure:stalls``
    * - 4
      - A toggle crossing split across two resets gives a phantom or a repeated ring command after a reset of one
        domain alone.
      - high
      - Four-phase request and acknowledge, acting on a rising request, crossing flops cleared by both resets, a
        synchronized core-in-reset flag.
-     - pending
+     - ``reset_sweep:core_sweep``, ``reset_sweep:ring_sweep``, ``reset_sweep:both_sweep``, ``resets:core_alone``, ``resets:ring_alone``
    * - 5
      - One capture register per slice for ``acc_touched``: a slice running a packet ahead overwrites its previous map
        before the union is taken.
      - medium
      - A union register per buffer, ORed as each completion arrives.
-     - pending
+     - ``review:dense_slice``
    * - 6
      - With a purely synchronous reset, ``pr_ready`` and ``rp_valid`` stay high for the synchronizer's cycles after
        the raw reset asserts, so transfers complete into logic that is being reset.
      - medium
      - The ports close one cycle before the logic enters reset (refined by case S2 below).
-     - pending
+     - port checks in every run of ``resets`` and ``reset_sweep``
    * - 7
      - ``LANES`` between 5 and 7 leaves the step count fractional, and ``LANES`` = 4 needs 512-word banks.
      - medium
      - ``LANES`` is 8 or 4, and a bank is 8 / ``LANES`` macros of 256 words.
-     - pending
+     - not covered: ``LANES`` = 4 needs a parameter change, which the testbench may not make. Elaborated and run in the slice's own unit runs only (not committed)
    * - 8
      - The cycle budget left out the scan flop's aged overhead and clock OCV.
      - medium
      - Logic sized to 700 ps, both loops under one leaf clock branch.
-     - pending
+     - placed timing at ``SS_aged`` (run records, placement of the top)
    * - 9
      - Scaling the kit's tables for aging slows early arcs too, crediting capture clocks and hold paths.
      - medium
      - The views stay unchanged and the aged corners raise only the late cell derate.
-     - pending
+     - the aged corners' SDC derates (constraints), checked by the sign-off's sdc check in the early runs
    * - 10
      - The first latency estimate left out the bit-bank read.
      - medium
      - A named edge table in the specification, measured by the workload run.
-     - pending
+     - ``workload:idle_latency``, ``workload:latency``
 
 Second review of the plan
 -------------------------
@@ -94,24 +94,24 @@ Second review of the plan
        after the release, and the first read meets the last write, so a replica loses bits.
      - high
      - ``acc_done`` no earlier than two edges after the release arrives (specification, Completion rule).
-     - pending
+     - ``review:late_lowest``; slice pipeline model
    * - S2
      - An asynchronous reset assertion reaches synchronously reset flops at different times, so a table write can go
        to the wrong address, and ``rp_valid`` can change in the egress block's setup window.
      - high
      - Two plain flops after each synchronizer, and every register reset synchronously from them.
-     - pending
+     - ``resets:*``, ``reset_sweep:*``
    * - S3
      - A core reset during a pending ring command leaves the node waiting for an acknowledge that never comes.
      - high
      - The node ends the command with status 1 when the synchronized core reset is seen.
-     - pending
+     - ``review:core_reset_command``
    * - S4
      - The ring input has no ready, so words sent in the first cycles after a ring reset are lost or taken as the
        start of another command.
      - high
      - A registered ``ring_in_ready``, low in reset and while a command is outstanding.
-     - pending
+     - ``review:ring_first_cycle``
 
 Review of the specification
 ---------------------------
@@ -136,52 +136,58 @@ the same way, by a reviewer who had only the requirements and the specification.
      - high
      - Wire stages only ahead of the slice input register or after the top capture register, stated in the
        specification.
-     - pending
+     - ``workload:sustained`` (8.00 cycles a packet); the delay line at 5 or 7 was seen to fail the workload and seven runs
    * - R2
      - The cycle budget aged only the logic. With the launch clock late at 1.113 and the capture clock early at
        0.95, 300 ps of unshared clock costs 49 ps, and a slice-to-top path with 450 ps unshared is left with 699 ps.
      - medium
      - Budget redone, and paths across a slice pin limited to half a period on each side.
-     - pending
+     - placed timing at ``SS_aged``
    * - R3
      - A core reset clears the held read data under an acknowledge that the ring side has already sampled, and a
        completed read returns status 0 with zero data.
      - medium
      - Only the request, the acknowledge and their synchronizers are reset. The held fields have no reset.
-     - pending
+     - ``reset_sweep:core_sweep``
    * - R4
      - A ring read sent a few ring cycles after ``core_rst_n`` rises is answered with status 1, because the
        core-in-reset flag leaves reset through a synchronizer, which the interface did not allow.
      - medium
      - Status 0 or 1 allowed within 8 ``ring_clk`` cycles after the reset rises.
-     - pending
+     - ``resets:status_window``
    * - R5
      - A step with a bank conflict replays while the next steps' macro outputs have no register to go to, and a
        packet waiting for a credit leaves the next packet's mask word without a register.
      - medium
      - A step queue ahead of the arbiter with free-entry counting, and no mask read while ingress waits.
-     - pending
+     - ``conflicts:replay_rate``, ``conflicts:directed_steps``, ``conflicts:dense_banks``
    * - R6
      - With a late first synchronizer stage, the slices leave reset seven edges after the raw reset rises, outside
        the stated three to six.
      - low
      - Four to seven edges, one more for a late first stage.
-     - pending
+     - port checks in ``resets`` and ``reset_sweep``
    * - R7
      - A ring reset between the two words of a frame cuts it on ``ring_out`` or leaves a lone header taken on
        ``ring_in``.
      - low
      - The interface states that a ring reset may cut a frame and that the host starts again with a header.
-     - pending
+     - ``reset_sweep:ring_sweep``
    * - R8
      - The slice clock pin on a horizontal edge would sit on M5, which the top's clock may not use, and the clock
        pin at the die's centre misses the vertical channel by 26 um.
      - low
      - An M6 clock pin on the slice, and ``core_clk`` below the vertical channel.
-     - pending
+     - ``scripts/check_floorplan.py`` (clock pin layer and place)
    * - R9
      - Gaps: replica queue depth, a slice's answer to an out-of-range command, clock gate enables that ignore the
        reset, the readout's multiplexer in front of its register, and the corner of the insertion split.
      - low
      - Each stated in the specification.
-     - pending
+     - statements of the specification; the queue depth by ``workload:sustained``
+   * - R10
+     - Found while the slice was written: packet 0 is read late, packets 2 and 3 have no bits in a slice, and packet
+       4, whose one-bit lap equals packet 0's, finds the gate open and writes into words that the top is reading.
+     - high
+     - The arbiter holds a packet's last grant while the previous packet's ``acc_done`` is pending.
+     - ``review:lap_alias``
