@@ -1142,6 +1142,20 @@ module tb;
     drain(400000);
     traffic_on = 0;
     passed("stalls");
+
+    // a lone neighbor in every group, at every position, in both buffers
+    rp_ready_percent = 100;
+    stall_percent = 0;
+    offer_gap_percent = 0;
+    for (int position = 0; position < 16; position++) begin
+      logic [255:0] singles;
+      singles = '0;
+      for (int group = 0; group < 16; group++) singles[16 * group + (position + group) % 16] = 1'b1;
+      offer(singles, wide, 20'(draw(0)));
+      offer(singles, wide, 20'(draw(0)));
+    end
+    drain();
+    passed("group_singles");
   endtask
 
   // configuration in traffic
