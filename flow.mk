@@ -92,7 +92,7 @@ $(BUILD)/%/floorplan/2_floorplan.def: $(BUILD)/%/floorplan.hash
 # placement: global placement, scan stitching, repair and detailed placement, then the worst paths at SS_aged
 $(BUILD)/%/place.hash: $(BUILD)/%/floorplan/2_floorplan.def FORCE
 	$(call content_hash,$(call RESULTS,$*)/2_floorplan.odb constraints/$*.sdc flow/$*/config.mk flow/common/scan_stitch.tcl \
-	    flow/common/timing.tcl,$(TOOL_VERSIONS) $(DONT_USE))
+	    flow/common/timing.tcl $(wildcard flow/$*/*.tcl),$(TOOL_VERSIONS) $(DONT_USE))
 
 $(BUILD)/%/place/3_place.def: $(BUILD)/%/place.hash
 	rm -rf $(call RESULTS,$*)/3_*

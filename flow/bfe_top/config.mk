@@ -42,9 +42,15 @@ export PDN_TCL = $(BFE_ROOT)/flow/bfe_top/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement only weights the nets. The buffers that it kept were sized for places that the
+# transport registers leave once their regions hold them, and stood in idle chains along the spans.
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(BFE_ROOT)/flow/bfe_top/transports.tcl
 export SCAN_CHAINS = core_clk core_clk core_clk core_clk ring_clk
 export POST_GLOBAL_PLACE_TCL = $(BFE_ROOT)/flow/common/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(BFE_ROOT)/flow/bfe_top/legalize.tcl
+export POST_RESIZE_TCL = $(BFE_ROOT)/flow/bfe_top/repair.tcl
 
 # clock tree: above the leaves only M6 and M7
 export MIN_CLK_ROUTING_LAYER = M6
