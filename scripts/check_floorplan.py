@@ -26,6 +26,14 @@ SLICE_CHANNEL_MAX = 12.0
 TOP_MARGIN = 20.0
 TOP_WEST_STRIP = 70.0
 TOP_EAST_STRIP = 100.0
+# a transport register's farther end lies at most this share of the two ends' distances away, and a slice's
+# reset copy within this many um of its slice pin
+SPAN_SHARE = 0.75
+RESET_COPY_REACH = 20.0
+# the port reset register's wires to both handshake registers add up to at most this share of their distance
+PORT_RESET_DETOUR = 1.25
+# spans shorter than this, such as a west slice's credit next to ingress, have no middle to keep
+SHORT_SPAN = 40.0
 
 # where the pins of a macro lie once it is turned, for macros with all pins on their west edge
 PIN_EDGE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
@@ -65,7 +73,7 @@ def read_lef_masters(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                    masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}, "shapes": {}}
                 elif name and words[0] == "SIZE":
                     masters[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "CLASS" and pin is None:
@@ -74,6 +82,9 @@ def read_lef_masters(paths):
                     pin = words[1]
                 elif name and pin and words[0] == "DIRECTION":
                     masters[name]["pins"][pin] = words[1]
+                elif name and pin and words[0] == "RECT" and pin not in masters[name]["shapes"]:
+                    x0, y0, x1, y1 = (float(word) for word in words[1:5])
+                    masters[name]["shapes"][pin] = ((x0 + x1) / 2, (y0 + y1) / 2)
                 elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -86,7 +97,7 @@ def unescape(name):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "die": None, "units": 1000.0, "rows": []}
+    design = {"components": {}, "pins": {}, "nets": {}, "die": None, "units": 1000.0, "rows": [], "soft": []}
     section = None
     with open(path) as handle:
         text = handle.read()
@@ -139,6 +150,10 @@ def read_def(path):
                     pin["x"] = int(words[index + 2])
                     pin["y"] = int(words[index + 3])
             design["pins"][name] = pin
+        elif section == "BLOCKAGES":
+            if "PLACEMENT" in words and "SOFT" in words and "COMPONENT" not in words and "RECT" in words:
+                numbers = [int(word) for word in words[words.index("RECT"):] if re.fullmatch(r"-?\d+", word)]
+                design["soft"].append(tuple(numbers[:4]))
         elif section == "NETS":
             name = unescape(words[1])
             connections = []
@@ -344,7 +359,8 @@ def check_top_macros(design, masters, units, failures):
                            f"the egress record {name} is not in the east strip with its pins to the west")
 
 
-def check_chains(design, masters, level, failures):
+def connectivity(design, masters):
+    """Each net's driver and loads, and the net on each pin."""
     components = design["components"]
     loads = defaultdict(list)
     driver = {}
@@ -364,6 +380,12 @@ def check_chains(design, masters, level, failures):
                 driver[net] = (instance, pin)
             else:
                 loads[net].append((instance, pin))
+    return driver, loads, net_of
+
+
+def check_chains(design, masters, level, failures):
+    components = design["components"]
+    driver, loads, net_of = connectivity(design, masters)
 
     def master_of(instance):
         return components[instance]["master"] if instance in components else ""
@@ -466,6 +488,150 @@ def check_chains(design, masters, level, failures):
     return count, len(on_chain)
 
 
+def centre_of(component, masters, units):
+    box = box_of(component, masters, units)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def pin_point(component, pin, masters, units):
+    """Where a pin of a placed block lies, for the orientations of the slices."""
+    width, height = masters[component["master"]]["size"]
+    x, y = masters[component["master"]]["shapes"][pin]
+    if component["orient"] in ("FN", "S"):
+        x = width - x
+    if component["orient"] in ("FS", "S"):
+        y = height - y
+    return (component["x"] + x * units, component["y"] + y * units)
+
+
+def mean(points):
+    return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def check_spans(design, masters, units, failures):
+    """Transport registers and reset copies against the ends of the wires they drive."""
+    components = design["components"]
+    driver, loads, net_of = connectivity(design, masters)
+    pins_of = defaultdict(list)
+    for (instance, pin), net in net_of.items():
+        pins_of[instance].append((pin, net))
+
+    def kind(instance):
+        if instance not in components:
+            return "port"
+        master = components[instance]["master"]
+        if masters[master]["class"].startswith("BLOCK"):
+            return "block"
+        return "register" if re.match(r"(SDF|DFF|ICG)", master) else "logic"
+
+    def direction(instance, pin):
+        return masters[components[instance]["master"]]["pins"].get(pin)
+
+    def reached(queue, group, forward):
+        """Block pins and registers reached through logic from the given nets."""
+        seen = set()
+        block_pins = []
+        registers = []
+        while queue:
+            net = queue.popleft()
+            if net in seen:
+                continue
+            seen.add(net)
+            ends = loads[net] if forward else [driver[net]] if net in driver else []
+            for instance, pin in ends:
+                if pin == "SI" or pin.startswith("scan_in"):
+                    continue
+                found = kind(instance)
+                if found == "block":
+                    block_pins.append(pin_point(components[instance], pin, masters, units))
+                elif found == "register":
+                    if instance not in group:
+                        registers.append(instance)
+                elif found == "logic":
+                    wanted = "OUTPUT" if forward else "INPUT"
+                    queue.extend(other for other_pin, other in pins_of[instance] if direction(instance, other_pin) == wanted)
+        return block_pins, registers
+
+    def flow_end(group, forward):
+        """The slice pins or the unit registers at one end of a group's data flow, as a point."""
+        if forward:
+            queue = deque(net for instance in group for pin, net in pins_of[instance] if direction(instance, pin) == "OUTPUT")
+        else:
+            queue = deque(net for instance in group for pin, net in pins_of[instance]
+                          if direction(instance, pin) == "INPUT" and pin not in ("CLK", "SE", "SI"))
+        block_pins, registers = reached(queue, group, forward)
+        registers = [centre_of(components[name], masters, units) for name in registers if name.startswith("u_")]
+        if block_pins:
+            return "slice", mean(block_pins)
+        return ("strip", mean(registers)) if registers else (None, None)
+
+    # no transport register stands at one end of its span
+    groups = defaultdict(list)
+    for name in components:
+        match = re.match(r"(u_[a-z]+_transport(\[\d+\])?)\.", name)
+        if match and kind(name) == "register":
+            groups[match.group(1)].append(name)
+    failures.check(len(groups) > 0, "no transport registers found")
+    worst = 0.0
+    for name, group in sorted(groups.items()):
+        centre = mean([centre_of(components[instance], masters, units) for instance in group])
+        ends = [flow_end(group, False)[1], flow_end(group, True)[1]]
+        if not failures.check(None not in ends, f"{name} has an end that reaches no register or slice pin"):
+            continue
+        near, far = sorted(distance(centre, end) for end in ends)
+        if far <= SHORT_SPAN * units:
+            continue
+        share = far / (near + far)
+        worst = max(worst, share)
+        failures.check(share <= SPAN_SHARE, f"{name} stands at one end of its span, {far / units:.0f} um from the other "
+                                            f"and {near / units:.0f} um from this one")
+
+    # each slice's reset copy at its slice pin
+    copies = 0
+    for name in components:
+        if kind(name) != "register" or name.startswith("u_") or "." in name:
+            continue
+        ending, point = flow_end([name], True)
+        if ending == "slice":
+            copies += 1
+            gap = distance(centre_of(components[name], masters, units), point) / units
+            failures.check(gap <= RESET_COPY_REACH, f"the reset copy {name} is {gap:.0f} um from its slice pin")
+    slices = sum(1 for component in components.values() if component["master"] == "bfe_slice")
+    failures.check(copies == 2 * slices, f"{copies} reset copies drive slice pins, not a core and a ring copy for each slice")
+
+    # the register that clears both port handshake registers stands between them
+    handshake = []
+    for port in ("pr_ready", "rp_valid"):
+        net = design["pins"].get(port, {}).get("net")
+        handshake.append(reached(deque([net]), [], False)[1] if net else [])
+    if failures.check(all(len(registers) == 1 for registers in handshake), "the port handshake registers are not found"):
+        ends = [centre_of(components[registers[0]], masters, units) for registers in handshake]
+        clearing = [name for name in components if kind(name) == "register" and not name.startswith("u_")
+                    and all(registers[0] in reached(deque(net for pin, net in pins_of[name]
+                                                          if direction(name, pin) == "OUTPUT"), [name], True)[1]
+                            for registers in handshake)]
+        if failures.check(len(clearing) == 1, f"{len(clearing)} registers clear both port handshake registers, not one"):
+            near, far = sorted(distance(centre_of(components[clearing[0]], masters, units), end) for end in ends)
+            direct = distance(ends[0], ends[1])
+            failures.check(far / (near + far) <= SPAN_SHARE and near + far <= PORT_RESET_DETOUR * direct,
+                           f"{clearing[0]} stands {far / units:.0f} and {near / units:.0f} um from the port handshake "
+                           f"registers, which lie {direct / units:.0f} um apart")
+
+    # transport registers and reset copies stand in the windows of the channels' soft blockages
+    def blocked_at(point):
+        return any(box[0] < point[0] < box[2] and box[1] < point[1] < box[3] for box in design["soft"])
+
+    blocked = [name for name in components if (name.startswith("u_") and "_transport" in name.split(".")[0]
+                                               or re.match(r"slice_\w+_rst", name)) and kind(name) == "register"
+               and blocked_at(centre_of(components[name], masters, units))]
+    failures.check(not blocked, f"{len(blocked)} transport or reset registers under a soft blockage, such as {blocked[:2]}")
+    print(f"{len(groups)} transport groups, the farther end at most {100 * worst:.0f}% of a span; {copies} reset copies")
+
+
 def main():
     level = ARGS.level
     settings = read_config(ARGS.config)
@@ -492,6 +658,7 @@ def main():
         check_slice_macros(design, masters, units, failures)
     else:
         check_top_macros(design, masters, units, failures)
+        check_spans(design, masters, units, failures)
     chains, flops = check_chains(design, masters, level, failures)
     print(f"{macros} macros, {intruders} cells in keep-outs, {chains} chains with {flops} flops")
     for item in failures.items:
