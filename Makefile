@@ -18,7 +18,7 @@ include tb/bench.mk
 # function at every level: lock, design check, bench and mutants on the RTL
 function:
 	for level in $(LEVELS); do
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants --out build/signoff/$$level.function
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/$$level.function
 	done
 
 # constraints and taps of each level on its placed layout or netlist

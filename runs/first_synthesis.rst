@@ -2,7 +2,7 @@ First synthesis of both levels
 ==============================
 
 Both levels were synthesized at full size with ``LANES`` = 8, at the slow corner with the 1000 ps clock, LVT and RVT
-cells, before scan. The slice was synthesized from commit ``4b7b837`` and the top's own logic (slices as black
+cells, before scan. The slice was synthesized from commit ``b87c6b0`` and the top's own logic (slices as black
 boxes) from commit ``ab74fd8``, with ``make synth-slice`` and ``make synth-top``.
 
 .. list-table::
