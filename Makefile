@@ -17,8 +17,8 @@ include tb/bench.mk
 
 # function at every level: lock, design check, bench and mutants on the RTL
 function:
-	for level in $(LEVELS); do
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/$$level.function
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/$$level.function; \
 	done
 
 # constraints and taps of each level on its placed layout or netlist
@@ -29,6 +29,6 @@ early: ci-place-slice synth-top
 test: function ci-place-slice ci-equivalence early check-floorplan
 
 signoff: place-top
-	for level in $(LEVELS); do
-	  $(SIGNOFF) run signoff/$$level.toml
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml; \
 	done
