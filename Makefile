@@ -12,7 +12,7 @@ all: signoff
 
 include tools/tools.mk
 include flow.mk
--include murphi/model.mk
+include murphi/model.mk
 include tb/bench.mk
 
 # function at every level: lock, design check, bench and mutants on the RTL

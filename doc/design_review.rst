@@ -191,3 +191,16 @@ the same way, by a reviewer who had only the requirements and the specification.
      - high
      - The arbiter holds a packet's last grant while the previous packet's ``acc_done`` is pending.
      - ``review:lap_alias``
+   * - M1
+     - Found by the buffer protocol model: packet A with eight or more replicas and a drop B right behind it. A drop
+       queued straight into the replica queue leaves before A's last replicas.
+     - high
+     - The drop takes a slot of the read pipeline, in order with the replicas.
+     - ``drops:drop_after_replicas``; buffer protocol model
+   * - M2
+     - Found by the slice pipeline model: the completion hold stops the whole delay line, and with a delay line longer
+       than two packets' grant cycles it would freeze writes of an older packet whose ``acc_done`` has left.
+     - low
+     - The limit *D* at most 2 x 64 / ``LANES`` is stated in the specification. At 8 lanes *D* = 6 against 16.
+     - slice pipeline model, variant ``short_packets``
+

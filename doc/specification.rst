@@ -496,3 +496,64 @@ flops. Chains never mix clocks. A slice and the top's own logic each have four c
 ``ring_clk``. Top chain *c* runs through the top's segment *c* and then through slices 0 to 3. No chain ends on a
 synchronizer's first stage. Clock gates are the kit's ICG cells behind ``bfe_clock_gate``, with ``scan_en`` on their
 test enable. In shift mode both raw resets are held inactive.
+
+Model checking
+--------------
+
+The buffer protocol and the slice pipeline are model checked in Murphi (``murphi/``, run by ``make model`` outside
+CI). Each run must end without error with every cover reached, and a faulty variant of each model must stop on its
+error. The models were written alongside the RTL of the units they cover, not ahead of it, and what they found is
+stated here and in the testbench.
+
+The buffer protocol model exchanges messages between the top and two slices: issue under credits into a two-entry
+queue, credits, ``acc_done`` with the touched map into a union register per buffer, reads to every slice, the
+release with the last read and the release alone for a drop. Egress may hold ``rp_ready`` low for any time. A
+message that its receiver does not expect is an error. Two slices stand for four, since the top waits for every
+slice alike. It found that a drop must take a slot of the read pipeline and reach the replica queue in order with
+the replicas ahead of it: a drop queued straight into the replica queue leaves before the last replicas of the packet
+before it (testbench check ``drops:drop_after_replicas``). No completion arrives for a buffer whose union is still in
+use, so the union needs no queue.
+
+The slice pipeline model runs the slice edge by edge from the remaining-lanes register to the readout, with the
+top's emission reduced to its timing: the union, one find-next slot for each neighbor (one for a drop), the release in
+the last slot and a stall in any cycle. It checks that no write of packet *k* + 2 lands before the last read of packet
+*k* plus one edge, that every write of a packet lands strictly before its first read, and that no read returns a
+stale bit or misses one. The first-write flag and the read's forcing use the write map as it stood before the edge,
+and a packet's words do not change from its first read until the edge after its release.
+
+The completion register takes the grant map when the packet's last grant leaves the grant register into the delay
+line. The model checks the earlier form, in which the completion may be taken while the write gate still holds the
+last grant in the grant register. That form passes with ``acc_done`` at *X* + 2 and fails at *X* + 1, where the first
+read meets the last write at *X* + *D* + 1. The later form of the RTL also passed at *X* + 1 in a run by hand.
+
+The completion hold stops the whole delay line, so it would also hold writes of the packet before the pending one,
+whose ``acc_done`` has already left. This cannot happen while *D* is no more than the grant cycles of two packets,
+2 x 64 / ``LANES``, which is 16 at 8 lanes and 32 at 4, against *D* = 6. A register added to the delay line must keep
+to this limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Size
+     - States
+     - Result
+   * - Buffer protocol
+     - 2 slices, 4 handles, 2 neighbors, 2 replica queue entries
+     - 11.2 million
+     - no error
+   * - Slice pipeline, control
+     - 2 lanes, 2 banks, 2 steps, 3 neighbors, *D* = 4, *T* = 3, gaps inside packets
+     - 0.5 million
+     - no error
+   * - Slice pipeline, data
+     - as above with 2 neighbors in one bank and no gaps, one bit of one packet followed at a time
+     - 2.7 million
+     - no error
+
+The slice model runs with *T* = 3 and *D* = 4, without the transport registers. With them, packets of two steps would
+break the limit above, and three steps take longer than the five minutes that a run may last. The transport
+registers delay the completion path and the release path alike, and the rules are stated relative to *X*, so the
+shorter pipeline exercises the same mechanism, but the model does not prove that. The buffer protocol model delivers
+issues and credits at once, since those links are plain delays, and has 2 replica queue entries instead of 10.
+Neither model covers resets or the ring, which the testbench's reset runs cover.

@@ -46,8 +46,8 @@ checks (lock, design, bench, coverage, mutants) and early constraint checks at b
 Open, each listed in `signoff/pending`: clock trees, routing, GDS, the slice's abstract from a routed layout, the
 full sign-off of both levels at every corner and mode, and the project's own scripts for the clock report, scan-shift
 simulation, four-state reset simulation and flat timing. The RTL is not frozen. The Murphi models of the buffer
-protocol and the slice pipeline were written while the RTL was being written rather than before it; see
-`make model`. A slice came out at about half the planned cell count (12,105 cells before scan against 24,000), and
+protocol and the slice pipeline pass (`make model`, commit `9ce81e5`), but they were written alongside the RTL
+rather than before it, and the slice model leaves out the transport registers (specification, Model checking). A slice came out at about half the planned cell count (12,105 cells before scan against 24,000), and
 `LANES` stays 8, the value nearest the plan (run records, First synthesis).
 
 ## Using the repository
