@@ -21,7 +21,7 @@ define synthesize
 	SYNTH_LIBS="$(KIT_SLOW_LIBS)" SYNTH_MACRO_LIBS="$(foreach name,$(4),$(KIT_DIR)/lib/NLDM/$(name).lib)" \
 	SYNTH_LEFS="$(KIT_LEFS)" SYNTH_MACRO_LEFS="$(foreach name,$(4),$(KIT_DIR)/lef/$(name).lef)" \
 	SYNTH_LAYER_RC=$(KIT_DIR)/setRC.tcl SYNTH_DONT_USE="$(DONT_USE)" \
-	SYNTH_SDC=constraints/$(1).sdc SYNTH_SDC_DIR=$(SIGNOFF_HELPERS) \
+	SYNTH_SDC=constraints/$(1).sdc SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	$(PIN) $(SYNTHESIS_EXE) --run-record $(BUILD)/$(1)/synth.tmp/record.json tools/synth.tcl \
 	    > $(BUILD)/$(1)/synth.tmp/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.tmp/synth.log; exit 1; }
 	@rm -rf $(BUILD)/$(1)/synth && mv $(BUILD)/$(1)/synth.tmp $(BUILD)/$(1)/synth
