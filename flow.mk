@@ -5,7 +5,7 @@ BUILD ?= build
 NUM_CORES ?= 4
 PYTHON ?= python3
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
-SIGNOFF_HELPERS ?= /opt/signoff
+SIGNOFF_SDC_DIR ?= /opt/signoff
 
 # CPUS pins every run to a list of processors, as taskset takes it
 PIN = $(if $(CPUS),taskset -c $(CPUS))
