@@ -468,6 +468,17 @@ pins on the south edge below the vertical channel. The east column's completion 
 west column's run through the vertical channel into the 20 um margins, one slice each, and the horizontal channel
 carries the issue traffic to the east column.
 
+The transport registers lie on the channel route between their two ends, and each splits its route by the slack
+that each side leaves rather than exactly in half. The issue and credit transports of the east column sit in the
+horizontal channel, about 40% of the way from the west strip, and those of the west column in the west strip. The
+completion, read and data transports of the west column sit in the north margin (slice 0) and the south margin
+(slice 3), and the vertical channel carries only their wires. The completion transports sit about 40% of the way
+from the union, because the union's OR and group summary follow them in the same cycle. The record transport sits in
+the north margin between node 0 and emission, and the handle queue midway in the north margin, since it is written
+from the west strip and read from the east. The port reset register sits near the crossing of the channels, and each
+slice's reset copies at that slice's reset pins. The soft blockages over the channels are opened where these
+registers sit.
+
 Signal routing uses M1 to M6 in a slice and M1 to M7 at the top. M8 and M9 carry power only.
 
 Clocking
