@@ -11,7 +11,7 @@ EQUIVALENCE_EXE := $(shell command -v eqcheck)
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | tail -1; eqcheck --version 2>&1 | head -1)
 
 # $(call synthesize,LEVEL,SOURCES,BLACKBOXES,MEMORIES)
-# gatesyn sources its SDC's helper from signoff's folder, and writes the netlist, reports and the stages
+# gatesyn sources its SDC's clock-arrival procedures from signoff's folder, and writes the netlist, reports and the stages
 # that guide eqcheck.
 define synthesize
 	@rm -rf $(BUILD)/$(1)/synth.tmp && mkdir -p $(BUILD)/$(1)/synth.tmp
