@@ -26,6 +26,10 @@ KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(KIT_VTS),$(KIT
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
 RTL = rtl/bfe_pkg.sv $(filter-out rtl/bfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# the slice's own sources, as its design file lists them, so that a change to the top's logic leaves the slice
+RTL_bfe_slice := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/bfe_slice.json"))["files"]))')
+RTL_bfe_top = $(RTL)
 MEMORIES_bfe_slice = fakeram7_256x34 fakeregfile_64x64
 MEMORIES_bfe_top = fakeram7_64x256 fakeram_256x64
 BLACKBOXES_bfe_top = bfe_slice
@@ -69,10 +73,10 @@ check-floorplan: check-slice
 
 # synthesis
 $(BUILD)/%/synth.hash: FORCE
-	$(call content_hash,$(RTL) constraints/$*.sdc tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(DONT_USE) $(RTL))
+	$(call content_hash,$(RTL_$*) constraints/$*.sdc tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(DONT_USE) $(RTL_$*))
 
 $(BUILD)/bfe_slice/synth/bfe_slice.v: $(BUILD)/bfe_slice/synth.hash
-	$(call synthesize,bfe_slice,$(RTL),,$(MEMORIES_bfe_slice))
+	$(call synthesize,bfe_slice,$(RTL_bfe_slice),,$(MEMORIES_bfe_slice))
 $(BUILD)/bfe_top/synth/bfe_top.v: $(BUILD)/bfe_top/synth.hash
 	$(call synthesize,bfe_top,$(RTL),$(BLACKBOXES_bfe_top),$(MEMORIES_bfe_top))
 
@@ -146,7 +150,7 @@ check-top: $(BUILD)/bfe_top/place/3_place.def
 equivalence-slice: $(BUILD)/bfe_slice/place/3_place.def
 	$(call pnr_script,flow/common/write_netlist.tcl,$(BUILD)/bfe_slice/place/3_place_netlist.log, \
 	    DATABASE=$(call RESULTS,bfe_slice)/3_place.odb NETLIST=$(BUILD)/bfe_slice/place/3_place.v)
-	$(call equivalence,bfe_slice,$(RTL),,$(MEMORIES_bfe_slice),$(BUILD)/bfe_slice/place/3_place.v)
+	$(call equivalence,bfe_slice,$(RTL_bfe_slice),,$(MEMORIES_bfe_slice),$(BUILD)/bfe_slice/place/3_place.v)
 
 # The placed slice fails CI on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 # an unconnected supply. The script prints each fault as FAULT, and the timer's own warnings are read from its log.
