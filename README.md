@@ -24,7 +24,7 @@ estimated from placement, and rests on the kit's typical-only SRAM views, so it 
 | Coverage | 90% of lines and branches | top 99.7% / 99.3%, slice 99.5% / 98.9% | `324c2f8`, sign-off coverage |
 | Placed setup at `SS_aged`, slice | WNS -50 ps or better (placement bar) | +73.9 ps, TNS 0 | `edfb480`, Placement of the top |
 | Placed setup at `SS_aged`, top | WNS -50 ps or better (placement bar) | +55.9 ps, TNS 0 | `edfb480`, Placement of the top |
-| Hold at `FF` and `FF_aged` | no violation | not run (placed hold at `SS_aged` +17 ps slice, +22 ps top) | |
+| Hold at `FF` and `FF_aged` | no violation | not run (placed hold at `SS_aged` +17 ps slice, +22 ps top) | `edfb480`, Placement of the top |
 | Setup at `SS`, `SS_aged` after routing | no violation | not run | |
 | Clock insertion | at most 590 ps | not run: no clock tree | |
 | Clock skew | at most 100 ps | not run | |
