@@ -107,7 +107,10 @@ set_output_delay {*}$ring -max $ring_half [get_ports {scan_out[4]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 
 # scan_en is timed on core_clk, so its paths into the ring flops are bounded as crossings
-set_input_delay {*}$core -max $core_half [get_ports scan_en]
+# Sign-off holds scan_en constant in both modes. The flow's own mode times it from the clock edge, so that
+# repair gives it a buffer tree that settles within a period, and setup repair is not held up by it.
+set scan_en_delay [expr {$mode eq "flow" ? 0 : $core_half}]
+set_input_delay {*}$core -max $scan_en_delay [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # crossings
