@@ -28,7 +28,7 @@ early: ci-place-slice synth-top
 
 test: function ci-place-slice ci-equivalence early check-floorplan
 
-signoff: place-top
+signoff: final-slice abstract-slice final-top
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml; \
 	done

@@ -107,20 +107,80 @@ $(BUILD)/%/place/3_place.def: $(BUILD)/%/place.hash
 	    SDC=constraints/$*.sdc LIBS="$(KIT_SLOW_LIBS) $(call MEMORY_LIBS,$*) $(VIEWS_$*)" SIGNOFF_MODE=func SIGNOFF_CORNER=SS_aged)
 	@grep -A4 "^worst setup" $(@D)/timing_SS_aged.log
 
+# clock trees: the tree, the memories on the register tree, and repair with propagated clocks
+CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl
+ROUTE_HOOKS = flow/common/pre_grt.tcl flow/common/clock_layers.tcl flow/common/clock_nets.tcl
+# $(call level_timing,LEVEL,DATABASE,LOG,EXTRA): worst paths at SS_aged with the level's views
+define level_timing
+	$(call pnr_script,flow/common/timing.tcl,$(3),DATABASE=$(2) SDC=constraints/$(1).sdc \
+	    LIBS="$(KIT_SLOW_LIBS) $(call MEMORY_LIBS,$(1)) $(VIEWS_$(1))" SIGNOFF_MODE=func SIGNOFF_CORNER=SS_aged \
+	    CLOCKS=propagated $(if $(LAYER_RC_$(1)),LAYER_RC=$(LAYER_RC_$(1))) $(4))
+	@grep -A4 "^worst setup" $(3)
+endef
+LAYER_RC_bfe_top = flow/bfe_top/layer_rc.tcl
+
+$(BUILD)/%/cts.hash: $(BUILD)/%/place/3_place.def FORCE
+	$(call content_hash,$(call RESULTS,$*)/3_place.odb constraints/$*.sdc flow/$*/config.mk $(CTS_HOOKS),$(TOOL_VERSIONS) $(DONT_USE))
+$(BUILD)/%/cts/4_cts.def: $(BUILD)/%/cts.hash
+	rm -rf $(call RESULTS,$*)/4_* $(call RESULTS,$*)/5_* $(call RESULTS,$*)/6_*
+	$(call pnr_stages,$*,do-cts)
+	$(call write_def,$*,$(call RESULTS,$*)/4_cts.odb,$@)
+	$(call level_timing,$*,$(call RESULTS,$*)/4_cts.odb,$(@D)/timing_SS_aged.log)
+
+# routing: global route with its repairs, then detailed route
+$(BUILD)/%/route.hash: $(BUILD)/%/cts/4_cts.def FORCE
+	$(call content_hash,$(call RESULTS,$*)/4_cts.odb $(call RESULTS,$*)/4_cts.sdc flow/$*/config.mk $(ROUTE_HOOKS),$(TOOL_VERSIONS) $(DONT_USE))
+$(BUILD)/%/route/5_2_route.def: $(BUILD)/%/route.hash
+	rm -rf $(call RESULTS,$*)/5_* $(call RESULTS,$*)/6_*
+	$(call pnr_stages,$*,do-5_1_grt do-5_2_route)
+	$(call write_def,$*,$(call RESULTS,$*)/5_2_route.odb,$@)
+
+# the routed repair of the last violations (ECO), then the fill cells
+$(BUILD)/%/eco.hash: $(BUILD)/%/route/5_2_route.def FORCE
+	$(call content_hash,$(call RESULTS,$*)/5_2_route.odb $(call RESULTS,$*)/5_1_grt.sdc flow/$*/config.mk flow/common/eco.tcl \
+	    flow/common/clock_layers.tcl,$(TOOL_VERSIONS) $(DONT_USE))
+$(BUILD)/%/eco/5_route.def: $(BUILD)/%/eco.hash
+	rm -rf $(call RESULTS,$*)/5_3_* $(call RESULTS,$*)/5_route.* $(call RESULTS,$*)/6_*
+	$(call pnr_stages,$*,do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call write_def,$*,$(call RESULTS,$*)/5_route.odb,$@)
+
+# the final database, its netlist and the GDS, and the worst paths on extracted wires
+# the top's GDS takes in the slice's
+FINAL_INPUTS_bfe_top = $(BUILD)/bfe_slice/final/6_final.gds
+$(BUILD)/bfe_top/final.hash: $(BUILD)/bfe_slice/final/6_final.gds
+$(BUILD)/%/final.hash: $(BUILD)/%/eco/5_route.def FORCE
+	$(call content_hash,$(call RESULTS,$*)/5_route.odb $(call RESULTS,$*)/5_route.sdc flow/$*/config.mk flow/common/timing.tcl \
+	    $(FINAL_INPUTS_$*),$(TOOL_VERSIONS) $(DONT_USE))
+$(BUILD)/%/final/6_final.gds: $(BUILD)/%/final.hash
+	rm -rf $(call RESULTS,$*)/6_* $(@D)
+	$(call pnr_stages,$*,do-finish do-gds)
+	@mkdir -p $(@D)
+	cp $(call RESULTS,$*)/6_final.def $(call RESULTS,$*)/6_final.v $(@D)/
+	cp $(call RESULTS,$*)/6_final.gds $@
+	$(call level_timing,$*,$(call RESULTS,$*)/6_final.odb,$(@D)/timing_SS_aged.log,RCX_RULES=$(KIT_DIR)/rcx_patterns.rules)
+
+.PHONY: cts-slice route-slice final-slice cts-top route-top final-top
+cts-slice: $(BUILD)/bfe_slice/cts/4_cts.def
+route-slice: $(BUILD)/bfe_slice/route/5_2_route.def
+final-slice: $(BUILD)/bfe_slice/final/6_final.gds
+cts-top: $(BUILD)/bfe_top/cts/4_cts.def
+route-top: $(BUILD)/bfe_top/route/5_2_route.def
+final-top: $(BUILD)/bfe_top/final/6_final.gds
+
 # the slice's views for the top, one corner a session and without the SDC's port drivers; the slow view is
 # aged, so that the top times the slices as the slices time themselves
-$(BUILD)/bfe_slice/abstract.hash: $(BUILD)/bfe_slice/place/3_place.def FORCE
-	$(call content_hash,$(call RESULTS,bfe_slice)/3_place.odb constraints/bfe_slice.sdc flow/common/abstract.tcl,$(TOOL_VERSIONS) $(SLICE_CORNERS))
+$(BUILD)/bfe_slice/abstract.hash: $(BUILD)/bfe_slice/final/6_final.gds FORCE
+	$(call content_hash,$(call RESULTS,bfe_slice)/6_final.odb constraints/bfe_slice.sdc flow/common/abstract.tcl,$(TOOL_VERSIONS) $(SLICE_CORNERS))
 
 $(BUILD)/bfe_slice/abstract/bfe_slice.lef: $(BUILD)/bfe_slice/abstract.hash
 	@mkdir -p $(@D)
-	$(call pnr_script,flow/common/abstract.tcl,$(@D)/slow.log,DATABASE=$(call RESULTS,bfe_slice)/3_place.odb \
+	$(call pnr_script,flow/common/abstract.tcl,$(@D)/slow.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_SLOW_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=slow \
 	    VIEW=$(SLICE_VIEWS)_slow.lib SIGNOFF_MODE=func SIGNOFF_CORNER=SS_aged TIMING_VIEW=1)
-	$(call pnr_script,flow/common/abstract.tcl,$(@D)/typical.log,DATABASE=$(call RESULTS,bfe_slice)/3_place.odb \
+	$(call pnr_script,flow/common/abstract.tcl,$(@D)/typical.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_TYPICAL_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=typical \
 	    VIEW=$(SLICE_VIEWS)_typical.lib SIGNOFF_MODE=func SIGNOFF_CORNER=TT TIMING_VIEW=1)
-	$(call pnr_script,flow/common/abstract.tcl,$(@D)/fast.log,DATABASE=$(call RESULTS,bfe_slice)/3_place.odb \
+	$(call pnr_script,flow/common/abstract.tcl,$(@D)/fast.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_FAST_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=fast \
 	    VIEW=$(SLICE_VIEWS)_fast.lib SIGNOFF_MODE=func SIGNOFF_CORNER=FF TIMING_VIEW=1 LEF=$@)
 

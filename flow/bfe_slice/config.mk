@@ -41,12 +41,29 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = core_clk core_clk core_clk core_clk ring_clk
 export POST_GLOBAL_PLACE_TCL = $(BFE_ROOT)/flow/common/scan_stitch.tcl
 
-# clock tree: above the leaves only M5 and M6
-export MIN_CLK_ROUTING_LAYER = M5
+# clock tree: above the leaves only M5 and M6, where its wires are also estimated
+export BFE_ROOT
+export BFE_SDC = $(BFE_ROOT)/constraints/bfe_slice.sdc
+export BFE_CLOCK_WIRE_LAYER = M5
+export BFE_CLOCK_LAYERS = M5-M6
+export BFE_CLOCK_SLEW = 40
+export BFE_CLOCK_PIN_BUFFER = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(BFE_ROOT)/flow/common/pre_cts.tcl
+export POST_CTS_TCL = $(BFE_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_DISTANCE = 60
-export CTS_CLUSTER_SIZE = 20
+export CTS_ARGS = -sink_clustering_size 20 -distance_between_buffers 60 -max_skew 40
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
 
-# routing
+# routing: the leaves of the clock trees are routed like signals, the rest on the clock layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M2
+export PRE_GLOBAL_ROUTE_TCL = $(BFE_ROOT)/flow/common/pre_grt.tcl
+export PRE_DETAIL_ROUTE_TCL = $(BFE_ROOT)/flow/common/clock_layers.tcl
+
+# the routed repair of the last violations, ahead of the fill cells
+export PRE_FILLCELL_TCL = $(BFE_ROOT)/flow/common/eco.tcl
+export BFE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export BFE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

@@ -1,7 +1,8 @@
 # Two rows of memories along the north and south edges of the core, leaving the band between them to the lanes,
 # arbiter and crossbar. Each row holds two facing pairs of bit-index banks at the west and two of accumulator
 # banks at the east, with a free channel at the centre for the clock, scan and ring pins. The memories have all
-# their pins on one edge, so the west macro of a pair is mirrored and the two share one pin channel.
+# their pins on one edge, so the west macro of a pair is mirrored and the two share one pin channel. Each memory
+# is turned so that the end of that edge with the clock pins faces the band, where the clock buffers stand.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,11 +31,13 @@ if {[llength $bit_banks] != 8 || [llength $acc_banks] != 8} {
 set bit_channel 5.4
 set acc_channel 9.0
 set centre_channel 8.0
+# each pair is followed by this gap, so that the edge metal of abutting memories keeps its spacing
+set pair_gap 0.864
 
 set bit_width [[[lindex $bit_banks 0] getMaster] getWidth]
 set acc_width [[[lindex $acc_banks 0] getMaster] getWidth]
 set core_width [expr {[$core dx]}]
-set pairs_width [expr {4 * $bit_width + 4 * $acc_width + round((2 * $bit_channel + 2 * $acc_channel + $centre_channel) * $dbu)}]
+set pairs_width [expr {4 * $bit_width + 4 * $acc_width + round((2 * $bit_channel + 2 * $acc_channel + $centre_channel + 4 * $pair_gap) * $dbu)}]
 set spare [expr {$core_width - $pairs_width}]
 if {$spare < 0} {
     utl::error FLW 522 "the memory rows need [expr {$pairs_width / double($dbu)}] um of the core's [expr {$core_width / double($dbu)}] um"
@@ -44,6 +47,7 @@ if {$spare < 0} {
 set centre_width [expr {round($centre_channel * $dbu) + $spare - 8 * $site_width}]
 
 # a row from west to east: bit-index pair, bit-index pair, centre channel, accumulator pair, accumulator pair
+set ::pair_gap $pair_gap
 proc place_row {block core macros channels centre_after centre_width north site_width row_height dbu} {
     set x [$core xMin]
     set placed {}
@@ -54,19 +58,23 @@ proc place_row {block core macros channels centre_after centre_width north site_
             if {$north} {
                 set y [expr {[$core yMax] - [$master getHeight]}]
                 set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
-                set orient [expr {$side eq "west" ? "MY" : "R0"}]
+                set orient [expr {$side eq "west" ? "R180" : "MX"}]
             } else {
                 set y [$core yMin]
-                set orient [expr {$side eq "west" ? "R180" : "MX"}]
+                set orient [expr {$side eq "west" ? "MY" : "R0"}]
             }
             set x [expr {[$core xMin] + (($x - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
-            $inst setOrient $orient
-            $inst setLocation $x $y
+            # place_macro moves the memory by less than a row where that puts its pins on the routing tracks
+            place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] \
+                [expr {$y / double($dbu)}]] -orientation $orient
+            set x [lindex [$inst getLocation] 0]
             $inst setPlacementStatus FIRM
             lappend placed $inst
             set x [expr {$x + [$master getWidth]}]
             if {$side eq "west"} {
                 set x [expr {$x + round($channel * $dbu)}]
+            } else {
+                set x [expr {$x + round($::pair_gap * $dbu)}]
             }
         }
         incr index
@@ -95,7 +103,9 @@ foreach {west east} $placed {
     set y0 [expr {min([$box_west yMin], [$box_east yMin])}]
     set y1 [expr {max([$box_west yMax], [$box_east yMax])}]
     set margin [expr {round($halo * $dbu)}]
-    if {$y0 == [$core yMin]} {
+    if {$y0 - [$core yMin] < [$core yMax] - $y1} {
+        # a south pair: the blockage reaches down to the core edge
+        set y0 [$core yMin]
         set y1 [expr {$y1 + $margin}]
     } else {
         set y0 [expr {$y0 - $margin}]

@@ -1,5 +1,5 @@
-# Pins by interface. The issue port faces the west strip near the inner end, the completion and read port faces
-# the east near the outer end, the ring runs along the outer edge, and clock, reset and scan enter at the
+# Pins by interface. The issue port and the ring clock face the west strip near the inner end, the completion
+# and read port faces the east near the outer end, the ring runs along the outer edge, and clock, reset and scan enter at the
 # centre of the inner edge. The inner edge is south here; the south row of slices is mirrored in y at the top.
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -49,13 +49,18 @@ set_io_pin_constraint -region left:$west_low-$west_high \
 set_io_pin_constraint -region right:$east_low-$east_high \
     -pin_names [port_names $block {acc_*}]
 set_io_pin_constraint -region top:[expr {$centre - 15}]-[expr {$centre + 15}] \
-    -pin_names [port_names $block {ring_* node_id*}]
+    -pin_names [port_names $block {ring_in_* ring_out_* ring_rst node_id*}]
+# The ring clock enters in the middle of the west edge's free stretch, where rows reach the edge and its root
+# buffer stands next to the pin. At the outer edge the memories and the pin channel, which has no rows, kept the
+# root 40 um from the pin, and the port's driver gave the clock too slow an edge there.
+set west_middle [expr {($west_low + $west_high) / 2}]
+set_io_pin_constraint -region left:[expr {$west_middle - 1}]-[expr {$west_middle + 1}] -pin_names ring_clk
 set_io_pin_constraint -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}] \
     -pin_names [port_names $block {core_rst scan_*}]
 
-# The clock pin is an M6 shape at the centre of the inner edge, so that the top's clock reaches it on M6
-# without touching M5. M6 runs across that edge, so the pin is placed where it is, not pushed to an edge.
-place_pin -pin_name core_clk -layer M6 -location [list $centre [expr {[$die yMin] / $dbu + 0.016}]] -pin_size {0.07 0.032}
+# The clock pin is an M5 pin at the centre of the inner edge, where the tree starts on the clock layers. An M6
+# pin there was reached through a via whose metal passed the die's edge.
+set_io_pin_constraint -region bottom:[expr {$centre - 2}]-[expr {$centre + 2}] -pin_names core_clk
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
 # fixed, so that the flow's own pin step leaves them

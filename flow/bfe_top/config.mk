@@ -20,6 +20,7 @@ export ADDITIONAL_LIBS = $(foreach name,$(MEMORIES),$(FLOW_HOME)/platforms/asap7
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE)_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE)_fast.lib
+export ADDITIONAL_GDS = $(BFE_BUILD)/bfe_slice/final/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan: 2x2 slices with a 12 um channel and 20 um margins north and south set the height, the 3:2
@@ -52,13 +53,32 @@ export POST_GLOBAL_PLACE_TCL = $(BFE_ROOT)/flow/common/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(BFE_ROOT)/flow/bfe_top/legalize.tcl
 export POST_RESIZE_TCL = $(BFE_ROOT)/flow/bfe_top/repair.tcl
 
-# clock tree: above the leaves only M6 and M7
-export MIN_CLK_ROUTING_LAYER = M6
+# clock tree: above the leaves only M6 and M7, where its wires are also estimated; the slices' registers are
+# sinks with the insertion delay that their views give
+export BFE_ROOT
+export BFE_SDC = $(BFE_ROOT)/constraints/bfe_top.sdc
+export BFE_CLOCK_WIRE_LAYER = M6
+export BFE_CLOCK_LAYERS = M6-M7
+export BFE_CLOCK_SLEW = 40
+export BFE_CLOCK_PIN_BUFFER = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(BFE_ROOT)/flow/common/pre_cts.tcl
+export POST_CTS_TCL = $(BFE_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_DISTANCE = 80
-export CTS_CLUSTER_SIZE = 20
+export CTS_ARGS = -sink_clustering_size 20 -distance_between_buffers 80 -max_skew 40
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
 
-# routing; M8 and M9 carry only the supply
+# routing: the leaves of the clock trees are routed like signals, the rest on the clock layers; M8 and M9
+# carry only the supply
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M2
 export LAYER_PARASITICS_FILE = $(BFE_ROOT)/flow/bfe_top/layer_rc.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BFE_ROOT)/flow/common/pre_grt.tcl
+export PRE_DETAIL_ROUTE_TCL = $(BFE_ROOT)/flow/common/clock_layers.tcl
+
+# the routed repair of the last violations, ahead of the fill cells
+export PRE_FILLCELL_TCL = $(BFE_ROOT)/flow/common/eco.tcl
+export BFE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export BFE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

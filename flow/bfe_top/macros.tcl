@@ -24,8 +24,10 @@ proc macro_by_master {block master} {
 proc place_fixed {inst x y orient core site_width row_height} {
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
     set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
-    $inst setOrient $orient
-    $inst setLocation $x $y
+    # place_macro moves the block by less than a site or a row where that puts its pins on the routing tracks
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -orientation $orient
     $inst setPlacementStatus FIRM
 }
 

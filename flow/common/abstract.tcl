@@ -1,12 +1,15 @@
-# The placed slice as a block for the top: a LEF abstract that closes every layer it uses, and a timing view
-# of one corner.
+# The routed slice as a block for the top: a LEF abstract that closes every layer it uses, and a timing view
+# of one corner, with the tree's latencies and the wires extracted from the layout.
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
 read_db $::env(DATABASE)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 write_timing_model -library_name bfe_slice_$::env(CORNER_NAME) $::env(VIEW)
 if {[info exists ::env(LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(LEF)
