@@ -3,7 +3,8 @@ design = "designs/bfe_slice.json"
 
 [files]
 synth = "build/bfe_slice/synth/bfe_slice.v"
-def = "build/bfe_slice/place/3_place.def"
+def = "build/bfe_slice/final/6_final.def"
+gds = "build/bfe_slice/final/6_final.gds"
 
 [[mode]]
 name = "func"

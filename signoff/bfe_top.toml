@@ -3,7 +3,8 @@ design = "designs/bfe_top.json"
 
 [files]
 synth = "build/bfe_top/synth/bfe_top.v"
-def = "build/bfe_top/place/3_place.def"
+def = "build/bfe_top/final/6_final.def"
+gds = "build/bfe_top/final/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -73,6 +74,7 @@ model = ["macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "bfe_slice"
 lef = "build/bfe_slice/abstract/bfe_slice.lef"
+gds = "build/bfe_slice/final/6_final.gds"
 lib = { slow = "build/bfe_slice/abstract/bfe_slice_slow.lib", typical = "build/bfe_slice/abstract/bfe_slice_typical.lib", fast = "build/bfe_slice/abstract/bfe_slice_fast.lib" }
 
 # the ring's ready output, which the interface adds, takes the ring's budget
