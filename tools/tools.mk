@@ -78,4 +78,7 @@ endef
 # the four-state simulator for the testbench: $(call BENCH_SIM_RUN,FILELIST,TOP,SEED,PLUSARGS)
 BENCH_SIM_RUN = poppy sim --timescale 1ns/1ps --threads 1 --build-threads 4 -f $(1) --top $(2) --seed $(3) $(4)
 
+# the four-state simulator on the routed netlists, cells without their timing: $(call GATE_SIM_RUN,FILELIST,TOP,ARGUMENTS)
+GATE_SIM_RUN = poppy sim --timescale 1ns/1ps -nospecify --threads 4 --build-threads 4 -f $(1) --top $(2) $(3)
+
 endif
