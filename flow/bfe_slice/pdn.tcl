@@ -14,6 +14,9 @@ add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}
 
-# the memories' supply bars on M4 meet the M5 straps that cross them
+# The memories' supply bars on M4 meet M5 straps of their own at a fine pitch, and these meet the M6 straps.
+# With only the core's M5 straps across them, an accumulator bank dropped 1.6% of the supply.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_256x34 fakeregfile_64x64} -halo 1.0
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
