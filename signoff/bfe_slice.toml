@@ -109,3 +109,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# clock-domain crossings of the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_core_side.response_acknowledge", "u_ring_node.u_ring_side.command_request"]
+reason = "the ring node's request and acknowledge levels, each through a three-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_ring_side.command_count", "u_ring_node.u_ring_side.command_data", "u_ring_node.u_ring_side.command_write", "u_ring_node.u_ring_side.command_address"]
+reason = "command fields, held by the ring side from its request until the acknowledge, are taken by the core side on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_core_side.response_count", "u_ring_node.u_core_side.response_data"]
+reason = "response fields, held by the core side from its acknowledge until the next request, are taken by the ring side on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset", "ring_reset"]
+modes = ["func"]
+reason = "each domain's registered reset reaches the other domain only through that domain's reset synchronizer"

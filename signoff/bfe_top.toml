@@ -110,3 +110,25 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# clock-domain crossings of the top's ring node and resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_core_side.response_acknowledge", "u_ring_node.u_ring_side.command_request"]
+reason = "the ring node's request and acknowledge levels, each through a three-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_ring_side.command_data", "u_ring_node.u_ring_side.g_staging.staging", "u_ring_node.u_ring_side.command_write", "u_ring_node.u_ring_side.command_select", "u_ring_node.u_ring_side.command_address", "u_ring_node.u_ring_side.command_chunk"]
+reason = "command fields, held by the ring side from its request until the acknowledge, are taken by the core side on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_core_side.response_data"]
+reason = "response data, held by the core side from its acknowledge until the next request, is taken by the ring side on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n", "ingress_core_rst", "ring_rst"]
+modes = ["func"]
+reason = "the asynchronous reset inputs and each domain's registered reset reach other registers only through a reset synchronizer"
