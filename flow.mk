@@ -230,3 +230,52 @@ define placement_checks
 	fi; \
 	grep -E "^macros checked|^unconnected supply" $$log
 endef
+
+# Flat timing of the top with its slices, from the routed netlists and the flow's extraction, at every corner
+# and mode, and the clock report at SS_aged: insertion and skew over the flat design, and the layers of every
+# non-leaf clock net at both levels.
+FLAT_CORNERS = SS SS_aged TT FF FF_aged
+FLAT_MODES = func shift
+FLAT_VTS = L R SL
+FLAT_LIBS = $(foreach vt,$(FLAT_VTS),$(foreach kind,AO INVBUF OA SEQ SIMPLE, \
+    $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)VT_$(1)_nldm_*.lib*))) \
+    $(foreach name,$(MEMORIES_bfe_slice) $(MEMORIES_bfe_top),$(KIT_DIR)/lib/NLDM/$(name).lib)
+FLAT_INPUTS = $(BUILD)/bfe_slice/final/6_final.gds $(BUILD)/bfe_top/final/6_final.gds
+FLAT = TOP_NETLIST=$(BUILD)/bfe_top/final/6_final.v SLICE_NETLIST=$(BUILD)/bfe_slice/final/6_final.v \
+    TOP_SPEF=$(call RESULTS,bfe_top)/6_final.spef SLICE_SPEF=$(call RESULTS,bfe_slice)/6_final.spef SDC=constraints/bfe_top.sdc
+FLAT_LOGS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(BUILD)/flat/$(mode)_$(corner).log))
+
+.PHONY: flat-timing clock-report
+flat-timing: $(FLAT_LOGS)
+	@for log in $^; do \
+	  awk -v name=$$(basename $$log .log) '/^worst slack max/ { setup = $$4 } /^worst slack min/ { hold = $$4 } \
+	    /^tns max/ { tns = $$3 } END { printf "%-16s setup %9s ps  tns %9s ps  hold %9s ps\n", name, setup, tns, hold; \
+	    if (setup == "" || hold == "") exit 1 }' $$log || { echo "flat timing: no slack in $$log"; exit 1; }; \
+	done
+	@fail=0; for log in $^; do \
+	  awk '/^worst slack (max|min)/ { if ($$4 + 0 < 0) bad = 1 } END { exit bad }' $$log || fail=1; \
+	done; if [ $$fail = 1 ]; then echo "flat timing: FAIL (negative slack)"; exit 1; else echo "flat timing: PASS"; fi
+
+$(BUILD)/flat/%.log: $(FLAT_INPUTS) flow/common/flat_timing.tcl constraints/bfe_top.sdc
+	@mkdir -p $(@D)
+	$(eval mode := $(word 1,$(subst _, ,$*)))
+	$(eval corner := $(patsubst $(mode)_%,%,$*))
+	$(call pnr_script,flow/common/flat_timing.tcl,$@.tmp,$(FLAT) SIGNOFF_MODE=$(mode) SIGNOFF_CORNER=$(corner) \
+	    LIBS="$(call FLAT_LIBS,$(firstword $(subst _, ,$(corner))))")
+	@mv $@.tmp $@
+
+clock-report: $(FLAT_INPUTS) flow/common/flat_timing.tcl scripts/clock_layers.py
+	@mkdir -p $(BUILD)/flat
+	$(call pnr_script,flow/common/flat_timing.tcl,$(BUILD)/flat/clock_SS_aged.log,$(FLAT) SIGNOFF_MODE=func \
+	    SIGNOFF_CORNER=SS_aged CLOCK_REPORT=1 LIBS="$(call FLAT_LIBS,SS)")
+	@grep "^clock \|^FAULT" $(BUILD)/flat/clock_SS_aged.log
+	@awk '/^FAULT/ { bad = 1 } /^clock .* insertion/ { for (i = 1; i <= NF; i++) { if ($$i == "insertion") ins = $$(i + 1); \
+	    if ($$i == "skew") skew = $$(i + 1) } found++; if (ins > 590 || skew > 100) bad = 1 } \
+	    END { if (found != 2) bad = 1; print "insertion and skew: " (bad ? "FAIL" : "PASS") " (at most 590 and 100 ps)"; exit bad }' \
+	    $(BUILD)/flat/clock_SS_aged.log
+	$(PYTHON) scripts/clock_layers.py --def $(BUILD)/bfe_slice/final/6_final.def --clock core_clk --clock ring_clk \
+	    --layers M5 M6 > $(BUILD)/flat/clock_layers_bfe_slice.log || { tail -3 $(BUILD)/flat/clock_layers_bfe_slice.log; exit 1; }
+	@tail -1 $(BUILD)/flat/clock_layers_bfe_slice.log
+	$(PYTHON) scripts/clock_layers.py --def $(BUILD)/bfe_top/final/6_final.def --clock core_clk --clock ring_clk \
+	    --layers M6 M7 > $(BUILD)/flat/clock_layers_bfe_top.log || { tail -3 $(BUILD)/flat/clock_layers_bfe_top.log; exit 1; }
+	@tail -1 $(BUILD)/flat/clock_layers_bfe_top.log
