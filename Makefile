@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow.mk
 include murphi/model.mk
 include tb/bench.mk
+include tb/gate.mk
 
 # function at every level: lock, design check, bench and mutants on the RTL
 function:

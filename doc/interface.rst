@@ -130,7 +130,8 @@ Handshakes
 
 Both packet interfaces use valid and ready. A transfer takes place at a rising edge of ``core_clk`` at which valid
 and ready are both high. Once ``pr_valid`` is high it is not required to stay high, and the engine never relies on
-it. ``rp_valid`` stays high, with every ``rp_`` output stable, until the transfer takes place. ``pr_ready`` may fall
+it. ``rp_valid`` stays high, with every ``rp_`` output stable, until the transfer takes place. While ``rp_valid`` is
+low the other ``rp_`` outputs carry no meaning, and after reset they may be unknown until the first replica. ``pr_ready`` may fall
 and rise in any cycle. ``rp_ready`` may be held low for any time, and the engine then stops taking packets once its
 queues are full, without losing or reordering anything.
 
@@ -371,7 +372,8 @@ Scan
 
 Scan chains exist only after synthesis. In shift mode (``scan_en`` high) both clocks run at 100 MHz, and chain *c*
 shifts on ``core_clk`` for *c* = 0 to 3 and on ``ring_clk`` for *c* = 4. Each top chain runs through the top's own
-segment, then slices 0 to 3. ``scan_out`` is driven low in the RTL. The functional ports are not used in shift mode.
+segment, then slices 0 to 3. ``scan_out`` is driven low in the RTL. In the netlist it is the last flop of its chain,
+and its value outside shift mode carries no meaning. The functional ports are not used in shift mode.
 
 Slice ports
 -----------
