@@ -55,7 +55,7 @@ module bfe_emission
   logic [RECORD_BITS-1:0]              record_word;
   logic [RECORD_BITS-1:0]              record_q;
   logic [RECORD_BITS-1:0]              record_aligned;
-  logic                                capture_clk;
+  logic [4:0]                          capture_clk;
 
   // read pipeline, in step with the slices
   always_ff @(posedge clk)
@@ -125,18 +125,31 @@ module bfe_emission
     else
       capture_valid <= stage_valid[STAGES];
 
-  bfe_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (stage_valid[STAGES]),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
+  // A gate for each slice's quarter of the bitstring, whose registers stand by that slice's read pins, and one
+  // for the other fields. Under a single gate the tree spread over 220 um, and the clock's insertion passed
+  // its limit.
+  for (genvar gate = 0; gate < 5; gate++) begin : g_capture_gate
+    bfe_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (stage_valid[STAGES]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk[gate])
+    );
+  end
 
-  always_ff @(posedge capture_clk) begin
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_capture_quarter
+    logic [QUARTER_BITS-1:0] word;
+
+    always_ff @(posedge capture_clk[quarter])
+      word <= stage_drop[STAGES] ? '0 : slice_data[quarter];
+
+    assign capture_bitstring[QUARTER_BITS*quarter +: QUARTER_BITS] = word;
+  end
+
+  always_ff @(posedge capture_clk[4]) begin
     capture_drop <= stage_drop[STAGES];
     capture_last <= stage_last[STAGES];
     capture_neighbor <= stage_neighbor[STAGES];
-    capture_bitstring <= stage_drop[STAGES] ? '0 : slice_data;
     capture_record <= stage_drop[STAGES] ? '0 : record_aligned;
     capture_handle <= head_handle;
   end
