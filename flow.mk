@@ -93,10 +93,13 @@ $(BUILD)/%/floorplan/2_floorplan.def: $(BUILD)/%/floorplan.hash
 	$(call pnr_stages,$*,do-yosys do-1_synth do-floorplan)
 	$(call write_def,$*,$(call RESULTS,$*)/2_floorplan.odb,$@)
 
+# every timed stage of the top reads the slice's views
+STAGE_VIEWS_bfe_top = $(SLICE_VIEWS)_slow.lib $(SLICE_VIEWS)_fast.lib
+
 # placement: global placement, scan stitching, repair and detailed placement, then the worst paths at SS_aged
 $(BUILD)/%/place.hash: $(BUILD)/%/floorplan/2_floorplan.def FORCE
 	$(call content_hash,$(call RESULTS,$*)/2_floorplan.odb constraints/$*.sdc flow/$*/config.mk flow/common/scan_stitch.tcl \
-	    flow/common/timing.tcl $(wildcard flow/$*/*.tcl),$(TOOL_VERSIONS) $(DONT_USE))
+	    flow/common/timing.tcl $(wildcard flow/$*/*.tcl) $(STAGE_VIEWS_$*),$(TOOL_VERSIONS) $(DONT_USE))
 
 $(BUILD)/%/place/3_place.def: $(BUILD)/%/place.hash
 	rm -rf $(call RESULTS,$*)/3_*
@@ -120,27 +123,27 @@ endef
 LAYER_RC_bfe_top = flow/bfe_top/layer_rc.tcl
 
 $(BUILD)/%/cts.hash: $(BUILD)/%/place/3_place.def FORCE
-	$(call content_hash,$(call RESULTS,$*)/3_place.odb constraints/$*.sdc flow/$*/config.mk $(CTS_HOOKS),$(TOOL_VERSIONS) $(DONT_USE))
+	$(call content_hash,$(call RESULTS,$*)/3_place.odb constraints/$*.sdc flow/$*/config.mk $(CTS_HOOKS) $(STAGE_VIEWS_$*),$(TOOL_VERSIONS) $(DONT_USE))
 $(BUILD)/%/cts/4_cts.def: $(BUILD)/%/cts.hash
-	rm -rf $(call RESULTS,$*)/4_* $(call RESULTS,$*)/5_* $(call RESULTS,$*)/6_*
+	rm -rf $(call RESULTS,$*)/4_*
 	$(call pnr_stages,$*,do-cts)
 	$(call write_def,$*,$(call RESULTS,$*)/4_cts.odb,$@)
 	$(call level_timing,$*,$(call RESULTS,$*)/4_cts.odb,$(@D)/timing_SS_aged.log)
 
 # routing: global route with its repairs, then detailed route
 $(BUILD)/%/route.hash: $(BUILD)/%/cts/4_cts.def FORCE
-	$(call content_hash,$(call RESULTS,$*)/4_cts.odb $(call RESULTS,$*)/4_cts.sdc flow/$*/config.mk $(ROUTE_HOOKS),$(TOOL_VERSIONS) $(DONT_USE))
+	$(call content_hash,$(call RESULTS,$*)/4_cts.odb $(call RESULTS,$*)/4_cts.sdc flow/$*/config.mk $(ROUTE_HOOKS) $(STAGE_VIEWS_$*),$(TOOL_VERSIONS) $(DONT_USE))
 $(BUILD)/%/route/5_2_route.def: $(BUILD)/%/route.hash
-	rm -rf $(call RESULTS,$*)/5_* $(call RESULTS,$*)/6_*
+	rm -rf $(call RESULTS,$*)/5_1_* $(call RESULTS,$*)/5_2_*
 	$(call pnr_stages,$*,do-5_1_grt do-5_2_route)
 	$(call write_def,$*,$(call RESULTS,$*)/5_2_route.odb,$@)
 
 # the routed repair of the last violations (ECO), then the fill cells
 $(BUILD)/%/eco.hash: $(BUILD)/%/route/5_2_route.def FORCE
 	$(call content_hash,$(call RESULTS,$*)/5_2_route.odb $(call RESULTS,$*)/5_1_grt.sdc flow/$*/config.mk flow/common/eco.tcl \
-	    flow/common/clock_layers.tcl,$(TOOL_VERSIONS) $(DONT_USE))
+	    flow/common/clock_layers.tcl $(STAGE_VIEWS_$*),$(TOOL_VERSIONS) $(DONT_USE))
 $(BUILD)/%/eco/5_route.def: $(BUILD)/%/eco.hash
-	rm -rf $(call RESULTS,$*)/5_3_* $(call RESULTS,$*)/5_route.* $(call RESULTS,$*)/6_*
+	rm -rf $(call RESULTS,$*)/5_3_* $(call RESULTS,$*)/5_route.*
 	$(call pnr_stages,$*,do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call write_def,$*,$(call RESULTS,$*)/5_route.odb,$@)
 
@@ -235,6 +238,8 @@ endef
 # and mode, and the clock report at SS_aged: insertion and skew over the flat design, and the layers of every
 # non-leaf clock net at both levels.
 FLAT_CORNERS = SS SS_aged TT FF FF_aged
+FLAT_SDC ?= constraints/bfe_top.sdc
+FLAT_DIR ?= $(BUILD)/flat
 FLAT_MODES = func shift
 FLAT_VTS = L R SL
 FLAT_LIBS = $(foreach vt,$(FLAT_VTS),$(foreach kind,AO INVBUF OA SEQ SIMPLE, \
@@ -242,8 +247,8 @@ FLAT_LIBS = $(foreach vt,$(FLAT_VTS),$(foreach kind,AO INVBUF OA SEQ SIMPLE, \
     $(foreach name,$(MEMORIES_bfe_slice) $(MEMORIES_bfe_top),$(KIT_DIR)/lib/NLDM/$(name).lib)
 FLAT_INPUTS = $(BUILD)/bfe_slice/final/6_final.gds $(BUILD)/bfe_top/final/6_final.gds
 FLAT = TOP_NETLIST=$(BUILD)/bfe_top/final/6_final.v SLICE_NETLIST=$(BUILD)/bfe_slice/final/6_final.v \
-    TOP_SPEF=$(call RESULTS,bfe_top)/6_final.spef SLICE_SPEF=$(call RESULTS,bfe_slice)/6_final.spef SDC=constraints/bfe_top.sdc
-FLAT_LOGS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(BUILD)/flat/$(mode)_$(corner).log))
+    TOP_SPEF=$(call RESULTS,bfe_top)/6_final.spef SLICE_SPEF=$(call RESULTS,bfe_slice)/6_final.spef SDC=$(FLAT_SDC)
+FLAT_LOGS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode)_$(corner).log))
 
 .PHONY: flat-timing clock-report
 flat-timing: $(FLAT_LOGS)
@@ -256,7 +261,7 @@ flat-timing: $(FLAT_LOGS)
 	  awk '/^worst slack (max|min)/ { if ($$4 + 0 < 0) bad = 1 } END { exit bad }' $$log || fail=1; \
 	done; if [ $$fail = 1 ]; then echo "flat timing: FAIL (negative slack)"; exit 1; else echo "flat timing: PASS"; fi
 
-$(BUILD)/flat/%.log: $(FLAT_INPUTS) flow/common/flat_timing.tcl constraints/bfe_top.sdc
+$(FLAT_DIR)/%.log: $(FLAT_INPUTS) flow/common/flat_timing.tcl $(FLAT_SDC)
 	@mkdir -p $(@D)
 	$(eval mode := $(word 1,$(subst _, ,$*)))
 	$(eval corner := $(patsubst $(mode)_%,%,$*))
@@ -265,17 +270,23 @@ $(BUILD)/flat/%.log: $(FLAT_INPUTS) flow/common/flat_timing.tcl constraints/bfe_
 	@mv $@.tmp $@
 
 clock-report: $(FLAT_INPUTS) flow/common/flat_timing.tcl scripts/clock_layers.py
-	@mkdir -p $(BUILD)/flat
-	$(call pnr_script,flow/common/flat_timing.tcl,$(BUILD)/flat/clock_SS_aged.log,$(FLAT) SIGNOFF_MODE=func \
+	@mkdir -p $(FLAT_DIR)
+	$(call pnr_script,flow/common/flat_timing.tcl,$(FLAT_DIR)/clock_SS_aged.log,$(FLAT) SIGNOFF_MODE=func \
 	    SIGNOFF_CORNER=SS_aged CLOCK_REPORT=1 LIBS="$(call FLAT_LIBS,SS)")
-	@grep "^clock \|^FAULT" $(BUILD)/flat/clock_SS_aged.log
+	@grep "^clock \|^FAULT" $(FLAT_DIR)/clock_SS_aged.log
 	@awk '/^FAULT/ { bad = 1 } /^clock .* insertion/ { for (i = 1; i <= NF; i++) { if ($$i == "insertion") ins = $$(i + 1); \
 	    if ($$i == "skew") skew = $$(i + 1) } found++; if (ins > 590 || skew > 100) bad = 1 } \
 	    END { if (found != 2) bad = 1; print "insertion and skew: " (bad ? "FAIL" : "PASS") " (at most 590 and 100 ps)"; exit bad }' \
-	    $(BUILD)/flat/clock_SS_aged.log
+	    $(FLAT_DIR)/clock_SS_aged.log
 	$(PYTHON) scripts/clock_layers.py --def $(BUILD)/bfe_slice/final/6_final.def --clock core_clk --clock ring_clk \
-	    --layers M5 M6 > $(BUILD)/flat/clock_layers_bfe_slice.log || { tail -3 $(BUILD)/flat/clock_layers_bfe_slice.log; exit 1; }
-	@tail -1 $(BUILD)/flat/clock_layers_bfe_slice.log
+	    --layers M5 M6 > $(FLAT_DIR)/clock_layers_bfe_slice.log || { tail -3 $(FLAT_DIR)/clock_layers_bfe_slice.log; exit 1; }
+	@tail -1 $(FLAT_DIR)/clock_layers_bfe_slice.log
 	$(PYTHON) scripts/clock_layers.py --def $(BUILD)/bfe_top/final/6_final.def --clock core_clk --clock ring_clk \
-	    --layers M6 M7 > $(BUILD)/flat/clock_layers_bfe_top.log || { tail -3 $(BUILD)/flat/clock_layers_bfe_top.log; exit 1; }
-	@tail -1 $(BUILD)/flat/clock_layers_bfe_top.log
+	    --layers M6 M7 > $(FLAT_DIR)/clock_layers_bfe_top.log || { tail -3 $(FLAT_DIR)/clock_layers_bfe_top.log; exit 1; }
+	@tail -1 $(FLAT_DIR)/clock_layers_bfe_top.log
+
+# cells by threshold voltage, the SLVT share and the utilization of each routed level
+.PHONY: cell-report
+cell-report: $(FLAT_INPUTS) scripts/cell_report.py
+	$(PYTHON) scripts/cell_report.py --def $(BUILD)/bfe_slice/final/6_final.def --lef '$(KIT_DIR)/lef/*.lef'
+	$(PYTHON) scripts/cell_report.py --def $(BUILD)/bfe_top/final/6_final.def --lef '$(KIT_DIR)/lef/*.lef' $(SLICE_VIEWS).lef

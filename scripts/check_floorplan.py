@@ -11,7 +11,7 @@ from collections import defaultdict, deque
 # pins on the side of their interface; the slice's inner edge is south
 SIDES = {
     "bfe_slice": [
-        ("in_*", "west"), ("acc_*", "east"), ("ring_*", "north"), ("node_id*", "north"),
+        ("in_*", "west"), ("ring_clk", "west"), ("acc_*", "east"), ("ring_*", "north"), ("node_id*", "north"),
         ("core_clk", "south"), ("core_rst", "south"), ("scan_*", "south"),
     ],
     "bfe_top": [
@@ -19,7 +19,9 @@ SIDES = {
         ("core_clk", "south"), ("core_rst_n", "south"), ("scan_*", "south"),
     ],
 }
-LAYERS = {"bfe_slice": ("M6", "M5"), "bfe_top": ("M7", "M6")}
+LAYERS = {"bfe_slice": ("M6", "M5-M6"), "bfe_top": ("M7", "M6-M7")}
+# the slice's clock pin is placed by the pin placer on an M5 track near the centre of the inner edge
+CLOCK_PIN_REACH = {"bfe_slice": 2.0, "bfe_top": 1.0}
 CHAIN_CLOCKS = ["core_clk"] * 4 + ["ring_clk"]
 UTILIZATION = (52.0, 3.0, 65.0)
 SLICE_CHANNEL_MAX = 12.0
@@ -272,21 +274,22 @@ def check_clock_pin(design, masters, units, level, failures):
         return
     if level == "bfe_slice":
         centre = (die[0] + die[2]) / 2
-        failures.check(pin["layer"] == "M6", f"core_clk is on {pin['layer']}, not M6")
+        failures.check(pin["layer"] == "M5", f"core_clk is on {pin['layer']}, not M5")
     else:
         edges = sorted({edge for component in design["components"].values() if component["master"] == "bfe_slice"
                         for edge in box_of(component, masters, units)[0:3:2]})
         centre = (edges[1] + edges[2]) / 2 if len(edges) == 4 else (die[0] + die[2]) / 2
         failures.check(pin["layer"] == "M7", f"core_clk is on {pin['layer']}, not M7")
-    failures.check(abs(pin["x"] - centre) <= units, f"core_clk is {abs(pin['x'] - centre) / units:.2f} um from its centre")
+    failures.check(abs(pin["x"] - centre) <= CLOCK_PIN_REACH[level] * units,
+                   f"core_clk is {abs(pin['x'] - centre) / units:.2f} um from its centre")
 
 
 def check_settings(settings, level, failures):
     top, clock = LAYERS[level]
     failures.check(settings.get("MAX_ROUTING_LAYER") == top,
                    f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, not {top}")
-    failures.check(settings.get("MIN_CLK_ROUTING_LAYER") == clock,
-                   f"MIN_CLK_ROUTING_LAYER is {settings.get('MIN_CLK_ROUTING_LAYER')}, not {clock}")
+    failures.check(settings.get("BFE_CLOCK_LAYERS") == clock,
+                   f"BFE_CLOCK_LAYERS is {settings.get('BFE_CLOCK_LAYERS')}, not {clock}")
     failures.check(settings.get("SCAN_CHAINS", "").split() == CHAIN_CLOCKS,
                    f"SCAN_CHAINS is '{settings.get('SCAN_CHAINS')}', not four chains on core_clk and one on ring_clk")
 
@@ -308,7 +311,8 @@ def check_slice_macros(design, masters, units, failures):
         for _, name, component, box in members:
             edge = (die[3] - box[3]) if row == "north" else (box[1] - die[1])
             failures.check(edge <= round(2.0 * units), f"{name} does not stand against the {row} edge")
-            allowed = ("N", "FN") if row == "north" else ("FS", "S")
+            # turned so that the clock pins, at one end of the pin edge, face the band
+            allowed = ("S", "FS") if row == "north" else ("N", "FN")
             failures.check(component["orient"] in allowed, f"{name} is turned {component['orient']} in the {row} row")
         for first, second in zip(members[0::2], members[1::2]):
             facing = PIN_EDGE.get(first[2]["orient"]) == "east" and PIN_EDGE.get(second[2]["orient"]) == "west"

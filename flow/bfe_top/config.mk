@@ -53,8 +53,10 @@ export POST_GLOBAL_PLACE_TCL = $(BFE_ROOT)/flow/common/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(BFE_ROOT)/flow/bfe_top/legalize.tcl
 export POST_RESIZE_TCL = $(BFE_ROOT)/flow/bfe_top/repair.tcl
 
-# clock tree: above the leaves only M6 and M7, where its wires are also estimated; the slices' registers are
-# sinks with the insertion delay that their views give
+# Clock tree: above the leaves only M6 and M7, where its wires are also estimated. The slices' registers are
+# sinks with the insertion delay that their views give, so the top's registers wait for the slices'. With a
+# skew limit of 40 ps the builder held back 88 ps and the tree reached 683 ps; 60 ps and buffers alone gave
+# 547 ps on the same placement.
 export BFE_ROOT
 export BFE_SDC = $(BFE_ROOT)/constraints/bfe_top.sdc
 export BFE_CLOCK_WIRE_LAYER = M6
@@ -64,7 +66,8 @@ export BFE_CLOCK_PIN_BUFFER = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(BFE_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(BFE_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_size 20 -distance_between_buffers 80 -max_skew 40
+export CTS_ARGS = -sink_clustering_size 20 -distance_between_buffers 80 -max_skew 60 -no_inverters
+export BFE_RING_CTS_ARGS = -sink_clustering_size 20 -distance_between_buffers 200 -max_skew 60 -no_inverters
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

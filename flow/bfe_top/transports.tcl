@@ -217,7 +217,8 @@ proc region_box {target area rows taken grid} {
 }
 
 # Soft blockages keep global placement out of the channels between the slices. Each channel's blockage is
-# cut across its whole width over the span of every region in it, so that no slivers are left.
+# cut across its whole width over the span of every region in it, and a piece left narrower than 10 um between
+# two windows is dropped too, since legalizing spills a full window's registers into such a sliver.
 proc open_windows {block boxes} {
     foreach blockage [$block getBlockages] {
         set area [$blockage getBBox]
@@ -244,7 +245,7 @@ proc open_windows {block boxes} {
         set last [expr {$along_x ? $u1 : $v1}]
         foreach cut [concat [lsort -integer -index 0 $cuts] [list [list $last $last]]] {
             lassign $cut low high
-            if {$low > $from} {
+            if {$low - $from > 10 * [$block getDbUnitsPerMicron] || ($low > $from && $from == ($along_x ? $u0 : $v0))} {
                 set piece [expr {$along_x ? [list $from $v0 $low $v1] : [list $u0 $from $u1 $low]}]
                 [odb::dbBlockage_create $block {*}$piece] setSoft
             }

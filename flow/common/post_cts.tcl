@@ -4,6 +4,12 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The ring clock's tree is built again on its own where the level asks for it. Built with the core clock's,
+# the top's ring tree took 470 ps to its first register, and alone, with repeaters further apart, 285 ps.
+if {[info exists ::env(BFE_RING_CTS_ARGS)]} {
+    clock_tree_synthesis {*}$::env(BFE_RING_CTS_ARGS) -clk_nets [list [[$block findBTerm ring_clk] getNet]]
+}
+
 # A memory's clock pin is as heavy as fifty registers, and the tree builder leaves its edge slower than the
 # clock's limit: each such pin gets a strong buffer beside it. The port's root buffer moves to the clock port,
 # so that the port's driver sees only a short wire.
