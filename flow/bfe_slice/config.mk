@@ -21,8 +21,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan: a square die at 52% starting utilization. The first synthesis gave 6,313 um2 of cells and memories,
-# so the core is 110.16 um on a side (52.0%), and the die adds 1.08 um all round, on the site and row grid.
+# Floorplan: a square die. 52% of the first synthesis's 6,313 um2 of cells and memories gave a core of 110.16 um
+# on a side, on the site and row grid, and the die adds 1.08 um all round. The frozen netlist fills 54.7% of it.
 export DIE_AREA = 0 0 112.32 112.32
 export CORE_AREA = 1.08 1.08 111.24 111.24
 export POST_FLOORPLAN_TCL = $(BFE_ROOT)/flow/common/scan_swap.tcl
