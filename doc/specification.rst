@@ -283,7 +283,9 @@ runs from the east strip's queue back into the issue decision in one cycle. The 
 with its last replica or its drop.
 
 The egress record is read in the cycle that the slices read their register files and waits in one more register, so
-that it meets the four quarters at the top capture register.
+that it meets the four quarters at the top capture register. The capture register has a clock gate for each slice's
+quarter, whose registers stand by that slice's read pins, and one for its other fields, all on the same enable. Under
+one gate its clock tree spanned 220 um, and that branch set the top's clock insertion.
 
 Configuration ring
 ------------------
@@ -450,14 +452,47 @@ Floorplan
 
 The slice is square. From the plan's 24,000 cells of about 0.13 um\ :sup:`2` (3,120 um\ :sup:`2`) and 4,873
 um\ :sup:`2` of macros (8 x 8.93 x 42 um plus 8 x 8.36 x 28 um), a utilization of 52% gives 15,370 um\ :sup:`2`, a
-square of about 124 um. The first synthesis resets this figure, and the run records give the outline in use.
+square of about 124 um. The synthesized netlist is much smaller, and the outlines follow from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Basis
+     - Core
+     - Die
+   * - ``bfe_slice``, in use
+     - 52% of the first synthesis, 6,313 um\ :sup:`2` of cells and macros
+     - 110.16 x 110.16 um
+     - 112.32 x 112.32 um
+   * - ``bfe_slice``, frozen RTL
+     - 52% of 1,767.4 um\ :sup:`2` of cells and 4,873.1 um\ :sup:`2` of macros, on the site and row grid
+     - 113.13 x 113.13 um
+     - 115.29 x 115.29 um
+   * - ``bfe_top``, in use
+     - two 112.32 um slices, 12 um channel, 20 um margins, rounded up to rows; 3:2
+     - 413.37 x 274.86 um
+     - 415.53 x 277.02 um
+   * - ``bfe_top``, frozen RTL
+     - the same rule with 115.29 um slices
+     - 422.28 x 280.80 um
+     - 424.44 x 282.96 um
+
+The die adds 1.08 um to the core on every side. The frozen netlist fills 54.7% of the slice's core in use, within
+three points of 52%. The layout keeps that outline: at the frozen RTL's outline the slice routed with 17 violations
+and the top's clock insertion rose to 646.5 ps, where the outline in use routes clean and reaches 590.2 ps (run
+records). Either row may join the limits, the first as built.
 
 Inside a slice the macros form two rows along its north and south edges. In each row the bit-index banks lie toward
 the west and the accumulator banks toward the east, in facing pairs whose pin edges share one channel. The lane,
 arbiter and crossbar logic fills the band between the rows. The ``in_`` pins lie on the west edge near the inner
 end (the edge that faces the channel between the slice rows), the ``acc_`` pins on the east edge near the outer
 end, the clock pin at the centre of the inner edge, the ring pins on the outer edge and the scan pins on the inner
-edge. In the slice's own frame the inner edge is south.
+edge. In the slice's own frame the inner edge is south. The ring clock enters in the middle of the west edge's free
+stretch, where rows reach the pin, so that its root buffer stands beside it; at the outer edge the memory rows kept
+the root 40 um away and the port's driver gave too slow an edge. Each memory is turned so that the end of its pin
+edge that carries the clock pins faces the band, where a strong buffer beside each memory clock pin keeps its edge
+within the limit. Neighbouring pairs stand 0.864 um apart, so that their edge metal keeps its spacing.
 
 The top is a 3:2 rectangle. With 124 to 126 um slices, 12 um channels, a 70 um west strip, a 120 um east strip and
 20 um margins along the north and south edges, it measures about 456 x 304 um. The four slices sit as a 2x2 block,
@@ -484,17 +519,24 @@ Signal routing uses M1 to M6 in a slice and M1 to M7 at the top. M8 and M9 carry
 Clocking
 --------
 
-``core_clk`` enters on the south edge below the vertical channel between the slice columns (about 202 um from the
-west edge, not the die's centre), rises on M7 through that channel, and splits on M6 along the horizontal channel to
-the four slice clock pins and the two strips. A slice's clock pin is an M6 shape at the centre of its inner edge, so
-that the top reaches it on M6 and no clock net above the leaf level at the top touches M5. Above the leaf level, clock nets use
-only M5 and M6 in a slice and only M6 and M7 at the top. ``ring_clk`` enters on the north edge and has a tree of its
-own. The transition limit is 40 ps on clock nets and 60 ps on data nets.
+``core_clk`` enters on the south edge below the vertical channel between the slice columns (not the die's centre),
+rises on M7 through that channel, and splits on M6 along the horizontal channel to the four slice clock pins and the
+two strips. A slice's clock pin is an M5 pin within 2 um of the centre of its inner edge, on a leaf net of the top's
+tree. Above the leaf level, clock nets use only M5 and M6 in a slice and only M6 and M7 at the top; leaf nets reach
+their registers from below. ``ring_clk`` enters on the north edge and has a tree of its own, built apart from the core
+clock's with repeaters up to 200 um apart. The transition limit is 40 ps on clock nets and 60 ps on data nets.
+
+The tree builder balances the top's registers to the slices' sinks, whose insertion the slice's timing view gives.
+Its skew limit is 40 ps in a slice and 60 ps at the top, where 40 ps made it hold back more and deepen the tree.
+Insertion and skew count over every register and memory clock pin of the flat design at ``SS_aged``, from the late
+arrival of the rising edge, derates included; skew is the spread of these arrivals.
 
 Power
 -----
 
-A slice has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. The top adds M7 straps that reach the slices'
+A slice has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. Each memory has M5 straps of its own at a
+1.08 um pitch over its M4 supply bars, joined to the M6 straps; with only the core's straps across it an accumulator
+bank dropped 1.6% of the supply. The top adds M7 straps that reach the slices'
 M6 pins and an M8 and M9 mesh, fed from a bump array on M9 with VDD and VSS each on a 50 um pitch. The static IR limit
 of 2% per rail is shared as 0.5% in a slice and 1.5% at the top, since the drops add. For IR analysis each
 ``fakeram7_256x34`` draws 1.5 mW, each ``fakeregfile_64x64`` 1.2 mW and each top macro 2.0 mW.
