@@ -1,4 +1,4 @@
-# A small picture of a placed level, with the cells and the upper straps of the grid.
+# A small picture of a placed or routed level, with the cells and the wires and straps on M5 and M6.
 foreach lef $::env(LEFS) {
     read_lef $lef
 }
