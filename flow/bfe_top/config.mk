@@ -66,8 +66,12 @@ export BFE_CLOCK_PIN_BUFFER = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(BFE_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(BFE_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_size 20 -distance_between_buffers 80 -max_skew 60 -no_inverters
-export BFE_RING_CTS_ARGS = -sink_clustering_size 20 -distance_between_buffers 200 -max_skew 60 -no_inverters
+# LVT buffers: on one placement the RVT ones that the platform gives reached 548 ps, and these 483 ps
+CLOCK_BUFFERS = $(foreach size,4 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+export CTS_ARGS = -sink_clustering_size 20 -distance_between_buffers 80 -max_skew 60 -no_inverters \
+    -buf_list {$(CLOCK_BUFFERS)}
+export BFE_RING_CTS_ARGS = -sink_clustering_size 20 -distance_between_buffers 200 -max_skew 60 -no_inverters \
+    -buf_list {$(CLOCK_BUFFERS)}
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

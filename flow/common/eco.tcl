@@ -16,3 +16,16 @@ foreach {scan what} {0 functional 1 shift} {
     report_worst_slack -min
 }
 unset_case_analysis [get_ports scan_en]
+
+# A net that carries a port's name but not the port's signal, left where repair put a buffer between a port's
+# driver and the port, is renamed: the netlist writer would merge it with the port, and give the port two drivers
+# and a loop through the buffer.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    set port [[ord::get_db_block] findBTerm [$net getName]]
+    if {$port ne "NULL" && [$port getNet] ne $net} {
+        $net rename "[$net getName]_inner"
+        incr renamed
+    }
+}
+utl::info FLW 521 "$renamed nets renamed that carried a port's name"
