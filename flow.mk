@@ -2,7 +2,8 @@
 # changes: its hash file is rewritten only when the hash differs, and its outputs depend on that file alone. A
 # stage therefore removes only its own results, since a later stage whose inputs came out the same is kept.
 BUILD ?= build
-NUM_CORES ?= 4
+# Every run takes four threads, since the router's result depends on their number.
+override NUM_CORES := 4
 PYTHON ?= python3
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 SIGNOFF_SDC_DIR ?= /opt/signoff
