@@ -6,15 +6,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M5 and M6 straps serve the strips and channels, and stop at the slices, which use M1 to M6. M7
 # straps cross everything and land on the slices' M6 pins. M8 and M9 form the mesh under the bumps, whose
-# VDD and VSS each repeat every 50 um on M9.
+# VDD and VSS each repeat every 50 um on M9. Sign-off reads M8 and M9 at 0.4 ohm a square, and no strap there
+# may be wider than 2 um, so both carry dense bundles of 2 um straps, and M7 has twice the straps of a slice's
+# pitch: with single 1.6 um straps on M8 and M9 the drop was 21% of the supply at 3.3 W/mm2.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
