@@ -10,16 +10,16 @@ bfe_slice,bench_table_steal_commands,11
 bfe_slice,bench_table_steal_cycles,0
 bfe_slice,bench_workload_end_ns,46504
 bfe_slice,bench_workload_start_ns,38285.5
-bfe_slice,cell_area_um2,2933.98
+bfe_slice,cell_area_um2,2873.41
 bfe_slice,core_area_um2,5710.69
 bfe_slice,die_area_um2,12615.8
 bfe_slice,excepted_endpoints,336
 bfe_slice,exceptions,7
-bfe_slice,hold_slack_ns,0.01475
+bfe_slice,hold_slack_ns,0.01042
 bfe_slice,max_delays_ns,1
 bfe_slice,period_ns,1
-bfe_slice,power_mw,90.6782
-bfe_slice,setup_slack_ns,0.175072
+bfe_slice,power_mw,90.6834
+bfe_slice,setup_slack_ns,0.184895
 bfe_slice,synth_cells,12540
 bfe_slice,timed_endpoints,16598
-bfe_slice,wire_length_um,146149
+bfe_slice,wire_length_um,144734
