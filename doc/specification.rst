@@ -524,7 +524,7 @@ rises on M7 through that channel, and splits on M6 along the horizontal channel 
 two strips. A slice's clock pin is an M5 pin within 2 um of the centre of its inner edge, on a leaf net of the top's
 tree. Above the leaf level, clock nets use only M5 and M6 in a slice and only M6 and M7 at the top; leaf nets reach
 their registers from below. ``ring_clk`` enters on the north edge and has a tree of its own, built apart from the core
-clock's with repeaters up to 200 um apart. The transition limit is 40 ps on clock nets and 60 ps on data nets.
+clock's with repeaters up to 150 um apart. The transition limit is 40 ps on clock nets and 60 ps on data nets.
 
 The tree builder balances the top's registers to the slices' sinks, whose insertion the slice's timing view gives.
 Its skew limit is 40 ps in a slice and 60 ps at the top, where 40 ps made it hold back more and deepen the tree.

@@ -70,7 +70,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 CLOCK_BUFFERS = $(foreach size,4 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 export CTS_ARGS = -sink_clustering_size 20 -distance_between_buffers 80 -max_skew 60 -no_inverters \
     -buf_list {$(CLOCK_BUFFERS)}
-export BFE_RING_CTS_ARGS = -sink_clustering_size 20 -distance_between_buffers 200 -max_skew 60 -no_inverters \
+export BFE_RING_CTS_ARGS = -sink_clustering_size 20 -distance_between_buffers 150 -max_skew 60 -no_inverters \
     -buf_list {$(CLOCK_BUFFERS)}
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10

@@ -7,6 +7,35 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set extract [list -ext_model_file $::env(RCX_RULES)]
 
+# A clock net whose wire leaves an edge at a tree cell slower than the clock's limit gets a repeater halfway along
+# it. The ring tree, built again on its own, left a 121 um net with one load at 56 ps.
+extract_parasitics -for_timing {*}$extract
+set repeaters {}
+foreach pin [get_pins clkbuf*/A] {
+    if {[get_property $pin slew_max] <= 0.9 * $::env(BFE_CLOCK_SLEW)} {
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x0 y0
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] - x1 y1
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lappend repeaters [list $pin [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+}
+if {[llength $repeaters]} {
+    global_route -start_incremental
+    foreach entry $repeaters {
+        lassign $entry pin x y
+        insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pin -location [list $x $y] \
+            -buffer_name clkrepeat -net_name clkrepeat
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt
+    source $::env(BFE_ROOT)/flow/common/clock_layers.tcl
+}
+utl::info FLW 522 "[llength $repeaters] clock nets got a repeater"
+
 foreach {scan what} {0 functional 1 shift} {
     set_case_analysis $scan [get_ports scan_en]
     utl::info FLW 520 "routed repair of the $what paths"
