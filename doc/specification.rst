@@ -536,8 +536,9 @@ Power
 
 A slice has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. Each memory has M5 straps of its own at a
 1.08 um pitch over its M4 supply bars, joined to the M6 straps; with only the core's straps across it an accumulator
-bank dropped 1.6% of the supply. The top adds M7 straps that reach the slices'
-M6 pins and an M8 and M9 mesh, fed from a bump array on M9 with VDD and VSS each on a 50 um pitch. The static IR limit
+bank dropped 1.6% of the supply. The top adds M7 straps every 5.4 um that reach the slices'
+M6 pins and an M8 and M9 mesh, fed from a bump array on M9 with VDD and VSS each on a 50 um pitch. No M8 strap may be
+wider than 2 um and M7 takes only the widths of its table, so M8 and M9 carry 2 um straps on 6.4 and 8 um pitches. The static IR limit
 of 2% per rail is shared as 0.5% in a slice and 1.5% at the top, since the drops add. For IR analysis each
 ``fakeram7_256x34`` draws 1.5 mW, each ``fakeregfile_64x64`` 1.2 mW and each top macro 2.0 mW.
 

@@ -1,9 +1,9 @@
 Runs
 ====
 
-Each row is one run that decided something. WNS, TNS and hold are at ``SS_aged`` with ideal clocks and wires
-estimated from placement, unless the row says otherwise. Overflow is from a trial global route. DRC is not counted
-before routing.
+Each row is one run that decided something. WNS, TNS and hold are at ``SS_aged``, with ideal clocks and wires
+estimated from placement up to the first clock tree, and with the built tree and the flow's extraction after it.
+Overflow is from a trial global route. DRC is the router's count after detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +96,80 @@ before routing.
      - not run
      - 2,786 (cells only)
      - Placement of the top
+   * - first routing
+     - ``7270c77``
+     - ``bfe_slice``
+     - GDS
+     - +144.5
+     - 0
+     - +28
+     - none
+     - 0
+     - 
+     - Clock trees, routing and sign-off
+   * - first routing
+     - ``7270c77``
+     - ``bfe_top``
+     - GDS
+     - +15.7
+     - 0
+     - 
+     - none
+     - 0
+     - 
+     - Clock trees, routing and sign-off
+   * - slice whole sign-off, memories with their own straps
+     - ``300b45b``
+     - ``bfe_slice``
+     - sign-off, PASS
+     - +167.3
+     - 0
+     - +36.7
+     - none
+     - 0
+     - 2,934
+     - Clock trees, routing and sign-off
+   * - top whole sign-off, RVT clock buffers
+     - ``73ccb9b``
+     - ``bfe_top``
+     - sign-off, FAIL
+     - +32.0
+     - 0
+     - 
+     - none
+     - 0
+     - 
+     - Clock trees, routing and sign-off
+   * - LVT clock buffers, four threads, new top grid
+     - ``97cbd76``
+     - ``bfe_top``
+     - sign-off, FAIL (IR 4.15%)
+     - +63.9
+     - 0
+     - 
+     - none
+     - 0
+     - 8,218
+     - Clock trees, routing and sign-off
+   * - repeaters on slow clock nets
+     - ``d37ecca``
+     - ``bfe_slice``
+     - sign-off, PASS
+     - +173.3
+     - 0
+     - +33.2
+     - none
+     - 0
+     - 2,873
+     - Clock trees, routing and sign-off
+   * - repeaters on slow clock nets
+     - ``d37ecca``
+     - ``bfe_top``
+     - sign-off
+     - +63.2
+     - 0
+     - 
+     - none
+     - 0
+     - 8,311
+     - Clock trees, routing and sign-off
