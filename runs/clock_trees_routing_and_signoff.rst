@@ -175,3 +175,54 @@ Each own check was seen to fail on a bad input: flat timing with the core period
 given as M6 and M7 (53 faults, FAIL), the SLVT share with a limit of -1% (FAIL), the scan-shift run on a netlist with
 one scan input rewired or one scan enable moved (FAIL), and the reset run on a netlist whose valid register never
 leaves X (FAIL).
+
+The whole runs
+--------------
+
+Both levels at commit ``d37ecca``, with the figures recorded in ``runs/signoff.csv``. The slice:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed
+   PASS  electrical   21 of 21 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS bfe_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+   setup_slack_ns=0.184895 hold_slack_ns=0.01042 ir_drop_pct=0.365 power_mw=90.68
+   lines_percent=99.5 branches_percent=98.9 mutants_percent=96.7 control_mutants_percent=95.0
+
+The top, with its drop as the one pending row:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  electrical   21 of 21 items passed
+   PASS  slack        65 of 65 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 4.1521 % (at most 1.5), 29.1 mV at u_slice1 (250.464, 200.856)
+           fail drop/VSS: 3.8017 % (at most 1.5), 26.6 mV at u_slice0 (126.144, 200.472)
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  record       26 of 26 items passed
+   SIGNOFF OPEN bfe_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+   setup_slack_ns=0.06937 hold_slack_ns=0.015381 power_mw=382.3 clock_latency_ns=0.416 clock_skew_ns=0.073
+   lines_percent=99.7 branches_percent=99.3 mutants_percent=100 control_mutants_percent=90
+
+The surviving mutants are the same as before: slice 22 and 108, top 102 and 106.
+
+The top's drop lies at the slices' centres, where 0.35 W of the 0.38 W is drawn on four 112 um squares, mostly in the
+memories' views (88 mW a slice in the workload). The top's own cells drop at most 1.9% (13 mV, in the horizontal
+channel). M8 allows no strap wider than 2 um and needs 1 um between wide straps, so their share of the layer can rise
+from 62% to 67% at most, and M9 from 50% to 67%; neither closes a factor of 2.8. The row stays open.
