@@ -225,4 +225,7 @@ The surviving mutants are the same as before: slice 22 and 108, top 102 and 106.
 The top's drop lies at the slices' centres, where 0.35 W of the 0.38 W is drawn on four 112 um squares, mostly in the
 memories' views (88 mW a slice in the workload). The top's own cells drop at most 1.9% (13 mV, in the horizontal
 channel). M8 allows no strap wider than 2 um and needs 1 um between wide straps, so their share of the layer can rise
-from 62% to 67% at most, and M9 from 50% to 67%; neither closes a factor of 2.8. The row stays open.
+from 62% to 67% at most, and M9 from 50% to 67%; neither closes a factor of 2.8. A trial with five M9 straps of a
+rail in a bundle under each bump column, so that each pad fed five straps rather than two, gave 3.92% of VDD and
+3.61% of VSS, and left the top's setup slack at +13.8 ps and its skew at 93.7 ps on the placement that followed; it
+was taken back. The row stays open.
