@@ -114,7 +114,8 @@ def read_def(path):
             if not words:
                 continue
         head = words[0]
-        if head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS", "GROUPS", "REGIONS"):
+        if head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS", "GROUPS", "REGIONS",
+                    "NONDEFAULTRULES", "PROPERTYDEFINITIONS"):
             section = head
             continue
         if section is None:
