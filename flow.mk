@@ -112,7 +112,7 @@ $(BUILD)/%/place/3_place.def: $(BUILD)/%/place.hash
 	    SDC=constraints/$*.sdc LIBS="$(KIT_SLOW_LIBS) $(call MEMORY_LIBS,$*) $(VIEWS_$*)" SIGNOFF_MODE=func SIGNOFF_CORNER=SS_aged)
 	@grep -A4 "^worst setup" $(@D)/timing_SS_aged.log
 
-# clock trees: the tree, the memories on the register tree, and repair with propagated clocks
+# clock trees: the tree, a buffer at each slow memory clock pin, and repair with propagated clocks
 CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl
 ROUTE_HOOKS = flow/common/pre_grt.tcl flow/common/clock_layers.tcl flow/common/clock_nets.tcl
 # $(call level_timing,LEVEL,DATABASE,LOG,EXTRA): worst paths at SS_aged with the level's views

@@ -163,6 +163,17 @@ On the routed netlists of commit ``d37ecca``:
    scan-shift: PASS                   five chains at each level, 500 bits each after the fill, no mismatch
    reset-x: PASS                      no control output unknown in 400 core cycles after reset, both levels
 
+The top's floorplan check fails on this layout:
+
+.. code-block:: text
+
+   6 macros, 0 cells in keep-outs, 5 chains with 8707 flops
+   FAIL: 1 transport or reset registers under a soft blockage, such as ['u_issue_transport[1].g_gated.payload[30]$_DFF_P_']
+   bfe_top: FAIL (1 failed)
+
+It passed on commit ``5bf14cc``, after slivers under 10 um between windows were dropped; the later placements put
+one register of slice 1's issue transport beside its window again. The slice's check passes.
+
 The top's chains hold 5,145, 5,149, 5,145, 5,150 and 986 flops: its own 2,061 or 2,062 (462 on ``ring_clk``) and
 the slices' 771 or 772 (131) each.
 

@@ -44,6 +44,7 @@ Figures name the commit and the run that made them. The runs are recorded in [ru
 | No control output unknown after reset | none | none in 400 cycles, both levels | `d37ecca`, `make reset-x` |
 | Slice outline | 52% starting utilization | 112.32 um square, 54.7% by the frozen netlist | `d37ecca`, specification, Floorplan |
 | Top outline | 3:2 | 415.53 x 277.02 um | `d37ecca` |
+| Floorplan checks | pass | slice pass; top fails: 1 transport register under a soft blockage | `d37ecca`, `make check-floorplan`, `make check-top` |
 | Cells | about 110,000 planned | 148,419 flat: 4 x 21,005 in the slices, 64,399 at the top | `d37ecca`, `make cell-report` |
 
 ## Closed and open
@@ -60,6 +61,9 @@ Open:
   0.38 W on 0.115 mm2, 0.35 W of it in the slices, mostly in their memory views, and sign-off reads M8 and M9 at 0.4 ohm a square.
   A grid of single straps dropped 20.9%; bundles of 2 um straps brought it to 4.15% (run records). The row stands
   in `signoff/pending`.
+- The top's floorplan check (`make check-top`) fails on the signed-off layout: one register of the issue transport
+  of slice 1 stands under a channel's soft blockage, beside its window (commit `d37ecca`). The row stands in
+  `signoff/pending` as the project's own.
 - The slice's tree takes 259 ps inside the slice against the specification's split of 230 ps; the total insertion
   is within its limit.
 - The Murphi models were written alongside the RTL rather than before it, and the slice model leaves out the
