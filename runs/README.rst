@@ -173,3 +173,47 @@ Overflow is from a trial global route. DRC is the router's count after detailed 
      - 0
      - 8,311
      - Clock trees, routing and sign-off
+   * - a further capture gate for the handle (trial, taken back)
+     - ``5bf14cc``
+     - ``bfe_top``
+     - GDS
+     - +39.6
+     - 0
+     - 
+     - none
+     - 0
+     - 
+     - Clock trees, routing and sign-off
+   * - slice outline at 115.29 um (trial, taken back)
+     - ``5bf14cc``
+     - ``bfe_slice``
+     - GDS
+     - +72.0
+     - 0
+     - +30.7
+     - none
+     - 17
+     - 
+     - Clock trees, routing and sign-off
+   * - top whole sign-off with the drop pending
+     - ``d37ecca``
+     - ``bfe_top``
+     - sign-off, OPEN (IR 4.15%)
+     - +69.4
+     - 0
+     - +15.4
+     - none
+     - 0
+     - 8,311
+     - Clock trees, routing and sign-off
+   * - M9 bundles under the bumps (trial, taken back)
+     - ``f1e46c8``
+     - ``bfe_top``
+     - sign-off power and ir (IR 3.92%)
+     - +13.8
+     - 0
+     - 
+     - none
+     - 0
+     - 
+     - Clock trees, routing and sign-off
