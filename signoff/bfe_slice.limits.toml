@@ -57,3 +57,16 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram7_256x34 = 1.5
 macro_mw.fakeregfile_64x64 = 1.2
+
+# outline: 52% starting utilization of the frozen netlist gives a 115.29 um square die
+[[goal]]
+figure = "die_area_um2"
+min = 13160
+max = 13425
+
+# the slice is square
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 0.999
+max = 1.001

@@ -70,6 +70,7 @@ load_ff = 4
 name = "ring_in_*"
 modes = ["func", "shift"]
 input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
@@ -106,3 +107,15 @@ max = 8.0
 [[goal]]
 figure = "bench_first_replica_latency"
 max = 28
+
+# outline: four 115.29 um slices with 12 um channels and the ingress and emission strips, 424.44 x 282.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 121300
+
+# the top is a 3:2 rectangle
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
