@@ -21,10 +21,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan: a square die. 52% of the first synthesis's 6,313 um2 of cells and memories gave a core of 110.16 um
-# on a side, on the site and row grid, and the die adds 1.08 um all round. The frozen netlist fills 54.7% of it.
-export DIE_AREA = 0 0 112.32 112.32
-export CORE_AREA = 1.08 1.08 111.24 111.24
+# Floorplan: a square die. 52% of the frozen netlist's 1,767.4 um2 of cells and 4,873.1 um2 of memories gives
+# a core of 113.13 um on a side, on the site and row grid, and the die adds 1.08 um all round.
+export DIE_AREA = 0 0 115.29 115.29
+export CORE_AREA = 1.08 1.08 114.21 114.21
 export POST_FLOORPLAN_TCL = $(BFE_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(BFE_ROOT)/flow/bfe_slice/macros.tcl
 export POST_MACRO_PLACE_TCL = $(BFE_ROOT)/flow/bfe_slice/pins.tcl

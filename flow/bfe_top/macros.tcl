@@ -58,6 +58,24 @@ foreach inst $slices column {0 1 1 0} row {0 0 1 1} {
         $core $site_width $row_height
 }
 
+# place_macro may move a column by part of a site onto the tracks, which can widen the channel past 12 um:
+# the east column then starts one site further west
+proc channel_x {slices side} {
+    expr {[lindex [[lindex $slices 1] getLocation] 0] - [lindex [[lindex $slices 0] getLocation] 0] - $side}
+}
+if {[channel_x $slices $side] > $channel} {
+    set east [expr {$east - $site_width}]
+    foreach inst [lrange $slices 1 2] row {0 1} {
+        $inst setPlacementStatus PLACED
+        place_fixed $inst $east [lindex $rows $row] [expr {$row == 0 ? "R0" : "MX"}] $core $site_width $row_height
+    }
+}
+if {[channel_x $slices $side] > $channel} {
+    utl::error FLW 532 "the vertical channel is [expr {[channel_x $slices $side] / double($dbu)}] um wide"
+}
+set west [lindex [[lindex $slices 0] getLocation] 0]
+set east [lindex [[lindex $slices 1] getLocation] 0]
+
 # the memories take the north ends of their strips and leave the middle of the west and east edges to the ports
 set reach_master [[lindex $reach 0] getMaster]
 place_fixed [lindex $reach 0] [$core xMin] [expr {[$core yMax] - [$reach_master getHeight]}] MY \

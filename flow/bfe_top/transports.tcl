@@ -397,9 +397,18 @@ foreach inst [$block getInsts] {
 # first placement, by wire length alone
 global_placement -density $::env(PLACE_DENSITY)
 
+# The reset copies take their places first: each must stand at its slice pin, where a transport region that
+# grew there first pushed one 66 um away, whereas a transport may sit anywhere along its span.
+set taken {}
+dict for {inst point} $slice_resets {
+    set insts [with_followers [list $inst]]
+    set box [region_box $point [group_area $insts $region_density $least_area] $rows $taken $grid]
+    hold_in_region $block [region_name $insts] $insts $box
+    lappend taken $box
+}
+
 # Each group sits on the route between the two ends of its data flow, which the route shares between them in
 # proportion to the slack that each side's logic leaves.
-set taken {}
 dict for {name ends} $flows {
     lassign $ends fanin fanout
     if {[dict get $fanin kind] eq "slice"} {
@@ -429,12 +438,5 @@ set path [route [box_centre [[lindex $handshake 0] getBBox]] [box_centre [[linde
 set box [region_box [route_point $path 0.5] [group_area $insts $region_density $least_area] $rows $taken $grid]
 hold_in_region $block [region_name $insts] $insts $box
 lappend taken $box
-
-dict for {inst point} $slice_resets {
-    set insts [with_followers [list $inst]]
-    set box [region_box $point [group_area $insts $region_density $least_area] $rows $taken $grid]
-    hold_in_region $block [region_name $insts] $insts $box
-    lappend taken $box
-}
 
 open_windows $block $taken
