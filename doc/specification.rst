@@ -392,6 +392,17 @@ estimate. The kit ships no usable model of ``fakeregfile_64x64`` (its model has 
 write the whole word (the register file under its mask), and the register file model returns the inverted old word
 when a read and a write meet on one address, so that any reliance on that order fails in simulation.
 
+Every macro clock pin has a clock gate of its own inside the memory's wrapper, enabled by that pin's access in
+the same cycle: a bit-index bank's ``clk`` by its enable, an accumulator bank's ``rclk`` by its read and ``wclk`` by
+its write, and the ``clk`` of the reachability mask and of the egress record by their enables. A macro's clock pin
+draws its clock energy on every edge whether or not the macro is enabled (1.345 pJ an edge in the kit's views, 2.69
+mW a pin at 1 GHz), so a free-running clock on the 24 pins of a slice would cost about 65 mW of the slice's power
+and most of the top's static drop. A macro's read port holds its last read while its clock is stopped. Every
+consumer takes the word into a register at the edge after the read and never later, so a stopped clock changes no
+result. The gate's test enable is ``scan_en``, so every memory clock runs in shift mode. The enable reaches the gate
+from the same registers that drive the macro's enable pins, and is timed to the gate's clock pin, which the tree
+reaches one gate delay ahead of the macro's.
+
 Every macro output is registered with no logic before the register, with one exception. In the slice's readout the
 word of the bank that was read is picked from the eight banks and forced to zero in front of the output register.
 That path is a 254 ps macro read, an 8-way multiplexer and one gate, and stays well inside the period, whereas a
