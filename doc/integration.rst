@@ -1,0 +1,577 @@
+Integration
+===========
+
+Wurzburg-BFE reaches the chip as one hard block, ``bfe_top``. It is a 3:2 rectangle that holds four copies of the
+hardened slice ``bfe_slice`` in a 2x2 block, with the ingress strip and its reach-mask macro to the west and the
+emission strip and its egress-record macro to the east. The header parser connects to the west edge, the egress block
+to the east edge and the configuration ring to the north edge. The core clock, the core reset and scan enter on the
+south edge. Signals use M1 to M7 at the top and M1 to M6 in a slice. M8 and M9 carry only the supply, which the top
+takes from a bump array on M9. The slice is described here as well, because it is a hardened block with a sign-off
+of its own and can be placed in another design.
+
+What the ports carry, the forwarding rule, the ring frame and the effect of each reset are given in the Interface
+document and are not repeated here. This document gives where the ports and supplies are, what the neighbouring
+blocks must meet at the ports, how the clocks and resets are to be driven, and how the hand-off views are made.
+
+The layout is being rebuilt at the outlines that the limits now set: a slice of 115.29 um square and a top of 424.44
+x 282.96 um. Positions are therefore given by the rule that places them. Figures measured on the last whole run of
+both levels, at commit ``d37ecca`` with a slice of 112.32 um and a top of 415.53 x 277.02 um, stand in the tables
+marked with that commit and are to be replaced by the next run's. At that commit the slice is signed off and the top
+is not (see `Open items`_).
+
+Coordinates are in um from the lower-left corner of a level's die, in that level's own frame. The core lies 1.08 um
+inside the die on every side at both levels.
+
+Outlines and orientation
+------------------------
+
+The four slices are ``u_slice0`` in the north-west, ``u_slice1`` in the north-east, ``u_slice2`` in the south-east
+and ``u_slice3`` in the south-west, which is the order that the ring and the scan chains follow. The north row is
+placed in R0 and the south row in MX (DEF orientations N and FS). A slice's inner edge, which is south in the slice's
+own frame, therefore faces the horizontal channel in both rows, and its outer edge faces the north or south margin
+of the die.
+
+The west column starts 70 um from the west edge of the die, snapped down to the site grid, and the east column
+follows after one slice and a channel of at most 12 um. The two rows are centred in the height of the die with a
+channel of at most 12 um between them, which leaves margins of about 20 um along the north and south edges. The
+top's height is that of two slices, the channel and both margins, rounded up to a multiple of 0.54 um, and the
+width is 1.5 times the height. The reach-mask macro stands in the north-west corner of the core, turned MY so that
+its pins face east, and the egress-record macro stands in the north-east corner in R0 with its pins facing west.
+The specification gives the derivation of both outlines and the arrangement inside a slice (section Floorplan).
+
+.. list-table:: Outlines and placement at commit ``d37ecca`` (routed DEFs of ``make final-top``)
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Rule
+     - At ``d37ecca``
+   * - ``bfe_slice`` die
+     - square, 115.29 um at the outline now set
+     - 112.32 x 112.32
+   * - ``bfe_top`` die
+     - 3:2, 424.44 x 282.96 um at the outline now set
+     - 415.53 x 277.02
+   * - ``u_slice0`` origin, orientation
+     - north-west, R0
+     - (69.984, 144.192), N
+   * - ``u_slice1`` origin, orientation
+     - north-east, R0
+     - (194.304, 144.192), N
+   * - ``u_slice2`` origin, orientation
+     - south-east, MX
+     - (194.304, 19.992), FS
+   * - ``u_slice3`` origin, orientation
+     - south-west, MX
+     - (69.984, 19.992), FS
+   * - Vertical channel
+     - at most 12 um
+     - 12.000
+   * - Horizontal channel
+     - at most 12 um
+     - 11.880
+   * - Reach mask (``u_ingress.u_reach_mask.u_macro``)
+     - north-west corner of the core, MY
+     - (1.080, 228.960), FN
+   * - Egress record (``u_emission.u_egress_record.u_macro``)
+     - north-east corner of the core, R0
+     - (397.710, 233.856), N
+
+Top ports
+---------
+
+The chip sees only the top's ports. Their directions, clocks and meaning are in Interface, section Top ports. A port
+is a pin at the die's edge, 0.084 x 0.024 um on M4 on the west and east edges and 0.024 x 0.084 um on M5 on the
+north and south edges. ``core_clk`` alone is an M7 pin of 0.032 x 0.070 um, so that the clock rises on M7 from the
+pin. The pin placer orders the bits of a bus along the edge by wire length rather than by index, so the position of
+each bit is taken from the hand-off LEF. Pins keep 5 um from the die's corners and from the two top-level macros.
+
+.. list-table:: Top ports, positions at commit ``d37ecca`` (routed DEF of ``make final-top``)
+   :header-rows: 1
+   :widths: 14 26 10 26 24
+
+   * - Interface
+     - Ports
+     - Edge, layer
+     - Rule
+     - Position at ``d37ecca``
+   * - Parser
+     - ``pr_valid``, ``pr_ready``, ``pr_bitstring[255:0]``, ``pr_set[4:0]``, ``pr_entropy[19:0]``,
+       ``pr_handle[15:0]``
+     - west, M4
+     - within 100 um of the middle of the west edge
+     - y 177.900 to 223.884, with ``pr_valid`` at 201.708 and ``pr_ready`` at 202.956
+   * - Replica
+     - ``rp_valid``, ``rp_ready``, ``rp_neighbor[7:0]``, ``rp_bitstring[255:0]``, ``rp_record[63:0]``,
+       ``rp_handle[15:0]``, ``rp_last``, ``rp_drop``
+     - east, M4
+     - within 80 um of the middle of the east edge
+     - y 136.044 to 218.508, with ``rp_valid`` at 158.700 and ``rp_ready`` at 159.276
+   * - Ring input
+     - ``ring_in_valid``, ``ring_in_ready``, ``ring_in_data[31:0]``
+     - north, M5
+     - anywhere on the north edge
+     - x 48.684 to 53.964
+   * - Ring output
+     - ``ring_out_valid``, ``ring_out_data[31:0]``
+     - north, M5
+     - anywhere on the north edge
+     - ``ring_out_valid`` at x 56.172, data at 100.140 to 122.124
+   * - Ring clock and reset
+     - ``ring_clk``, ``ring_rst_n``
+     - north, M5
+     - anywhere on the north edge
+     - x 59.532 and 54.156
+   * - Core clock
+     - ``core_clk``
+     - south, M7
+     - at the centre of the vertical channel between the slice columns
+     - x 188.304
+   * - Core reset
+     - ``core_rst_n``
+     - south, M5
+     - within 20 um of the core clock pin
+     - x 169.356
+   * - Scan
+     - ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``
+     - south, M5
+     - within 20 um of the core clock pin
+     - ``scan_en`` at x 208.236, ``scan_in`` at 168.396 to 169.260, ``scan_out`` at 168.684 to 169.068
+
+The top has 729 signal pins and the two supply pins.
+
+Slice ports
+-----------
+
+The top connects every slice port. A design that places the slice elsewhere sees the pins below, whose meaning is
+in Interface, section Slice ports. Positions are in the slice's own frame, in which the inner edge is south and the
+outer edge north. The pins have the shapes of the top's pins, M4 on the west and east edges and M5 on the north and
+south edges, and ``core_clk`` is an M5 pin. The free stretch of the west or east edge is the part between the
+memory rows that reach that edge, or the whole edge where none does. The slice has 495 signal pins and the two
+supply pins.
+
+.. list-table:: Slice ports, positions at commit ``d37ecca`` (routed DEF of ``make final-slice``)
+   :header-rows: 1
+   :widths: 14 28 10 26 22
+
+   * - Interface
+     - Ports
+     - Edge, layer
+     - Rule
+     - Position at ``d37ecca``
+   * - Issue and credit
+     - ``in_valid``, ``in_buffer``, ``in_quarter[63:0]``, ``in_set[4:0]``, ``in_select[5:0]``, ``in_credit``
+     - west, M4
+     - 40 um of the free stretch, starting 2 um from its inner end
+     - y 49.164 to 65.196
+   * - Ring clock
+     - ``ring_clk``
+     - west, M4
+     - middle of the issue pins' stretch, within 1 um
+     - y 57.036
+   * - Completion and read
+     - ``acc_done``, ``acc_done_buffer``, ``acc_touched[255:0]``, ``acc_rd_valid``, ``acc_rd_buffer``,
+       ``acc_rd_neighbor[7:0]``, ``acc_release``, ``acc_release_buffer``, ``acc_rd_data[63:0]``
+     - east, M4
+     - 60 um of the free stretch, ending 2 um from its outer end
+     - y 50.412 to 82.380
+   * - Ring
+     - ``ring_in_valid``, ``ring_in_data[31:0]``, ``ring_out_valid``, ``ring_out_data[31:0]``, ``ring_rst``,
+       ``node_id[1:0]``
+     - north, M5
+     - within 15 um of the centre of the outer edge
+     - x 41.196 to 52.716
+   * - Core clock
+     - ``core_clk``
+     - south, M5
+     - within 2 um of the centre of the inner edge
+     - x 54.252
+   * - Core reset and scan
+     - ``core_rst``, ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``
+     - south, M5
+     - within 10 um of the centre of the inner edge
+     - x 46.284 to 66.156
+
+The slice's LEF closes M1 to M6 over the whole block, so a parent routes over a slice on M7 and above only.
+
+Supplies and bumps
+------------------
+
+The slice's supply pins are its M6 straps. Each net has a strap 0.288 um wide every 5.4 um, running across the core
+from the west edge to the east edge, with each VSS strap 0.384 um below a VDD strap. A parent connects to them from
+above with vertical straps on M7. The top does so with M7 straps 0.544 um wide every 5.4 um, and adds the M8 and M9
+mesh above them (specification, section Power).
+
+The top's supply pins are its M9 straps. They run from the south edge to the north edge, 2 um wide, one of each net
+every 8 um, with each VSS strap 4 um west of a VDD strap. The grid expects a bump array on M9 that is laid out by
+this rule, in the top's own frame:
+
+- VDD bumps stand at (25 + 50 *i*, 25 + 50 *j*) um and VSS bumps 25 um east of them, at (50 + 50 *i*,
+  25 + 50 *j*) um, for every position inside the die.
+- Each bump has a 16 um pad, which lands on the M9 straps of its net that pass under it, two at the 8 um pitch.
+- The array moves with the top, so the chip's bump grid must meet this rule wherever and in whatever orientation the
+  top is placed.
+
+The rule gives 8 columns and 6 rows of each rail at both the outline of commit ``d37ecca`` and the outline now set:
+VDD columns at x = 25 to 375, VSS columns at 50 to 400 and rows at y = 25 to 275. The sign-off configuration feeds
+the top's static drop analysis at the M9 straps under each pad, from the list that ``scripts/bump_sources.py`` writes
+from the routed DEF.
+
+Static drop
+~~~~~~~~~~~
+
+The static drop limit of 2% per rail is shared between the levels as 0.5% in a slice and 1.5% at the top, because
+the drops add (specification, section Power). The slice is analysed with ideal supplies at its M6 pins, and the top
+with ideal supplies at the bumps and each slice at the power of its own run. A drop above the bumps belongs to the
+chip. Both analyses take the supply as 0.7 V and the power of the testbench's workload run, to which the
+specification's draw of each memory is added.
+
+.. list-table:: Static drop of the last whole runs (commit ``d37ecca``, sign-off check ir)
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - VDD
+     - VSS
+     - Worst place
+     - Power in the workload
+     - Verdict
+   * - ``bfe_slice``
+     - 0.5%
+     - 0.341% (2.38 mV)
+     - 0.365% (2.56 mV)
+     - ``u_acc_bank[4].u_macro`` at (61.96, 15.02)
+     - 90.7 mW
+     - pass
+   * - ``bfe_top``
+     - 1.5%
+     - 4.152% (29.1 mV)
+     - 3.802% (26.6 mV)
+     - inside ``u_slice1`` at (250.46, 200.86) for VDD, ``u_slice0`` at (126.14, 200.47) for VSS
+     - 382.3 mW, slices included
+     - open
+
+Clocks
+------
+
+``core_clk`` enters at the centre of the vertical channel on the south edge, rises on M7 through that channel and
+splits on M6 along the horizontal channel to the four slice clock pins and the two strips. Each slice's
+``core_clk`` pin lies at the centre of its inner edge, on a leaf net of the top's tree. ``ring_clk`` enters on the
+north edge and has a tree of its own, and in a slice it enters in the middle of the west edge's issue pins. The
+specification gives the clocking and the insertion and skew limits (sections Clocking and Timing budgets).
+
+The port budgets count from the mean arrival of the port's clock at the top's port registers, so the parser and
+the egress block must be balanced to that arrival. A difference between their clock and the top's port registers
+counts against the budgets of `Port budgets`_, on the late side against the maximum delay and on the early side
+against the minimum of 0 ps. The figures below come from two analyses with different extraction and are not to be
+mixed. The sign-off extracts the layout afresh, while the clock report reads the flow's own extraction of each
+level and takes the late arrival at each pin.
+
+.. list-table:: Clock arrival of the rising edge at commit ``d37ecca``, derates included
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ``core_clk``
+     - ``ring_clk``
+     - Run
+   * - Top port registers, mean at ``SS_aged``
+     - 415.8 ps, 649 registers within 12.3 ps of the mean
+     - 328.0 ps, 71 registers within 11.2 ps of the mean
+     - top sign-off, clocks
+   * - Top port registers, mean at ``SS``, ``TT``, ``FF``, ``FF_aged``
+     - 404.5, 303.7, 245.9, 252.2 ps
+     - 319.1, 240.9, 195.7, 200.6 ps
+     - top sign-off, clocks
+   * - Every register and memory clock pin of the flat design, latest at ``SS_aged``
+     - 495.7 ps of 20,658 pins (``u_emission.ring_write_data[45]``)
+     - 408.6 ps of 989 pins (``u_slice2/u_ring_node.u_ring_side.ring_out_data[18]``)
+     - ``make clock-report``
+   * - The same, earliest
+     - 429.2 ps (``u_emission.stage_neighbor[35]``)
+     - 335.8 ps (``slice_ring_rst[1]``)
+     - ``make clock-report``
+   * - Skew over the flat design
+     - 66.6 ps
+     - 72.7 ps
+     - ``make clock-report``
+   * - Clock nets above the leaf level, off their layers
+     - none of 281 at the top (M6, M7) and 72 in the slice (M5, M6)
+     - none of 36 at the top and 3 in the slice
+     - ``make clock-report``
+   * - Slice port registers from the slice's pin, mean at ``SS_aged``
+     - 229.4 ps, 420 registers within 9.6 ps of the mean
+     - 85.3 ps, 70 registers within 0.9 ps of the mean
+     - slice sign-off, clocks
+   * - Slice's slow view, longest clock path inside the slice
+     - 225.0 ps with an ideal edge at the pin, 236.6 ps with a 40 ps edge
+     - 78.1 and 88.4 ps
+     - slice view of ``make abstract-slice``
+
+Port budgets
+------------
+
+Every budget below is the delay outside the top, counted from the mean arrival of the named clock at the top's port
+registers, and holds at every corner. An input's maximum is the time by which the outside has the data at the pin,
+and its minimum of 0 ps means the data may change at the pin from that arrival on. An output's maximum is the time
+left to the outside from the pin to its capturing register's setup, and its minimum of 0 ps means that the capturing
+register outside must need no hold time after that arrival. The uncertainty of 30 ps for setup and 8 ps for hold is
+counted inside the top. Every input, the clock inputs included, is timed as driven by a ``BUFx2_ASAP7_75t_L``, so a
+neighbour must drive each pin at least that strongly. Every output is timed into 4 fF, so a neighbour must buffer an
+output close to the pin.
+
+.. list-table:: Top port budgets (``constraints/bfe_top.sdc`` and the top's limits)
+   :header-rows: 1
+   :widths: 38 12 12 19 19
+
+   * - Ports
+     - Modes
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``pr_valid``, ``pr_bitstring``, ``pr_set``, ``pr_entropy``, ``pr_handle``
+     - func
+     - ``core_clk``
+     - 400 ps, 0
+     -
+   * - ``pr_ready``
+     - func
+     - ``core_clk``
+     -
+     - 400 ps, 0
+   * - ``rp_ready``
+     - func
+     - ``core_clk``
+     - 500 ps, 0
+     -
+   * - ``rp_valid``, ``rp_neighbor``, ``rp_bitstring``, ``rp_record``, ``rp_handle``, ``rp_last``, ``rp_drop``
+     - func
+     - ``core_clk``
+     -
+     - 500 ps, 0
+   * - ``ring_in_valid``, ``ring_in_data``
+     - func, shift
+     - ``ring_clk``
+     - 4.5 ns, 0
+     -
+   * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_data``
+     - func, shift
+     - ``ring_clk``
+     -
+     - 4.5 ns, 0
+   * - Parser and replica ports
+     - shift
+     - ``core_clk``
+     - 4 ns, 0
+     - 4 ns, 0
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``
+     - func, shift
+     - ``core_clk``
+     - 40% of the period (400 ps, 4 ns), 0
+     - 40% of the period, 0
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - func, shift
+     - ``ring_clk``
+     - 4 ns, 0
+     - 4 ns, 0
+   * - ``core_rst_n``, ``ring_rst_n``
+     - func
+     - none
+     - asynchronous, the pin to its synchronizer within 1 ns and 10 ns, no hold check
+     -
+   * - ``core_rst_n``, ``ring_rst_n``
+     - shift
+     - ``core_clk``, ``ring_clk``
+     - 4 ns, 0, held inactive
+     -
+
+``scan_en`` is held constant by case analysis in both sign-off modes, so its budget bounds a static signal.
+
+A slice pin has half the period of its clock on the outside, with a register on both sides (specification, section
+Timing budgets). A design that places the slice elsewhere must meet the following budgets, counted from the mean
+arrival at the slice's port registers (229.4 ps after the slice's ``core_clk`` pin at ``SS_aged`` on commit
+``d37ecca``), with the same driver and load as at the top.
+
+.. list-table:: Slice port budgets (``constraints/bfe_slice.sdc`` and the slice's limits)
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Ports
+     - Clock
+     - Delay outside, max and min
+   * - ``in_valid``, ``in_buffer``, ``in_quarter``, ``in_set``, ``in_select``, ``acc_rd_valid``, ``acc_rd_buffer``,
+       ``acc_rd_neighbor``, ``acc_release``, ``acc_release_buffer``, ``core_rst``, ``scan_en``, ``scan_in[3:0]``
+       (inputs), ``in_credit``, ``acc_done``, ``acc_done_buffer``, ``acc_touched``, ``acc_rd_data``, ``scan_out[3:0]``
+       (outputs)
+     - ``core_clk``
+     - 50% of the period (500 ps in func, 5 ns in shift), 0
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_rst``, ``node_id``, ``scan_in[4]`` (inputs), ``ring_out_valid``,
+       ``ring_out_data``, ``scan_out[4]`` (outputs)
+     - ``ring_clk``
+     - 5 ns, 0
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous, and each enters a synchronizer in its own clock domain inside
+the top (specification, section Resets). The chip can therefore assert and release either reset at any time
+relative to either clock, and needs no synchronizer of its own. The minimum length of each reset and what a reset
+of one domain alone does are given in Interface, section Resets. The minimum length counts edges of both clocks, so
+both clocks must run while either reset is asserted. The two resets need no order between them, and either can be
+asserted alone in traffic.
+
+The tables' content after power-up and through resets is given in Interface, section Tables. At power-up the
+engine is brought up in this order:
+
+1. Both resets are asserted with both clocks running, for at least the minimum length.
+2. Both resets are released, in either order.
+3. The host writes every table entry that the traffic will use through the ring once ``ring_in_ready`` is high,
+   and checks that every response has status 0. A command answered with status 1 came while the core logic was in
+   reset, or within the cycles after ``core_rst_n`` rose that Interface, section Resets gives, and is sent again.
+4. The parser starts to offer packets.
+
+The level of both raw resets in shift mode is given in Interface, section Resets.
+
+A slice's ``core_rst`` and ``ring_rst`` are synchronous and active high. At the top they come from the top's
+synchronizers, one register copy for each slice, and are timed as inputs with half a period on their clocks. The
+slice has no minimum reset length of its own, since the top's minimum covers it. A design that places the slice
+elsewhere must hold each slice reset for at least the top's minimum length (Interface, section Resets) with both
+clocks running.
+
+Scan
+----
+
+Scan uses ``scan_en``, ``scan_in[4:0]`` and ``scan_out[4:0]`` on the south edge. Chain clocks, the shift rate and
+the order of each top chain through the top's segment and the slices are given in Interface, section Scan. The
+reset synchronizers are off the chains (specification, section Test). A parity of 1 means that a bit leaves the
+chain inverted.
+
+.. list-table:: Scan chains at commit ``d37ecca`` (``make scan-shift``, 500 bits through each chain, no mismatch)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Top length
+     - Top parity
+     - Top segment
+     - Slice length
+     - Slice parity
+   * - 0
+     - ``core_clk``
+     - 5,145
+     - 1
+     - 2,061
+     - 771
+     - 1
+   * - 1
+     - ``core_clk``
+     - 5,149
+     - 1
+     - 2,061
+     - 772
+     - 0
+   * - 2
+     - ``core_clk``
+     - 5,145
+     - 1
+     - 2,061
+     - 771
+     - 1
+   * - 3
+     - ``core_clk``
+     - 5,150
+     - 0
+     - 2,062
+     - 772
+     - 0
+   * - 4
+     - ``ring_clk``
+     - 986
+     - 0
+     - 462
+     - 131
+     - 1
+
+The lengths follow the netlist and change with any rebuild.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level into ``build/handoff/bfe_slice`` and ``build/handoff/bfe_top``, with
+a manifest that lists them. Each timing view comes from the routed database of its level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - View
+     - Corner or mode
+     - Use and how it is written
+   * - GDS
+     -
+     - The routed level with its fill. The top's GDS holds the slice's.
+   * - LEF
+     -
+     - The abstract for placement and routing over the level, with its signal and supply pins. Every layer that
+       the level uses is closed over the whole block, M1 to M6 for the slice.
+   * - Liberty
+     - ``SS``
+     - Setup without aging.
+   * - Liberty
+     - ``SS_aged``
+     - Setup and hold with the aging derate. The view carries the aged late derate, so that a parent times the
+       level as the level times itself.
+   * - Liberty
+     - ``TT``
+     - Typical timing.
+   * - Liberty
+     - ``FF``
+     - Hold without aging.
+   * - Liberty
+     - ``FF_aged``
+     - Hold with the aging derate.
+   * - Netlist with physical cells
+     -
+     - Tap, fill and decap cells and the supply connections included, for LVS against the GDS.
+   * - Netlist without physical cells
+     -
+     - Tap, fill and decap cells left out, for simulation, equivalence and timing.
+   * - SPEF
+     - each corner
+     - Parasitics of the routed level, for flat timing with the netlist.
+   * - SDC
+     - ``func``, ``shift``
+     - The level's constraints for one mode with every value resolved, so that a timer needs neither the
+       sign-off's helper nor the level's settings. Each port delay counts from the clock pin of one port
+       register, the one whose arrival lies nearest the mean over all corners.
+   * - Clock report
+     - ``SS_aged``
+     - Insertion, skew and the layers of every clock net above the leaf level (``make clock-report``).
+
+Each Liberty view is written in a session of its own with one corner loaded, because a session with several corners
+gives every view the slow corner's clock-to-output. The view is written from the level's own SDC with its derates,
+the built tree's latencies and the wires extracted from the layout, and without the SDC's driving cells, since a
+view would otherwise count the driver's delay into every arc from a pin. Setup is judged at ``SS`` and
+``SS_aged`` and hold at the slow and fast corners (specification, section Timing budgets). ASAP7 has one set of
+extraction rules, so the SPEF of each corner carries the same parasitics.
+
+The top of commit ``d37ecca`` was built and checked with the slice's views of ``make abstract-slice``: the LEF and
+Liberty at ``SS_aged`` (slow), ``TT`` (typical) and ``FF`` (fast), each written as above.
+
+Open items
+----------
+
+- The layout is being rebuilt at the outlines now set. Every figure marked with commit ``d37ecca`` is to be replaced
+  by the next whole run's.
+- The top is not signed off. Its static drop is 4.152% of VDD and 3.802% of VSS against 1.5% at commit ``d37ecca``,
+  at the slices' centres, and stands in ``signoff/pending``. Added to the slice's drop, VDD falls by 4.49% and
+  VSS by 4.17% against the engine's 2%.
+- The top's floorplan check fails on the layout of commit ``d37ecca``, since one register of slice 1's issue
+  transport stands under a channel's soft blockage.
+- The slice's slow view puts its longest clock path at 236.6 ps with a 40 ps edge at its pin, above the
+  specification's split of 230 ps for a slice. The flat insertion stays within its limit.
+- ``make handoff`` has not yet run, so the top has no LEF or Liberty view yet, and the file names of the views are
+  those of its manifest.
+- The slice's scan enable has no timing arc in the slice's views, since the sign-off modes hold it constant. A
+  design that times ``scan_en`` into the slice does so from the slice's netlist and SPEF.
+- Only the static drop is analysed.

@@ -96,6 +96,8 @@ layout, simulation and equivalence tools and their versions are listed in [tools
 
 - [doc/specification.rst](doc/specification.rst): the design, pipeline, memories, budgets, floorplan, clocking, power and test
 - [doc/interface.rst](doc/interface.rst): ports, forwarding rule, configuration ring and resets, to verify from
+- [doc/integration.rst](doc/integration.rst): outlines, pins, supplies and bumps, clock arrival, port budgets, reset order,
+  scan chains and hand-off views, for chip integration
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [runs/](runs/): the table of runs and a record of each run that decided something
 - [signoff/pending](signoff/pending): every open sign-off item with its figure
