@@ -567,7 +567,8 @@ Open items
   at the slices' centres, and stands in ``signoff/pending``. Added to the slice's drop, VDD falls by 4.49% and
   VSS by 4.17% against the engine's 2%.
 - The top's floorplan check fails on the layout of commit ``d37ecca``, since one register of slice 1's issue
-  transport stands under a channel's soft blockage.
+  transport stands under a channel's soft blockage. It passes on the layout at the outlines now set (commit
+  ``aaaa90d``), which has had no whole run yet.
 - The slice's slow view puts its longest clock path at 236.6 ps with a 40 ps edge at its pin, above the
   specification's split of 230 ps for a slice. The flat insertion stays within its limit.
 - ``make handoff`` has not yet run, so the top has no LEF or Liberty view yet, and the file names of the views are
