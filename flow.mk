@@ -247,16 +247,17 @@ define placement_checks
 	grep -E "^macros checked|^unconnected supply" $$log
 endef
 
-# Flat timing of the top with its slices, from the routed netlists and the flow's extraction, at every corner
-# and mode, and the clock report at SS_aged: insertion and skew over the flat design, and the layers of every
-# non-leaf clock net at both levels.
+# Flat timing of the top with its slices at every corner and mode, and the clock report at SS_aged: insertion
+# and skew over the flat design, and the layers of every non-leaf clock net at both levels. The clock report
+# reads the routed netlists and the flow's extraction.
 FLAT_CORNERS = SS SS_aged TT FF FF_aged
 FLAT_SDC ?= constraints/bfe_top.sdc
 FLAT_DIR ?= $(BUILD)/flat
 FLAT_MODES = func shift
 FLAT_VTS = L R SL
+# The kit has two views of the fast RVT simple cells, and the sign-off reads the older, so the first is taken.
 FLAT_LIBS = $(foreach vt,$(FLAT_VTS),$(foreach kind,AO INVBUF OA SEQ SIMPLE, \
-    $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)VT_$(1)_nldm_*.lib*))) \
+    $(firstword $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)VT_$(1)_nldm_*.lib*)))) \
     $(foreach name,$(MEMORIES_bfe_slice) $(MEMORIES_bfe_top),$(KIT_DIR)/lib/NLDM/$(name).lib)
 FLAT_INPUTS = $(BUILD)/bfe_slice/final/6_final.gds $(BUILD)/bfe_top/final/6_final.gds
 FLAT = TOP_NETLIST=$(BUILD)/bfe_top/final/6_final.v SLICE_NETLIST=$(BUILD)/bfe_slice/final/6_final.v \
@@ -264,23 +265,38 @@ FLAT = TOP_NETLIST=$(BUILD)/bfe_top/final/6_final.v SLICE_NETLIST=$(BUILD)/bfe_s
 FLAT_LOGS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode)_$(corner).log))
 
 .PHONY: flat-timing clock-report
-flat-timing: $(FLAT_LOGS)
-	@for log in $^; do \
-	  awk -v name=$$(basename $$log .log) '/^worst slack max/ { setup = $$4 } /^worst slack min/ { hold = $$4 } \
-	    /^tns max/ { tns = $$3 } END { printf "%-16s setup %9s ps  tns %9s ps  hold %9s ps\n", name, setup, tns, hold; \
-	    if (setup == "" || hold == "") exit 1 }' $$log || { echo "flat timing: no slack in $$log"; exit 1; }; \
-	done
-	@fail=0; for log in $^; do \
-	  awk '/^worst slack (max|min)/ { if ($$4 + 0 < 0) bad = 1 } END { exit bad }' $$log || fail=1; \
-	done; if [ $$fail = 1 ]; then echo "flat timing: FAIL (negative slack)"; exit 1; else echo "flat timing: PASS"; fi
 
-$(FLAT_DIR)/%.log: $(FLAT_INPUTS) flow/common/flat_timing.tcl $(FLAT_SDC)
+# Flat timing reads each level's netlist and parasitics as its last sign-off run wrote them, so it follows the
+# sign-off of both levels. Every corner is a session of its own, and a missing file fails the run.
+FLAT_SIGNOFF ?= $(BUILD)/signoff
+FLAT_LEVELS = bfe_slice bfe_top
+FLAT_SIGNOFF_FILES = $(foreach level,$(FLAT_LEVELS),$(FLAT_SIGNOFF)/$(level)/layout/final.v \
+    $(foreach corner,$(FLAT_CORNERS),$(FLAT_SIGNOFF)/$(level)/parasitics/$(corner).spef))
+flat_mode = $(firstword $(subst _, ,$(1)))
+flat_corner = $(patsubst $(call flat_mode,$(1))_%,%,$(1))
+
+flat-timing: $(FLAT_LOGS)
+	@printf '%-6s %-8s %10s %12s %10s\n' mode corner "setup ps" "tns ps" "hold ps"
+	@fail=0; for log in $^; do \
+	  name=$$(basename $$log .log); \
+	  awk -v mode=$${name%%_*} -v corner=$${name#*_} '/^worst slack max/ { setup = $$4 } /^worst slack min/ { hold = $$4 } \
+	    /^tns max/ { tns = $$3 } END { printf "%-6s %-8s %10s %12s %10s\n", mode, corner, setup, tns, hold; \
+	    if (setup == "" || hold == "" || tns == "") exit 2; exit (setup + 0 < 0 || hold + 0 < 0) }' $$log || fail=$$?; \
+	  if [ $$fail = 2 ]; then echo "flat timing: no slack in $$log"; exit 1; fi; \
+	done; if [ $$fail != 0 ]; then echo "flat timing: FAIL (negative slack)"; exit 1; else echo "flat timing: PASS"; fi
+
+$(FLAT_DIR)/%.log: $(FLAT_SIGNOFF_FILES) flow/common/flat_timing.tcl $(FLAT_SDC)
 	@mkdir -p $(@D)
-	$(eval mode := $(word 1,$(subst _, ,$*)))
-	$(eval corner := $(patsubst $(mode)_%,%,$*))
-	$(call pnr_script,flow/common/flat_timing.tcl,$@.tmp,$(FLAT) SIGNOFF_MODE=$(mode) SIGNOFF_CORNER=$(corner) \
-	    LIBS="$(call FLAT_LIBS,$(firstword $(subst _, ,$(corner))))")
+	$(call pnr_script,flow/common/flat_timing.tcl,$@.tmp,SDC=$(FLAT_SDC) \
+	    SLICE_NETLIST=$(FLAT_SIGNOFF)/bfe_slice/layout/final.v TOP_NETLIST=$(FLAT_SIGNOFF)/bfe_top/layout/final.v \
+	    SLICE_SPEF=$(FLAT_SIGNOFF)/bfe_slice/parasitics/$(call flat_corner,$*).spef \
+	    TOP_SPEF=$(FLAT_SIGNOFF)/bfe_top/parasitics/$(call flat_corner,$*).spef \
+	    SIGNOFF_MODE=$(call flat_mode,$*) SIGNOFF_CORNER=$(call flat_corner,$*) \
+	    LIBS="$(call FLAT_LIBS,$(firstword $(subst _, ,$(call flat_corner,$*))))")
 	@mv $@.tmp $@
+
+$(FLAT_SIGNOFF_FILES):
+	@echo "flat timing: $@ is missing; it comes from the sign-off run of its level"; exit 1
 
 clock-report: $(FLAT_INPUTS) flow/common/flat_timing.tcl scripts/clock_layers.py
 	@mkdir -p $(FLAT_DIR)

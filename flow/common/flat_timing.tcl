@@ -1,6 +1,3 @@
-# The top and its four slices as one flat design, from the routed netlists and their extracted wires, at
-# one corner and mode. With CLOCK_REPORT the clocks' insertion and skew over every register and memory
-# clock pin are reported as well.
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
@@ -12,14 +9,28 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The top's constraints derate only the top's memories, as the slices' own constraints derate theirs. Flat,
-# the slices' memories get the same typical-view margin here.
+# The top's constraints derate its own memory views by name, and the slices' memories are derated only by the
+# slice's constraints, which can't be read into the flat design. The slices' memory instances get the same
+# typical-view margin here, aged like the cells.
 set aged [string match *_aged $::env(SIGNOFF_CORNER)]
-foreach macro {fakeram7_256x34 fakeregfile_64x64} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-    set_timing_derate -late [expr {$aged ? 1.10 * 1.06 : 1.10}] -cell_delay [get_lib_cells */$macro]
+set slice_memories {}
+foreach memory [get_cells -hierarchical -filter "is_memory == 1" *] {
+    if {[string match u_slice*/* [get_full_name $memory]]} {
+        lappend slice_memories $memory
+    }
 }
+if {[llength $slice_memories] == 0} {
+    error "no memory found inside the slices"
+}
+set_timing_derate -early 0.90 -cell_delay $slice_memories
+set_timing_derate -late [expr {$aged ? 1.10 * 1.06 : 1.10}] -cell_delay $slice_memories
 
+# parasitics
+foreach spef [list $::env(TOP_SPEF) $::env(SLICE_SPEF)] {
+    if {![file readable $spef]} {
+        error "missing parasitics $spef"
+    }
+}
 read_spef $::env(TOP_SPEF)
 set slices [get_cells -filter "ref_name == bfe_slice"]
 if {[llength $slices] != 4} {
@@ -27,6 +38,27 @@ if {[llength $slices] != 4} {
 }
 foreach slice $slices {
     read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
+}
+
+# A driver without parasitics is timed as if its wire were free, which a name that the SPEF spells otherwise
+# would cause silently, so any such driver with a load fails the run.
+with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+}
+set unannotated 0
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $name]] -filter "direction == input"]
+    if {[llength $loads] > 0} {
+        puts "FAULT no parasitics at driver $name"
+        incr unannotated
+    }
+}
+if {$unannotated > 0} {
+    error "$unannotated loaded drivers have no parasitics"
 }
 
 puts "flat timing $::env(SIGNOFF_MODE) $::env(SIGNOFF_CORNER)"
