@@ -29,7 +29,34 @@ early: ci-place-slice synth-top
 
 test: function ci-place-slice ci-equivalence early check-floorplan
 
+# Sign-off: both levels rebuilt, the sign-off command at each level and the project's own checks. The slice
+# goes first, since the top's levels check wants the slice's pass on the same GDS. Every step runs even after
+# another has failed, the summary gives a line a step, and the target fails if any step did. A level passes
+# only with SIGNOFF PASS, not OPEN.
+OWN_CHECKS = check-slice check-top flat-timing clock-report cell-report scan-shift reset-x
+# hook for further own checks: ir.mk, where present, appends the top's static drop check as OWN_CHECKS += ir-top
+-include ir.mk
+SIGNOFF_STEPS = $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS)
+SIGNOFF_STEP_LOGS = $(BUILD)/signoff/steps
+
 signoff: final-slice abstract-slice final-top
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml; \
-	done
+	@mkdir -p $(SIGNOFF_STEP_LOGS); failed=0; summary=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step 2>&1 | tee $(SIGNOFF_STEP_LOGS)/$$step.log; then \
+	    result=PASS; \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  summary+="$$(printf '%-18s %s' $$step $$result)"$$'\n'; \
+	done; \
+	echo "sign-off summary (logs in $(SIGNOFF_STEP_LOGS))"; \
+	printf '%s' "$$summary"; \
+	if [ $$failed -gt 0 ]; then echo "make signoff: FAIL, $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; exit 1; fi; \
+	echo "make signoff: PASS"
+
+# one level's sign-off run; SIGNOFF_ARGS adds options to it, such as -D or --out
+.PHONY: $(addprefix signoff-,$(LEVELS))
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_ARGS) | tee $(BUILD)/signoff/$*.log
+	@grep "^SIGNOFF " $(BUILD)/signoff/$*.log | tail -1 | grep -q "^SIGNOFF PASS" || { echo "$*: not signed off"; exit 1; }
