@@ -204,3 +204,73 @@ the same way, by a reviewer who had only the requirements and the specification.
      - The limit *D* at most 2 x 64 / ``LANES`` is stated in the specification. At 8 lanes *D* = 6 against 16.
      - slice pipeline model, variant ``short_packets``
 
+Review of the memory clock gates
+--------------------------------
+
+The clock gates on the macro clock pins (specification, Memories) changed the clock structure after the RTL
+freeze, and were reviewed before their RTL by a reviewer who had only the requirements and the specification. The
+figures come from the kit's Liberty views, whose macro views are typical only, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The wrapper's gate is ``ICGx1``. Into a macro clock pin's 25 fF it gives a 291 ps edge at ``SS``, and its
+       edge passes 40 ps at about 3 fF, so even a strong buffer beside the pin leaves it under 1 fF of wire.
+     - high
+     - The clock tree step sizes every memory gate up to ``ICGx4``, which drives the buffer at the macro's clock
+       pin.
+     - sign-off electrical (clock transition), both levels
+   * - G2
+     - The net from a memory gate to that buffer is a clock net above the leaves, and left to the router it runs
+       on M1 and M2, off the clock layers.
+     - medium
+     - The routing step holds every non-leaf clock net, these included, to M5 and M6 in a slice and M6 and M7 at
+       the top.
+     - ``make clock-report`` (clock layers)
+   * - G3
+     - The gate and buffer take about 74 ps at ``SS_aged``. If the tree builder treats the gate's clock pin as a
+       sink, the macro pins arrive that much late, which breaks the skew limit and adds hold buffers on every
+       macro input.
+     - high
+     - The tree is built through the gates, so the macro pins are balanced with the registers, and the insertion
+       and skew are measured on the flat design.
+     - ``make clock-report`` (insertion and skew); sign-off slack (hold at ``FF`` and ``FF_aged``)
+   * - G4
+     - The gate samples its enable about 63 ps ahead of the macro's edge, and its enable setup is up to 22 ps more
+       than a flop's, so an enable path has about 717 ps of aged logic where other paths have 802 ps.
+     - medium
+     - None needed where the enable paths meet timing; they are timed at the gates' enable pins.
+     - sign-off slack (setup at ``SS_aged``)
+   * - G5
+     - The saving of about 65 mW a slice is the free-running cost. At the sustained rate all eight bit-index
+       banks are read in every step, so only the accumulator banks' clocks stop.
+     - medium
+     - The figure is corrected in the specification, with the power of the runs before and after.
+     - sign-off power, both levels
+   * - G6
+     - The specification fixes each macro's draw for IR analysis, so the gates would not change the static drop.
+     - low
+     - Sign-off adds those draws to the views' own power, which holds the clock energy, so the drop does change.
+       The specification says so.
+     - sign-off ir, both levels
+   * - G7
+     - With ``scan_en`` on the test enable every memory gate is open in shift mode, and the shifting registers
+       read and write the tables at random.
+     - low
+     - None in the design: the tables were written in shift mode before the gates as well, and a scan test is
+       followed by a new configuration. The specification says that the tables must be loaded again.
+     - statement of the specification, Memories
+   * - G8
+     - The Resets section adds the reset to a clock gate's enable, but a memory gate has no registers behind it,
+       and with the reset term every macro clock would run through a reset.
+     - low
+     - A memory gate's enable is the access alone, as the specification now states.
+     - ``make reset-x``; testbench runs ``resets`` and ``reset_sweep``
+

@@ -394,14 +394,23 @@ when a read and a write meet on one address, so that any reliance on that order 
 
 Every macro clock pin has a clock gate of its own inside the memory's wrapper, enabled by that pin's access in
 the same cycle: a bit-index bank's ``clk`` by its enable, an accumulator bank's ``rclk`` by its read and ``wclk`` by
-its write, and the ``clk`` of the reachability mask and of the egress record by their enables. A macro's clock pin
-draws its clock energy on every edge whether or not the macro is enabled (1.345 pJ an edge in the kit's views, 2.69
-mW a pin at 1 GHz), so a free-running clock on the 24 pins of a slice would cost about 65 mW of the slice's power
-and most of the top's static drop. A macro's read port holds its last read while its clock is stopped. Every
-consumer takes the word into a register at the edge after the read and never later, so a stopped clock changes no
-result. The gate's test enable is ``scan_en``, so every memory clock runs in shift mode. The enable reaches the gate
-from the same registers that drive the macro's enable pins, and is timed to the gate's clock pin, which the tree
-reaches one gate delay ahead of the macro's.
+its write, and the ``clk`` of the reachability mask and of the egress record by their enables. A memory gate's enable
+is the access alone, with no reset term, since every macro enable is low in reset. A macro's clock pin draws its
+clock energy on every edge whether or not the macro is enabled (1.345 pJ an edge in the kit's views, 2.69 mW a pin
+at 1 GHz), and sign-off adds the specification's draws for IR analysis to that power. Free-running, the 24 pins of
+a slice took 66.7 mW of its 90.7 mW. At the sustained rate every step reads all eight bit-index banks, so their
+clocks keep running, and the gates save the accumulator banks' clocks in the cycles without a read or a write.
+
+A macro's read port holds its last read while its clock is stopped. Every consumer takes the word into a register
+at the edge after the read and never later, so a stopped clock changes no result. The gate's test enable is
+``scan_en``, so every memory clock runs in shift mode, and the shifting registers then read and write the tables
+at random, as they did before the gates. The tables must be loaded again after a scan test.
+
+The wrapper's gate is the kit's smallest, whose edge passes the 40 ps clock limit at about 3 fF, and a macro clock
+pin is 25 fF. The clock tree step therefore sizes each memory gate up to ``ICGx4`` where it drives the buffer at the
+macro's clock pin, and the net between them is a clock net above the leaves, held to the clock layers. The
+tree balances the macro pins through their gates, so the gate's enable is timed to a clock pin that the tree reaches
+one gate and one buffer ahead of the macro's, about 63 ps at ``SS_aged``.
 
 Every macro output is registered with no logic before the register, with one exception. In the slice's readout the
 word of the bank that was read is picked from the eight banks and forced to zero in front of the output register.

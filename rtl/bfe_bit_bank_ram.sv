@@ -2,6 +2,7 @@ module bfe_bit_bank_ram
   import bfe_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      scan_en,
   input  logic                      enable,
   input  logic                      write,
   input  logic [BANK_ADDR_BITS-1:0] address,
@@ -13,6 +14,7 @@ module bfe_bit_bank_ram
 
   for (genvar m = 0; m < MACROS_PER_BANK; m++) begin : g_macro
     logic selected;
+    logic macro_clk;
 
     if (MACROS_PER_BANK == 1) begin : g_single
       assign selected = 1'b1;
@@ -20,8 +22,16 @@ module bfe_bit_bank_ram
       assign selected = address[BANK_ADDR_BITS-1 -: $clog2(MACROS_PER_BANK)] == m;
     end
 
+    // the macro's clock runs only in the cycles that access it
+    bfe_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (enable & selected),
+      .test_enable (scan_en),
+      .gated_clk   (macro_clk)
+    );
+
     fakeram7_256x34 u_macro (
-      .clk     (clk),
+      .clk     (macro_clk),
       .ce_in   (enable & selected),
       .we_in   (write),
       .addr_in (address[7:0]),

@@ -98,6 +98,7 @@ module bfe_emission
 
   bfe_egress_record_ram u_egress_record (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (record_read | ring_access),
     .write      (ring_access & ring_write),
     .address    (ring_access ? ring_address : stage_neighbor[2]),

@@ -176,6 +176,7 @@ module bfe_ingress
 
   bfe_reach_mask_ram u_reach_mask (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (read_go | ring_access),
     .write      (ring_access & ring_write),
     .address    (ring_access ? ring_address : {1'b0, input_set}),

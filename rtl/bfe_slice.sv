@@ -217,6 +217,7 @@ module bfe_slice
   // bit-index table banks
   bfe_bit_bank_ram u_bit_bank [LANES-1:0] (
     .clk        (core_clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable),
     .write      (bank_write),
     .address    (bank_address),
@@ -334,6 +335,7 @@ module bfe_slice
 
   bfe_acc_bank_ram u_acc_bank [ACC_BANKS-1:0] (
     .clk           (core_clk),
+    .scan_en       (scan_en),
     .read          (read_enable),
     .read_address  (read_address),
     .read_data     (read_data),
