@@ -63,6 +63,7 @@ export BFE_CLOCK_WIRE_LAYER = M6
 export BFE_CLOCK_LAYERS = M6-M7
 export BFE_CLOCK_SLEW = 40
 export BFE_CLOCK_PIN_BUFFER = BUFx12f_ASAP7_75t_L
+export BFE_MEMORY_GATE = ICGx4_ASAP7_75t_L
 export PRE_CTS_TCL = $(BFE_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(BFE_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

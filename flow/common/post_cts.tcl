@@ -45,6 +45,40 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 511 "$added memory clock pins got a buffer of their own"
+
+# A memory's own clock gate drives the buffer at its clock pin. The wrapper's gate is the kit's smallest, whose
+# edge passes 40 ps at about 3 fF, so it is sized up where it stands.
+proc pin_driver {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return NULL
+}
+set sized 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match fake* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![string match *clk [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set buffer [pin_driver $iterm]
+        if {$buffer eq "NULL" || [[$buffer getMaster] isSequential] || [$buffer findITerm A] eq "NULL"} {
+            continue
+        }
+        set gate [pin_driver [$buffer findITerm A]]
+        if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+            continue
+        }
+        replace_cell [get_cells [$gate getName]] $::env(BFE_MEMORY_GATE)
+        incr sized
+    }
+}
+utl::info FLW 515 "$sized memory clock gates sized up"
+
 foreach port {core_clk ring_clk} {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL"} {
