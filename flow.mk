@@ -319,3 +319,9 @@ clock-report: $(FLAT_INPUTS) flow/common/flat_timing.tcl scripts/clock_layers.py
 cell-report: $(FLAT_INPUTS) scripts/cell_report.py
 	$(PYTHON) scripts/cell_report.py --def $(BUILD)/bfe_slice/final/6_final.def --lef '$(KIT_DIR)/lef/*.lef'
 	$(PYTHON) scripts/cell_report.py --def $(BUILD)/bfe_top/final/6_final.def --lef '$(KIT_DIR)/lef/*.lef' $(SLICE_VIEWS).lef
+
+# cells of each level after every stage by kind, from the stage DEFs as they stand, so nothing is rebuilt
+.PHONY: cell-growth
+cell-growth:
+	$(PYTHON) scripts/cell_growth.py --level bfe_slice --build $(BUILD) --lef '$(KIT_DIR)/lef/*.lef'
+	$(PYTHON) scripts/cell_growth.py --level bfe_top --build $(BUILD) --lef '$(KIT_DIR)/lef/*.lef' $(SLICE_VIEWS).lef
