@@ -18,23 +18,24 @@ STAGES = [
     ("eco", "eco/5_route.def"),
     ("final", "final/6_final.def"),
 ]
-KINDS = ["logic", "flops", "hold", "clock", "setup", "slew", "port", "tie", "tap", "fill", "macro", "other"]
+KINDS = ["logic", "flops", "hold", "clock", "rebuffer", "slew", "port", "tie", "tap", "fill", "macro", "other"]
 HEADINGS = {
-    "logic": "logic", "flops": "flops", "hold": "hold/delay", "clock": "clock buf", "setup": "setup rep",
-    "slew": "slew rep", "port": "port buf", "tie": "tie", "tap": "tap", "fill": "fill/decap", "macro": "macros",
+    "logic": "logic", "flops": "flops", "hold": "hold/delay", "clock": "clock buf", "rebuffer": "rebuffer",
+    "slew": "slew/load", "port": "port buf", "tie": "tie", "tap": "tap", "fill": "fill/decap", "macro": "macros",
     "other": "other buf",
 }
 STANDARD_CELL = re.compile(r"^(.*)_ASAP7_75t_(L|R|SL)$")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
 BUFFER = re.compile(r"^(BUF|INV|HB)")
 
-# Names that the flow's steps give the buffers they insert. Synthesis names its cells _N_ or after a register,
-# and timing repair names the logic that it rebuilds remapN.
+# Names that the flow's steps give the buffers they insert. Rebuffering serves setup repair and, during
+# timing-driven global placement, the slew and load limits too. Synthesis names its cells _N_ or after a
+# register, and timing repair names the logic that it rebuilds remapN.
 LOGIC_NAME = re.compile(r"^(_|remap\d)|\$")
 INSERTED = [
     ("hold", re.compile(r"^hold\d")),
     ("clock", re.compile(r"^(clk|delaybuf)")),
-    ("setup", re.compile(r"^(rebuffer|split|clone)\d")),
+    ("rebuffer", re.compile(r"^(rebuffer|split|clone)\d")),
     ("slew", re.compile(r"^(load_slew|wire|max_length|max_cap|fanout)\d")),
     ("port", re.compile(r"^(input|output)\d")),
 ]
