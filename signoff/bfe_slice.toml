@@ -131,3 +131,38 @@ scheme = "reset"
 from = ["core_reset", "ring_reset"]
 modes = ["func"]
 reason = "each domain's registered reset reaches the other domain only through that domain's reset synchronizer"
+
+# faults of the project's own checks, each a bad input from tests/cases
+[[fault]]
+name = "floorplan_turned_bank"
+build = "python3 tests/cases/floorplan/turn_memory.py build/bfe_slice/place/3_place.def --component 'u_acc_bank[2].u_macro' --orient N"
+command = "make -o build/bfe_slice/place/3_place.def check-slice"
+says = "u_acc_bank[2].u_macro is turned N in the north row"
+needs = ["build/bfe_slice/place/3_place.def", "build/bfe_slice/synth/bfe_slice.v"]
+
+[[fault]]
+name = "placement_unmatched_port"
+patch = "tests/cases/placement_checks/unmatched_port.patch"
+command = "make -o build/bfe_slice/place/3_place.def placement-checks-slice"
+says = "placement checks of bfe_slice failed"
+needs = ["build/bfe_slice/results/asap7/bfe_slice/base/3_place.odb"]
+
+[[fault]]
+name = "scan_enable_moved"
+build = "sh tests/cases/scan_shift/slice_scan_enable_moved.sh"
+command = "make scan-shift GATE_LEVELS=bfe_slice"
+says = "scan-shift bfe_slice: FAIL"
+needs = ["build/bfe_slice/final/6_final.v"]
+
+[[fault]]
+name = "credit_unknown_after_reset"
+build = "sh tests/cases/reset_x/slice_credit_unknown.sh"
+command = "make reset-x GATE_LEVELS=bfe_slice"
+says = "in_credit is x"
+needs = ["build/bfe_slice/final/6_final.v"]
+
+[[fault]]
+name = "model_without_completion_hold"
+patch = "tests/cases/models/no_completion_hold.patch"
+command = "make -s build/model/slice_pipeline_control.done"
+says = "model slice_pipeline_control: FAIL"
