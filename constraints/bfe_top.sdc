@@ -95,10 +95,16 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 
 # scan_en is timed on core_clk, so its paths into the ring flops are bounded as crossings
 # Sign-off holds scan_en constant in both modes. The flow's own mode times it from the clock edge, so that
-# repair gives it a buffer tree that settles within a period, and setup repair is not held up by it.
+# repair gives it a buffer tree and hold repair sees its paths.
 set scan_en_delay [expr {$mode eq "flow" ? 0 : 0.4 * $core_period}]
 set_input_delay {*}$core -max $scan_en_delay [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+if {$mode eq "flow"} {
+    # scan_en changes only between shift and capture, with core_clk at the shift rate, so the flow gives its
+    # paths one shift period. Timed at the core period, its tree missed by 800 ps after the clock tree, and
+    # setup repair then buffered nearly every register output of the top (18,600 buffers).
+    set_max_delay 10000 -from [get_ports scan_en]
+}
 
 # resets
 # The raw resets assert the synchronizers asynchronously. Each is given its own clock as a start, and in

@@ -436,10 +436,35 @@ def check_chains(design, masters, level, failures):
 
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDF")}
     clocks = {name: clock_of(name) for name in scan_flops}
+    # a first stage takes its data from a flop of another clock, directly or through gates such as the
+    # synchronizer's own reset gate
+    def source_flops(net):
+        found = set()
+        queue = deque([net])
+        seen = set()
+        while queue:
+            current = queue.popleft()
+            if current in seen or current not in driver:
+                continue
+            seen.add(current)
+            source, _ = driver[current]
+            if source == "PIN":
+                continue
+            if source in clocks:
+                found.add(source)
+                continue
+            if masters.get(master_of(source), {}).get("class", "").startswith("BLOCK"):
+                continue
+            pins = masters.get(master_of(source), {}).get("pins", {})
+            for pin, direction in pins.items():
+                if direction == "INPUT" and (source, pin) in net_of:
+                    queue.append(net_of[(source, pin)])
+        return found
+
     first_stages = set()
     for name in scan_flops:
         net = net_of.get((name, "D"))
-        if net in driver and driver[net][0] in clocks and clocks[driver[net][0]] != clocks[name]:
+        if any(clocks[source] != clocks[name] for source in source_flops(net)):
             first_stages.add(name)
 
     on_chain = set()

@@ -105,15 +105,37 @@ proc scan_stitch {} {
         dict lappend flops $clock $inst
         dict set root $inst $clock
     }
+    # A first stage takes its data from a flop of another clock, directly or through gates such as the
+    # synchronizer's own reset gate.
     set first_stages {}
     foreach inst [dict keys $root] {
-        set net [[$inst findITerm D] getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set driver [scan_driver $net]
-        if {$driver ne "NULL" && [dict exists $root [$driver getInst]] && [dict get $root [$driver getInst]] ne [dict get $root $inst]} {
-            dict set first_stages $inst 1
+        set queue [list [[$inst findITerm D] getNet]]
+        set seen {}
+        while {[llength $queue] > 0} {
+            set queue [lassign $queue net]
+            if {$net eq "NULL" || [dict exists $seen $net]} {
+                continue
+            }
+            dict set seen $net 1
+            set driver [scan_driver $net]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set source [$driver getInst]
+            if {[dict exists $root $source]} {
+                if {[dict get $root $source] ne [dict get $root $inst]} {
+                    dict set first_stages $inst 1
+                }
+                continue
+            }
+            if {[[$source getMaster] isBlock] || [[$source getMaster] isSequential]} {
+                continue
+            }
+            foreach iterm [$source getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend queue [$iterm getNet]
+                }
+            }
         }
     }
 
