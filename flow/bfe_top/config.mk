@@ -53,10 +53,9 @@ export POST_GLOBAL_PLACE_TCL = $(BFE_ROOT)/flow/common/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(BFE_ROOT)/flow/bfe_top/legalize.tcl
 export POST_RESIZE_TCL = $(BFE_ROOT)/flow/bfe_top/repair.tcl
 
-# Clock tree: above the leaves only M6 and M7, where its wires are also estimated. The slices' registers are
-# sinks with the insertion delay that their views give, so the top's registers wait for the slices'. With a
-# skew limit of 40 ps the builder held back 88 ps and the tree reached 683 ps; 60 ps and buffers alone gave
-# 547 ps on the same placement.
+# Clock tree: the core clock is built on the specification's trunk by its own hook, with the tree builder only
+# below the trunk's taps and behind the clock gates, so the stock step builds only the ring clock's tree. Above
+# the leaves only M6 and M7, where its wires are also estimated.
 export BFE_ROOT
 export BFE_SDC = $(BFE_ROOT)/constraints/bfe_top.sdc
 export BFE_CLOCK_WIRE_LAYER = M6
@@ -64,15 +63,25 @@ export BFE_CLOCK_LAYERS = M6-M7
 export BFE_CLOCK_SLEW = 40
 export BFE_CLOCK_PIN_BUFFER = BUFx12f_ASAP7_75t_L
 export BFE_MEMORY_GATE = ICGx4_ASAP7_75t_L
-export PRE_CTS_TCL = $(BFE_ROOT)/flow/common/pre_cts.tcl
+export PRE_CTS_TCL = $(BFE_ROOT)/flow/bfe_top/clock_trunk.tcl
 export POST_CTS_TCL = $(BFE_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # LVT buffers: on one placement the RVT ones that the platform gives reached 548 ps, and these 483 ps
 CLOCK_BUFFERS = $(foreach size,4 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
-export CTS_ARGS = -sink_clustering_size 20 -distance_between_buffers 80 -max_skew 60 -no_inverters \
-    -buf_list {$(CLOCK_BUFFERS)}
+# The trees below the taps stack up to three deep (behind a gate, below a region's registers, below the
+# region's tap), so each keeps to 35 ps of skew. No tree is held back for another, since the trunk's padding
+# balances the taps.
+export BFE_CORE_CTS_ARGS = -sink_clustering_size 20 -distance_between_buffers 80 -max_skew 35 -no_tree_balance \
+    -no_inverters -buf_list {$(CLOCK_BUFFERS)}
+export BFE_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export BFE_TRUNK_TAP = BUFx12f_ASAP7_75t_L
+export BFE_TRUNK_PAD = BUFx4_ASAP7_75t_L
+# about half a padding buffer's delay
+export BFE_TRUNK_TOLERANCE = 15
+export BFE_TRUNK_ROUNDS = 8
 export BFE_RING_CTS_ARGS = -sink_clustering_size 20 -distance_between_buffers 150 -max_skew 60 -no_inverters \
     -buf_list {$(CLOCK_BUFFERS)}
+export CTS_ARGS = $(BFE_RING_CTS_ARGS) -clk_nets ring_clk
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
