@@ -113,7 +113,7 @@ $(BUILD)/%/place/3_place.def: $(BUILD)/%/place.hash
 	@grep -A4 "^worst setup" $(@D)/timing_SS_aged.log
 
 # clock trees: the tree, a buffer at each slow memory clock pin, and repair with propagated clocks
-CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl
+CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl $(wildcard flow/$*/clock_trunk.tcl)
 ROUTE_HOOKS = flow/common/pre_grt.tcl flow/common/clock_layers.tcl flow/common/clock_nets.tcl
 # $(call level_timing,LEVEL,DATABASE,LOG,EXTRA): worst paths at SS_aged with the level's views
 define level_timing
