@@ -30,9 +30,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The memory views are typical only, so they carry 10% on top of the cells' variation, aged like the cells.
-foreach macro {fakeram7_64x256 fakeram_256x64} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-    set_timing_derate -late [expr {$aged ? 1.10 * 1.06 : 1.10}] -cell_delay [get_lib_cells */$macro]
+# The slices' memories are loaded only where the design is timed flat.
+foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_256x34 fakeregfile_64x64} {
+    set views [get_lib_cells -quiet */$macro]
+    if {[llength $views] == 0} {
+        continue
+    }
+    set_timing_derate -early 0.90 -cell_delay $views
+    set_timing_derate -late [expr {$aged ? 1.10 * 1.06 : 1.10}] -cell_delay $views
 }
 
 # mode

@@ -9,22 +9,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The top's constraints derate its own memory views by name, and the slices' memories are derated only by the
-# slice's constraints, which can't be read into the flat design. The slices' memory instances get the same
-# typical-view margin here, aged like the cells.
-set aged [string match *_aged $::env(SIGNOFF_CORNER)]
-set slice_memories {}
-foreach memory [get_cells -hierarchical -filter "is_memory == 1" *] {
-    if {[string match u_slice*/* [get_full_name $memory]]} {
-        lappend slice_memories $memory
-    }
-}
-if {[llength $slice_memories] == 0} {
-    error "no memory found inside the slices"
-}
-set_timing_derate -early 0.90 -cell_delay $slice_memories
-set_timing_derate -late [expr {$aged ? 1.10 * 1.06 : 1.10}] -cell_delay $slice_memories
-
 # parasitics
 foreach spef [list $::env(TOP_SPEF) $::env(SLICE_SPEF)] {
     if {![file readable $spef]} {
