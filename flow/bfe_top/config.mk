@@ -70,9 +70,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 CLOCK_BUFFERS = $(foreach size,4 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 # The trees below the taps stack up to three deep (behind a gate, below a region's registers, below the
 # region's tap), so each keeps to 35 ps of skew. No tree is held back for another, since the trunk's padding
-# balances the taps.
-export BFE_CORE_CTS_ARGS = -sink_clustering_size 20 -distance_between_buffers 80 -max_skew 35 -no_tree_balance \
-    -no_inverters -buf_list {$(CLOCK_BUFFERS)}
+# balances the taps. The builder holds only the registers' pins to four fifths of its slew aim and left edges
+# of up to 43 ps inside its trees, which the routed repair mends with repeaters after the taps are balanced:
+# aimed at 28 ps, 55 nets got one rather than 77 on the same placement.
+export BFE_CORE_CTS_ARGS = -sink_clustering_size 20 -distance_between_buffers 80 -max_skew 35 -max_slew 28 \
+    -no_tree_balance -no_inverters -buf_list {$(CLOCK_BUFFERS)}
 export BFE_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
 export BFE_TRUNK_TAP = BUFx12f_ASAP7_75t_L
 export BFE_TRUNK_PAD = BUFx4_ASAP7_75t_L
