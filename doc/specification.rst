@@ -398,8 +398,9 @@ its write, and the ``clk`` of the reachability mask and of the egress record by 
 is the access alone, with no reset term, since every macro enable is low in reset. A macro's clock pin draws its
 clock energy on every edge whether or not the macro is enabled (1.345 pJ an edge in the kit's views, 2.69 mW a pin
 at 1 GHz), and sign-off adds the specification's draws for IR analysis to that power. Free-running, the 24 pins of
-a slice took 66.7 mW of its 90.7 mW. At the sustained rate every step reads all eight bit-index banks, so their
-clocks keep running, and the gates save the accumulator banks' clocks in the cycles without a read or a write.
+a slice took 66.7 mW of its 90.7 mW in the testbench's workload. Gated, they take 6.8 mW, and the slice 30.3 mW,
+of which 21.6 mW are the draws added for IR analysis (run records). A bit-index bank is read in every step of a
+packet, so its clock stops only while the slice has no packet to walk.
 
 A macro's read port holds its last read while its clock is stopped. Every consumer takes the word into a register
 at the edge after the read and never later, so a stopped clock changes no result. The gate's test enable is
