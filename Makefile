@@ -15,6 +15,7 @@ include flow.mk
 include murphi/model.mk
 include tb/bench.mk
 include tb/gate.mk
+include handoff.mk
 
 # function at every level: lock, design check, bench and mutants on the RTL
 function:

@@ -1,0 +1,12 @@
+# A level's timing view at one corner, with the tree's latencies and the hand-off parasitics, from the
+# stand-alone constraints without the port drivers, since a view would count the driver's delay into every
+# arc from a pin.
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+read_db $::env(DATABASE)
+foreach sdc $::env(SDC) {
+    read_sdc $sdc
+}
+read_spef $::env(SPEF)
+write_timing_model -library_name $::env(LIBRARY) $::env(VIEW)
