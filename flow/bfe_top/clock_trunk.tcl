@@ -140,8 +140,10 @@ foreach side {west east} {
     lappend rise_loads $branch
 }
 
-# root at the port and a repeater halfway up the vertical channel
-set rise [trunk_buffer $::env(BFE_TRUNK_BUFFER) $rise_loads $channel_x [expr {($core_south + $channel_y) / 2}] clktrunk_rise]
+# The root stands at the port and a repeater three fifths of the way up the vertical channel, since the
+# repeater's own span carries the two branches and the centre's tap, and the root's only the repeater.
+set rise [trunk_buffer $::env(BFE_TRUNK_BUFFER) $rise_loads $channel_x [expr {$core_south + 0.6 * ($channel_y - $core_south)}] \
+    clktrunk_rise]
 lappend trunk_nets [trunk_wire $rise M7-M7]
 set root [trunk_buffer $::env(BFE_TRUNK_BUFFER) [list $rise] $port_x $core_south clktrunk_root]
 lappend trunk_nets [trunk_wire $root M7-M7]
@@ -161,7 +163,9 @@ foreach nets [list $gated_nets $register_nets] {
 
 # deep clock gates
 # A clock gate whose own tree is deeper than its region's register tree would set the depth of the whole
-# region, so it gets a tap of its own beside it, fed ahead of the region's tap, and is balanced on the trunk.
+# region, so it gets a tap of its own beside the region's tap, fed ahead of it, and is balanced on the trunk.
+# The tap stands at the region's point rather than at the gate, so that the trunk's wire ends there, and the
+# gate's own wire is built below the tap like the region's trees.
 proc depth_below {pin} {
     set latest -1e9
     set queue [list [output_net $pin]]
@@ -192,12 +196,13 @@ dict for {name point} $regions {
         if {$depth <= $limit} {
             continue
         }
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
-        set input [trunk_buffer $::env(BFE_TRUNK_TAP) [list $pin] [expr {$x / $dbu}] [expr {$y / $dbu}] clktrunk_gate]
+        lassign $point x y
+        set input [trunk_buffer $::env(BFE_TRUNK_TAP) [list $pin] $x $y clktrunk_gate]
         set iterm [sta::sta_to_db_pin $input]
         $iterm disconnect
         $iterm connect $feed
         lappend ends [get_full_name [get_cells -of_objects $input]]
+        lappend region_nets [output_net $input]
         utl::info FLW 559 "[get_full_name [get_cells -of_objects $pin]] gets a tap of its own: [format %.1f $depth] ps\
             behind it against [format %.1f $limit] ps below the $name registers' tap"
     }
