@@ -36,7 +36,7 @@ MEMORIES_bfe_top = fakeram7_64x256 fakeram_256x64
 BLACKBOXES_bfe_top = bfe_slice
 MEMORY_LIBS = $(foreach name,$(MEMORIES_$(1)),$(KIT_DIR)/lib/NLDM/$(name).lib)
 SLICE_VIEWS = $(BUILD)/bfe_slice/abstract/bfe_slice
-SLICE_CORNERS = slow typical fast
+SLICE_CORNERS = slow typical fast SS FF_aged
 VIEWS_bfe_top = $(SLICE_VIEWS)_slow.lib
 RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
 
@@ -172,8 +172,8 @@ cts-top: $(BUILD)/bfe_top/cts/4_cts.def
 route-top: $(BUILD)/bfe_top/route/5_2_route.def
 final-top: $(BUILD)/bfe_top/final/6_final.gds
 
-# the slice's views for the top, one corner a session and without the SDC's port drivers; the slow view is
-# aged, so that the top times the slices as the slices time themselves
+# The slice's views for the top, one corner a session and without the SDC's port drivers. The flow reads the
+# slow view, which is aged, and the fast one; sign-off reads the view of each of its corners.
 $(BUILD)/bfe_slice/abstract.hash: $(BUILD)/bfe_slice/final/6_final.gds FORCE
 	$(call content_hash,$(call RESULTS,bfe_slice)/6_final.odb constraints/bfe_slice.sdc flow/common/abstract.tcl,$(TOOL_VERSIONS) $(SLICE_CORNERS))
 
@@ -185,6 +185,12 @@ $(BUILD)/bfe_slice/abstract/bfe_slice.lef: $(BUILD)/bfe_slice/abstract.hash
 	$(call pnr_script,flow/common/abstract.tcl,$(@D)/typical.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_TYPICAL_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=typical \
 	    VIEW=$(SLICE_VIEWS)_typical.lib SIGNOFF_MODE=func SIGNOFF_CORNER=TT TIMING_VIEW=1)
+	$(call pnr_script,flow/common/abstract.tcl,$(@D)/SS.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_SLOW_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=SS \
+	    VIEW=$(SLICE_VIEWS)_SS.lib SIGNOFF_MODE=func SIGNOFF_CORNER=SS TIMING_VIEW=1)
+	$(call pnr_script,flow/common/abstract.tcl,$(@D)/FF_aged.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_FAST_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=FF_aged \
+	    VIEW=$(SLICE_VIEWS)_FF_aged.lib SIGNOFF_MODE=func SIGNOFF_CORNER=FF_aged TIMING_VIEW=1)
 	$(call pnr_script,flow/common/abstract.tcl,$(@D)/fast.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_FAST_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=fast \
 	    VIEW=$(SLICE_VIEWS)_fast.lib SIGNOFF_MODE=func SIGNOFF_CORNER=FF TIMING_VIEW=1 LEF=$@)
