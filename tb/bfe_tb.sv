@@ -1881,6 +1881,71 @@ module tb;
     end
   endtask
 
+  // The slice model's counterexample with acc_done one edge after the release, at D = 6: the packet after next
+  // fills the whole delay line at the write gate with its last grant in the grant register. Its lowest neighbor is
+  // written first in step 2 and last in step 7, over a stale word of the same buffer, so its first read comes one
+  // edge after that last write. The packet ahead has 9 to 16 replicas, which moves its release across the edge at
+  // which the gate starts to wait, and then the replica port stalls.
+  task automatic review_full_line();
+    int wide;
+    int single;
+    int late;
+    int slice;
+    int lowest;
+    int replicas;
+    logic [255:0] wide_mask;
+    logic [255:0] late_mask;
+    logic [255:0] first;
+    wide = pick_set();
+    single = pick_set();
+    late = pick_set();
+    lowest = 24;
+    for (int n = lowest; n < lowest + 16; n++) write_egress(n, draw64(0));
+    write_egress(200, draw64(0));
+    ring_idle();
+
+    // wide: position p of every slice goes to neighbor 24 + p; late: one or two bits in each of steps 2 to 7
+    wide_mask = '0;
+    late_mask = '0;
+    for (int q = 0; q < 4; q++) begin
+      for (int p = 0; p < 16; p++) begin
+        write_entry(q, wide, p, {4{8'(lowest + p)}}, 0);
+        wide_mask[64 * q + p] = 1'b1;
+      end
+      write_entry(q, late, 8 * 2 + 0, {4{8'(lowest)}}, 0);
+      late_mask[64 * q + 8 * 2 + 0] = 1'b1;
+      for (int t = 2; t < 7; t++) begin
+        write_entry(q, late, 8 * t + t, {4{8'(lowest + 8 + t)}}, 0);
+        late_mask[64 * q + 8 * t + t] = 1'b1;
+      end
+      write_entry(q, late, 8 * 7 + 7, {4{8'(lowest)}}, 0);
+      late_mask[64 * q + 8 * 7 + 7] = 1'b1;
+    end
+    write_entry(0, single, 40, {4{8'd200}}, 0);
+    ring_idle();
+    write_reach(wide, wide_mask, 1);
+    write_reach(single, 256'(1) << 40, 1);
+    write_reach(late, late_mask, 1);
+    ring_idle();
+
+    for (int round = 0; round < 40; round++) begin
+      slice = round % 4;
+      replicas = round < 32 ? 9 + round / 4 : 16;
+      first = '0;
+      for (int p = 0; p < replicas; p++) first[64 * slice + p] = 1'b1;
+      offer(first, wide, 20'(draw(0)));
+      offer('1, single, 20'(draw(0)));
+      offer(late_mask & (256'({64{1'b1}}) << (64 * slice)), late, 20'(draw(0)));
+      if (round >= 32) begin
+        while (model.flights.size() == 0 || model.flights[0].replicas < 1) @(negedge core_clk);
+        rp_hold_low = 1;
+        core_cycles(round - 28);
+        rp_hold_low = 0;
+      end
+      drain();
+    end
+  endtask
+
   task automatic test_review();
     choose_pool(16);
     config_pool();
@@ -1896,6 +1961,8 @@ module tb;
     passed("ring_first_cycle");
     review_lap_alias();
     passed("lap_alias");
+    review_full_line();
+    passed("full_line");
   endtask
 
   initial begin
