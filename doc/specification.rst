@@ -576,9 +576,9 @@ Model checking
 --------------
 
 The buffer protocol and the slice pipeline are model checked in Murphi (``murphi/``, run by ``make model`` outside
-CI). Each run must end without error with every cover reached, and a faulty variant of each model must stop on its
-error. The models were written alongside the RTL of the units they cover, not ahead of it, and what they found is
-stated here and in the testbench.
+CI). Each run must end without error with every cover reached, within five minutes on four threads, and a faulty
+variant of each model must stop on its error. The models were written alongside the RTL of the units they cover, not
+ahead of it, and what they found is stated here and in the testbench.
 
 The buffer protocol model exchanges messages between the top and two slices: issue under credits into a two-entry
 queue, credits, ``acc_done`` with the touched map into a union register per buffer, reads to every slice, the
@@ -590,21 +590,37 @@ before it (testbench check ``drops:drop_after_replicas``). No completion arrives
 use, so the union needs no queue.
 
 The slice pipeline model runs the slice edge by edge from the remaining-lanes register to the readout, with the
-top's emission reduced to its timing: the union, one find-next slot for each neighbor (one for a drop), the release in
-the last slot and a stall in any cycle. It checks that no write of packet *k* + 2 lands before the last read of packet
-*k* plus one edge, that every write of a packet lands strictly before its first read, and that no read returns a
-stale bit or misses one. The first-write flag and the read's forcing use the write map as it stood before the edge,
-and a packet's words do not change from its first read until the edge after its release.
+design's registers on both paths: *T* = 5 from the completion register to the read address register, and *D* = 6
+from the grant register to the bank. The top's emission is reduced to what the slice sees of it, the union and the
+release. Every packet takes one find-next slot, which carries the release, and a stall may come in any cycle, so
+this gives the release every timing that a slot for each neighbor gives. The model checks that no write of packet
+*k* + 2 lands before the last read of packet *k* plus one edge, that every write of a packet lands strictly before
+its first read, and that no read returns a stale bit or misses one. The first-write flag and the read's forcing use
+the write map as it stood before the edge, and a packet's words do not change from its first read until the edge
+after its release.
 
 The completion register takes the grant map when the packet's last grant leaves the grant register into the delay
-line. The model checks the earlier form, in which the completion may be taken while the write gate still holds the
-last grant in the grant register. That form passes with ``acc_done`` at *X* + 2 and fails at *X* + 1, where the first
-read meets the last write at *X* + *D* + 1. The later form of the RTL also passed at *X* + 1 in a run by hand.
+line, and one run checks that form. The other runs check an earlier form, in which the completion may be taken
+while the write gate still holds the last grant in the grant register. That form passes with ``acc_done`` at *X* + 2
+and fails at *X* + 1, where the first read meets the last write at *X* + *D* + 1. The form of the RTL also passes every check at
+*X* + 1 in a run by hand.
 
 The completion hold stops the whole delay line, so it would also hold writes of the packet before the pending one,
 whose ``acc_done`` has already left. This cannot happen while *D* is no more than the grant cycles of two packets,
 2 x 64 / ``LANES``, which is 16 at 8 lanes and 32 at 4, against *D* = 6. A register added to the delay line must keep
-to this limit.
+to this limit. The model's packets therefore have three steps, the fewest with six grant cycles in two packets, and
+with two steps it fails on this limit.
+
+The slice model is cut down to hold each run within five minutes. Every slice run has 2 lanes, 2 banks and packets
+of 3 steps. The control checks run twice: with 2 neighbors in one bank and gaps inside packets, and with 3 neighbors
+in two banks and no gaps. A packet that has both a gap inside it (a ring command's stolen lookup) and a step that
+writes two banks in one cycle is therefore not checked. The full control run, 3 neighbors in two banks with gaps and
+a find-next slot for each neighbor, passed once with 11.9 million states in 17 minutes. The data check follows one
+bit, on 2 neighbors in one bank, with packets back to back and no gaps inside them. One run follows the first bit of
+a packet (step 0, lane 0) and one the last (step 2, lane 1). The other bits, packets that follow an idle cycle, gaps
+inside packets and neighbors in two banks are left out of the data check. Two neighbors in one bank are
+interchangeable, so neighbor 0 stands for both. One followed bit with idle cycles allowed between packets took more
+than five million states and four minutes.
 
 .. list-table::
    :header-rows: 1
@@ -612,23 +628,71 @@ to this limit.
    * - Run
      - Size
      - States
+     - Seconds
      - Result
    * - Buffer protocol
      - 2 slices, 4 handles, 2 neighbors, 2 replica queue entries
      - 11.2 million
+     - 52
      - no error
    * - Slice pipeline, control
-     - 2 lanes, 2 banks, 2 steps, 3 neighbors, *D* = 4, *T* = 3, gaps inside packets
-     - 0.5 million
+     - 2 neighbors in one bank, gaps inside packets
+     - 1.18 million
+     - 43
      - no error
-   * - Slice pipeline, data
-     - as above with 2 neighbors in one bank and no gaps, one bit of one packet followed at a time
-     - 2.7 million
+   * - Slice pipeline, banks
+     - 3 neighbors in two banks, no gaps
+     - 2.13 million
+     - 122
+     - no error
+   * - Slice pipeline, completion of the RTL
+     - as control
+     - 1.17 million
+     - 34
+     - no error
+   * - Slice pipeline, first bit
+     - 2 neighbors in one bank, packets back to back, step 0 lane 0 followed
+     - 2.82 million
+     - 91
+     - no error
+   * - Slice pipeline, last bit
+     - as first bit, step 2 lane 1 followed
+     - 2.68 million
+     - 88
      - no error
 
-The slice model runs with *T* = 3 and *D* = 4, without the transport registers. With them, packets of two steps would
-break the limit above, and three steps take longer than the five minutes that a run may last. The transport
-registers delay the completion path and the release path alike, and the rules are stated relative to *X*, so the
-shorter pipeline exercises the same mechanism, but the model does not prove that. The buffer protocol model delivers
-issues and credits at once, since those links are plain delays, and has 2 replica queue entries instead of 10.
-Neither model covers resets or the ring, which the testbench's reset runs cover.
+The times are those of one ``make model`` on a machine shared with other jobs. Each faulty variant stops on its
+error, and its counterexample is a testbench check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Faulty variant
+     - Error
+     - Testbench check
+   * - Drop without a release
+     - deadlock
+     - ``drops:drop_then_two``, ``drops:back_to_back``
+   * - Drop queued past the reads
+     - transfer out of packet order
+     - ``drops:drop_after_replicas``
+   * - ``acc_done`` at *X* + 1, earlier completion form
+     - a write lands at or after its packet's first read
+     - ``review:full_line``
+   * - No completion hold
+     - the last grant leaves while the completion register holds a pending packet
+     - ``review:lap_alias``
+   * - Packets of two steps
+     - a write lands at or after its packet's first read
+     - none, since every packet of the design has eight grant cycles
+   * - Readout without forcing
+     - a read returns a stale bit or misses a bit
+     - ``review:shared_neighbor``
+
+In ``review:full_line`` the packet after next fills the whole delay line at the write gate, with its last grant in
+the grant register, and its lowest neighbor is written in its last step. The packet ahead of it has 9 to 16
+replicas, which moves the release across the edge at which the gate starts to wait. A delay line one register longer
+than *T* + 1 passes every other check of the review run and fails this one.
+
+The buffer protocol model delivers issues and credits at once, since those links are plain delays, and has 2 replica
+queue entries instead of 10. Neither model covers resets or the ring, which the testbench's reset runs cover.

@@ -4,6 +4,7 @@ MODEL_DIR := $(or $(BUILD),build)/model
 RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS := -O2 -mcx16
+MODEL_RUMUR_FLAGS := --pack-state off --set-capacity 4000000000
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
 
@@ -20,7 +21,7 @@ $(MODEL_DIR)/$(1).done: murphi/$(2).m murphi/model.mk
 	  sed -i "s/^  $$$$name: .*;/  $$$$name: $$$$value;/" $(MODEL_DIR)/$(1).m; \
 	  grep -q "^  $$$$name: $$$$value;" $(MODEL_DIR)/$(1).m || { echo "model $(1): no constant $$$$name"; exit 1; }; \
 	done
-	$(RUMUR) --quiet --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
+	$(RUMUR) --quiet --threads $(MODEL_THREADS) $(MODEL_RUMUR_FLAGS) --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
 	status=0; timeout $(MODEL_SECONDS) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1 || status=$$$$?; \
 	summary=$$$$(grep -E 'states, .* rules fired' $(MODEL_DIR)/$(1).log | sed 's/^[[:space:]]*//' || true); \
@@ -52,19 +53,34 @@ MODEL_RUNS += buffer_protocol_drop_past_reads
 OUT_OF_ORDER := transfer out of packet order
 $(eval $(call model_run,buffer_protocol_drop_past_reads,buffer_protocol,DROP_IN_READ_PIPELINE=false,$(OUT_OF_ORDER)))
 
-# slice pipeline: the control checks with three neighbors in two banks and gaps inside packets, then the data
-# check with two neighbors that share a bank
-SLICE_CONTROL := DATA=false GAPS_IN_PACKET=true
-SLICE_DATA := NEIGHBORS=2 NEIGHBOR_STRIDE=2
+# slice pipeline at T = 5 and D = 6: the control checks with two neighbors in one bank and gaps inside packets,
+# again with three neighbors in two banks and no gaps, then the data check on the first bit of a packet and on
+# its last, with two neighbors in one bank and packets back to back
+SLICE_CONTROL := DATA=false GAPS_IN_PACKET=true NEIGHBORS=2 NEIGHBOR_STRIDE=2
+SLICE_BANKS := DATA=false
+SLICE_DATA := NEIGHBORS=2 NEIGHBOR_STRIDE=2 GAPS_BETWEEN_PACKETS=false
+SLICE_FIRST_BIT := FOLLOWED_STEP=0 FOLLOWED_LANE=0
+SLICE_LAST_BIT := FOLLOWED_STEP=2 FOLLOWED_LANE=1
 
 MODEL_RUNS += slice_pipeline_control
 $(eval $(call model_run,slice_pipeline_control,slice_pipeline,$(SLICE_CONTROL),))
 
-MODEL_RUNS += slice_pipeline_data
-$(eval $(call model_run,slice_pipeline_data,slice_pipeline,$(SLICE_DATA),))
+MODEL_RUNS += slice_pipeline_banks
+$(eval $(call model_run,slice_pipeline_banks,slice_pipeline,$(SLICE_BANKS),))
 
-# faulty slices: acc_done one edge after the release, no completion hold, transport registers with packets of
-# fewer grant cycles than the delay line, and a readout without forcing
+# the completion taken as the RTL takes it, when the last grant leaves the grant register
+MODEL_RUNS += slice_pipeline_control_late_completion
+$(eval $(call model_run,slice_pipeline_control_late_completion,slice_pipeline,\
+  $(SLICE_CONTROL) DONE_WHEN_GRANT_LEAVES=true,))
+
+MODEL_RUNS += slice_pipeline_data_first_bit
+$(eval $(call model_run,slice_pipeline_data_first_bit,slice_pipeline,$(SLICE_DATA) $(SLICE_FIRST_BIT),))
+
+MODEL_RUNS += slice_pipeline_data_last_bit
+$(eval $(call model_run,slice_pipeline_data_last_bit,slice_pipeline,$(SLICE_DATA) $(SLICE_LAST_BIT),))
+
+# faulty slices: acc_done one edge after the release, no completion hold, packets of two steps, whose grant
+# cycles two packets together are fewer than the delay line's registers, and a readout without forcing
 LATE_WRITE := write lands at or after its packet's first read
 LOST_COMPLETION := last grant leaves while the completion register holds a pending packet
 STALE_READ := read returns a stale bit or misses a bit
@@ -78,10 +94,11 @@ $(eval $(call model_run,slice_pipeline_no_completion_hold,slice_pipeline,\
   $(SLICE_CONTROL) COMPLETION_HOLD=false,$(LOST_COMPLETION)))
 
 MODEL_RUNS += slice_pipeline_short_packets
-$(eval $(call model_run,slice_pipeline_short_packets,slice_pipeline,$(SLICE_CONTROL) TRANSPORTS=1,$(LATE_WRITE)))
+$(eval $(call model_run,slice_pipeline_short_packets,slice_pipeline,$(SLICE_CONTROL) STEPS=2,$(LATE_WRITE)))
 
 MODEL_RUNS += slice_pipeline_no_read_forcing
-$(eval $(call model_run,slice_pipeline_no_read_forcing,slice_pipeline,$(SLICE_DATA) READ_FORCING=false,$(STALE_READ)))
+$(eval $(call model_run,slice_pipeline_no_read_forcing,slice_pipeline,\
+  $(SLICE_DATA) $(SLICE_LAST_BIT) READ_FORCING=false,$(STALE_READ)))
 
 .PHONY: model
 model: $(MODEL_RUNS:%=$(MODEL_DIR)/%.done)

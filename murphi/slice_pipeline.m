@@ -3,7 +3,7 @@
 const
   LANES: 2;
   BANKS: 2;
-  STEPS: 2;
+  STEPS: 3;
   NEIGHBORS: 3;
 
   -- neighbor n of the model is neighbor number n * NEIGHBOR_STRIDE, in bank (n * NEIGHBOR_STRIDE) mod BANKS
@@ -11,9 +11,9 @@ const
 
   -- Transport registers on the completion path and on the read path, each 0 or 1, give the registers T from the
   -- completion register to the read address register and the write delay D = T + 1. The design has 1. The
-  -- model runs with 0, because the completion hold stops the delay line, which is safe only while D is at most
-  -- the grant cycles of two packets (2 * STEPS here, 16 in the design).
-  TRANSPORTS: 0;
+  -- completion hold stops the delay line, which is safe only while D is at most the grant cycles of two packets
+  -- (2 * STEPS here, 16 in the design), so a packet needs three steps at D = 6.
+  TRANSPORTS: 1;
   READ_REGISTERS: 3 + 2 * TRANSPORTS;
   WRITE_DELAY: READ_REGISTERS + 1;
   LINE_STAGES: WRITE_DELAY - 1;
@@ -39,6 +39,17 @@ const
   -- true takes the completion only when the last grant leaves the grant register, later than the rule asks
   -- when the write gate holds the register
   DONE_WHEN_GRANT_LEAVES: false;
+
+  -- false keeps packets back to back, with no idle cycle before a packet's first step
+  GAPS_BETWEEN_PACKETS: true;
+
+  -- Every packet takes one find-next slot, the release's. A stall may come in any cycle, so one slot and stalls
+  -- give the release every timing that more slots give, and the release is all that the slice sees of emission.
+  ONE_SLOT: true;
+
+  -- step and lane of the followed bit, -1 for any
+  FOLLOWED_STEP: -1;
+  FOLLOWED_LANE: -1;
 
   NO_REQUEST: NEIGHBORS;
   CONTENTS: (NEIGHBORS + 1) * (NEIGHBORS + 1);
@@ -537,7 +548,7 @@ begin
     end;
     slice_in[b] := true;
     slots[b] := count(union_bits);
-    if slots[b] = 0 then
+    if slots[b] = 0 | ONE_SLOT then
       slots[b] := 1;
     end;
     read_wait[b] := READ_REGISTERS - TRANSPORTS;
@@ -652,11 +663,20 @@ begin
   renumber();
 end;
 
+-- the other slices' neighbors count where a completion reaches the union, with one slot only for the followed bit
+function others_allowed(): boolean;
+begin
+  if TRANSPORTS = 1 then
+    return done_transport.valid & (!ONE_SLOT | is_tracked(done_transport.packet));
+  end;
+  return acc_done & (!ONE_SLOT | is_tracked(done_packet));
+end;
+
 function edge_allowed(content: content_t; bubble: boolean; others_all: boolean; issue: boolean): boolean;
 begin
-  return (done_transport.valid | TRANSPORTS = 0 & acc_done | !others_all)
+  return (!others_all | others_allowed())
     & (slice_in[buffer_of(emit_packet)] | !issue)
-    & (!bubble | load(content) & (GAPS_IN_PACKET | source_step = 0));
+    & (!bubble | load(content) & (GAPS_IN_PACKET | GAPS_BETWEEN_PACKETS & source_step = 0));
 end;
 
 ruleset content: content_t; bubble: boolean; others_all: boolean; issue: boolean do
@@ -677,10 +697,13 @@ ruleset bubble: boolean; others_all: boolean; issue: boolean do
   end;
 end;
 
--- the checker picks the packet and the bit to follow before the packet's first requests are chosen
+-- The checker picks the packet and the bit to follow before the packet's first requests are chosen. Neighbors
+-- that share one bank are interchangeable, and then neighbor 0 stands for them all.
 ruleset neighbor: neighbor_t; lane: lane_t; step: step_t do
   rule "follow a bit of the packet at the arbiter"
     DATA & !tracking & select.valid & select.step = 0 & !select.chosen
+    & (FOLLOWED_STEP < 0 | step = FOLLOWED_STEP) & (FOLLOWED_LANE < 0 | lane = FOLLOWED_LANE)
+    & (neighbor = 0 | exists m: neighbor_t do bank_of(m) != bank_of(0) end)
   ==>
   begin
     tracking := true;
