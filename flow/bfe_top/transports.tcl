@@ -397,6 +397,30 @@ foreach inst [$block getInsts] {
 # first placement, by wire length alone
 global_placement -density $::env(PLACE_DENSITY)
 
+# The registers at a strip end of a flow stay where the first placement put them. Left free, the issue
+# registers, which feed all four issue transports, were drawn 60 um towards them, and a transport then stood at
+# one end of its span. A register at the end of several flows joins the region of the first.
+set transported [concat {*}[dict values $groups]]
+set held {}
+set strip_ends {}
+dict for {name ends} $flows {
+    foreach end $ends {
+        if {[dict get $end kind] ne "strip"} {
+            continue
+        }
+        set cells {}
+        foreach inst [dict get $end cells] {
+            if {$inst ni $transported && ![dict exists $held $inst]} {
+                dict set held $inst 1
+                lappend cells $inst
+            }
+        }
+        if {[llength $cells] > 0} {
+            lappend strip_ends [list [mean_point [lmap inst $cells { box_centre [$inst getBBox] }]] $cells]
+        }
+    }
+}
+
 # The reset copies take their places first: each must stand at its slice pin, where a transport region that
 # grew there first pushed one 66 um away, whereas a transport may sit anywhere along its span.
 set taken {}
@@ -404,6 +428,14 @@ dict for {inst point} $slice_resets {
     set insts [with_followers [list $inst]]
     set box [region_box $point [group_area $insts $region_density $least_area] $rows $taken $grid]
     hold_in_region $block [region_name $insts] $insts $box
+    lappend taken $box
+}
+
+set index 0
+foreach end $strip_ends {
+    lassign $end point cells
+    set box [region_box $point [group_area $cells $region_density $least_area] $rows $taken $grid]
+    hold_in_region $block strip_end_[incr index] $cells $box
     lappend taken $box
 }
 
