@@ -459,9 +459,8 @@ crosses a slice without a register. The top's port budgets are the specification
 ports, 500 ps for the replica ports, 4.5 ns for the ring, and 40% of the 10 ns period for every port in shift mode.
 
 Clock insertion from ``core_clk`` to any flop or macro pin is at most 590 ps at ``SS_aged``, late, with OCV and aging.
-It is split as at most 300 ps from the port to a slice's clock pin and at most 230 ps inside a slice, each measured at
-``SS_aged`` in the same way, with 60 ps held back for the difference between the slice alone and the slice in
-place. Skew over the whole flat design is at
+It is split between the top and the slices as the Clocking section derives, each part measured at ``SS_aged``
+in the same way. Skew over the whole flat design is at
 most 100 ps, and the top's own flops are balanced to the slices' sinks.
 
 Every crossing between ``core_clk`` and ``ring_clk`` is a single bit into a three-flop synchronizer, or a field held
@@ -482,27 +481,20 @@ square of about 124 um. The synthesized netlist is much smaller, and the outline
      - Basis
      - Core
      - Die
-   * - ``bfe_slice``, in use
-     - 52% of the first synthesis, 6,313 um\ :sup:`2` of cells and macros
-     - 110.16 x 110.16 um
-     - 112.32 x 112.32 um
-   * - ``bfe_slice``, frozen RTL
-     - 52% of 1,767.4 um\ :sup:`2` of cells and 4,873.1 um\ :sup:`2` of macros, on the site and row grid
+   * - ``bfe_slice``
+     - 52% of the frozen netlist's 1,767.4 um\ :sup:`2` of cells and 4,873.1 um\ :sup:`2` of macros, on the site
+       and row grid
      - 113.13 x 113.13 um
      - 115.29 x 115.29 um
-   * - ``bfe_top``, in use
-     - two 112.32 um slices, 12 um channel, 20 um margins, rounded up to rows; 3:2
-     - 413.37 x 274.86 um
-     - 415.53 x 277.02 um
-   * - ``bfe_top``, frozen RTL
-     - the same rule with 115.29 um slices
+   * - ``bfe_top``
+     - two 115.29 um slices, a 12 um channel and 20 um margins, rounded up to rows; 3:2
      - 422.28 x 280.80 um
      - 424.44 x 282.96 um
 
-The die adds 1.08 um to the core on every side. The frozen netlist fills 54.7% of the slice's core in use, within
-three points of 52%. The layout keeps that outline: at the frozen RTL's outline the slice routed with 17 violations
-and the top's clock insertion rose to 646.5 ps, where the outline in use routes clean and reaches 590.2 ps (run
-records). Either row may join the limits, the first as built.
+The die adds 1.08 um to the core on every side. Both outlines are limits of the specification. An earlier layout
+kept a 112.32 um slice from the first synthesis; at 115.29 um the slice now routes with no violation and the top's
+insertion stays within its limit (run records). Snapped to the sites, the vertical channel would come out at
+12.006 um, so the east slice column starts one site further west, which leaves 11.958 um.
 
 Inside a slice the macros form two rows along its north and south edges. In each row the bit-index banks lie toward
 the west and the accumulator banks toward the east, in facing pairs whose pin edges share one channel. The lane,
@@ -547,10 +539,23 @@ tree. Above the leaf level, clock nets use only M5 and M6 in a slice and only M6
 their registers from below. ``ring_clk`` enters on the north edge and has a tree of its own, built apart from the core
 clock's with repeaters up to 150 um apart. The transition limit is 40 ps on clock nets and 60 ps on data nets.
 
-The tree builder balances the top's registers to the slices' sinks, whose insertion the slice's timing view gives.
-Its skew limit is 40 ps in a slice and 60 ps at the top, where 40 ps made it hold back more and deepen the tree.
-Insertion and skew count over every register and memory clock pin of the flat design at ``SS_aged``, from the late
-arrival of the rising edge, derates included; skew is the spread of these arrivals.
+At the top, ``core_clk`` is built on that trunk by script. The root buffer stands at the port, a repeater three
+fifths of the way up the vertical channel carries the clock to the crossing of the channels, and from there
+branches run along the horizontal channel to a tap below each slice's clock pin, and through a relay halfway out to
+a tap in each strip. The trunk's cells are placed at points found from the slices, the channels and the port, its
+wires are twice the width and spacing, and repair leaves them alone. The tree builder works only below the taps: the
+nets behind the clock gates first, then the registers of each region, so that each tree is balanced against the
+delay already built below it. Each end of the trunk is then measured, a slice's as its pin's arrival plus its
+view's insertion scaled by the late derate, which the view leaves out, and an end more than 15 ps ahead of the
+latest gets padding buffers beside its tap. The slice's own tree is built by the tree builder with a skew limit of
+40 ps. Insertion and skew count over every register and memory clock pin of the flat design at ``SS_aged``, from
+the late arrival of the rising edge, derates included; skew is the spread of these arrivals.
+
+The split of the insertion limit follows the built trees. The trunk reaches the slices' clock pins at 222.7 ps at
+the latest, and a slice's tree, with its memory clock gates, takes at most 276.1 ps inside the slice (``make
+clock-report``, which prints both), so the split is at most
+240 ps from the port to a slice's clock pin and at most 290 ps inside a slice, with 60 ps held back for the
+difference between the slice alone and in place (run records).
 
 Power
 -----

@@ -80,5 +80,24 @@ if {[info exists ::env(CLOCK_REPORT)]} {
         puts [format "clock %s: %d clock pins, insertion %.1f ps at %s, earliest %.1f ps at %s, skew %.1f ps" \
             $clock $count $latest $latest_pin $earliest $earliest_pin [expr {$latest - $earliest}]]
     }
+
+    # the split of the core clock's insertion at the slices' clock pins
+    set pin_latest -1e9
+    set inside_latest -1e9
+    foreach slice [get_cells u_slice*] {
+        set name [get_full_name $slice]
+        set pin_arrival -1e9
+        foreach load [get_pins -of_objects [get_nets $name/core_clk] -filter "direction == input"] {
+            set pin_arrival [expr {max($pin_arrival, [get_property $load arrival_max_rise])}]
+        }
+        set pin_latest [expr {max($pin_latest, $pin_arrival)}]
+        foreach pin [all_registers -clock core_clk -clock_pins] {
+            if {[string match $name/* [get_full_name $pin]]} {
+                set inside_latest [expr {max($inside_latest, [get_property $pin arrival_max_rise] - $pin_arrival)}]
+            }
+        }
+    }
+    puts [format "clock core_clk: slice clock pins reached at %.1f ps at the latest, %.1f ps at most inside a slice" \
+        $pin_latest $inside_latest]
     report_clock_latency -digits 1
 }
