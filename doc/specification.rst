@@ -620,11 +620,11 @@ The slice model is cut down to hold each run within five minutes. Every slice ru
 of 3 steps. The control checks run twice: with 2 neighbors in one bank and gaps inside packets, and with 3 neighbors
 in two banks and no gaps. A packet that has both a gap inside it (a ring command's stolen lookup) and a step that
 writes two banks in one cycle is therefore not checked. The full control run, 3 neighbors in two banks with gaps and
-a find-next slot for each neighbor, passed once with 11.9 million states in 17 minutes. The data check follows one
-bit, on 2 neighbors in one bank, with packets back to back and no gaps inside them. One run follows the first bit of
-a packet (step 0, lane 0) and one the last (step 2, lane 1). The other bits, packets that follow an idle cycle, gaps
-inside packets and neighbors in two banks are left out of the data check. Two neighbors in one bank are
-interchangeable, so neighbor 0 stands for both. One followed bit with idle cycles allowed between packets took more
+a find-next slot for each neighbor, passed once with 11.9 million states in 17 minutes. The data check runs on
+2 neighbors in one bank, with packets back to back and no gaps inside them. Each of its six runs follows one bit of
+a packet, a step and a lane, so that every bit is followed. Two neighbors in one bank are interchangeable, so
+neighbor 0 stands for both. Packets that follow an idle cycle, gaps inside packets and neighbors in two banks are
+left out of the data check. One followed bit with idle cycles allowed between packets took more
 than five million states and four minutes.
 
 .. list-table::
@@ -638,12 +638,12 @@ than five million states and four minutes.
    * - Buffer protocol
      - 2 slices, 4 handles, 2 neighbors, 2 replica queue entries
      - 11.2 million
-     - 52
+     - 51
      - no error
    * - Slice pipeline, control
      - 2 neighbors in one bank, gaps inside packets
      - 1.18 million
-     - 43
+     - 35
      - no error
    * - Slice pipeline, banks
      - 3 neighbors in two banks, no gaps
@@ -653,17 +653,12 @@ than five million states and four minutes.
    * - Slice pipeline, completion of the RTL
      - as control
      - 1.17 million
-     - 34
+     - 35
      - no error
-   * - Slice pipeline, first bit
-     - 2 neighbors in one bank, packets back to back, step 0 lane 0 followed
-     - 2.82 million
-     - 91
-     - no error
-   * - Slice pipeline, last bit
-     - as first bit, step 2 lane 1 followed
-     - 2.68 million
-     - 88
+   * - Slice pipeline, data, six runs
+     - 2 neighbors in one bank, packets back to back, one bit of a packet followed in each run
+     - 2.68 to 2.87 million each
+     - 82 to 87 each
      - no error
 
 The times are those of one ``make model`` on a machine shared with other jobs. Each faulty variant stops on its

@@ -54,12 +54,12 @@ OUT_OF_ORDER := transfer out of packet order
 $(eval $(call model_run,buffer_protocol_drop_past_reads,buffer_protocol,DROP_IN_READ_PIPELINE=false,$(OUT_OF_ORDER)))
 
 # slice pipeline at T = 5 and D = 6: the control checks with two neighbors in one bank and gaps inside packets,
-# again with three neighbors in two banks and no gaps, then the data check on the first bit of a packet and on
-# its last, with two neighbors in one bank and packets back to back
+# again with three neighbors in two banks and no gaps, then the data check with two neighbors in one bank and
+# packets back to back, following each bit of a packet (step, lane) in a run of its own
 SLICE_CONTROL := DATA=false GAPS_IN_PACKET=true NEIGHBORS=2 NEIGHBOR_STRIDE=2
 SLICE_BANKS := DATA=false
 SLICE_DATA := NEIGHBORS=2 NEIGHBOR_STRIDE=2 GAPS_BETWEEN_PACKETS=false
-SLICE_FIRST_BIT := FOLLOWED_STEP=0 FOLLOWED_LANE=0
+SLICE_BITS := 0_0 0_1 1_0 1_1 2_0 2_1
 SLICE_LAST_BIT := FOLLOWED_STEP=2 FOLLOWED_LANE=1
 
 MODEL_RUNS += slice_pipeline_control
@@ -73,11 +73,9 @@ MODEL_RUNS += slice_pipeline_control_late_completion
 $(eval $(call model_run,slice_pipeline_control_late_completion,slice_pipeline,\
   $(SLICE_CONTROL) DONE_WHEN_GRANT_LEAVES=true,))
 
-MODEL_RUNS += slice_pipeline_data_first_bit
-$(eval $(call model_run,slice_pipeline_data_first_bit,slice_pipeline,$(SLICE_DATA) $(SLICE_FIRST_BIT),))
-
-MODEL_RUNS += slice_pipeline_data_last_bit
-$(eval $(call model_run,slice_pipeline_data_last_bit,slice_pipeline,$(SLICE_DATA) $(SLICE_LAST_BIT),))
+MODEL_RUNS += $(SLICE_BITS:%=slice_pipeline_data_bit_%)
+$(foreach bit,$(SLICE_BITS),$(eval $(call model_run,slice_pipeline_data_bit_$(bit),slice_pipeline,\
+  $(SLICE_DATA) FOLLOWED_STEP=$(word 1,$(subst _, ,$(bit))) FOLLOWED_LANE=$(word 2,$(subst _, ,$(bit))),)))
 
 # faulty slices: acc_done one edge after the release, no completion hold, packets of two steps, whose grant
 # cycles two packets together are fewer than the delay line's registers, and a readout without forcing
