@@ -13,11 +13,11 @@ What the ports carry, the forwarding rule, the ring frame and the effect of each
 document and are not repeated here. This document gives where the ports and supplies are, what the neighbouring
 blocks must meet at the ports, how the clocks and resets are to be driven, and how the hand-off views are made.
 
-The layout is being rebuilt at the outlines that the limits now set: a slice of 115.29 um square and a top of 424.44
-x 282.96 um. Positions are therefore given by the rule that places them. Figures measured on the last whole run of
-both levels, at commit ``d37ecca`` with a slice of 112.32 um and a top of 415.53 x 277.02 um, stand in the tables
-marked with that commit and are to be replaced by the next run's. At that commit the slice is signed off and the top
-is not (see `Open items`_).
+Positions are given by the rule that places them, and the tables add what the layout of commit ``950882d`` measures.
+That layout has the specification's outlines, a slice of 115.29 um square and a top of 424.44 x 282.96 um. Every
+macro clock pin has a clock gate, and the top's core clock is built on a trunk by script. Each table names its
+source as the commit and the run: the whole sign-off of a level, ``make clock-report``, ``make scan-shift`` or the
+routed DEF. The slice's whole sign-off on this layout gives SIGNOFF PASS. The top's result is given in `Open items`_.
 
 Coordinates are in um from the lower-left corner of a level's die, in that level's own frame. The core lies 1.08 um
 inside the die on every side at both levels.
@@ -32,50 +32,54 @@ own frame, therefore faces the horizontal channel in both rows, and its outer ed
 of the die.
 
 The west column starts 70 um from the west edge of the die, snapped down to the site grid, and the east column
-follows after one slice and a channel of at most 12 um. The two rows are centred in the height of the die with a
-channel of at most 12 um between them, which leaves margins of about 20 um along the north and south edges. The
-top's height is that of two slices, the channel and both margins, rounded up to a multiple of 0.54 um, and the
+follows after one slice and a channel of at most 12 um. Where the snap to the routing tracks would widen that
+channel past 12 um, the east column starts one site further west. The two rows are centred in the height of the die
+with a channel of at most 12 um between them, which leaves margins of about 20 um along the north and south edges.
+The top's height is that of two slices, the channel and both margins, rounded up to a multiple of 0.54 um, and the
 width is 1.5 times the height. The reach-mask macro stands in the north-west corner of the core, turned MY so that
 its pins face east, and the egress-record macro stands in the north-east corner in R0 with its pins facing west.
 The specification gives the derivation of both outlines and the arrangement inside a slice (section Floorplan).
 
-.. list-table:: Outlines and placement at commit ``d37ecca`` (routed DEFs of ``make final-top``)
+.. list-table:: Outlines and placement (commit ``950882d``, routed DEFs)
    :header-rows: 1
    :widths: 30 40 30
 
    * - Item
      - Rule
-     - At ``d37ecca``
+     - Measured
    * - ``bfe_slice`` die
-     - square, 115.29 um at the outline now set
-     - 112.32 x 112.32
+     - square
+     - 115.29 x 115.29
    * - ``bfe_top`` die
-     - 3:2, 424.44 x 282.96 um at the outline now set
-     - 415.53 x 277.02
+     - 3:2
+     - 424.44 x 282.96
    * - ``u_slice0`` origin, orientation
      - north-west, R0
-     - (69.984, 144.192), N
+     - (69.984, 147.168), N
    * - ``u_slice1`` origin, orientation
      - north-east, R0
-     - (194.304, 144.192), N
+     - (197.232, 147.168), N
    * - ``u_slice2`` origin, orientation
      - south-east, MX
-     - (194.304, 19.992), FS
+     - (197.232, 19.998), FS
    * - ``u_slice3`` origin, orientation
      - south-west, MX
-     - (69.984, 19.992), FS
+     - (69.984, 19.998), FS
    * - Vertical channel
      - at most 12 um
-     - 12.000
+     - 11.958
    * - Horizontal channel
      - at most 12 um
      - 11.880
+   * - South and north margins
+     - about 20 um
+     - 19.998 and 20.502
    * - Reach mask (``u_ingress.u_reach_mask.u_macro``)
      - north-west corner of the core, MY
-     - (1.080, 228.960), FN
+     - (1.080, 234.912), FN
    * - Egress record (``u_emission.u_egress_record.u_macro``)
      - north-east corner of the core, R0
-     - (397.710, 233.856), N
+     - (406.620, 239.760), N
 
 Top ports
 ---------
@@ -86,7 +90,7 @@ north and south edges. ``core_clk`` alone is an M7 pin of 0.032 x 0.070 um, so t
 pin. The pin placer orders the bits of a bus along the edge by wire length rather than by index, so the position of
 each bit is taken from the hand-off LEF. Pins keep 5 um from the die's corners and from the two top-level macros.
 
-.. list-table:: Top ports, positions at commit ``d37ecca`` (routed DEF of ``make final-top``)
+.. list-table:: Top ports (commit ``950882d``, routed DEF)
    :header-rows: 1
    :widths: 14 26 10 26 24
 
@@ -94,49 +98,49 @@ each bit is taken from the hand-off LEF. Pins keep 5 um from the die's corners a
      - Ports
      - Edge, layer
      - Rule
-     - Position at ``d37ecca``
+     - Position
    * - Parser
      - ``pr_valid``, ``pr_ready``, ``pr_bitstring[255:0]``, ``pr_set[4:0]``, ``pr_entropy[19:0]``,
        ``pr_handle[15:0]``
      - west, M4
      - within 100 um of the middle of the west edge
-     - y 177.900 to 223.884, with ``pr_valid`` at 201.708 and ``pr_ready`` at 202.956
+     - y 183.564 to 229.836, with ``pr_valid`` at 208.140 and ``pr_ready`` at 209.388
    * - Replica
      - ``rp_valid``, ``rp_ready``, ``rp_neighbor[7:0]``, ``rp_bitstring[255:0]``, ``rp_record[63:0]``,
        ``rp_handle[15:0]``, ``rp_last``, ``rp_drop``
      - east, M4
      - within 80 um of the middle of the east edge
-     - y 136.044 to 218.508, with ``rp_valid`` at 158.700 and ``rp_ready`` at 159.276
+     - y 151.788 to 221.388, with ``rp_valid`` at 156.108 and ``rp_ready`` at 156.684
    * - Ring input
      - ``ring_in_valid``, ``ring_in_ready``, ``ring_in_data[31:0]``
      - north, M5
      - anywhere on the north edge
-     - x 48.684 to 53.964
+     - x 48.396 to 55.404
    * - Ring output
      - ``ring_out_valid``, ``ring_out_data[31:0]``
      - north, M5
      - anywhere on the north edge
-     - ``ring_out_valid`` at x 56.172, data at 100.140 to 122.124
+     - ``ring_out_valid`` at x 59.052, data at 113.004 to 124.524
    * - Ring clock and reset
      - ``ring_clk``, ``ring_rst_n``
      - north, M5
      - anywhere on the north edge
-     - x 59.532 and 54.156
+     - x 60.876 and 56.748
    * - Core clock
      - ``core_clk``
      - south, M7
      - at the centre of the vertical channel between the slice columns
-     - x 188.304
+     - x 191.248
    * - Core reset
      - ``core_rst_n``
      - south, M5
      - within 20 um of the core clock pin
-     - x 169.356
+     - x 172.236
    * - Scan
      - ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``
      - south, M5
      - within 20 um of the core clock pin
-     - ``scan_en`` at x 208.236, ``scan_in`` at 168.396 to 169.260, ``scan_out`` at 168.684 to 169.068
+     - ``scan_en`` at x 211.212, ``scan_in`` at 171.276 to 171.660, ``scan_out`` at 171.756 to 172.140
 
 The top has 729 signal pins and the two supply pins.
 
@@ -150,7 +154,7 @@ south edges, and ``core_clk`` is an M5 pin. The free stretch of the west or east
 memory rows that reach that edge, or the whole edge where none does. The slice has 495 signal pins and the two
 supply pins.
 
-.. list-table:: Slice ports, positions at commit ``d37ecca`` (routed DEF of ``make final-slice``)
+.. list-table:: Slice ports (commit ``950882d``, routed DEF)
    :header-rows: 1
    :widths: 14 28 10 26 22
 
@@ -158,49 +162,49 @@ supply pins.
      - Ports
      - Edge, layer
      - Rule
-     - Position at ``d37ecca``
+     - Position
    * - Issue and credit
      - ``in_valid``, ``in_buffer``, ``in_quarter[63:0]``, ``in_set[4:0]``, ``in_select[5:0]``, ``in_credit``
      - west, M4
      - 40 um of the free stretch, starting 2 um from its inner end
-     - y 49.164 to 65.196
+     - y 50.796 to 66.924
    * - Ring clock
      - ``ring_clk``
      - west, M4
      - middle of the issue pins' stretch, within 1 um
-     - y 57.036
+     - y 58.572
    * - Completion and read
      - ``acc_done``, ``acc_done_buffer``, ``acc_touched[255:0]``, ``acc_rd_valid``, ``acc_rd_buffer``,
        ``acc_rd_neighbor[7:0]``, ``acc_release``, ``acc_release_buffer``, ``acc_rd_data[63:0]``
      - east, M4
      - 60 um of the free stretch, ending 2 um from its outer end
-     - y 50.412 to 82.380
+     - y 53.292 to 85.260
    * - Ring
      - ``ring_in_valid``, ``ring_in_data[31:0]``, ``ring_out_valid``, ``ring_out_data[31:0]``, ``ring_rst``,
        ``node_id[1:0]``
      - north, M5
      - within 15 um of the centre of the outer edge
-     - x 41.196 to 52.716
+     - x 42.732 to 52.908
    * - Core clock
      - ``core_clk``
      - south, M5
      - within 2 um of the centre of the inner edge
-     - x 54.252
+     - x 55.692
    * - Core reset and scan
      - ``core_rst``, ``scan_en``, ``scan_in[4:0]``, ``scan_out[4:0]``
      - south, M5
      - within 10 um of the centre of the inner edge
-     - x 46.284 to 66.156
+     - x 47.724 to 67.596
 
 The slice's LEF closes M1 to M6 over the whole block, so a parent routes over a slice on M7 and above only.
 
 Supplies and bumps
 ------------------
 
-The slice's supply pins are its M6 straps. Each net has a strap 0.288 um wide every 5.4 um, running across the core
-from the west edge to the east edge, with each VSS strap 0.384 um below a VDD strap. A parent connects to them from
-above with vertical straps on M7. The top does so with M7 straps 0.544 um wide every 5.4 um, and adds the M8 and M9
-mesh above them (specification, section Power).
+The slice's supply pins are its M6 straps, 21 for each net. Each net has a strap 0.288 um wide every 5.4 um,
+running across the core from the west edge to the east edge, with each VSS strap 0.384 um below a VDD strap. A
+parent connects to them from above with vertical straps on M7. The top does so with M7 straps 0.544 um wide every
+5.4 um, and adds the M8 and M9 mesh above them (specification, section Power).
 
 The top's supply pins are its M9 straps. They run from the south edge to the north edge, 2 um wide, one of each net
 every 8 um, with each VSS strap 4 um west of a VDD strap. The grid expects a bump array on M9 that is laid out by
@@ -212,10 +216,10 @@ this rule, in the top's own frame:
 - The array moves with the top, so the chip's bump grid must meet this rule wherever and in whatever orientation the
   top is placed.
 
-The rule gives 8 columns and 6 rows of each rail at both the outline of commit ``d37ecca`` and the outline now set:
-VDD columns at x = 25 to 375, VSS columns at 50 to 400 and rows at y = 25 to 275. The sign-off configuration feeds
-the top's static drop analysis at the M9 straps under each pad, from the list that ``scripts/bump_sources.py`` writes
-from the routed DEF.
+At the outline of 424.44 x 282.96 um the rule gives 8 columns and 6 rows of each rail: VDD columns at x = 25 to 375,
+VSS columns at 50 to 400 and rows at y = 25 to 275. The sign-off configuration feeds the top's static drop analysis
+at the two M9 straps under each pad, 96 points a rail, from the list that ``scripts/bump_sources.py`` writes from the
+routed DEF.
 
 Static drop
 ~~~~~~~~~~~
@@ -224,9 +228,14 @@ The static drop limit of 2% per rail is shared between the levels as 0.5% in a s
 the drops add (specification, section Power). The slice is analysed with ideal supplies at its M6 pins, and the top
 with ideal supplies at the bumps and each slice at the power of its own run. A drop above the bumps belongs to the
 chip. Both analyses take the supply as 0.7 V and the power of the testbench's workload run, to which the
-specification's draw of each memory is added.
+specification's draw of each memory is added. Only the static drop is analysed.
 
-.. list-table:: Static drop of the last whole runs (commit ``d37ecca``, sign-off check ir)
+The sign-off's check at the top takes each slice's power at one node. That node is tied to the middle of each of
+the slice's M6 pin shapes, so the slice's current enters the top's grid along the slice's centre line, where the
+top's worst drop lies. The project's own check, ``make ir-top``, spreads each slice's power over its supply pins on
+the same routed top and with the same power.
+
+.. list-table:: Static drop (commit ``950882d``, whole sign-off)
    :header-rows: 1
 
    * - Level
@@ -238,27 +247,31 @@ specification's draw of each memory is added.
      - Verdict
    * - ``bfe_slice``
      - 0.5%
-     - 0.341% (2.38 mV)
-     - 0.365% (2.56 mV)
-     - ``u_acc_bank[4].u_macro`` at (61.96, 15.02)
-     - 90.7 mW
+     - 0.144% (1.01 mV)
+     - 0.141% (0.99 mV)
+     - ``clkbuf_leaf_25_core_clk`` at (16.90, 58.59) for VDD, ``clkbuf_leaf_28_core_clk`` at (21.76, 58.86) for VSS
+     - 30.3 mW
      - pass
    * - ``bfe_top``
      - 1.5%
-     - 4.152% (29.1 mV)
-     - 3.802% (26.6 mV)
-     - inside ``u_slice1`` at (250.46, 200.86) for VDD, ``u_slice0`` at (126.14, 200.47) for VSS
-     - 382.3 mW, slices included
-     - open
+     - 1.405% (9.83 mV)
+     - 1.201% (8.40 mV)
+     - inside ``u_slice1`` at (254.88, 203.83) for VDD and (254.88, 203.45) for VSS
+     - 140.6 mW, each slice at the 30.3 mW of its own run
+     - pass
+
+Added together, the worst drops of the two levels come to 1.55% of VDD and 1.34% of VSS, within the engine's 2% per
+rail.
 
 Clocks
 ------
 
 ``core_clk`` enters at the centre of the vertical channel on the south edge, rises on M7 through that channel and
-splits on M6 along the horizontal channel to the four slice clock pins and the two strips. Each slice's
-``core_clk`` pin lies at the centre of its inner edge, on a leaf net of the top's tree. ``ring_clk`` enters on the
-north edge and has a tree of its own, and in a slice it enters in the middle of the west edge's issue pins. The
-specification gives the clocking and the insertion and skew limits (sections Clocking and Timing budgets).
+splits on M6 along the horizontal channel to the four slice clock pins and the two strips. This trunk is built by
+script, and the tree builder works only below its taps. Each slice's ``core_clk`` pin lies at the centre of its
+inner edge, on a leaf net of the top's tree. ``ring_clk`` enters on the north edge and has a tree of its own, and in
+a slice it enters in the middle of the west edge's issue pins. The specification gives the clocking and the
+insertion and skew limits (sections Clocking and Timing budgets).
 
 The port budgets count from the mean arrival of the port's clock at the top's port registers, so the parser and
 the egress block must be balanced to that arrival. A difference between their clock and the top's port registers
@@ -267,7 +280,7 @@ against the minimum of 0 ps. The figures below come from two analyses with diffe
 mixed. The sign-off extracts the layout afresh, while the clock report reads the flow's own extraction of each
 level and takes the late arrival at each pin.
 
-.. list-table:: Clock arrival of the rising edge at commit ``d37ecca``, derates included
+.. list-table:: Clock arrival of the rising edge, derates included (commit ``950882d``)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -276,37 +289,44 @@ level and takes the late arrival at each pin.
      - ``ring_clk``
      - Run
    * - Top port registers, mean at ``SS_aged``
-     - 415.8 ps, 649 registers within 12.3 ps of the mean
-     - 328.0 ps, 71 registers within 11.2 ps of the mean
-     - top sign-off, clocks
+     - 437.1 ps, 650 registers within 11.4 ps of the mean
+     - 348.4 ps, 71 registers within 6.2 ps of the mean
+     - whole sign-off, clocks
    * - Top port registers, mean at ``SS``, ``TT``, ``FF``, ``FF_aged``
-     - 404.5, 303.7, 245.9, 252.2 ps
-     - 319.1, 240.9, 195.7, 200.6 ps
-     - top sign-off, clocks
+     - 425.3, 328.0, 271.7, 278.5 ps
+     - 339.1, 257.9, 211.3, 216.6 ps
+     - whole sign-off, clocks
    * - Every register and memory clock pin of the flat design, latest at ``SS_aged``
-     - 495.7 ps of 20,658 pins (``u_emission.ring_write_data[45]``)
-     - 408.6 ps of 989 pins (``u_slice2/u_ring_node.u_ring_side.ring_out_data[18]``)
+     - 523.4 ps of 20,658 pins (``u_emission.ring_write_data[49]``)
+     - 397.3 ps of 989 pins (``u_ring_reset_sync.u_stage1``)
      - ``make clock-report``
    * - The same, earliest
-     - 429.2 ps (``u_emission.stage_neighbor[35]``)
-     - 335.8 ps (``slice_ring_rst[1]``)
+     - 446.0 ps (``u_credit_transport[3].data_out``)
+     - 368.2 ps (``u_slice3/ring_data[28]``)
      - ``make clock-report``
    * - Skew over the flat design
-     - 66.6 ps
-     - 72.7 ps
+     - 77.4 ps
+     - 29.2 ps
+     - ``make clock-report``
+   * - Slice clock pins, latest arrival, and the longest path inside a slice
+     - 222.7 ps to the pins, at most 276.1 ps inside a slice
+     -
      - ``make clock-report``
    * - Clock nets above the leaf level, off their layers
-     - none of 281 at the top (M6, M7) and 72 in the slice (M5, M6)
-     - none of 36 at the top and 3 in the slice
+     - none of 473 at the top (M6, M7) and 103 in the slice (M5, M6)
+     - none of 43 at the top and 3 in the slice
      - ``make clock-report``
    * - Slice port registers from the slice's pin, mean at ``SS_aged``
-     - 229.4 ps, 420 registers within 9.6 ps of the mean
-     - 85.3 ps, 70 registers within 0.9 ps of the mean
-     - slice sign-off, clocks
+     - 249.7 ps, 421 registers within 10.8 ps of the mean
+     - 87.3 ps, 71 registers within 1.4 ps of the mean
+     - whole sign-off of the slice, clocks
    * - Slice's slow view, longest clock path inside the slice
-     - 225.0 ps with an ideal edge at the pin, 236.6 ps with a 40 ps edge
-     - 78.1 and 88.4 ps
+     - 247.0 ps with an ideal edge at the pin, 258.7 ps with a 40 ps edge
+     - 79.9 and 90.2 ps
      - slice view of ``make abstract-slice``
+
+The specification splits the insertion limit into at most 240 ps from the port to a slice's clock pin and at most
+290 ps inside a slice (section Clocking).
 
 Port budgets
 ------------
@@ -389,8 +409,8 @@ output close to the pin.
 
 A slice pin has half the period of its clock on the outside, with a register on both sides (specification, section
 Timing budgets). A design that places the slice elsewhere must meet the following budgets, counted from the mean
-arrival at the slice's port registers (229.4 ps after the slice's ``core_clk`` pin at ``SS_aged`` on commit
-``d37ecca``), with the same driver and load as at the top.
+arrival at the slice's port registers (249.7 ps after the slice's ``core_clk`` pin at ``SS_aged``, commit
+``950882d``, whole sign-off of the slice), with the same driver and load as at the top.
 
 .. list-table:: Slice port budgets (``constraints/bfe_slice.sdc`` and the slice's limits)
    :header-rows: 1
@@ -446,7 +466,7 @@ the order of each top chain through the top's segment and the slices are given i
 reset synchronizers are off the chains (specification, section Test). A parity of 1 means that a bit leaves the
 chain inverted.
 
-.. list-table:: Scan chains at commit ``d37ecca`` (``make scan-shift``, 500 bits through each chain, no mismatch)
+.. list-table:: Scan chains (commit ``950882d``, ``make scan-shift``, 500 bits through each chain, no mismatch)
    :header-rows: 1
 
    * - Chain
@@ -544,9 +564,15 @@ a manifest that lists them. Each timing view comes from the routed database of i
      - The level's constraints for one mode with every value resolved, so that a timer needs neither the
        sign-off's helper nor the level's settings. Each port delay counts from the clock pin of one port
        register, the one whose arrival lies nearest the mean over all corners.
+   * - SDC, aging derates
+     - ``SS_aged``, ``FF_aged``
+     - The aged derates alone, read after the mode's constraints at the two aged corners.
    * - Clock report
      - ``SS_aged``
      - Insertion, skew and the layers of every clock net above the leaf level (``make clock-report``).
+   * - Timing comparison
+     - every mode and corner
+     - The worst setup and hold slack of the hand-off files against sign-off's, as described below.
 
 Each Liberty view is written in a session of its own with one corner loaded, because a session with several corners
 gives every view the slow corner's clock-to-output. The view is written from the level's own SDC with its derates,
@@ -555,24 +581,26 @@ view would otherwise count the driver's delay into every arc from a pin. Setup i
 ``SS_aged`` and hold at the slow and fast corners (specification, section Timing budgets). ASAP7 has one set of
 extraction rules, so the SPEF of each corner carries the same parasitics.
 
-The top of commit ``d37ecca`` was built and checked with the slice's views of ``make abstract-slice``: the LEF and
-Liberty at ``SS_aged`` (slow), ``TT`` (typical) and ``FF`` (fast), each written as above.
+The hand-off SPEF is the router's own extraction. ``make handoff`` times the hand-off netlist, constraints and
+views with a plain timer at every mode and corner, once with sign-off's parasitics and once with the hand-off SPEF.
+It fails unless the worst slack meets sign-off's within 2 ps with sign-off's parasitics and within 10 ps with the
+hand-off SPEF. ``make handoff-damaged`` shows the comparison failing on constraints whose issue inputs arrive 400 ps
+late.
+
+The slice's scan enable has no timing arc in the slice's views, since the sign-off modes hold it constant. A design
+that times ``scan_en`` into the slice does so from the slice's netlist and SPEF.
+
+The top of commit ``950882d`` was built and checked with the slice's LEF and five Liberty views of ``make
+abstract-slice``, written as above: ``SS_aged`` (slow), ``SS``, ``TT`` (typical), ``FF`` (fast) and ``FF_aged``. The
+top's sign-off reads at each corner the slice's view of that corner.
 
 Open items
 ----------
 
-- The layout is being rebuilt at the outlines now set. Every figure marked with commit ``d37ecca`` is to be replaced
-  by the next whole run's.
-- The top is not signed off. Its static drop is 4.152% of VDD and 3.802% of VSS against 1.5% at commit ``d37ecca``,
-  at the slices' centres, and stands in ``signoff/pending``. Added to the slice's drop, VDD falls by 4.49% and
-  VSS by 4.17% against the engine's 2%.
-- The top's floorplan check fails on the layout of commit ``d37ecca``, since one register of slice 1's issue
-  transport stands under a channel's soft blockage. It passes on the layout at the outlines now set (commit
-  ``aaaa90d``), which has had no whole run yet.
-- The slice's slow view puts its longest clock path at 236.6 ps with a 40 ps edge at its pin, above the
-  specification's split of 230 ps for a slice. The flat insertion stays within its limit.
-- ``make handoff`` has not yet run, so the top has no LEF or Liberty view yet, and the file names of the views are
-  those of its manifest.
-- The slice's scan enable has no timing arc in the slice's views, since the sign-off modes hold it constant. A
-  design that times ``scan_en`` into the slice does so from the slice's netlist and SPEF.
-- Only the static drop is analysed.
+- The top's whole sign-off on commit ``950882d`` ended with SIGNOFF FAIL. Its static drop passes on both rails, and
+  the drop check failed only because ``signoff/pending`` still listed the drop as open. The flat timing case of the
+  faults check did not run, because ``make flat-timing`` in the sign-off's copy of the repository did not find the
+  slice's sign-off netlist. Every other check passed or did not apply. The top is signed off once a whole run gives SIGNOFF PASS.
+- ``make handoff`` has not been run on the layout of commit ``950882d``. Its last run, on an earlier layout, met both
+  tolerances of the timing comparison at every mode and corner.
+- For the project's own checks on this layout, see the README's Closed and open section.
