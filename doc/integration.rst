@@ -600,7 +600,8 @@ Open items
 - The top's whole sign-off on commit ``950882d`` ended with SIGNOFF FAIL. Its static drop passes on both rails, and
   the drop check failed only because ``signoff/pending`` still listed the drop as open. The flat timing case of the
   faults check did not run, because ``make flat-timing`` in the sign-off's copy of the repository did not find the
-  slice's sign-off netlist. Every other check passed or did not apply. The top is signed off once a whole run gives SIGNOFF PASS.
+  slice's sign-off netlist. Every other check passed or did not apply. The top is signed off once a whole run gives
+  SIGNOFF PASS.
 - ``make handoff`` has not been run on the layout of commit ``950882d``. Its last run, on an earlier layout, met both
   tolerances of the timing comparison at every mode and corner.
 - For the project's own checks on this layout, see the README's Closed and open section.
