@@ -7,70 +7,68 @@ serves and its egress record. It is built in ASAP7 at 1.0 GHz for the long-life 
 
 ![Routed top level](doc/bfe_top_routed.png)
 
-Both levels are routed to GDS. The slice is **signed off** (SIGNOFF PASS, commit `d37ecca`). The top is **not
-signed off**: 29 of its checks pass, and its static IR drop misses the limit, the one row in `signoff/pending`
-(SIGNOFF OPEN, commit `d37ecca`).
+Both levels are **signed off**: one `make signoff` from an empty build of commit `535fc31` gave SIGNOFF PASS for
+`bfe_slice` (30 checks) and `bfe_top` (31 checks), and every one of the project's own checks passed (run record
+"Closure at the locked outlines"). Release 1.0 has not been run yet.
 
 ## RTL freeze
 
-The RTL is frozen at commit `dd9305b` (the emission capture register's clock gates, the last change that a run
-called for). Later RTL changes need a reason from a report, a review or a failing test. The outlines that 52% slice
-utilization gives for both levels are derived in the specification (Floorplan).
+The RTL was frozen at commit `dd9305b`. One change followed, declared here: commit `d1ab3c8` put a clock gate on
+every macro clock pin, because each pin's view charges its clock energy on every edge, 66.7 of the slice's 90.7 mW
+in the sign-off power of `d37ecca` (`power/instances.tsv` of that run). It was reviewed before its RTL (design
+review, memory clock gates). The freeze otherwise stands.
 
 ## Targets and results
 
-Figures name the commit and the run that made them. The runs are recorded in [runs/](runs/).
+Figures come from the `make signoff` run of commit `535fc31` from an empty build, unless a row names another.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Conflict-free rate | 8.0 cycles a BitString | 8.00 | `d37ecca`, sign-off bench, both levels |
-| Latency, accept to first replica | 28 cycles | 27 | `d37ecca`, same |
-| Testbench | every run passes | 13 of 13 items, RTL and both netlists (gatesim) | `d37ecca`, sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | top 99.7% / 99.3%, slice 99.5% / 98.9% | `d37ecca`, sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 | slice 96.7% and 95%, top 100% and 90% | `d37ecca`, sign-off mutants |
-| Setup and hold, every mode and corner | no violation | worst setup: slice +184.9 ps, top +69.4 ps; worst hold: slice +10.4 ps, top +15.4 ps | `d37ecca`, sign-off slack |
-| Setup at `SS_aged`, flow's extraction | met | slice +173.3 ps, top +63.2 ps | `d37ecca`, `make final-top` |
-| Flat timing, every corner and mode | no violation | worst setup +50.8 ps (func, `SS_aged`), worst hold +7.7 ps (`FF_aged`) | `d37ecca`, `make flat-timing` |
-| Clock insertion, flat, `SS_aged` | at most 590 ps | `core_clk` 495.7 ps, `ring_clk` 408.6 ps | `d37ecca`, `make clock-report` |
-| Clock skew, flat, `SS_aged` | at most 100 ps | `core_clk` 66.6 ps, `ring_clk` 72.7 ps | `d37ecca`, same |
-| Clock layers above the leaves | M5, M6 in a slice; M6, M7 at the top | no net off its layers, both levels | `d37ecca`, same |
-| Transition | 60 ps data, 40 ps clock | pass at both levels | `d37ecca`, sign-off electrical |
-| SLVT share | at most 32% of cells | 0% at both levels | `d37ecca`, `make cell-report` |
-| Static IR drop, slice | 0.5% | 0.365% | `d37ecca`, sign-off ir |
-| Static IR drop, top | 1.5% | 4.15% VDD, 3.80% VSS (miss) | `d37ecca`, sign-off ir |
-| DRC, LVS, routing | clean | clean at both levels | `d37ecca`, sign-off drc, lvs, routing |
-| Power in the workload | none set | slice 90.7 mW, top 382.3 mW with its slices | `d37ecca`, sign-off power |
-| Scan shift through every chain | every bit returns | 5 chains a level, 500 bits each, no mismatch | `d37ecca`, `make scan-shift` |
-| No control output unknown after reset | none | none in 400 cycles, both levels | `d37ecca`, `make reset-x` |
-| Slice outline | 52% starting utilization | 112.32 um square, 54.7% by the frozen netlist | `d37ecca`, specification, Floorplan |
-| Top outline | 3:2 | 415.53 x 277.02 um | `d37ecca` |
-| Floorplan checks | pass | slice pass; top fails: 1 transport register under a soft blockage | `d37ecca`, `make check-floorplan`, `make check-top` |
-| Cells | about 110,000 planned | 148,419 flat: 4 x 21,005 in the slices, 64,399 at the top | `d37ecca`, `make cell-report` |
+| Conflict-free rate | 8.0 cycles a BitString | 8.00 | `535fc31`, sign-off bench, both levels |
+| Latency, accept to first replica | 28 cycles | 27 | `535fc31`, same |
+| Testbench | every run passes | 13 of 13 items, RTL and both netlists (gatesim) | `535fc31`, sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | top 99.7% / 99.3%, slice 99.5% / 98.9% | `535fc31`, sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 | slice 96.7% and 95%, top 100% and 90% | `535fc31`, sign-off mutants |
+| Setup and hold, every mode and corner | no violation | worst setup: slice +192.6 ps, top +56.0 ps; worst hold: slice +14.1 ps, top +14.6 ps | `535fc31`, sign-off slack |
+| Flat timing on sign-off's parasitics | no violation | worst setup +50.2 ps (func, `SS_aged`), worst hold +4.8 ps (`FF_aged`) | `535fc31`, `make flat-timing` |
+| Clock insertion, flat, `SS_aged` | at most 590 ps | `core_clk` 523.4 ps (222.7 ps to the slice pins, 276.1 ps inside), `ring_clk` 397.3 ps | `535fc31`, `make clock-report` |
+| Clock skew, flat, `SS_aged` | at most 100 ps | `core_clk` 77.4 ps, `ring_clk` 29.2 ps | `535fc31`, same |
+| Clock layers above the leaves | M5, M6 in a slice; M6, M7 at the top | no net off its layers, both levels | `535fc31`, same |
+| Transition | 60 ps data, 40 ps clock | pass at both levels | `535fc31`, sign-off electrical |
+| SLVT share | at most 32% of cells | 0% at both levels | `535fc31`, `make cell-report` |
+| Static IR drop | 0.5% slice, 1.5% top, 2% together | slice 0.144%; top 1.405% VDD, 1.201% VSS | `535fc31`, sign-off ir |
+| Static IR drop, top, current over the slices' pins | 1.5% | 1.237% VDD, 0.799% VSS | `535fc31`, `make ir-top` |
+| DRC, LVS, routing | clean | clean at both levels | `535fc31`, sign-off drc, lvs, routing |
+| Power in the workload | none set | slice 30.3 mW, top 140.6 mW with its slices (90.7 and 382.3 mW before the memory clock gates) | `535fc31`, sign-off power |
+| Scan shift through every chain | every bit returns | 5 chains a level, no mismatch | `535fc31`, `make scan-shift` |
+| No control output unknown after reset | none | none in 400 cycles, both levels | `535fc31`, `make reset-x` |
+| Slice outline | 115.29 um square | 115.29 x 115.29 um | `535fc31`, sign-off goals |
+| Top outline | 3:2, at most 121,300 um2 | 424.44 x 282.96 um, 120,099 um2 | `535fc31`, sign-off goals |
+| Floorplan checks | pass | pass at both levels | `535fc31`, `make check-slice`, `make check-top` |
+| Cells | about 110,000 planned | 141,590 flat: 4 x 22,013 in the slices, 53,538 at the top | `950882d`, `make cell-growth` |
 
 ## Closed and open
 
-Closed: the specification, interface and design review; the RTL at `LANES` = 8 with all 66 macros, frozen; the
-testbench with its reference model; constraints by mode; synthesis, placement, clock trees, routing, routed repair
-(ECO), fill and GDS at both levels; the slice's abstracts from the routed slice, one corner a session; the slice's
-whole sign-off (SIGNOFF PASS, commit `d37ecca`); every check of the top's whole run but the static drop (SIGNOFF
-OPEN); and the project's own scripts for the clock report, flat timing, scan shift, four-state reset
-and SLVT share, each seen to fail on a bad input.
+Closed: the specification, interface and design review, with the review of the memory clock gates; the RTL at
+`LANES` = 8 with all 66 macros; the testbench with its reference model; constraints by mode; synthesis, placement,
+the top's core clock trunk, clock trees, routing, routed repair (ECO), fill and GDS at both levels at the locked
+outlines; the slice's views for every sign-off corner, one corner a session; the whole sign-off of both levels
+(SIGNOFF PASS, `535fc31`); the project's own checks, each seen to fail on a bad input, most of them also as
+sign-off faults; `make handoff`, which writes the hand-off views and checks the stand-alone constraints against
+sign-off.
 
 Open:
-- The top's static IR drop is 4.15% of VDD and 3.80% of VSS against 1.5%, at the slices' centres. The top draws
-  0.38 W on 0.115 mm2, 0.35 W of it in the slices, mostly in their memory views, and sign-off reads M8 and M9 at 0.4 ohm a square.
-  A grid of single straps dropped 20.9%; bundles of 2 um straps brought it to 4.15% (run records). The row stands
-  in `signoff/pending`.
-- The top's floorplan check (`make check-top`) fails on the signed-off layout: one register of the issue transport
-  of slice 1 stands under a channel's soft blockage, beside its window (commit `d37ecca`). The row stands in
-  `signoff/pending` as the project's own.
-- The slice's tree takes 259 ps inside the slice against the specification's split of 230 ps; the total insertion
-  is within its limit.
-- The Murphi models were written alongside the RTL rather than before it, and the slice model leaves out the
-  transport registers (specification, Model checking).
-- A slice came out at about half the planned cell count (12,540 cells in synthesis against 24,000), and `LANES`
-  stays 8.
-- Surviving mutants: slice 22 and 108, top 102 and 106 (runs, Function and early sign-off).
+- Release 1.0 (`make handoff` and `signoff run --release` at both levels after `make signoff`) has not been run.
+  `make handoff` was run only on the layout of `d37ecca`.
+- The hand-off SPEF is the router's own extraction and meets sign-off's slack within 10 ps, not 2 ps.
+- The slice's timing views leave the late derate out of their clock insertion; the top's trunk scales it.
+- Sign-off's drop check takes each slice's power at one node tied to the middle of its pin shapes; `make ir-top`
+  spreads it over the pins.
+- The Murphi models were written alongside the RTL rather than before it; the slice model is cut to packets of
+  three steps (specification, Model checking), and the counterexample traces in `tests/cases/models/` are from
+  its older form.
+- Surviving mutants: slice 22 and 108, top 102 and 106, none visible at a port in a specified use (run record).
+- `LANES` = 4 is not run. The scan-chain trace would report a chain clocked through clock-tree inverters as mixed.
 
 ## Using the repository
 
@@ -83,7 +81,8 @@ Open:
 | `make clock-report`, `make flat-timing` | Insertion, skew and clock layers; flat timing of the top with its slices at every corner and mode |
 | `make scan-shift`, `make reset-x` | Scan shift through every chain, and the four-state reset run, on the routed netlists |
 | `make cell-report` | Cells by threshold voltage, SLVT share and utilization of each routed level |
-| `make signoff` | Every level through the sign-off command |
+| `make signoff` | Every level from its sources to GDS, the sign-off command at both levels, and the project's own checks; fails when any fails |
+| `make handoff` | The hand-off views of both levels under `build/handoff/`, with a manifest and the check of the stand-alone constraints |
 
 `build/` holds every result. It can be a link to a cache folder; CI starts with none. Every run of the flow takes
 four threads, since the router's result depends on their number.
