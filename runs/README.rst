@@ -217,3 +217,25 @@ Overflow is from a trial global route. DRC is the router's count after detailed 
      - 0
      - 
      - Clock trees, routing and sign-off
+   * - make signoff from an empty build, locked outlines, memory clock gates, core clock trunk
+     - ``535fc31``
+     - ``bfe_slice``
+     - sign-off, SIGNOFF PASS
+     - +192.6
+     - 0
+     - +14.1
+     - 
+     - 0
+     - 2,947
+     - Closure at the locked outlines
+   * - make signoff from an empty build, locked outlines, memory clock gates, core clock trunk
+     - ``535fc31``
+     - ``bfe_top``
+     - sign-off, SIGNOFF PASS
+     - +56.0
+     - 0
+     - +14.6
+     - 
+     - 0
+     - 8,935
+     - Closure at the locked outlines
