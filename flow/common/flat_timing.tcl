@@ -84,7 +84,7 @@ if {[info exists ::env(CLOCK_REPORT)]} {
     # the split of the core clock's insertion at the slices' clock pins
     set pin_latest -1e9
     set inside_latest -1e9
-    foreach slice [get_cells -filter "ref_name == bfe_slice" u_slice*] {
+    foreach slice $slices {
         set name [get_full_name $slice]
         set pin_arrival -1e9
         foreach load [get_pins -of_objects [get_nets $name/core_clk] -filter "direction == input"] {
