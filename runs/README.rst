@@ -217,6 +217,17 @@ Overflow is from a trial global route. DRC is the router's count after detailed 
      - 0
      - 
      - Clock trees, routing and sign-off
+   * - whole sign-off at the locked outlines (failed: a pending row with nothing under it, and a fault that errored)
+     - ``950882d``
+     - ``bfe_top``
+     - sign-off, SIGNOFF FAIL
+     - +56.0
+     - 0
+     - +14.6
+     - 
+     - 0
+     - 8,935
+     - Closure at the locked outlines
    * - make signoff from an empty build, locked outlines, memory clock gates, core clock trunk
      - ``535fc31``
      - ``bfe_slice``
