@@ -562,7 +562,7 @@ a manifest that lists them. Each timing view comes from the routed database of i
    * - SDC
      - ``func``, ``shift``
      - The level's constraints for one mode with every value resolved, so that a timer needs neither the
-       sign-off's helper nor the level's settings. Each port delay counts from the clock pin of one port
+       procedures of the sign-off command nor the level's settings. Each port delay counts from the clock pin of one port
        register, the one whose arrival lies nearest the mean over all corners.
    * - SDC, aging derates
      - ``SS_aged``, ``FF_aged``

@@ -1,5 +1,5 @@
 # Clock latency of every rising-edge register at one corner, midway between early and late, beside the
-# helper's mean, from which the stand-alone constraints pick their reference pins.
+# mean arrival that the sign-off command's procedures give, from which the stand-alone constraints pick their reference pins.
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
