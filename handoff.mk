@@ -35,14 +35,9 @@ $(HANDOFF_WORK)/liberty/%.lib: $(KIT_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
-# The top reads the slice's hand-off view of each corner. Sign-off times the top with the slice's slow view at
-# both slow corners and its fast view at both fast ones, so the comparison with sign-off takes those.
+# The top reads the slice's hand-off view of each corner, as sign-off times the top with the slice's own view
+# of each of its five corners.
 HANDOFF_BLOCK_VIEW_bfe_top = $(HANDOFF_DIR)/bfe_slice/bfe_slice_$(1).lib
-HANDOFF_SIGNOFF_VIEW_SS = SS_aged
-HANDOFF_SIGNOFF_VIEW_SS_aged = SS_aged
-HANDOFF_SIGNOFF_VIEW_TT = TT
-HANDOFF_SIGNOFF_VIEW_FF = FF
-HANDOFF_SIGNOFF_VIEW_FF_aged = FF
 HANDOFF_COMMIT := $(shell git describe --always --dirty)
 
 # $(call handoff_level,LEVEL)
@@ -130,7 +125,7 @@ endef
 
 # $(call handoff_timing,LEVEL,MODE,CORNER,PARASITICS,SDC,LOG): the plain timer on the hand-off files
 define handoff_timing
-	LIBS="$(call HANDOFF_LIBS,$(3)) $(if $(HANDOFF_BLOCK_VIEW_$(1)),$(call HANDOFF_BLOCK_VIEW_$(1),$(HANDOFF_SIGNOFF_VIEW_$(3))))" \
+	LIBS="$(call HANDOFF_LIBS,$(3)) $(if $(HANDOFF_BLOCK_VIEW_$(1)),$(call HANDOFF_BLOCK_VIEW_$(1),$(3)))" \
 	    LEVEL=$(1) NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v SPEF=$(4) SIGNOFF_MODE=$(2) SIGNOFF_CORNER=$(3) \
 	    SDC="$(5) $(if $(filter %_aged,$(3)),$(HANDOFF_DIR)/$(1)/$(1)_aged.sdc)" \
 	    $(PIN) $(STA) -no_init -no_splash -threads $(NUM_CORES) -exit flow/common/handoff_check.tcl > $(6).tmp 2>&1 \
@@ -143,7 +138,7 @@ endef
 define handoff_check
 HANDOFF_TIMING_INPUTS_$(1)_$(2)_$(3) = $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
     $(if $(filter %_aged,$(3)),$(HANDOFF_DIR)/$(1)/$(1)_aged.sdc) $(call HANDOFF_LIBS,$(3)) \
-    $(if $(HANDOFF_BLOCK_VIEW_$(1)),$(call HANDOFF_BLOCK_VIEW_$(1),$(HANDOFF_SIGNOFF_VIEW_$(3)))) flow/common/handoff_check.tcl
+    $(if $(HANDOFF_BLOCK_VIEW_$(1)),$(call HANDOFF_BLOCK_VIEW_$(1),$(3))) flow/common/handoff_check.tcl
 
 $(HANDOFF_WORK)/$(1)/timing_$(2)_$(3)_signoff.log: $$(HANDOFF_TIMING_INPUTS_$(1)_$(2)_$(3)) $(BUILD)/signoff/$(1)/parasitics/$(3).spef
 	$(call handoff_timing,$(1),$(2),$(3),$(BUILD)/signoff/$(1)/parasitics/$(3).spef,$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc,$$@)
