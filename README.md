@@ -60,14 +60,15 @@ sign-off.
 Open:
 - Release 1.0 (`make handoff` and `signoff run --release` at both levels after `make signoff`) has not been run.
   `make handoff` was run only on the layout of `d37ecca`.
-- The hand-off SPEF is the router's own extraction and meets sign-off's slack within 10 ps, not 2 ps.
+- The hand-off SPEF is the router's own extraction and met sign-off's slack within 10 ps, not 2 ps, in the run on
+  the layout of `d37ecca`.
 - The slice's timing views leave the late derate out of their clock insertion; the top's trunk scales it.
 - Sign-off's drop check takes each slice's power at one node tied to the middle of its pin shapes; `make ir-top`
   spreads it over the pins.
-- The Murphi models were written alongside the RTL rather than before it; the slice model is cut to packets of
-  three steps (specification, Model checking), and the counterexample traces in `tests/cases/models/` are from
-  its older form.
-- Surviving mutants: slice 22 and 108, top 102 and 106, none visible at a port in a specified use (run record).
+- The Murphi models were written alongside the RTL rather than before it, and the slice model is cut to packets of
+  three steps (specification, Model checking).
+- Surviving mutants: slice 22 and 108, top 102 and 106, none visible at a port in a specified use (run record
+  "Closure at the locked outlines", Tests).
 - `LANES` = 4 is not run. The scan-chain trace would report a chain clocked through clock-tree inverters as mixed.
 
 ## Using the repository
