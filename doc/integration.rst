@@ -17,7 +17,8 @@ Positions are given by the rule that places them, and the tables add what the la
 That layout has the specification's outlines, a slice of 115.29 um square and a top of 424.44 x 282.96 um. Every
 macro clock pin has a clock gate, and the top's core clock is built on a trunk by script. Each table names its
 source as the commit and the run: the whole sign-off of a level, ``make clock-report``, ``make scan-shift`` or the
-routed DEF. The slice's whole sign-off on this layout gives SIGNOFF PASS. The top's result is given in `Open items`_.
+routed DEF. The RTL and the flow are unchanged at commit ``535fc31``, whose ``make signoff`` from an empty build
+gave SIGNOFF PASS at both levels.
 
 Coordinates are in um from the lower-left corner of a level's die, in that level's own frame. The core lies 1.08 um
 inside the die on every side at both levels.
@@ -597,11 +598,8 @@ top's sign-off reads at each corner the slice's view of that corner.
 Open items
 ----------
 
-- The top's whole sign-off on commit ``950882d`` ended with SIGNOFF FAIL. Its static drop passes on both rails, and
-  the drop check failed only because ``signoff/pending`` still listed the drop as open. The flat timing case of the
-  faults check did not run, because ``make flat-timing`` in the sign-off's copy of the repository did not find the
-  slice's sign-off netlist. Every other check passed or did not apply. The top is signed off once a whole run gives
-  SIGNOFF PASS.
-- ``make handoff`` has not been run on the layout of commit ``950882d``. Its last run, on an earlier layout, met both
-  tolerances of the timing comparison at every mode and corner.
+- ``make handoff`` has not been run on the layout of commit ``950882d``. Its last run, on the layout of commit
+  ``d37ecca``, met both tolerances of the timing comparison at every mode and corner. That run timed the top with
+  the slice's slow view at both slow corners and its fast view at both fast ones. The comparison now reads the
+  slice's own view of each corner, as sign-off does (commit ``628aae7``).
 - For the project's own checks on this layout, see the README's Closed and open section.
