@@ -553,7 +553,7 @@ the late arrival of the rising edge, derates included; skew is the spread of the
 
 The split of the insertion limit follows the built trees. The trunk reaches the slices' clock pins at 222.7 ps at
 the latest, and a slice's tree, with its memory clock gates, takes at most 276.1 ps inside the slice (``make
-clock-report``, which prints both), so the split is at most
+clock-report`` of commit ``535fc31``, which prints both), so the split is at most
 240 ps from the port to a slice's clock pin and at most 290 ps inside a slice, with 60 ps held back for the
 difference between the slice alone and in place (run records).
 
@@ -661,7 +661,7 @@ than five million states and four minutes.
      - 82 to 87 each
      - no error
 
-The times are those of one ``make model`` on a machine shared with other jobs. Each faulty variant stops on its
+The times are those of one ``make model`` of commit ``ec80a0e`` on a machine shared with other jobs. Each faulty variant stops on its
 error, and its counterexample is a testbench check:
 
 .. list-table::
