@@ -153,7 +153,8 @@ the same way, by a reviewer who had only the requirements and the specification.
      - A ring read sent a few ring cycles after ``core_rst_n`` rises is answered with status 1, because the
        core-in-reset flag leaves reset through a synchronizer, which the interface did not allow.
      - medium
-     - Status 0 or 1 allowed within 8 ``ring_clk`` cycles after the reset rises.
+     - Status 0 or 1 allowed for a command whose data word is taken within 12 ``ring_clk`` cycles after the reset
+       rises (Interface, Resets). The first fix allowed 8 cycles to the command's arrival at its node.
      - ``resets:status_window``
    * - R5
      - A step with a bank conflict replays while the next steps' macro outputs have no register to go to, and a
@@ -177,7 +178,9 @@ the same way, by a reviewer who had only the requirements and the specification.
      - The slice clock pin on a horizontal edge would sit on M5, which the top's clock may not use, and the clock
        pin at the die's centre misses the vertical channel by 26 um.
      - low
-     - An M6 clock pin on the slice, and ``core_clk`` below the vertical channel.
+     - ``core_clk`` below the vertical channel, and the slice's clock pin on a leaf net of the top's tree
+       (specification, Clocking). The pin was first put on M6, and moved to M5 when a via at the die's edge left
+       metal outside the die.
      - ``scripts/check_floorplan.py`` (clock pin layer and place)
    * - R9
      - Gaps: replica queue depth, a slice's answer to an out-of-range command, clock gate enables that ignore the
