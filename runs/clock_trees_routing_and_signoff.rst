@@ -190,7 +190,8 @@ leaves X (FAIL).
 The whole runs
 --------------
 
-Both levels at commit ``d37ecca``, with the figures recorded in ``runs/signoff.csv``. The slice:
+Both levels at commit ``d37ecca``, with the figures that ``runs/signoff.csv`` held at commit ``f1e712d``. The
+slice:
 
 .. code-block:: text
 

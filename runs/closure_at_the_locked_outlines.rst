@@ -284,6 +284,9 @@ which had nothing left to cover, and the row was removed. Its ``faults`` check s
 because sign-off leaves its own outputs out of a fault's copy of the project, so the fault now stages the flow's
 final netlists and extraction as flat timing's inputs (it passes clean and fails on the halved period).
 
+``make signoff`` from an empty build of commit ``535fc31`` then gave SIGNOFF PASS at both levels, with these
+figures:
+
 .. list-table::
    :header-rows: 1
 
@@ -338,3 +341,6 @@ Not run
 ``make ir-top`` was not run on the layout of ``950882d`` before this record; its figure of 1.16% of VDD is from
 ``d37ecca``. The counterexample traces under ``tests/cases/models/`` come from the model at T = 3 and were not
 written again.
+
+Both were done later. ``make ir-top`` ran in the ``make signoff`` of ``535fc31`` (1.237% of VDD, 0.799% of VSS),
+and commit ``57a455a`` wrote the traces again from the current models.
