@@ -60,7 +60,7 @@ Review of the plan
      - ``LANES`` between 5 and 7 leaves the step count fractional, and ``LANES`` = 4 needs 512-word banks.
      - medium
      - ``LANES`` is 8 or 4, and a bank is 8 / ``LANES`` macros of 256 words.
-     - not covered: ``LANES`` = 4 needs a parameter change, which the testbench may not make. Elaborated and run in the slice's own unit runs only (not committed)
+     - not covered: ``LANES`` = 4 needs a parameter change, which the testbench may not make, and it is not run
    * - 8
      - The cycle budget left out the scan flop's aged overhead and clock OCV.
      - medium
@@ -136,7 +136,7 @@ the same way, by a reviewer who had only the requirements and the specification.
      - high
      - Wire stages only ahead of the slice input register or after the top capture register, stated in the
        specification.
-     - ``workload:sustained`` (8.00 cycles a packet); the delay line at 5 or 7 was seen to fail the workload and seven runs
+     - ``workload:sustained`` (8.00 cycles a packet); the delay line at 5 or 7 was seen to fail the workload and seven runs, in runs that were not recorded
    * - R2
      - The cycle budget aged only the logic. With the launch clock late at 1.113 and the capture clock early at
        0.95, 300 ps of unshared clock costs 49 ps, and a slice-to-top path with 450 ps unshared is left with 699 ps.

@@ -151,7 +151,7 @@ Each slice starts with two credits. An issue uses one credit of every slice, and
 ``pr_ready`` stays low for 64 / ``LANES`` - 1 cycles after every accept, so the engine takes at most one packet per
 conflict-free packet time. Without that pacing a parser that offers a packet in every cycle fills both issue queue
 entries and the ingress registers, and a packet accepted into a full pipeline waits up to 18 cycles before its first
-step, which breaks the latency limit (41 cycles were measured before the pacing was added). With the pacing a packet
+step, which breaks the latency limit (a testbench run before the pacing was added, not recorded, measured 41 cycles). With the pacing a packet
 reaches a slice just as the previous one finishes its last step.
 The buffer bit alternates with every issue, starting at 0 after reset, in the top and in every slice alike.
 
@@ -273,7 +273,7 @@ release.
 A read is issued only when the replica queue (``u_replica_queue``) has an entry free for its result, counting the
 reads in flight, so ``rp_ready`` never stalls a read. Seven reads are in flight at the full rate (find-next to
 capture), so the queue holds ten entries, its output register included. With eight the rate fell to 8.6 cycles a
-packet in the workload run. The queue's output register drives every ``rp_`` port. Back
+packet in a workload run that was not recorded. The queue's output register drives every ``rp_`` port. Back
 pressure from ``rp_ready`` stops the reads, which holds the release of the buffer, then the slices' writes and
 completions, then their credits and finally ``pr_ready``.
 
@@ -399,7 +399,7 @@ is the access alone, with no reset term, since every macro enable is low in rese
 clock energy on every edge whether or not the macro is enabled (1.345 pJ an edge in the kit's views, 2.69 mW a pin
 at 1 GHz), and sign-off adds the specification's draws for IR analysis to that power. Free-running, the 24 pins of
 a slice took 66.7 mW of its 90.7 mW in the testbench's workload. Gated, they take 6.8 mW, and the slice 30.3 mW,
-of which 21.6 mW are the draws added for IR analysis (run records). A bit-index bank is read in every step of a
+of which 21.6 mW are the draws added for IR analysis (run record "Closure at the locked outlines"). A bit-index bank is read in every step of a
 packet, so its clock stops only while the slice has no packet to walk.
 
 A macro's read port holds its last read while its clock is stopped. Every consumer takes the word into a register
@@ -493,7 +493,7 @@ square of about 124 um. The synthesized netlist is much smaller, and the outline
 
 The die adds 1.08 um to the core on every side. Both outlines are limits of the specification. An earlier layout
 kept a 112.32 um slice from the first synthesis; at 115.29 um the slice now routes with no violation and the top's
-insertion stays within its limit (run records). Snapped to the sites, the vertical channel would come out at
+insertion stays within its limit (run record "Closure at the locked outlines"). Snapped to the sites, the vertical channel would come out at
 12.006 um, so the east slice column starts one site further west, which leaves 11.958 um.
 
 Inside a slice the macros form two rows along its north and south edges. In each row the bit-index banks lie toward
@@ -555,7 +555,7 @@ The split of the insertion limit follows the built trees. The trunk reaches the 
 the latest, and a slice's tree, with its memory clock gates, takes at most 276.1 ps inside the slice (``make
 clock-report`` of commit ``535fc31``, which prints both), so the split is at most
 240 ps from the port to a slice's clock pin and at most 290 ps inside a slice, with 60 ps held back for the
-difference between the slice alone and in place (run records).
+difference between the slice alone and in place (run record "Closure at the locked outlines").
 
 Power
 -----
@@ -607,8 +607,8 @@ after its release.
 The completion register takes the grant map when the packet's last grant leaves the grant register into the delay
 line, and one run checks that form. The other runs check an earlier form, in which the completion may be taken
 while the write gate still holds the last grant in the grant register. That form passes with ``acc_done`` at *X* + 2
-and fails at *X* + 1, where the first read meets the last write at *X* + *D* + 1. The form of the RTL also passes every check at
-*X* + 1 in a run by hand.
+and fails at *X* + 1, where the first read meets the last write at *X* + *D* + 1. The form of the RTL also passed every check at
+*X* + 1 in a run by hand, which was not recorded.
 
 The completion hold stops the whole delay line, so it would also hold writes of the packet before the pending one,
 whose ``acc_done`` has already left. This cannot happen while *D* is no more than the grant cycles of two packets,
@@ -620,12 +620,12 @@ The slice model is cut down to hold each run within five minutes. Every slice ru
 of 3 steps. The control checks run twice: with 2 neighbors in one bank and gaps inside packets, and with 3 neighbors
 in two banks and no gaps. A packet that has both a gap inside it (a ring command's stolen lookup) and a step that
 writes two banks in one cycle is therefore not checked. The full control run, 3 neighbors in two banks with gaps and
-a find-next slot for each neighbor, passed once with 11.9 million states in 17 minutes. The data check runs on
+a find-next slot for each neighbor, passed once with 11.9 million states in 17 minutes, in a run that was not recorded. The data check runs on
 2 neighbors in one bank, with packets back to back and no gaps inside them. Each of its six runs follows one bit of
 a packet, a step and a lane, so that every bit is followed. Two neighbors in one bank are interchangeable, so
 neighbor 0 stands for both. Packets that follow an idle cycle, gaps inside packets and neighbors in two banks are
 left out of the data check. One followed bit with idle cycles allowed between packets took more
-than five million states and four minutes.
+than five million states and four minutes in a run that was not recorded.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,10 @@
 Runs
 ====
 
-Each row is one run that decided something. WNS, TNS and hold are at ``SS_aged``, with ideal clocks and wires
-estimated from placement up to the first clock tree, and with the built tree and the flow's extraction after it.
+Each row is one run that decided something. WNS, TNS and hold are the flow's at ``SS_aged``, with ideal clocks and
+wires estimated from placement up to the first clock tree, and with the built tree and the flow's extraction after
+it. The rows of a whole sign-off run (the top at ``d37ecca`` with the drop pending, ``950882d``, ``535fc31`` and the
+release) give the sign-off's worst slack over every mode and corner instead.
 Overflow is from a trial global route. DRC is the router's count after detailed routing.
 
 .. list-table::
