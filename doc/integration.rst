@@ -17,8 +17,8 @@ Positions are given by the rule that places them, and the tables add what the la
 That layout has the specification's outlines, a slice of 115.29 um square and a top of 424.44 x 282.96 um. Every
 macro clock pin has a clock gate, and the top's core clock is built on a trunk by script. Each table names its
 source as the commit and the run: the whole sign-off of a level, ``make clock-report``, ``make scan-shift`` or the
-routed DEF. The RTL and the flow are unchanged at commit ``535fc31``, whose ``make signoff`` from an empty build
-gave SIGNOFF PASS at both levels.
+routed DEF. Release 1.0, commit ``57a455a``, rebuilt this layout from an empty build with the same routed DEF and
+netlists, byte for byte, and gave SIGNOFF PASS at both levels with ``--release`` (run record "Release 1.0").
 
 Coordinates are in um from the lower-left corner of a level's die, in that level's own frame. The core lies 1.08 um
 inside the die on every side at both levels.
@@ -585,7 +585,8 @@ extraction rules, so the SPEF of each corner carries the same parasitics.
 The hand-off SPEF is the router's own extraction. ``make handoff`` times the hand-off netlist, constraints and
 views with a plain timer at every mode and corner, once with sign-off's parasitics and once with the hand-off SPEF.
 It fails unless the worst slack meets sign-off's within 2 ps with sign-off's parasitics and within 10 ps with the
-hand-off SPEF. ``make handoff-damaged`` shows the comparison failing on constraints whose issue inputs arrive 400 ps
+hand-off SPEF. In release 1.0 the largest differences were 0.62 and 1.28 ps in the slice and 0.99 and 8.40 ps at the
+top (run record "Release 1.0"). ``make handoff-damaged`` shows the comparison failing on constraints whose issue inputs arrive 400 ps
 late.
 
 The slice's scan enable has no timing arc in the slice's views, since the sign-off modes hold it constant. A design
@@ -598,8 +599,6 @@ top's sign-off reads at each corner the slice's view of that corner.
 Open items
 ----------
 
-- ``make handoff`` has not been run on the layout of commit ``950882d``. Its last run, on the layout of commit
-  ``d37ecca``, met both tolerances of the timing comparison at every mode and corner. That run timed the top with
-  the slice's slow view at both slow corners and its fast view at both fast ones. The comparison now reads the
-  slice's own view of each corner, as sign-off does (commit ``628aae7``).
+- The hand-off SPEF is the router's own extraction. In release 1.0 it put the top's func setup up to 8.40 ps away
+  from sign-off's (``FF_aged``), within the comparison's 10 ps but not its 2 ps.
 - For the project's own checks on this layout, see the README's Closed and open section.

@@ -252,3 +252,25 @@ Overflow is from a trial global route. DRC is the router's count after detailed 
      - 0
      - 8,935
      - Closure at the locked outlines
+   * - release 1.0: make signoff from an empty build, make handoff, sign-off with --release
+     - ``57a455a``
+     - ``bfe_slice``
+     - release, SIGNOFF PASS
+     - +192.6
+     - 0
+     - +14.1
+     - 
+     - 0
+     - 2,947
+     - Release 1.0
+   * - release 1.0: make signoff from an empty build, make handoff, sign-off with --release
+     - ``57a455a``
+     - ``bfe_top``
+     - release, SIGNOFF PASS
+     - +56.0
+     - 0
+     - +14.6
+     - 
+     - 0
+     - 8,935
+     - Release 1.0

@@ -7,9 +7,10 @@ serves and its egress record. It is built in ASAP7 at 1.0 GHz for the long-life 
 
 ![Routed top level](doc/bfe_top_routed.png)
 
-Both levels are **signed off**: one `make signoff` from an empty build of commit `535fc31` gave SIGNOFF PASS for
-`bfe_slice` (30 checks) and `bfe_top` (31 checks), and every one of the project's own checks passed (run record
-"Closure at the locked outlines"). Release 1.0 has not been run yet.
+Both levels are **signed off** in **release 1.0**, commit `57a455a`: one `make signoff` from an empty build gave
+SIGNOFF PASS for `bfe_slice` (30 checks) and `bfe_top` (31 checks) with every one of the project's own checks
+passing, `make handoff` wrote and checked the hand-off views, and the sign-off command with `--release` gave SIGNOFF
+PASS at both levels (run record "Release 1.0").
 
 ## RTL freeze
 
@@ -18,34 +19,50 @@ every macro clock pin, because each pin's view charges its clock energy on every
 in the sign-off power of `d37ecca` (`power/instances.tsv` of that run). It was reviewed before its RTL (design
 review, memory clock gates). The freeze otherwise stands.
 
+## Release 1.0
+
+| Item | State |
+|---|---|
+| Commit | `57a455a` |
+| Build | `make signoff` from an empty build folder, then `make handoff`, then `signoff run signoff/NAME.toml --release`, slice first |
+| `bfe_slice` | SIGNOFF PASS with `--release`, 30 checks passed, not applicable: frozen, antenna, rebuilt, levels |
+| `bfe_top` | SIGNOFF PASS with `--release`, 31 checks passed, not applicable: frozen, antenna, rebuilt |
+| Own checks | all pass: check-slice, check-top, flat-timing, clock-report, cell-report, scan-shift, reset-x, ir-top |
+| Hand-off | every view of both levels with a manifest; timing comparison within 0.99 ps of sign-off with its parasitics and 8.40 ps with the hand-off SPEF; `make handoff-damaged` fails as it must |
+| Open sign-off rows | none (`signoff/pending` is empty at both levels) |
+
+The weaknesses that remain are listed under Closed and open. The release's layout is that of `535fc31`: the routed
+DEF and netlists of both levels are the same byte for byte in the two empty builds.
+
 ## Targets and results
 
-Figures come from the `make signoff` run of commit `535fc31` from an empty build, unless a row names another.
+Figures come from release 1.0, the `make signoff` run and the release runs of commit `57a455a`, unless a row names
+another. Each equals the figure of `535fc31`.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Conflict-free rate | 8.0 cycles a BitString | 8.00 | `535fc31`, sign-off bench, both levels |
-| Latency, accept to first replica | 28 cycles | 27 | `535fc31`, same |
-| Testbench | every run passes | 13 of 13 items, RTL and both netlists (gatesim) | `535fc31`, sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | top 99.7% / 99.3%, slice 99.5% / 98.9% | `535fc31`, sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 | slice 96.7% and 95%, top 100% and 90% | `535fc31`, sign-off mutants |
-| Setup and hold, every mode and corner | no violation | worst setup: slice +192.6 ps, top +56.0 ps; worst hold: slice +14.1 ps, top +14.6 ps | `535fc31`, sign-off slack |
-| Flat timing on sign-off's parasitics | no violation | worst setup +50.2 ps (func, `SS_aged`), worst hold +4.8 ps (`FF_aged`) | `535fc31`, `make flat-timing` |
-| Clock insertion, flat, `SS_aged` | at most 590 ps | `core_clk` 523.4 ps (222.7 ps to the slice pins, 276.1 ps inside), `ring_clk` 397.3 ps | `535fc31`, `make clock-report` |
-| Clock skew, flat, `SS_aged` | at most 100 ps | `core_clk` 77.4 ps, `ring_clk` 29.2 ps | `535fc31`, same |
-| Clock layers above the leaves | M5, M6 in a slice; M6, M7 at the top | no net off its layers, both levels | `535fc31`, same |
-| Transition | 60 ps data, 40 ps clock | pass at both levels | `535fc31`, sign-off electrical |
-| SLVT share | at most 32% of cells | 0% at both levels | `535fc31`, `make cell-report` |
-| Static IR drop | 0.5% slice, 1.5% top, 2% together | slice 0.144%; top 1.405% VDD, 1.201% VSS | `535fc31`, sign-off ir |
-| Static IR drop, top, current over the slices' pins | 1.5% | 1.237% VDD, 0.799% VSS | `535fc31`, `make ir-top` |
-| DRC, LVS, routing | clean | clean at both levels | `535fc31`, sign-off drc, lvs, routing |
-| Power in the workload | none set | slice 30.3 mW, top 140.6 mW with its slices (90.7 and 382.3 mW before the memory clock gates) | `535fc31`, sign-off power |
-| Scan shift through every chain | every bit returns | 5 chains a level, no mismatch | `535fc31`, `make scan-shift` |
-| No control output unknown after reset | none | none in 400 cycles, both levels | `535fc31`, `make reset-x` |
-| Slice outline | 115.29 um square | 115.29 x 115.29 um | `535fc31`, sign-off goals |
-| Top outline | 3:2, at most 121,300 um2 | 424.44 x 282.96 um, 120,099 um2 | `535fc31`, sign-off goals |
-| Floorplan checks | pass | pass at both levels | `535fc31`, `make check-slice`, `make check-top` |
-| Cells | about 110,000 planned | 141,590 flat: 4 x 22,013 in the slices, 53,538 at the top | `950882d`, `make cell-growth` |
+| Conflict-free rate | 8.0 cycles a BitString | 8.00 | `57a455a`, sign-off bench, both levels |
+| Latency, accept to first replica | 28 cycles | 27 | `57a455a`, same |
+| Testbench | every run passes | 13 of 13 items, RTL and both netlists (gatesim) | `57a455a`, sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | top 99.7% / 99.3%, slice 99.5% / 98.9% | `57a455a`, sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 | slice 96.7% and 95%, top 100% and 90% | `57a455a`, sign-off mutants |
+| Setup and hold, every mode and corner | no violation | worst setup: slice +192.6 ps, top +56.0 ps; worst hold: slice +14.1 ps, top +14.6 ps | `57a455a`, sign-off slack |
+| Flat timing on sign-off's parasitics | no violation | worst setup +50.2 ps (func, `SS_aged`), worst hold +4.8 ps (`FF_aged`) | `57a455a`, `make flat-timing` |
+| Clock insertion, flat, `SS_aged` | at most 590 ps | `core_clk` 523.4 ps (222.7 ps to the slice pins, 276.1 ps inside), `ring_clk` 397.3 ps | `57a455a`, `make clock-report` |
+| Clock skew, flat, `SS_aged` | at most 100 ps | `core_clk` 77.4 ps, `ring_clk` 29.2 ps | `57a455a`, same |
+| Clock layers above the leaves | M5, M6 in a slice; M6, M7 at the top | no net off its layers, both levels | `57a455a`, same |
+| Transition | 60 ps data, 40 ps clock | pass at both levels | `57a455a`, sign-off electrical |
+| SLVT share | at most 32% of cells | 0% at both levels | `57a455a`, `make cell-report` |
+| Static IR drop | 0.5% slice, 1.5% top, 2% together | slice 0.144%; top 1.405% VDD, 1.201% VSS | `57a455a`, sign-off ir |
+| Static IR drop, top, current over the slices' pins | 1.5% | 1.237% VDD, 0.799% VSS | `57a455a`, `make ir-top` |
+| DRC, LVS, routing | clean | clean at both levels | `57a455a`, sign-off drc, lvs, routing |
+| Power in the workload | none set | slice 30.3 mW, top 140.6 mW with its slices (90.7 and 382.3 mW before the memory clock gates, at `d37ecca`) | `57a455a`, sign-off power |
+| Scan shift through every chain | every bit returns | 5 chains a level, no mismatch | `57a455a`, `make scan-shift` |
+| No control output unknown after reset | none | none in 400 cycles, both levels | `57a455a`, `make reset-x` |
+| Slice outline | 115.29 um square | 115.29 x 115.29 um | `57a455a`, sign-off goals |
+| Top outline | 3:2, at most 121,300 um2 | 424.44 x 282.96 um, 120,099 um2 | `57a455a`, sign-off goals |
+| Floorplan checks | pass | pass at both levels | `57a455a`, `make check-slice`, `make check-top` |
+| Cells | about 110,000 planned | 141,590 flat: 4 x 22,013 in the slices, 53,538 at the top | `57a455a`, `make cell-report` |
 
 ## Closed and open
 
@@ -53,15 +70,13 @@ Closed: the specification, interface and design review, with the review of the m
 `LANES` = 8 with all 66 macros; the testbench with its reference model; constraints by mode; synthesis, placement,
 the top's core clock trunk, clock trees, routing, routed repair (ECO), fill and GDS at both levels at the locked
 outlines; the slice's views for every sign-off corner, one corner a session; the whole sign-off of both levels
-(SIGNOFF PASS, `535fc31`); the project's own checks, each seen to fail on a bad input, most of them also as
-sign-off faults; `make handoff`, which writes the hand-off views and checks the stand-alone constraints against
-sign-off.
+(SIGNOFF PASS, `535fc31`, and release 1.0 at `57a455a`); the project's own checks, each seen to fail on a bad
+input, most of them also as sign-off faults; `make handoff`, which writes the hand-off views and checks the
+stand-alone constraints against sign-off, run for release 1.0.
 
 Open:
-- Release 1.0 (`make handoff` and `signoff run --release` at both levels after `make signoff`) has not been run.
-  `make handoff` was run only on the layout of `d37ecca`.
-- The hand-off SPEF is the router's own extraction and met sign-off's slack within 10 ps, not 2 ps, in the run on
-  the layout of `d37ecca`.
+- The hand-off SPEF is the router's own extraction. In release 1.0 it put the top's func setup up to 8.40 ps from
+  sign-off's, within 10 ps but not within the 2 ps that sign-off's own parasitics meet.
 - The slice's timing views leave the late derate out of their clock insertion; the top's trunk scales it.
 - Sign-off's drop check takes each slice's power at one node tied to the middle of its pin shapes; `make ir-top`
   spreads it over the pins.
@@ -69,6 +84,11 @@ Open:
   three steps (specification, Model checking).
 - Surviving mutants: slice 22 and 108, top 102 and 106, none visible at a port in a specified use (run record
   "Closure at the locked outlines", Tests).
+- The top carries 11,394 hold buffers. The trunk clocks the slices' registers up to about 50 ps apart from the
+  top's, and the scan paths between them take the difference. They were not reduced (run record "Closure at the
+  locked outlines", cell growth of `950882d`, whose cell counts the release repeats).
+- The trunk's skew moved between 58.7 and 100.1 ps over placements of the same script before the release's 77.4 ps,
+  so a change that moves the top's placement can break the 100 ps limit (same record, the top's core clock trunk).
 - `LANES` = 4 is not run. The scan-chain trace would report a chain clocked through clock-tree inverters as mixed.
 
 ## Using the repository
@@ -99,5 +119,5 @@ layout, simulation and equivalence tools and their versions are listed in [tools
 - [doc/integration.rst](doc/integration.rst): outlines, pins, supplies and bumps, clock arrival, port budgets, reset order,
   scan chains and hand-off views, for chip integration
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
-- [runs/](runs/): the table of runs and a record of each run that decided something
+- [runs/](runs/): the table of runs and a record of each run that decided something, release 1.0 included
 - [signoff/pending](signoff/pending): every open sign-off item with its figure
