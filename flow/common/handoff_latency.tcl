@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# Memories, hardened blocks and clock gates are no sinks of the tree, as the helper counts them.
+# Memories, hardened blocks and clock gates are no sinks of the tree, as the sign-off command's procedures count them.
 set corner $::env(SIGNOFF_CORNER)
 set out [open $::env(LATENCIES) w]
 foreach clock [get_clocks *] {
@@ -33,10 +33,10 @@ foreach clock [get_clocks *] {
     }
     set mean [mean_clock_arrival $name]
     puts $out "mean\t$name\t$corner\t$mean"
-    puts [format "%s at %s: %d registers, mean latency %.3f ps, helper's mean %.3f ps" $name $corner $count \
+    puts [format "%s at %s: %d registers, mean latency %.3f ps, procedures' mean %.3f ps" $name $corner $count \
         [expr {$total / $count}] $mean]
     if {abs($total / $count - $mean) > 0.01} {
-        error "$name at $corner: the registers' mean latency differs from the helper's"
+        error "$name at $corner: the registers' mean latency differs from the procedures' mean"
     }
 }
 close $out
