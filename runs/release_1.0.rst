@@ -44,7 +44,8 @@ make signoff
 The sign-off figures are those of ``535fc31``: setup +192.6 ps in the slice and +56.0 ps at the top, hold +14.1 and
 +14.6 ps, static drop 0.144% in the slice and 1.405% at the top, power 30.3 and 140.6 mW, coverage 99.5 / 98.9% and
 99.7 / 99.3% of lines and branches, mutants 96.7 / 95% and 100 / 90%. ``runs/signoff.csv`` holds them, and the record
-check of both release runs found every figure within its tolerance, so the file was not renewed.
+check of both release runs found every figure within its tolerance, so the file was not renewed. The timing, clock,
+drop and power figures rest on the kit's memory views, which are typical only, and are estimates.
 
 make handoff
 ------------

@@ -37,7 +37,10 @@ DEF and netlists of both levels are the same byte for byte in the two empty buil
 ## Targets and results
 
 Figures come from release 1.0, the `make signoff` run and the release runs of commit `57a455a`, unless a row names
-another. Each equals the figure of `535fc31`.
+another. Each equals the figure of `535fc31`. Rows marked *estimate* rest on the kit's memory views, which are
+typical only and are derated by the constraints for the other corners (specification, Memories and Timing budgets).
+The top's own sign-off slack also rests on the slice's abstract timing views. The flat timing row times the same
+paths through the slices' netlists.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -46,17 +49,17 @@ another. Each equals the figure of `535fc31`.
 | Testbench | every run passes | 13 of 13 items, RTL and both netlists (gatesim) | `57a455a`, sign-off bench and gatesim |
 | Coverage | 90% of lines and branches | top 99.7% / 99.3%, slice 99.5% / 98.9% | `57a455a`, sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | slice 96.7% and 95%, top 100% and 90% | `57a455a`, sign-off mutants |
-| Setup and hold, every mode and corner | no violation | worst setup: slice +192.6 ps, top +56.0 ps; worst hold: slice +14.1 ps, top +14.6 ps | `57a455a`, sign-off slack |
-| Flat timing on sign-off's parasitics | no violation | worst setup +50.2 ps (func, `SS_aged`), worst hold +4.8 ps (`FF_aged`) | `57a455a`, `make flat-timing` |
-| Clock insertion, flat, `SS_aged` | at most 590 ps | `core_clk` 523.4 ps (222.7 ps to the slice pins, 276.1 ps inside), `ring_clk` 397.3 ps | `57a455a`, `make clock-report` |
-| Clock skew, flat, `SS_aged` | at most 100 ps | `core_clk` 77.4 ps, `ring_clk` 29.2 ps | `57a455a`, same |
+| Setup and hold, every mode and corner | no violation | *estimate*: worst setup: slice +192.6 ps, top +56.0 ps; worst hold: slice +14.1 ps, top +14.6 ps | `57a455a`, sign-off slack |
+| Flat timing on sign-off's parasitics | no violation | *estimate*: worst setup +50.2 ps (func, `SS_aged`), worst hold +4.8 ps (`FF_aged`) | `57a455a`, `make flat-timing` |
+| Clock insertion, flat, `SS_aged` | at most 590 ps | *estimate*: `core_clk` 523.4 ps (222.7 ps to the slice pins, 276.1 ps inside), `ring_clk` 397.3 ps | `57a455a`, `make clock-report` |
+| Clock skew, flat, `SS_aged` | at most 100 ps | *estimate*: `core_clk` 77.4 ps, `ring_clk` 29.2 ps | `57a455a`, same |
 | Clock layers above the leaves | M5, M6 in a slice; M6, M7 at the top | no net off its layers, both levels | `57a455a`, same |
 | Transition | 60 ps data, 40 ps clock | pass at both levels | `57a455a`, sign-off electrical |
 | SLVT share | at most 32% of cells | 0% at both levels | `57a455a`, `make cell-report` |
-| Static IR drop | 0.5% slice, 1.5% top, 2% together | slice 0.144%; top 1.405% VDD, 1.201% VSS | `57a455a`, sign-off ir |
-| Static IR drop, top, current over the slices' pins | 1.5% | 1.237% VDD, 0.799% VSS | `57a455a`, `make ir-top` |
+| Static IR drop | 0.5% slice, 1.5% top, 2% together | *estimate*: slice 0.144%; top 1.405% VDD, 1.201% VSS | `57a455a`, sign-off ir |
+| Static IR drop, top, current over the slices' pins | 1.5% | *estimate*: 1.237% VDD, 0.799% VSS | `57a455a`, `make ir-top` |
 | DRC, LVS, routing | clean | clean at both levels | `57a455a`, sign-off drc, lvs, routing |
-| Power in the workload | none set | slice 30.3 mW, top 140.6 mW with its slices (90.7 and 382.3 mW before the memory clock gates, at `d37ecca`) | `57a455a`, sign-off power |
+| Power in the workload | none set | *estimate*: slice 30.3 mW, top 140.6 mW with its slices (90.7 and 382.3 mW before the memory clock gates, at `d37ecca`) | `57a455a`, sign-off power |
 | Scan shift through every chain | every bit returns | 5 chains a level, no mismatch | `57a455a`, `make scan-shift` |
 | No control output unknown after reset | none | none in 400 cycles, both levels | `57a455a`, `make reset-x` |
 | Slice outline | 115.29 um square | 115.29 x 115.29 um | `57a455a`, sign-off goals |
