@@ -8,12 +8,18 @@ MODEL_RUMUR_FLAGS := --pack-state off --set-capacity 4000000000
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
 
+# the checker comes from the distribution's package on a machine that lacks it
+$(MODEL_DIR)/checker.found:
+	mkdir -p $(MODEL_DIR)
+	command -v $(RUMUR) >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(RUMUR) --version > $@
+
 # A run copies its model, sets the constants listed as NAME=VALUE, generates and compiles the verifier and runs it.
 # A run with an expected error must stop on that error, and any other run must end with no error and every cover
 # reached. A run that times out, or a constant that is not found, fails.
 # $(1) run, $(2) model, $(3) constants, $(4) expected error or empty
 define model_run
-$(MODEL_DIR)/$(1).done: murphi/$(2).m murphi/model.mk
+$(MODEL_DIR)/$(1).done: murphi/$(2).m murphi/model.mk | $(MODEL_DIR)/checker.found
 	mkdir -p $(MODEL_DIR)
 	cp murphi/$(2).m $(MODEL_DIR)/$(1).m
 	for setting in $(3); do \
