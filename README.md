@@ -112,7 +112,8 @@ Open:
 four threads, since the router's result depends on their number.
 
 Tools needed: the sign-off command `signoff` (only its SIGNOFF PASS is sign-off), OpenROAD-flow-scripts with its
-ASAP7 platform (`$FLOW_HOME`), OpenROAD, KLayout, Verilator, Python 3, and `rumur` for the models. The synthesis,
+ASAP7 platform (`$FLOW_HOME`), OpenROAD, KLayout, Verilator, Python 3, and `rumur` for the models (make installs
+Debian's package when it is missing, since the slice's sign-off runs a model). The synthesis,
 layout, simulation and equivalence tools and their versions are listed in [tools/README.rst](tools/README.rst).
 
 ## Documents
