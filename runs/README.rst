@@ -3,8 +3,8 @@ Runs
 
 Each row is one run that decided something. WNS, TNS and hold are the flow's at ``SS_aged``, with ideal clocks and
 wires estimated from placement up to the first clock tree, and with the built tree and the flow's extraction after
-it. The rows of a whole sign-off run (the top at ``d37ecca`` with the drop pending, ``950882d``, ``535fc31`` and the
-release) give the sign-off's worst slack over every mode and corner instead.
+it. The rows of a whole sign-off run (the top at ``d37ecca`` with the drop pending, ``950882d``, ``535fc31``, the
+release and its repeat) give the sign-off's worst slack over every mode and corner instead.
 Overflow is from a trial global route. DRC is the router's count after detailed routing.
 
 .. list-table::
@@ -274,3 +274,47 @@ Overflow is from a trial global route. DRC is the router's count after detailed 
      - 0
      - 8,935
      - Release 1.0
+   * - release 1.0 repeated on a fresh machine: make signoff from an empty build, model checker missing
+     - ``70a0907``
+     - ``bfe_slice``
+     - sign-off, SIGNOFF FAIL (faults)
+     - +192.6
+     - 0
+     - +14.1
+     - 
+     - 0
+     - 2,947
+     - Release 1.0, repeat on a fresh machine
+   * - release 1.0 repeated on a fresh machine: make signoff from an empty build, model checker missing
+     - ``70a0907``
+     - ``bfe_top``
+     - sign-off, SIGNOFF FAIL (levels)
+     - +56.0
+     - 0
+     - +14.6
+     - 
+     - 0
+     - 8,935
+     - Release 1.0, repeat on a fresh machine
+   * - release 1.0 repeated on a fresh machine: make signoff, make handoff, sign-off with --release
+     - ``00f444d``
+     - ``bfe_slice``
+     - release, SIGNOFF PASS
+     - +192.6
+     - 0
+     - +14.1
+     - 
+     - 0
+     - 2,947
+     - Release 1.0, repeat on a fresh machine
+   * - release 1.0 repeated on a fresh machine: make signoff, make handoff, sign-off with --release
+     - ``00f444d``
+     - ``bfe_top``
+     - release, SIGNOFF PASS
+     - +56.0
+     - 0
+     - +14.6
+     - 
+     - 0
+     - 8,935
+     - Release 1.0, repeat on a fresh machine

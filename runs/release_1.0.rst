@@ -215,3 +215,56 @@ Open at the release
 
 Nothing is open in the sign-off: ``signoff/pending`` lists no item at either level, which ``--release`` requires.
 The weaknesses that the README lists under Closed and open stand as written there.
+
+Repeat on a fresh machine
+-------------------------
+
+The release was built again from an empty build folder on a fresh machine of the same kind (Debian 13, sign-off
+command 1.6d, the tool versions that ``tools/README.rst`` gives), at commit ``70a0907``, whose changes after
+``57a455a`` are in documents and in one message of the hand-off latency script.
+
+The first ``make signoff`` failed 2 of its 10 steps. The model checker was not installed on the new machine, so the
+slice's fault ``model_without_completion_hold``, which runs a model, could not run its clean case, and the top's
+levels check then failed on the slice's report:
+
+::
+
+   ERROR faults       4 of 5 items passed, 30 s
+           error model_without_completion_hold: the command fails without the fault: make[2]: *** [murphi/model.mk:69:
+           build/model/slice_pipeline_control.done] Error 127
+   SIGNOFF FAIL bfe_slice (not signed off): 29 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail bfe_slice: build/signoff/bfe_slice/report.json says FAIL
+
+Every other check of both levels and every own check passed, and the top's sign-off figures were those of
+``runs/signoff.csv`` to the last digit. Commit ``b6839a2`` lets make install the checker from Debian's package when
+it is missing. ``make model`` then gave every run its expected verdict with the state counts of the specification's
+table (specification, Model checking), for example 11,191,884 states for the buffer protocol and 2,680,215 to 2,873,537
+for the six data runs. The checker runs four threads, so a faulty variant's first counterexample can differ between
+runs: five of the six traces of this run differ from those under ``tests/cases/models/``, and each stops on the same
+error.
+
+The second ``make signoff``, at ``00f444d`` on the same build, found every layout stage up to date, took 32 minutes
+15 seconds and passed all 10 steps. ``make handoff`` (14 minutes 24 seconds) and the release runs followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run at ``00f444d``
+     - Result
+   * - ``make signoff``
+     - PASS, SIGNOFF PASS for ``bfe_slice`` (30 checks) and ``bfe_top`` (31 checks), every own check passes with the
+       figures of the release (flat timing +50.2 / +4.8 ps, ``core_clk`` 523.4 ps and 77.4 ps, ``ir-top`` 1.237% and
+       0.799%)
+   * - ``make handoff``
+     - PASS, largest differences 0.62 / 1.28 ps (slice) and 0.99 / 8.40 ps (top), as in the release
+   * - ``signoff run signoff/bfe_slice.toml --release``
+     - SIGNOFF PASS, 30 checks passed, 7 minutes 3 seconds
+   * - ``signoff run signoff/bfe_top.toml --release``
+     - SIGNOFF PASS, 31 checks passed, 22 minutes 23 seconds
+   * - ``make handoff-damaged``
+     - fails as it must: setup at ``SS_aged`` -181.34 ps against sign-off's +192.58 ps
+
+Both release reports mark the run as a release run with no check left out, and the faults (5 and 7) pass. The
+record check passed at both levels in every whole run, so ``runs/signoff.csv`` was not renewed.

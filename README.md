@@ -34,6 +34,11 @@ review, memory clock gates). The freeze otherwise stands.
 The weaknesses that remain are listed under Closed and open. The release's layout is that of `535fc31`: the routed
 DEF and netlists of both levels are the same byte for byte in the two empty builds.
 
+The release was built again from an empty build on a fresh machine with sign-off command 1.6d. Its first
+`make signoff` (`70a0907`) failed because the model checker that a slice fault runs was not installed. Since
+`b6839a2` make installs it, and at `00f444d` `make signoff`, `make handoff` and both release runs passed with the
+same figures (run record "Release 1.0", Repeat on a fresh machine).
+
 ## Targets and results
 
 Figures come from release 1.0, the `make signoff` run and the release runs of commit `57a455a`, unless a row names
