@@ -239,10 +239,10 @@ levels check then failed on the slice's report:
 Every other check of both levels and every own check passed, and the top's sign-off figures were those of
 ``runs/signoff.csv`` to the last digit. Commit ``b6839a2`` lets make install the checker from Debian's package when
 it is missing. ``make model`` then gave every run its expected verdict with the state counts of the specification's
-table (specification, Model checking), for example 11,191,884 states for the buffer protocol and 2,680,215 to 2,873,537
-for the six data runs. The checker runs four threads, so a faulty variant's first counterexample can differ between
-runs: five of the six traces of this run differ from those under ``tests/cases/models/``, and each stops on the same
-error.
+table (Model checking), for example 11,191,884 states for the buffer protocol and 2,680,215 to 2,873,537 for the
+six data runs. Five of the six counterexample traces of this run differ from those under ``tests/cases/models/``,
+and each stops on the same error. The checker runs four threads, and three further runs of the drop past the reads
+gave three different traces, so the traces are examples of each error rather than fixed outputs.
 
 The second ``make signoff``, at ``00f444d`` on the same build, found every layout stage up to date, took 32 minutes
 15 seconds and passed all 10 steps. ``make handoff`` (14 minutes 24 seconds) and the release runs followed.
