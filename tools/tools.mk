@@ -28,11 +28,16 @@ define synthesize
 	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log
 endef
 
+# Arguments of every hold repair. laypnr's hold repair also pads ends that already meet the margin, and on the
+# routed top of release 1.0 most hold buffers sat on paths 20 to 40 ps above it. With -hold_missed_only it buffers
+# only the ends that miss the margin.
+HOLD_REPAIR_ARGS := -hold_missed_only
+
 # $(call pnr_stages,LEVEL,STEPS): steps of the stock flow, run by laypnr
 define pnr_stages
 	$(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	    WORK_HOME=$(CURDIR)/$(BUILD)/$(1) BFE_BUILD=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(PNR_EXE) \
-	    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(2)
+	    NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" BFE_HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" $(2)
 endef
 
 # $(call pnr_script,SCRIPT,LOG,VARIABLES): one of the project's own scripts in laypnr
