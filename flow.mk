@@ -101,7 +101,7 @@ STAGE_VIEWS_bfe_top = $(SLICE_VIEWS)_slow.lib $(SLICE_VIEWS)_fast.lib
 # placement: global placement, scan stitching, repair and detailed placement, then the worst paths at SS_aged
 $(BUILD)/%/place.hash: $(BUILD)/%/floorplan/2_floorplan.def FORCE
 	$(call content_hash,$(call RESULTS,$*)/2_floorplan.odb constraints/$*.sdc flow/$*/config.mk flow/common/scan_stitch.tcl \
-	    flow/common/timing.tcl $(wildcard flow/$*/*.tcl) $(STAGE_VIEWS_$*),$(TOOL_VERSIONS) $(DONT_USE))
+	    flow/common/scan_procedures.tcl flow/common/timing.tcl $(wildcard flow/$*/*.tcl) $(STAGE_VIEWS_$*),$(TOOL_VERSIONS) $(DONT_USE))
 
 $(BUILD)/%/place/3_place.def: $(BUILD)/%/place.hash
 	rm -rf $(call RESULTS,$*)/3_*
@@ -113,7 +113,8 @@ $(BUILD)/%/place/3_place.def: $(BUILD)/%/place.hash
 	@grep -A4 "^worst setup" $(@D)/timing_SS_aged.log
 
 # clock trees: the tree, a buffer at each slow memory clock pin, and repair with propagated clocks
-CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl $(wildcard flow/$*/clock_trunk.tcl)
+CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/scan_reorder.tcl flow/common/scan_procedures.tcl \
+    $(wildcard flow/$*/clock_trunk.tcl)
 ROUTE_HOOKS = flow/common/pre_grt.tcl flow/common/clock_layers.tcl flow/common/clock_nets.tcl
 # $(call level_timing,LEVEL,DATABASE,LOG,EXTRA): worst paths at SS_aged with the level's views
 define level_timing
@@ -125,7 +126,7 @@ endef
 LAYER_RC_bfe_top = flow/bfe_top/layer_rc.tcl
 
 $(BUILD)/%/cts.hash: $(BUILD)/%/place/3_place.def FORCE
-	$(call content_hash,$(call RESULTS,$*)/3_place.odb constraints/$*.sdc flow/$*/config.mk $(CTS_HOOKS) $(STAGE_VIEWS_$*),$(TOOL_VERSIONS) $(DONT_USE))
+	$(call content_hash,$(call RESULTS,$*)/3_place.odb constraints/$*.sdc flow/$*/config.mk $(CTS_HOOKS) $(STAGE_VIEWS_$*),$(TOOL_VERSIONS) $(DONT_USE) $(HOLD_REPAIR_ARGS))
 $(BUILD)/%/cts/4_cts.def: $(BUILD)/%/cts.hash
 	rm -rf $(call RESULTS,$*)/4_*
 	$(call pnr_stages,$*,do-cts)
@@ -134,7 +135,7 @@ $(BUILD)/%/cts/4_cts.def: $(BUILD)/%/cts.hash
 
 # routing: global route with its repairs, then detailed route
 $(BUILD)/%/route.hash: $(BUILD)/%/cts/4_cts.def FORCE
-	$(call content_hash,$(call RESULTS,$*)/4_cts.odb $(call RESULTS,$*)/4_cts.sdc flow/$*/config.mk $(ROUTE_HOOKS) $(STAGE_VIEWS_$*),$(TOOL_VERSIONS) $(DONT_USE))
+	$(call content_hash,$(call RESULTS,$*)/4_cts.odb $(call RESULTS,$*)/4_cts.sdc flow/$*/config.mk $(ROUTE_HOOKS) $(STAGE_VIEWS_$*),$(TOOL_VERSIONS) $(DONT_USE) $(HOLD_REPAIR_ARGS))
 $(BUILD)/%/route/5_2_route.def: $(BUILD)/%/route.hash
 	rm -rf $(call RESULTS,$*)/5_1_* $(call RESULTS,$*)/5_2_*
 	$(call pnr_stages,$*,do-5_1_grt do-5_2_route)
@@ -143,7 +144,7 @@ $(BUILD)/%/route/5_2_route.def: $(BUILD)/%/route.hash
 # the routed repair of the last violations (ECO), then the fill cells
 $(BUILD)/%/eco.hash: $(BUILD)/%/route/5_2_route.def FORCE
 	$(call content_hash,$(call RESULTS,$*)/5_2_route.odb $(call RESULTS,$*)/5_1_grt.sdc flow/$*/config.mk flow/common/eco.tcl \
-	    flow/common/clock_layers.tcl $(STAGE_VIEWS_$*),$(TOOL_VERSIONS) $(DONT_USE))
+	    flow/common/clock_layers.tcl $(STAGE_VIEWS_$*),$(TOOL_VERSIONS) $(DONT_USE) $(HOLD_REPAIR_ARGS))
 $(BUILD)/%/eco/5_route.def: $(BUILD)/%/eco.hash
 	rm -rf $(call RESULTS,$*)/5_3_* $(call RESULTS,$*)/5_route.*
 	$(call pnr_stages,$*,do-5_3_fillcell do-5_route do-5_route.sdc)

@@ -36,7 +36,7 @@ INSERTED = [
     ("hold", re.compile(r"^hold\d")),
     ("clock", re.compile(r"^(clk|delaybuf)")),
     ("rebuffer", re.compile(r"^(rebuffer|split|clone)\d")),
-    ("slew", re.compile(r"^(load_slew|wire|max_length|max_cap|fanout)\d")),
+    ("slew", re.compile(r"^(load_slew|wire|max_length|max_cap|fanout|scan_repeat)\d")),
     ("port", re.compile(r"^(input|output)\d")),
 ]
 

@@ -51,6 +51,11 @@ export BFE_CLOCK_PIN_BUFFER = BUFx12f_ASAP7_75t_L
 export BFE_MEMORY_GATE = ICGx4_ASAP7_75t_L
 export PRE_CTS_TCL = $(BFE_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(BFE_ROOT)/flow/common/post_cts.tcl
+# Scan chains are put in order again after the tree, from the latest clock to the earliest in steps of this
+# many ps, so that a shift hop seldom goes to a later clock.
+export BFE_SCAN_ARRIVAL_STEP = 10
+export BFE_SCAN_HOP_REACH = 60
+export BFE_SCAN_HOP_BUFFER = BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 # LVT buffers: with the RVT ones that the platform gives, the slice's insertion was 300 ps, and 259 ps with these
 CLOCK_BUFFERS = $(foreach size,4 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)

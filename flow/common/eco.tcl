@@ -40,7 +40,7 @@ foreach {scan what} {0 functional 1 shift} {
     set_case_analysis $scan [get_ports scan_en]
     utl::info FLW 520 "routed repair of the $what paths"
     repair_routed_timing -setup_margin $::env(BFE_SETUP_MARGIN) -hold_margin $::env(BFE_HOLD_MARGIN) \
-        -extract_args $extract
+        -hold_args $::env(BFE_HOLD_REPAIR_ARGS) -extract_args $extract
     report_worst_slack -max
     report_worst_slack -min
 }

@@ -97,12 +97,14 @@ foreach port {core_clk ring_clk} {
 }
 detailed_placement
 
+source $::env(BFE_ROOT)/flow/common/scan_reorder.tcl
+
 # the constraints again with the tree's latencies for the ports
 source $::env(BFE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper -setup
-repair_timing_helper -hold
+repair_timing_helper -hold {*}$::env(BFE_HOLD_REPAIR_ARGS)
 repair_design_helper
 detailed_placement
 estimate_parasitics -placement

@@ -3,88 +3,7 @@
 # band and down the other so that it starts and ends near its pins. The level's own flops come first, then
 # the hardened blocks in the order of their names.
 
-proc scan_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-# the clock port behind a clock pin, through buffers, inverters and clock gates
-proc scan_clock_root {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
-            }
-        }
-        set driver [scan_driver $net]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set next NULL
-        foreach pin [$inst getITerms] {
-            if {![$pin isInputSignal]} {
-                continue
-            }
-            if {[[$pin getMTerm] getName] eq "CLK" || $next eq "NULL"} {
-                set next $pin
-            }
-        }
-        if {$next eq "NULL"} {
-            return ""
-        }
-        set iterm $next
-    }
-    return ""
-}
-
-proc scan_center {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc scan_pin_center {bterm} {
-    foreach bpin [$bterm getBPins] {
-        set box [$bpin getBBox]
-        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    utl::error FLW 511 "[$bterm getName] has no place"
-}
-
-# serpentine through stripes of rows, in the given direction of y
-proc scan_snake {flops stripe rising} {
-    set keyed {}
-    foreach inst $flops {
-        lassign [scan_center $inst] x y
-        set band [expr {$y / $stripe}]
-        if {!$rising} {
-            set band [expr {-$band}]
-        }
-        lappend keyed [list $band [expr {($band % 2) ? -$x : $x}] $inst]
-    }
-    lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
-}
-
-proc scan_order {flops head_y stripe} {
-    if {[llength $flops] < 2} {
-        return $flops
-    }
-    set by_x [lsort -integer -index 0 [lmap inst $flops { list [lindex [scan_center $inst] 0] $inst }]]
-    set half [expr {[llength $by_x] / 2}]
-    set west [lmap item [lrange $by_x 0 [expr {$half - 1}]] { lindex $item 1 }]
-    set east [lmap item [lrange $by_x $half end] { lindex $item 1 }]
-    set ys [lmap inst $flops { lindex [scan_center $inst] 1 }]
-    set rising [expr {$head_y <= ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    concat [scan_snake $west $stripe $rising] [scan_snake $east $stripe [expr {!$rising}]]
-}
+source $::env(BFE_ROOT)/flow/common/scan_procedures.tcl
 
 proc scan_stitch {} {
     set block [ord::get_db_block]
@@ -105,39 +24,7 @@ proc scan_stitch {} {
         dict lappend flops $clock $inst
         dict set root $inst $clock
     }
-    # A first stage takes its data from a flop of another clock, directly or through gates such as the
-    # synchronizer's own reset gate.
-    set first_stages {}
-    foreach inst [dict keys $root] {
-        set queue [list [[$inst findITerm D] getNet]]
-        set seen {}
-        while {[llength $queue] > 0} {
-            set queue [lassign $queue net]
-            if {$net eq "NULL" || [dict exists $seen $net]} {
-                continue
-            }
-            dict set seen $net 1
-            set driver [scan_driver $net]
-            if {$driver eq "NULL"} {
-                continue
-            }
-            set source [$driver getInst]
-            if {[dict exists $root $source]} {
-                if {[dict get $root $source] ne [dict get $root $inst]} {
-                    dict set first_stages $inst 1
-                }
-                continue
-            }
-            if {[[$source getMaster] isBlock] || [[$source getMaster] isSequential]} {
-                continue
-            }
-            foreach iterm [$source getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend queue [$iterm getNet]
-                }
-            }
-        }
-    }
+    set first_stages [scan_first_stages $root]
 
     set blocks [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
         if {[[$inst getMaster] getType] ne "BLOCK" || [$inst findITerm scan_in[0]] eq "NULL"} continue
@@ -178,10 +65,21 @@ proc scan_stitch {} {
             set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
         }
 
+        # The chain starts behind the input port's buffer and ends ahead of the output port's, where the flow has
+        # put them, so that both buffers drive the chain rather than nothing.
         set net [$head getNet]
         if {$net eq "NULL"} {
             set net [odb::dbNet_create $block scan_in_net_$chain]
             $head connect $net
+        }
+        set buffer [scan_port_buffer $net]
+        if {$buffer ne "NULL"} {
+            set output [scan_port_buffer_pin $buffer output]
+            set net [$output getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block scan_in_buffered_$chain]
+                $output connect $net
+            }
         }
         foreach inst $order {
             set scan_input [$inst findITerm SI]
@@ -206,41 +104,16 @@ proc scan_stitch {} {
             }
         }
 
-        # the port leaves the tie cell that stood in for the chain
+        # the port, or its buffer, leaves the tie cell that stood in for the chain
+        set buffer [expr {[$tail getNet] eq "NULL" ? "NULL" : [scan_port_buffer [$tail getNet]]}]
+        if {$buffer ne "NULL"} {
+            set tail [scan_port_buffer_pin $buffer input]
+        }
         $tail disconnect
         $tail connect $net
         utl::info FLW 514 "chain $chain on [lindex $chains $chain]: [llength $order] flops and [llength $blocks] blocks"
     }
     scan_drop_ties $block
-}
-
-# tie cells whose output now reads nowhere
-proc scan_drop_ties {block} {
-    foreach inst [$block getInsts] {
-        if {![string match TIE* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set used 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL"} {
-                continue
-            }
-            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
-                set used 1
-            }
-        }
-        if {!$used} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {[$iterm isOutputSignal] && $net ne "NULL"} {
-                    $iterm disconnect
-                    odb::dbNet_destroy $net
-                }
-            }
-            odb::dbInst_destroy $inst
-        }
-    }
 }
 
 scan_stitch
