@@ -144,7 +144,7 @@ $(BUILD)/%/route/5_2_route.def: $(BUILD)/%/route.hash
 # the routed repair of the last violations (ECO), then the fill cells
 $(BUILD)/%/eco.hash: $(BUILD)/%/route/5_2_route.def FORCE
 	$(call content_hash,$(call RESULTS,$*)/5_2_route.odb $(call RESULTS,$*)/5_1_grt.sdc flow/$*/config.mk flow/common/eco.tcl \
-	    flow/common/clock_layers.tcl $(STAGE_VIEWS_$*),$(TOOL_VERSIONS) $(DONT_USE) $(HOLD_REPAIR_ARGS))
+	    flow/common/clock_layers.tcl $(wildcard flow/$*/clock_balance.tcl flow/$*/slice_view.tcl) $(STAGE_VIEWS_$*),$(TOOL_VERSIONS) $(DONT_USE) $(HOLD_REPAIR_ARGS))
 $(BUILD)/%/eco/5_route.def: $(BUILD)/%/eco.hash
 	rm -rf $(call RESULTS,$*)/5_3_* $(call RESULTS,$*)/5_route.*
 	$(call pnr_stages,$*,do-5_3_fillcell do-5_route do-5_route.sdc)

@@ -145,6 +145,48 @@ foreach side {west east} {
 set rise [trunk_buffer $::env(BFE_TRUNK_BUFFER) $rise_loads $channel_x [expr {$core_south + 0.6 * ($channel_y - $core_south)}] \
     clktrunk_rise]
 lappend trunk_nets [trunk_wire $rise M7-M7]
+
+# The rise repeater keeps its spot on the row grid. Left to the legalizer on a full channel, it went 16 um up
+# and left a 44 ps edge at the end of the root's span.
+proc trunk_fix_place {inst} {
+    set block [ord::get_db_block]
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] x y
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y < [$box yMin] || $y >= [$box yMax]} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set fixed {}
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {[$other isFixed] && [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+                lappend fixed [list [$other_box xMin] [$other_box xMax]]
+            }
+        }
+        set start [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
+        for {set step 0} {$step < 400} {incr step} {
+            set candidate [expr {$start + (($step % 2) ? 1 : -1) * (($step + 1) / 2) * $site}]
+            set free 1
+            foreach span $fixed {
+                if {[lindex $span 0] < $candidate + $width && [lindex $span 1] > $candidate} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                $inst setOrient [$row getOrient]
+                $inst setLocation $candidate [$box yMin]
+                $inst setPlacementStatus FIRM
+                return
+            }
+        }
+    }
+    utl::error FLW 561 "no free row sites for [$inst getName]"
+}
+trunk_fix_place [sta::sta_to_db_inst [get_cells -of_objects $rise]]
+
 set root [trunk_buffer $::env(BFE_TRUNK_BUFFER) [list $rise] $port_x $core_south clktrunk_root]
 lappend trunk_nets [trunk_wire $root M7-M7]
 
@@ -214,35 +256,10 @@ clock_tree_synthesis {*}$::env(BFE_CORE_CTS_ARGS) -clk_nets $region_nets
 # inside the slice that its slow timing view gives, a region by its latest register. An end that leads the
 # latest by more than the tolerance gets padding buffers beside its tap, one a round. The latest end is taken
 # before any padding, so that an end padded a little late does not move the aim of the others.
-set view_file ""
-foreach file $::env(SLOW_LIB_FILES) {
-    if {[string match ${slice_master}_* [file tail $file]]} {
-        set view_file $file
-    }
-}
-if {$view_file eq ""} {
-    utl::error FLW 554 "no slow timing view of $slice_master among the slow libraries"
-}
-set channel [open $view_file]
-set view [read $channel]
-close $channel
-set start [string first "max_clock_tree_path" $view [string first "pin(\"core_clk\")" $view]]
-if {![regexp -start $start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $view - template view_delays]} {
-    utl::error FLW 555 "no clock insertion for core_clk in $view_file"
-}
-regexp [format {lu_table_template\(%s\)[^\}]*index_1\("([^"]*)"\)} $template] $view - view_slews
-set view_slews [split $view_slews ,]
-set view_delays [split $view_delays ,]
+source $::env(BFE_ROOT)/flow/bfe_top/slice_view.tcl
+set view [slice_view_table [slice_view_file $slice_master] max_clock_tree_path]
 
-proc view_insertion {slew view_slews view_delays} {
-    for {set i 1} {$i < [llength $view_slews] - 1 && [lindex $view_slews $i] < $slew} {incr i} {}
-    set low [lindex $view_slews [expr {$i - 1}]]
-    set share [expr {max(0.0, min(1.0, ($slew - $low) / ([lindex $view_slews $i] - $low)))}]
-    set first [lindex $view_delays [expr {$i - 1}]]
-    expr {$first + $share * ([lindex $view_delays $i] - $first)}
-}
-
-proc latest_below {tap slice_master view_slews view_delays derate} {
+proc latest_below {tap slice_master view derate} {
     set latest -1e9
     set queue [list [output_net [get_pins $tap/A]]]
     while {[llength $queue]} {
@@ -257,7 +274,7 @@ proc latest_below {tap slice_master view_slews view_delays derate} {
             }
             set arrival [get_property $pin arrival_max_rise]
             if {$master eq $slice_master} {
-                set arrival [expr {$arrival + $derate * [view_insertion [get_property $pin slew_max] $view_slews $view_delays]}]
+                set arrival [expr {$arrival + $derate * [view_insertion [get_property $pin slew_max] $view]}]
             }
             set latest [expr {max($latest, $arrival)}]
         }
@@ -265,16 +282,11 @@ proc latest_below {tap slice_master view_slews view_delays derate} {
     return $latest
 }
 
-# The view gives the slice's insertion without the late derate that the constraints put on every cell, and
-# that flat timing applies inside the slice as well, so it is scaled by the derate read off the root's own arc.
 estimate_parasitics -placement
-set root_input [get_pins -of_objects [get_cells -of_objects $root] -filter "direction == input"]
-set root_output [get_pins -of_objects [get_cells -of_objects $root] -filter "direction == output"]
-set derate [expr {([get_property $root_output arrival_max_rise] - [get_property $root_input arrival_max_rise]) /
-    [get_property [lindex [get_timing_edges -from $root_input -to $root_output] 0] delay_max_rise]}]
+set derate [late_derate [get_cells -of_objects $root]]
 set arrivals [dict create]
 foreach tap $ends {
-    dict set arrivals $tap [latest_below $tap $slice_master $view_slews $view_delays $derate]
+    dict set arrivals $tap [latest_below $tap $slice_master $view $derate]
 }
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 set before $arrivals
@@ -291,13 +303,13 @@ for {set round 1} {$round <= $::env(BFE_TRUNK_ROUNDS) && [dict size $arrivals]} 
     }
     estimate_parasitics -placement
     dict for {tap arrival} $arrivals {
-        dict set arrivals $tap [latest_below $tap $slice_master $view_slews $view_delays $derate]
+        dict set arrivals $tap [latest_below $tap $slice_master $view $derate]
     }
 }
 foreach tap $ends {
     set pads [expr {[dict exists $padding $tap] ? [dict get $padding $tap] : 0}]
     utl::info FLW 557 "trunk end [format %-36s $tap] [format %6.1f [dict get $before $tap]] ps, with $pads padding\
-        buffers [format %6.1f [latest_below $tap $slice_master $view_slews $view_delays $derate]] ps"
+        buffers [format %6.1f [latest_below $tap $slice_master $view $derate]] ps"
 }
 utl::info FLW 558 "trunk balanced to [format %.1f $target] ps with [tcl::mathop::+ 0 {*}[dict values $padding]] padding buffers"
 

@@ -104,5 +104,9 @@ export PRE_DETAIL_ROUTE_TCL = $(BFE_ROOT)/flow/common/clock_layers.tcl
 
 # the routed repair of the last violations, ahead of the fill cells
 export PRE_FILLCELL_TCL = $(BFE_ROOT)/flow/common/eco.tcl
+# The routed core clock is balanced again at the leaves, so that every register lies within this many ps of
+# the latest one before the routed repair.
+export BFE_CLOCK_BALANCE_TCL = $(BFE_ROOT)/flow/bfe_top/clock_balance.tcl
+export BFE_CLOCK_WINDOW = 55
 export BFE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export BFE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

@@ -36,6 +36,10 @@ if {[llength $repeaters]} {
 }
 utl::info FLW 522 "[llength $repeaters] clock nets got a repeater"
 
+if {[info exists ::env(BFE_CLOCK_BALANCE_TCL)]} {
+    source $::env(BFE_CLOCK_BALANCE_TCL)
+}
+
 foreach {scan what} {0 functional 1 shift} {
     set_case_analysis $scan [get_ports scan_en]
     utl::info FLW 520 "routed repair of the $what paths"

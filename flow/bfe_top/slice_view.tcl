@@ -1,0 +1,48 @@
+# The clock insertion inside a slice, read off its slow timing view as a table by the slew at its clock pin.
+# The view leaves out the late derate that the constraints put on every cell, and that flat timing applies
+# inside the slice as well, so callers scale it by the derate read off a trunk cell's own arc.
+
+proc slice_view_file {slice_master} {
+    set view_file ""
+    foreach file $::env(SLOW_LIB_FILES) {
+        if {[string match ${slice_master}_* [file tail $file]]} {
+            set view_file $file
+        }
+    }
+    if {$view_file eq ""} {
+        utl::error FLW 554 "no slow timing view of $slice_master among the slow libraries"
+    }
+    return $view_file
+}
+
+# {slews delays} of the core clock's rising insertion of KIND, max_clock_tree_path or min_clock_tree_path
+proc slice_view_table {view_file kind} {
+    set channel [open $view_file]
+    set view [read $channel]
+    close $channel
+    set start [string first $kind $view [string first "pin(\"core_clk\")" $view]]
+    if {$start < 0 || ![regexp -start $start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $view - template delays]} {
+        utl::error FLW 555 "no $kind of core_clk in $view_file"
+    }
+    if {![regexp [format {lu_table_template\(%s\)[^\}]*index_1\("([^"]*)"\)} $template] $view - slews]} {
+        utl::error FLW 556 "no table template $template in $view_file"
+    }
+    list [split $slews ,] [split $delays ,]
+}
+
+proc view_insertion {slew table} {
+    lassign $table view_slews view_delays
+    for {set i 1} {$i < [llength $view_slews] - 1 && [lindex $view_slews $i] < $slew} {incr i} {}
+    set low [lindex $view_slews [expr {$i - 1}]]
+    set share [expr {max(0.0, min(1.0, ($slew - $low) / ([lindex $view_slews $i] - $low)))}]
+    set first [lindex $view_delays [expr {$i - 1}]]
+    expr {$first + $share * ([lindex $view_delays $i] - $first)}
+}
+
+# the late derate on cells, as the ratio of a cell's late arrival step to its arc's own delay
+proc late_derate {cell} {
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    expr {([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]) /
+        [get_property [lindex [get_timing_edges -from $input -to $output] 0] delay_max_rise]}
+}
