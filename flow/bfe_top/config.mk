@@ -71,6 +71,9 @@ export BFE_SCAN_ARRIVAL_STEP = 10
 export BFE_SCAN_HOP_REACH = 60
 export BFE_SCAN_HOP_BUFFER = BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
+# Setup repair sizes, swaps and rebuilds logic but adds no buffers. Where nothing failed after the tree, the
+# repair once buffered 23,000 nets to gain 5 ps, and the release's layout had no setup buffer from it.
+export SETUP_MOVE_SEQUENCE = unbuffer,size,swap,vt_swap,remap
 # LVT buffers: on one placement the RVT ones that the platform gives reached 548 ps, and these 483 ps
 CLOCK_BUFFERS = $(foreach size,4 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 # The trees below the taps stack up to three deep (behind a gate, below a region's registers, below the
