@@ -16,6 +16,7 @@ include murphi/model.mk
 include tb/bench.mk
 include tb/gate.mk
 include handoff.mk
+include breakdown.mk
 
 # function at every level: lock, design check, bench and mutants on the RTL
 function:

@@ -303,7 +303,7 @@ $(FLAT_DIR)/%.log: $(FLAT_SIGNOFF_FILES) flow/common/flat_timing.tcl $(FLAT_SDC)
 	@mv $@.tmp $@
 
 $(FLAT_SIGNOFF_FILES):
-	@echo "flat timing: $@ is missing; it comes from the sign-off run of its level"; exit 1
+	@echo "$@ is missing; it comes from the sign-off run of its level"; exit 1
 
 clock-report: $(FLAT_INPUTS) flow/common/flat_timing.tcl scripts/clock_layers.py
 	@mkdir -p $(FLAT_DIR)

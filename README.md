@@ -110,6 +110,7 @@ Open:
 | `make clock-report`, `make flat-timing` | Insertion, skew and clock layers; flat timing of the top with its slices at every corner and mode |
 | `make scan-shift`, `make reset-x` | Scan shift through every chain, and the four-state reset run, on the routed netlists |
 | `make cell-report` | Cells by threshold voltage, SLVT share and utilization of each routed level |
+| `make buffer-breakdown` | Hold buffers of both routed levels by the path, mode and corner that need them, and repeaters by the net they carry, its wire and span, from the final databases and sign-off parasitics |
 | `make signoff` | Every level from its sources to GDS, the sign-off command at both levels, and the project's own checks; fails when any fails |
 | `make handoff` | The hand-off views of both levels under `build/handoff/`, with a manifest and the check of the stand-alone constraints |
 
