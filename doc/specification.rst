@@ -426,6 +426,8 @@ corners, each with 5% OCV early and late on cells and nets. The aged corners use
 the late cell derate to 1.05 x 1.06 = 1.113 in the SDC, on macros too (1.10 x 1.06 = 1.166, since their views are
 typical only). Early arcs are never aged, so a capture clock is never credited with aging. A flow session that loads
 several corners applies the aged late derate at all of them, so that repair covers the fresh and aged corners at once.
+The flow's repairs aim at 10 ps of setup and hold slack, and hold repair buffers only the ends that miss that
+margin, so a hold buffer stands only where a path needs it.
 
 At ``SS_aged`` one cycle of ``core_clk`` leaves this much for logic:
 
@@ -547,8 +549,13 @@ wires are twice the width and spacing, and repair leaves them alone. The tree bu
 nets behind the clock gates first, then the registers of each region, so that each tree is balanced against the
 delay already built below it. Each end of the trunk is then measured, a slice's as its pin's arrival plus its
 view's insertion scaled by the late derate, which the view leaves out, and an end more than 15 ps ahead of the
-latest gets padding buffers beside its tap. The slice's own tree is built by the tree builder with a skew limit of
-40 ps. Insertion and skew count over every register and memory clock pin of the flat design at ``SS_aged``, from
+latest gets padding buffers beside its tap. These measurements rest on the placement's wire estimates, and the
+routed trees arrive up to 25 ps away from them, so the routed repair measures the routed clock once more on
+extracted wires. Every group of registers on one leaf driver, and every slice (its pin's arrival plus its view's
+insertion, earliest and latest), whose earliest register leads the latest register of the top by more than 55 ps
+gets padding buffers ahead of it, as many as keep its own latest register within that latest. The rise repeater is
+held on its spot, since the legalizer would otherwise move it up a full channel and lengthen the root's span. The
+slice's own tree is built by the tree builder with a skew limit of 40 ps. Insertion and skew count over every register and memory clock pin of the flat design at ``SS_aged``, from
 the late arrival of the rising edge, derates included; skew is the spread of these arrivals.
 
 The split of the insertion limit follows the built trees. The trunk reaches the slices' clock pins at 222.7 ps at
@@ -574,7 +581,12 @@ Test
 Scan flops replace every flop except the three stages of each reset synchronizer, which are the kit's asynchronous
 flops. Chains never mix clocks. A slice and the top's own logic each have four chains on ``core_clk`` and one on
 ``ring_clk``. Top chain *c* runs through the top's segment *c* and then through slices 0 to 3. No chain ends on a
-synchronizer's first stage. Clock gates are the kit's ICG cells behind ``bfe_clock_gate``, with ``scan_en`` on their
+synchronizer's first stage. Chains are stitched by location after the first placement, through the scan ports' own
+buffers. Once the clock tree is built, the flops of each chain between its first and last flop are put in order by
+leaf clock net, from the latest arrival to the earliest in steps of 10 ps, the nearest leaf next. A shift hop
+between two leaves then goes to an earlier clock, and the derates on the clock paths that the two flops do not
+share ask for no hold buffer. A hop longer than 60 um gets repeaters from the launching flop on, because shift paths
+are timed at the functional clock as well. Clock gates are the kit's ICG cells behind ``bfe_clock_gate``, with ``scan_en`` on their
 test enable. In shift mode both raw resets are held inactive.
 
 Model checking

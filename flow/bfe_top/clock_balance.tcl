@@ -1,50 +1,31 @@
 # Routed balance of the core clock. The trunk is balanced on the placement's wire estimates, and the routed
-# trees then arrive up to 25 ps away from them, region by region. Here every group of registers on one leaf
-# driver, and every slice, whose earliest register leads the level's latest register by more than
-# BFE_CLOCK_WINDOW gets padding buffers ahead of it, as many as keep its own latest register within the latest.
-# Registers are taken at their late arrival, as the clock report takes them.
+# trees then arrive up to 25 ps away from them, region by region. Here every group of registers on one leaf net,
+# and every slice, whose earliest register leads the level's latest register by more than BFE_CLOCK_WINDOW asks
+# for padding buffers, as many as keep its own latest register within the latest. Registers are taken at their
+# late arrival, as the clock report takes them.
 source $::env(BFE_ROOT)/flow/bfe_top/slice_view.tcl
 set slice_master bfe_slice
 set window $::env(BFE_CLOCK_WINDOW)
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
-# {earliest latest pins anchor} of each group: the padding goes ahead of the anchor pin, or ahead of the group's
-# own pins where the anchor is empty
+# {earliest latest pins} of each group of sinks: the registers on one leaf net, or one slice
 proc balance_groups {slice_master early_view late_view derate} {
-    set sinks [dict create]
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-        dict set sinks [get_full_name $pin] $pin
-    }
     set groups [dict create]
-    dict for {name pin} $sinks {
+    foreach pin [all_registers -clock core_clk -clock_pins] {
         set cell [get_cells -of_objects $pin]
         set arrival [get_property $pin arrival_max_rise]
         if {[get_property $cell ref_name] eq $slice_master} {
             set slew [get_property $pin slew_max]
-            dict set groups $name [list [expr {$arrival + $derate * [view_insertion $slew $early_view]}] \
-                [expr {$arrival + $derate * [view_insertion $slew $late_view]}] [list $pin] ""]
+            dict set groups [get_full_name $pin] [list [expr {$arrival + $derate * [view_insertion $slew $early_view]}] \
+                [expr {$arrival + $derate * [view_insertion $slew $late_view]}] [list $pin]]
             continue
         }
-
-        # a leaf buffer that drives only registers is padded at its input, the registers of any other driver at
-        # their own pins
-        set net [get_nets -of_objects $pin]
-        set driver_cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-        set anchor [get_pins -of_objects $driver_cell -filter "direction == input"]
-        if {![string match BUF* [get_property $driver_cell ref_name]]} {
-            set anchor ""
-        }
-        foreach load [get_pins -of_objects $net -filter "direction == input"] {
-            if {![dict exists $sinks [get_full_name $load]]} {
-                set anchor ""
-            }
-        }
-        set key [get_full_name $net]
+        set key [get_full_name [get_nets -of_objects $pin]]
         if {[dict exists $groups $key]} {
             lassign [dict get $groups $key] early late pins
-            dict set groups $key [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}] [concat $pins [list $pin]] $anchor]
+            dict set groups $key [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}] [concat $pins [list $pin]]]
         } else {
-            dict set groups $key [list $arrival $arrival [list $pin] $anchor]
+            dict set groups $key [list $arrival $arrival [list $pin]]
         }
     }
     return $groups
@@ -80,26 +61,98 @@ set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
 set groups [balance_groups $slice_master $early_view $late_view $derate]
 lassign [balance_spread $groups] earliest latest
 set floor [expr {$latest - $window}]
-set padded 0
-set pads 0
-global_route -start_incremental
+
+# padding that each clock sink asks for
+set need [dict create]
 dict for {key range} $groups {
-    lassign $range early late pins anchor
-    if {$early >= $floor} {
-        continue
+    lassign $range early late pins
+    set count 0
+    if {$early < $floor} {
+        set count [expr {max(0, min(int(ceil(($floor - $early) / $step)), int(floor(($latest - $late) / $step))))}]
     }
-    set count [expr {min(int(ceil(($floor - $early) / $step)), int(floor(($latest - $late) / $step)))}]
-    if {$count <= 0} {
-        continue
+    foreach pin $pins {
+        dict set need [get_full_name $pin] $count
     }
-    set target [expr {$anchor eq "" ? $pins : $anchor}]
+}
+
+# The padding goes as high in each region's tree as every sink below it allows, so that a clock gate is padded
+# with its registers and its enable keeps the time that it had.
+proc balance_clock_input {cell} {
+    if {[string match clktrunk_* [get_full_name $cell]] || ![regexp {^(BUF|ICG)} [get_property $cell ref_name]]} {
+        return ""
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] in {A CLK}} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+proc balance_need {cell need_name below_name} {
+    upvar $need_name need $below_name below
+    set least 1000000
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set child [get_cells -of_objects $load]
+        if {[balance_clock_input $child] ne ""} {
+            set count [balance_need $child need below]
+        } else {
+            set name [get_full_name $load]
+            set count [expr {[dict exists $need $name] ? [dict get $need $name] : 0}]
+        }
+        set least [expr {min($least, $count)}]
+    }
+    dict set below [get_full_name $cell] $least
+    return $least
+}
+
+set ::balance_dbu $dbu
+set ::balance_padded 0
+set ::balance_pads 0
+proc balance_pad {target count} {
     lassign [[sta::sta_to_db_pin [lindex $target 0]] getAvgXY] - x y
     for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $::env(BFE_TRUNK_PAD) -load_pins $target -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-            -buffer_name clkbalance -net_name clkbalance
+        insert_buffer -buffer_cell $::env(BFE_TRUNK_PAD) -load_pins $target \
+            -location [list [expr {$x / $::balance_dbu}] [expr {$y / $::balance_dbu}]] -buffer_name clkbalance -net_name clkbalance
     }
-    incr padded
-    incr pads $count
+    incr ::balance_padded
+    incr ::balance_pads $count
+}
+
+proc balance_place {cell above below_name} {
+    upvar $below_name below
+    set here [dict get $below [get_full_name $cell]]
+    set input [balance_clock_input $cell]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    foreach load $loads {
+        set child [get_cells -of_objects $load]
+        if {[balance_clock_input $child] ne ""} {
+            balance_place $child $here below
+        }
+    }
+    if {$here > $above} {
+        balance_pad $input [expr {$here - $above}]
+    }
+}
+
+global_route -start_incremental
+set below [dict create]
+foreach trunk [get_cells clktrunk_*] {
+    set output [get_pins -of_objects $trunk -filter "direction == output"]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set child [get_cells -of_objects $load]
+        if {[string match clktrunk_* [get_full_name $child]]} {
+            continue
+        }
+        if {[balance_clock_input $child] ne ""} {
+            balance_need $child need below
+            balance_place $child 0 below
+        } elseif {[dict exists $need [get_full_name $load]] && [dict get $need [get_full_name $load]] > 0} {
+            balance_pad $load [dict get $need [get_full_name $load]]
+        }
+    }
 }
 detailed_placement
 source $::env(BFE_ROOT)/flow/common/clock_layers.tcl
@@ -108,5 +161,5 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_balance_drc.rpt
 
 extract_parasitics -for_timing {*}$extract
 lassign [balance_spread [balance_groups $slice_master $early_view $late_view $derate]] after_early after_late
-utl::info FLW 572 "core clock from [format %.1f $earliest] to [format %.1f $latest] ps; $pads padding buffers of\
-    [format %.1f $step] ps ahead of $padded groups; now from [format %.1f $after_early] to [format %.1f $after_late] ps"
+utl::info FLW 572 "core clock from [format %.1f $earliest] to [format %.1f $latest] ps; $::balance_pads padding buffers of\
+    [format %.1f $step] ps ahead of $::balance_padded clock tree cells and pins; now from [format %.1f $after_early] to [format %.1f $after_late] ps"
