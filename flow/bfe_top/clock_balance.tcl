@@ -75,6 +75,21 @@ dict for {key range} $groups {
     }
 }
 
+# A register that drives an output port is padded one step more, as long as that keeps it within the latest.
+# The port's budget counts from the mean arrival, which the padding of the early groups raises, and flat
+# timing of the first build of release 1.1 found these ports' hold 4.6 ps short at FF_aged without it.
+foreach cell [all_fanin -to [all_outputs] -startpoints_only -only_cells] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        set name [get_full_name $pin]
+        if {![dict exists $need $name]} {
+            continue
+        }
+        if {[get_property $pin arrival_max_rise] + ([dict get $need $name] + 1) * $step <= $latest} {
+            dict incr need $name
+        }
+    }
+}
+
 # The padding goes as high in each region's tree as every sink below it allows, so that a clock gate is padded
 # with its registers and its enable keeps the time that it had.
 proc balance_clock_input {cell} {
@@ -130,6 +145,8 @@ proc balance_place {cell above below_name} {
         set child [get_cells -of_objects $load]
         if {[balance_clock_input $child] ne ""} {
             balance_place $child $here below
+        } elseif {[dict exists $::balance_need [get_full_name $load]] && [dict get $::balance_need [get_full_name $load]] > $here} {
+            balance_pad $load [expr {[dict get $::balance_need [get_full_name $load]] - $here}]
         }
     }
     if {$here > $above} {
@@ -137,6 +154,7 @@ proc balance_place {cell above below_name} {
     }
 }
 
+set ::balance_need $need
 global_route -start_incremental
 set below [dict create]
 foreach trunk [get_cells clktrunk_*] {
