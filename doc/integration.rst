@@ -19,6 +19,8 @@ macro clock pin has a clock gate, and the top's core clock is built on a trunk b
 source as the commit and the run: the whole sign-off of a level, ``make clock-report``, ``make scan-shift`` or the
 routed DEF. Release 1.0, commit ``57a455a``, rebuilt this layout from an empty build with the same routed DEF and
 netlists, byte for byte, and gave SIGNOFF PASS at both levels with ``--release`` (run record "Release 1.0").
+The sources after release 1.0 keep the outlines, pins, macros and power grid, and change the scan order, the hold
+buffers and the core clock's tree. Their layout is not signed off (README), so the tables keep the release's figures.
 Figures of timing, clock arrival, static drop and power rest on the kit's memory views, which are typical only, and
 are estimates.
 

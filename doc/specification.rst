@@ -553,7 +553,8 @@ latest gets padding buffers beside its tap. These measurements rest on the place
 routed trees arrive up to 25 ps away from them, so the routed repair measures the routed clock once more on
 extracted wires. Every group of registers on one leaf driver, and every slice (its pin's arrival plus its view's
 insertion, earliest and latest), whose earliest register leads the latest register of the top by more than 55 ps
-gets padding buffers ahead of it, as many as keep its own latest register within that latest. The rise repeater is
+gets padding buffers ahead of it, as many as keep its own latest register within that latest, and a register that
+drives an output port takes one step more, since the padding raises the mean arrival that the port budgets count from. The rise repeater is
 held on its spot, since the legalizer would otherwise move it up a full channel and lengthen the root's span. The
 slice's own tree is built by the tree builder with a skew limit of 40 ps. Insertion and skew count over every register and memory clock pin of the flat design at ``SS_aged``, from
 the late arrival of the rising edge, derates included; skew is the spread of these arrivals.

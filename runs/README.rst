@@ -318,3 +318,146 @@ Overflow is from a trial global route. DRC is the router's count after detailed 
      - 0
      - 8,935
      - Release 1.0, repeat on a fresh machine
+   * - release 1.0 sources on a second fresh machine: make signoff from an empty build
+     - ``0b24ae7``
+     - both
+     - sign-off, SIGNOFF PASS at both levels
+     - +56.0 top, +192.6 slice
+     - 0
+     - +14.6 top, +14.1 slice
+     - 
+     - 0
+     - 8,935 top (53,538 cells), 2,947 slice (22,013 cells)
+     - Hold recovery and routed clock balance
+   * - hold repair only where the margin is missed, scan chains in clock order after the tree
+     - uncommitted, on ``0b24ae7``
+     - ``bfe_top``
+     - flow to GDS
+     - +48.2
+     - 0
+     - +10.2
+     - 
+     - 
+     - 2,423 hold buffers
+     - Hold recovery and routed clock balance
+   * - the same, the chain's last leaves toured back from its end
+     - uncommitted, on ``0b24ae7``
+     - ``bfe_top``
+     - flow to GDS, clock report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - core_clk skew 82.1 ps, insertion 556.7 ps
+     - Hold recovery and routed clock balance
+   * - repeaters for slow clock edges ahead of the trunk's balance
+     - uncommitted, on ``0b24ae7``
+     - ``bfe_top``
+     - flow to GDS, clock report FAIL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - core_clk skew 105.2 ps, insertion 582.6 ps
+     - Hold recovery and routed clock balance
+   * - routed balance of the core clock at its leaves
+     - uncommitted, on ``0b24ae7``
+     - ``bfe_top``
+     - flow to GDS, clock report
+     - +48.6
+     - 0
+     - +10.1
+     - 
+     - 
+     - skew 54.1 ps; 21,033 setup buffers after the tree (64,450 cells)
+     - Hold recovery and routed clock balance
+   * - chains through the scan ports' buffers, first and last flops kept
+     - uncommitted, on ``0b24ae7``
+     - ``bfe_top``
+     - clock tree, stopped
+     - -130.5 before repair
+     - 
+     - 
+     - 
+     - 
+     - a 340 um scan hop; 22,479 setup buffers after the tree
+     - Hold recovery and routed clock balance
+   * - repeaters along scan hops over 60 um
+     - uncommitted, on ``0b24ae7``
+     - ``bfe_top``
+     - flow to GDS, clock report
+     - +42.0
+     - 0
+     - +10.1
+     - 
+     - 
+     - skew 47.1 ps; 22,932 setup buffers after the tree (67,802 cells)
+     - Hold recovery and routed clock balance
+   * - setup repair without buffering: make signoff with --record
+     - ``686e55e``
+     - both
+     - sign-off, SIGNOFF PASS at both levels
+     - +50.9 top, +151.5 slice
+     - 0
+     - +8.7 top, +9.2 slice
+     - 
+     - 0
+     - 8,365 top (46,348 cells), 2,834 slice (20,444 cells)
+     - Hold recovery and routed clock balance
+   * - the same at a global placement density of 0.60
+     - ``686e55e``
+     - ``bfe_top``
+     - placement FAIL (DPL-0036)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Hold recovery and routed clock balance
+   * - the same at a global placement density of 0.50
+     - ``686e55e``
+     - ``bfe_top``
+     - flow to GDS, clock report
+     - +32.9
+     - 0
+     - +10.1
+     - 
+     - 
+     - skew 61.6 ps (45,657 cells)
+     - Hold recovery and routed clock balance
+   * - routed balance padded as high in the tree as its sinks allow: sign-off slack only
+     - ``913fb3c``
+     - ``bfe_top``
+     - sign-off slack
+     - +73.4
+     - 0
+     - +9.1
+     - 
+     - 
+     - skew 57.3 ps
+     - Hold recovery and routed clock balance
+   * - make signoff with --record from an empty build
+     - ``913fb3c``
+     - both
+     - sign-off, SIGNOFF PASS at both levels; top faults and flat timing FAIL
+     - +73.4 top, +151.5 slice; flat +63.2
+     - 0
+     - +9.1 top, +9.2 slice; flat -4.6
+     - 
+     - 0
+     - 2,982 top hold buffers, 380 slice
+     - Hold recovery and routed clock balance
+   * - make signoff with --record on the same build, the top redone
+     - ``612da9f``
+     - both
+     - sign-off, SIGNOFF PASS at both levels; flat timing FAIL
+     - +72.4 top, +151.5 slice; flat +39.0
+     - 0
+     - +9.1 top, +9.2 slice; flat -0.9
+     - 
+     - 0
+     - 8,336 top (46,073 cells), 2,834 slice (20,444 cells)
+     - Hold recovery and routed clock balance

@@ -10,7 +10,11 @@ serves and its egress record. It is built in ASAP7 at 1.0 GHz for the long-life 
 Both levels are **signed off** in **release 1.0**, commit `57a455a`: one `make signoff` from an empty build gave
 SIGNOFF PASS for `bfe_slice` (30 checks) and `bfe_top` (31 checks) with every one of the project's own checks
 passing, `make handoff` wrote and checked the hand-off views, and the sign-off command with `--release` gave SIGNOFF
-PASS at both levels (run record "Release 1.0").
+PASS at both levels (run record "Release 1.0"). Release 1.0 stays buildable from its commit.
+
+The sources after it, up to `612da9f`, recover the top's hold buffers and balance the core clock on the routed
+layout. Their layout gives SIGNOFF PASS at both levels but is **not signed off**: flat timing misses hold by 0.9 ps
+(section After release 1.0, and `signoff/pending`).
 
 ## RTL freeze
 
@@ -18,6 +22,27 @@ The RTL was frozen at commit `dd9305b`. One change followed, declared here: comm
 every macro clock pin, because each pin's view charges its clock energy on every edge, 66.7 of the slice's 90.7 mW
 in the sign-off power of `d37ecca` (`power/instances.tsv` of that run). It was reviewed before its RTL (design
 review, memory clock gates). The freeze otherwise stands.
+
+## After release 1.0
+
+Hold repair now buffers only the ends that miss its margin, the scan chains are put in clock order once the tree is
+built, the top's setup repair adds no buffers, and the routed repair pads the early parts of the core clock's tree.
+The RTL, constraints, hold margin, uncertainties, derates, transition limits and port budgets are unchanged. The
+figures below come from `make signoff` with `--record` on the build of `612da9f` (run record "Hold recovery and
+routed clock balance"). No release was made from it.
+
+| Figure | Release 1.0 (`57a455a`) | `612da9f` | Target of the work |
+|---|---|---|---|
+| Hold buffers, top | 11,394 | 3,005 | at most 4,000: met |
+| Hold buffers, slice | 2,006 | 380 | each class explained, scan and boundary classes recovered: met |
+| `core_clk` skew, flat, `SS_aged` | 77.4 ps | 61.6 ps, and 61.6 ps on a placement at density 0.50 (`913fb3c`) | at most 70 ps: met |
+| Worst setup, top and flat | +56.0 and +50.2 ps | +72.4 and +39.0 ps | not below release 1.0: flat missed |
+| Hold, slice, top, flat | +14.1, +14.6, +4.8 ps | +9.2, +9.1, -0.9 ps | positive: flat missed |
+| Cells, top and slice | 53,538 and 22,013 | 46,073 and 20,444 | recorded |
+| Power, top with its slices | 140.6 mW (top's own cells 12.1 mW) | 140.2 mW (11.8 mW) | recorded |
+
+The flat misses come from the last fix: the routed balance pads the registers that drive output ports one step
+more, and it took the slices, which drive the scan outputs, as well. Limiting it to registers is the next work.
 
 ## Release 1.0
 
@@ -92,11 +117,18 @@ Open:
   three steps (specification, Model checking).
 - Surviving mutants: slice 22 and 108, top 102 and 106, none visible at a port in a specified use (run record
   "Closure at the locked outlines", Tests).
-- The top carries 11,394 hold buffers. The trunk clocks the slices' registers up to about 50 ps apart from the
-  top's, and the scan paths between them take the difference. They were not reduced (run record "Closure at the
-  locked outlines", cell growth of `950882d`, whose cell counts the release repeats).
-- The trunk's skew moved between 58.7 and 100.1 ps over placements of the same script before the release's 77.4 ps,
-  so a change that moves the top's placement can break the 100 ps limit (same record, the top's core clock trunk).
+- Release 1.0 carries 11,394 hold buffers at the top. The sources after it carry 3,005, 1,306 of them at the parser
+  inputs, whose minimum input delay of 0 ps counts from the mean register arrival, so the derate on the unshared
+  clock paths sets their need. Clocking those registers earlier was not tried (run record "Hold recovery and
+  routed clock balance").
+- Release 1.0's core clock skew moved between 58.7 and 100.1 ps over placements. In the sources after it the routed
+  balance sets it: 61.6 ps on the layout of `612da9f` and on a placement at another density; a density of 0.60
+  failed the top's legalization and was not judged.
+- The sources after release 1.0 fail flat timing: hold -0.9 ps at the parser inputs (`FF_aged`) and setup +39.0 ps,
+  11.2 ps below release 1.0 (`signoff/pending`). The slices' clock pins are reached at 278.4 ps there, beyond the
+  specification's split of 240 ps (Clocking), for the same reason.
+- No repeater attempt was made: the nets between the slices and the top carry a third of the top's repeaters, not
+  most of them (same record, Repeaters).
 - `LANES` = 4 is not run. The scan-chain trace would report a chain clocked through clock-tree inverters as mixed.
 
 ## Using the repository
