@@ -75,10 +75,14 @@ dict for {key range} $groups {
     }
 }
 
-# A register that drives an output port is padded one step more, as long as that keeps it within the latest.
+# A top register that drives an output port is padded one step more, as long as that keeps it within the latest.
 # The port's budget counts from the mean arrival, which the padding of the early groups raises, and flat
 # timing of the build of commit 913fb3c found these ports' hold 4.6 ps short at FF_aged without it.
 foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
+    # a slice drives output ports too (its scan outputs), and its place in the balance is its own
+    if {[get_property $cell ref_name] eq $slice_master} {
+        continue
+    }
     foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
         set name [get_full_name $pin]
         if {![dict exists $need $name]} {
