@@ -303,7 +303,8 @@ top from its floorplan. Both times both levels gave SIGNOFF PASS and flat timing
 Not run or unchecked
 --------------------
 
-* The parser input registers were not clocked earlier, and 1,800 of the top's hold buffers stay there.
+* The parser input registers were not clocked earlier, and 1,306 of the top's hold buffers stay there (layout of
+  ``913fb3c``).
 * The repeater attempt was not made, for the reason above.
 * The first skew attempt and the runs that added setup buffers are recorded in the runs table; their databases
   were not kept.
