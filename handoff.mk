@@ -8,8 +8,9 @@ HANDOFF_CORNERS = SS SS_aged TT FF FF_aged
 HANDOFF_MODES = func shift
 
 # The hand-off files are timed twice against sign-off's worst slack. With the sign-off's own parasitics only the
-# constraints differ, whose reference pins lie within half a picosecond of each clock's mean at every corner,
-# so 2 ps holds them. The hand-off SPEF is the router's own extraction, which puts about 14% more capacitance
+# constraints differ. The sign-off takes at each corner the register nearest the mean, and the one reference pin
+# of the stand-alone constraints lies within 1.86 ps of it, early and late, at the top of commit f5bd93a (0.44 ps
+# in the slice), so 2 ps holds them. The hand-off SPEF is the router's own extraction, which puts about 14% more capacitance
 # on the median net than the sign-off's extractor and less resistance, so those runs are held to 1% of the
 # core period instead.
 HANDOFF_TOLERANCE_PS ?= 2
@@ -98,11 +99,14 @@ define handoff_corner
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(HANDOFF_WORK)/$(1)/$(1).spef
 	cp $$< $$@
 
-$(HANDOFF_WORK)/$(1)/latency_$(2).tsv: $(call RESULTS,$(1))/6_final.odb $(HANDOFF_WORK)/$(1)/$(1).spef constraints/$(1).sdc \
-    $(call HANDOFF_LIBS,$(2)) $(call HANDOFF_BLOCK_VIEW_$(1),$(2)) flow/common/handoff_latency.tcl
+# The reference pins are chosen on the sign-off's own parasitics of each corner, since the stand-alone constraints
+# stand in for the sign-off's reference. Chosen on the router's extraction by midway latency alone, the top's pin
+# of commit f5bd93a arrived 2.7 ps later than the sign-off's at TT.
+$(HANDOFF_WORK)/$(1)/latency_$(2).tsv: $(call RESULTS,$(1))/6_final.odb $(BUILD)/signoff/$(1)/parasitics/$(2).spef \
+    constraints/$(1).sdc $(call HANDOFF_LIBS,$(2)) $(call HANDOFF_BLOCK_VIEW_$(1),$(2)) flow/common/handoff_latency.tcl
 	$$(call pnr_script,flow/common/handoff_latency.tcl,$(HANDOFF_WORK)/$(1)/latency_$(2).log, \
 	    LIBS="$(call HANDOFF_LIBS,$(2)) $(call HANDOFF_BLOCK_VIEW_$(1),$(2))" DATABASE=$(call RESULTS,$(1))/6_final.odb \
-	    SPEF=$(HANDOFF_WORK)/$(1)/$(1).spef SDC=constraints/$(1).sdc SIGNOFF_MODE=func SIGNOFF_CORNER=$(2) LATENCIES=$$@.tmp)
+	    SPEF=$(BUILD)/signoff/$(1)/parasitics/$(2).spef SDC=constraints/$(1).sdc SIGNOFF_MODE=func SIGNOFF_CORNER=$(2) LATENCIES=$$@.tmp)
 	@mv $$@.tmp $$@
 
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(call RESULTS,$(1))/6_final.odb $(HANDOFF_WORK)/$(1)/$(1).spef $(HANDOFF_WORK)/$(1)/view.sdc \

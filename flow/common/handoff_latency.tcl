@@ -1,5 +1,6 @@
-# Clock latency of every rising-edge register at one corner, midway between early and late, beside the
-# mean arrival that the sign-off command's procedures give, from which the stand-alone constraints pick their reference pins.
+# Clock latency of every rising-edge register at one corner, midway between early and late and both of these,
+# beside the mean arrival that the sign-off command's procedures give, from which the stand-alone constraints pick
+# their reference pins.
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
@@ -26,8 +27,10 @@ foreach clock [get_clocks *] {
             }
         }
         if {$gate} continue
-        set latency [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
-        puts $out "pin\t$name\t$corner\t[get_full_name $pin]\t$latency"
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        set latency [expr {($early + $late) / 2}]
+        puts $out "pin\t$name\t$corner\t[get_full_name $pin]\t$latency\t$early\t$late"
         set total [expr {$total + $latency}]
         incr count
     }
