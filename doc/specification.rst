@@ -553,17 +553,20 @@ latest gets padding buffers beside its tap. These measurements rest on the place
 routed trees arrive up to 25 ps away from them, so the routed repair measures the routed clock once more on
 extracted wires. Every group of registers on one leaf driver, and every slice (its pin's arrival plus its view's
 insertion, earliest and latest), whose earliest register leads the latest register of the top by more than 55 ps
-gets padding buffers ahead of it, as many as keep its own latest register within that latest, and a register that
-drives an output port takes one step more, since the padding raises the mean arrival that the port budgets count from. The rise repeater is
+gets padding buffers ahead of it, as many as keep its own latest register within that latest. A top register that
+drives an output port takes one step more, since the padding raises the mean arrival that the port budgets count
+from. A slice drives output ports too (its scan outputs), but keeps its own place in the balance. The rise repeater is
 held on its spot, since the legalizer would otherwise move it up a full channel and lengthen the root's span. The
 slice's own tree is built by the tree builder with a skew limit of 40 ps. Insertion and skew count over every register and memory clock pin of the flat design at ``SS_aged``, from
 the late arrival of the rising edge, derates included; skew is the spread of these arrivals.
 
-The split of the insertion limit follows the built trees. The trunk reaches the slices' clock pins at 222.7 ps at
-the latest, and a slice's tree, with its memory clock gates, takes at most 276.1 ps inside the slice (``make
-clock-report`` of commit ``535fc31``, which prints both), so the split is at most
-240 ps from the port to a slice's clock pin and at most 290 ps inside a slice, with 60 ps held back for the
-difference between the slice alone and in place (run record "Closure at the locked outlines").
+The split of the insertion limit follows the built trees. The core clock reaches the slices' clock pins at 252.0 ps
+at the latest, since the routed balance pads a slice as a whole to bring its registers within 55 ps of the top's
+latest, and a slice's tree, with its memory clock gates, takes at most 280.6 ps inside the slice (``make
+clock-report`` of commit ``f5bd93a``, which prints both). The split is therefore at most 260 ps from the port to a
+slice's clock pin and at most 290 ps inside a slice, with 40 ps held back for the difference between the slice
+alone and in place, which was 20.2 ps on that build (the slice's slow view gives 260.4 ps with a 40 ps edge at its
+pin; run record "Release 1.1").
 
 Power
 -----
