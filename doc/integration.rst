@@ -13,16 +13,16 @@ What the ports carry, the forwarding rule, the ring frame and the effect of each
 document and are not repeated here. This document gives where the ports and supplies are, what the neighbouring
 blocks must meet at the ports, how the clocks and resets are to be driven, and how the hand-off views are made.
 
-Positions are given by the rule that places them, and the tables add what the layout of commit ``950882d`` measures.
-That layout has the specification's outlines, a slice of 115.29 um square and a top of 424.44 x 282.96 um. Every
-macro clock pin has a clock gate, and the top's core clock is built on a trunk by script. Each table names its
-source as the commit and the run: the whole sign-off of a level, ``make clock-report``, ``make scan-shift`` or the
-routed DEF. Release 1.0, commit ``57a455a``, rebuilt this layout from an empty build with the same routed DEF and
-netlists, byte for byte, and gave SIGNOFF PASS at both levels with ``--release`` (run record "Release 1.0").
-The sources after release 1.0 keep the outlines, pins, macros and power grid, and change the scan order, the hold
-buffers and the core clock's tree. Their layout is not signed off (README), so the tables keep the release's figures.
-Figures of timing, clock arrival, static drop and power rest on the kit's memory views, which are typical only, and
-are estimates.
+Positions are given by the rule that places them, and the tables add what the layout of release 1.1 measures.
+That layout was built by ``make signoff`` from an empty build of commit ``f5bd93a``. The run gave SIGNOFF PASS at
+both levels, and every one of the project's own checks passed (run record "Release 1.1"). The layout has the
+specification's outlines, a slice of 115.29 um square and a top of 424.44 x 282.96 um. Every macro clock pin has a
+clock gate, and the top's core clock is built on a trunk by script and balanced again after routing. Each table
+names its source as the commit and the run: the whole sign-off of a level, ``make clock-report``, ``make
+scan-shift`` or the routed DEF. Release 1.0 (commit ``57a455a``, the layout of commit ``950882d``) has the same
+outlines, pins and scan chain lengths but other figures of timing, clock arrival, static drop and power (run record
+"Release 1.0"). Figures of timing, clock arrival, static drop and power rest on the kit's memory views, which are
+typical only, and are estimates.
 
 Coordinates are in um from the lower-left corner of a level's die, in that level's own frame. The core lies 1.08 um
 inside the die on every side at both levels.
@@ -45,7 +45,7 @@ width is 1.5 times the height. The reach-mask macro stands in the north-west cor
 its pins face east, and the egress-record macro stands in the north-east corner in R0 with its pins facing west.
 The specification gives the derivation of both outlines and the arrangement inside a slice (section Floorplan).
 
-.. list-table:: Outlines and placement (commit ``950882d``, routed DEFs)
+.. list-table:: Outlines and placement (commit ``f5bd93a``, routed DEFs)
    :header-rows: 1
    :widths: 30 40 30
 
@@ -95,7 +95,7 @@ north and south edges. ``core_clk`` alone is an M7 pin of 0.032 x 0.070 um, so t
 pin. The pin placer orders the bits of a bus along the edge by wire length rather than by index, so the position of
 each bit is taken from the hand-off LEF. Pins keep 5 um from the die's corners and from the two top-level macros.
 
-.. list-table:: Top ports (commit ``950882d``, routed DEF)
+.. list-table:: Top ports (commit ``f5bd93a``, routed DEF)
    :header-rows: 1
    :widths: 14 26 10 26 24
 
@@ -159,7 +159,7 @@ south edges, and ``core_clk`` is an M5 pin. The free stretch of the west or east
 memory rows that reach that edge, or the whole edge where none does. The slice has 495 signal pins and the two
 supply pins.
 
-.. list-table:: Slice ports (commit ``950882d``, routed DEF)
+.. list-table:: Slice ports (commit ``f5bd93a``, routed DEF)
    :header-rows: 1
    :widths: 14 28 10 26 22
 
@@ -240,7 +240,7 @@ the slice's M6 pin shapes, so the slice's current enters the top's grid along th
 top's worst drop lies. The project's own check, ``make ir-top``, spreads each slice's power over its supply pins on
 the same routed top and with the same power.
 
-.. list-table:: Static drop (commit ``950882d``, whole sign-off)
+.. list-table:: Static drop (commit ``f5bd93a``, whole sign-off, estimates)
    :header-rows: 1
 
    * - Level
@@ -252,20 +252,20 @@ the same routed top and with the same power.
      - Verdict
    * - ``bfe_slice``
      - 0.5%
-     - 0.144% (1.01 mV)
-     - 0.141% (0.99 mV)
-     - ``clkbuf_leaf_25_core_clk`` at (16.90, 58.59) for VDD, ``clkbuf_leaf_28_core_clk`` at (21.76, 58.86) for VSS
+     - 0.137% (0.96 mV)
+     - 0.121% (0.85 mV)
+     - ``clkbuf_leaf_6_core_clk`` at (11.34, 56.43) for VDD, ``clkbuf_leaf_28_core_clk`` at (21.76, 58.86) for VSS
      - 30.3 mW
      - pass
    * - ``bfe_top``
      - 1.5%
-     - 1.405% (9.83 mV)
-     - 1.201% (8.40 mV)
+     - 1.403% (9.82 mV)
+     - 1.200% (8.40 mV)
      - inside ``u_slice1`` at (254.88, 203.83) for VDD and (254.88, 203.45) for VSS
-     - 140.6 mW, each slice at the 30.3 mW of its own run
+     - 140.15 mW, each slice at the 30.3 mW of its own run
      - pass
 
-Added together, the worst drops of the two levels come to 1.55% of VDD and 1.34% of VSS, within the engine's 2% per
+Added together, the worst drops of the two levels come to 1.54% of VDD and 1.32% of VSS, within the engine's 2% per
 rail.
 
 Clocks
@@ -285,7 +285,7 @@ against the minimum of 0 ps. The figures below come from two analyses with diffe
 mixed. The sign-off extracts the layout afresh, while the clock report reads the flow's own extraction of each
 level and takes the late arrival at each pin.
 
-.. list-table:: Clock arrival of the rising edge, derates included (commit ``950882d``)
+.. list-table:: Clock arrival of the rising edge, derates included (commit ``f5bd93a``, runs as listed, estimates)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -294,44 +294,44 @@ level and takes the late arrival at each pin.
      - ``ring_clk``
      - Run
    * - Top port registers, mean at ``SS_aged``
-     - 437.1 ps, 650 registers within 11.4 ps of the mean
-     - 348.4 ps, 71 registers within 6.2 ps of the mean
+     - 471.0 ps, 650 registers within 24.7 ps of the mean
+     - 317.4 ps, 71 registers within 4.1 ps of the mean
      - whole sign-off, clocks
    * - Top port registers, mean at ``SS``, ``TT``, ``FF``, ``FF_aged``
-     - 425.3, 328.0, 271.7, 278.5 ps
-     - 339.1, 257.9, 211.3, 216.6 ps
+     - 458.4, 353.8, 293.1, 300.5 ps
+     - 309.0, 233.5, 189.8, 194.5 ps
      - whole sign-off, clocks
    * - Every register and memory clock pin of the flat design, latest at ``SS_aged``
-     - 523.4 ps of 20,658 pins (``u_emission.ring_write_data[49]``)
-     - 397.3 ps of 989 pins (``u_ring_reset_sync.u_stage1``)
+     - 554.8 ps of 20,658 pins (``u_issue_transport[1].g_gated.flags``)
+     - 351.9 ps of 989 pins (``u_slice3/u_ring_node.u_ring_side.ring_out_data[6]``)
      - ``make clock-report``
    * - The same, earliest
-     - 446.0 ps (``u_credit_transport[3].data_out``)
-     - 368.2 ps (``u_slice3/ring_data[28]``)
+     - 497.5 ps (``u_ingress.hash[11]``)
+     - 332.9 ps (``u_slice1/u_ring_node.u_ring_side.command_data[30]``)
      - ``make clock-report``
    * - Skew over the flat design
-     - 77.4 ps
-     - 29.2 ps
+     - 57.3 ps
+     - 19.0 ps
      - ``make clock-report``
    * - Slice clock pins, latest arrival, and the longest path inside a slice
-     - 222.7 ps to the pins, at most 276.1 ps inside a slice
+     - 252.0 ps to the pins, at most 280.6 ps inside a slice
      -
      - ``make clock-report``
    * - Clock nets above the leaf level, off their layers
-     - none of 473 at the top (M6, M7) and 103 in the slice (M5, M6)
-     - none of 43 at the top and 3 in the slice
+     - none of 465 at the top (M6, M7) and 103 in the slice (M5, M6)
+     - none of 39 at the top and 3 in the slice
      - ``make clock-report``
    * - Slice port registers from the slice's pin, mean at ``SS_aged``
-     - 249.7 ps, 421 registers within 10.8 ps of the mean
-     - 87.3 ps, 71 registers within 1.4 ps of the mean
+     - 249.7 ps, 421 registers within 11.7 ps of the mean
+     - 87.1 ps, 71 registers within 1.3 ps of the mean
      - whole sign-off of the slice, clocks
    * - Slice's slow view, longest clock path inside the slice
-     - 247.0 ps with an ideal edge at the pin, 258.7 ps with a 40 ps edge
-     - 79.9 and 90.2 ps
+     - 248.8 ps with an ideal edge at the pin, 260.4 ps with a 40 ps edge
+     - 79.7 and 90.0 ps
      - slice view of ``make abstract-slice``
 
-The specification splits the insertion limit into at most 240 ps from the port to a slice's clock pin and at most
-290 ps inside a slice (section Clocking).
+The specification splits the insertion limit into at most 260 ps from the port to a slice's clock pin and at most
+290 ps inside a slice, with 40 ps held back (section Clocking).
 
 Port budgets
 ------------
@@ -415,7 +415,7 @@ output close to the pin.
 A slice pin has half the period of its clock on the outside, with a register on both sides (specification, section
 Timing budgets). A design that places the slice elsewhere must meet the following budgets, counted from the mean
 arrival at the slice's port registers (249.7 ps after the slice's ``core_clk`` pin at ``SS_aged``, commit
-``950882d``, whole sign-off of the slice), with the same driver and load as at the top.
+``f5bd93a``, whole sign-off of the slice), with the same driver and load as at the top.
 
 .. list-table:: Slice port budgets (``constraints/bfe_slice.sdc`` and the slice's limits)
    :header-rows: 1
@@ -471,7 +471,7 @@ the order of each top chain through the top's segment and the slices are given i
 reset synchronizers are off the chains (specification, section Test). A parity of 1 means that a bit leaves the
 chain inverted.
 
-.. list-table:: Scan chains (commit ``950882d``, ``make scan-shift``, 500 bits through each chain, no mismatch)
+.. list-table:: Scan chains (commit ``f5bd93a``, ``make scan-shift``, 500 bits through each chain, no mismatch)
    :header-rows: 1
 
    * - Chain
@@ -567,8 +567,9 @@ a manifest that lists them. Each timing view comes from the routed database of i
    * - SDC
      - ``func``, ``shift``
      - The level's constraints for one mode with every value resolved, so that a timer needs neither the
-       procedures of the sign-off command nor the level's settings. Each port delay counts from the clock pin of one port
-       register, the one whose arrival lies nearest the mean over all corners.
+       procedures of the sign-off command nor the level's settings. Each port delay counts from the clock pin of one
+       register, the one whose early and late arrivals lie nearest, over all corners, those of the register that
+       sign-off takes at each corner (the one nearest that corner's mean), on sign-off's parasitics.
    * - SDC, aging derates
      - ``SS_aged``, ``FF_aged``
      - The aged derates alone, read after the mode's constraints at the two aged corners.
@@ -589,20 +590,25 @@ extraction rules, so the SPEF of each corner carries the same parasitics.
 The hand-off SPEF is the router's own extraction. ``make handoff`` times the hand-off netlist, constraints and
 views with a plain timer at every mode and corner, once with sign-off's parasitics and once with the hand-off SPEF.
 It fails unless the worst slack meets sign-off's within 2 ps with sign-off's parasitics and within 10 ps with the
-hand-off SPEF. In release 1.0 the largest differences were 0.62 and 1.28 ps in the slice and 0.99 and 8.40 ps at the
-top (run record "Release 1.0"). ``make handoff-damaged`` shows the comparison failing on constraints whose issue inputs arrive 400 ps
+hand-off SPEF. In release 1.1 the largest differences were 0.11 and 4.77 ps in the slice and 1.66 and 5.97 ps at the
+top (run record "Release 1.1"). At the top, most of the 1.66 ps is the reference: one pin serves every corner, and
+it lies up to 1.86 ps, early or late, from the register that sign-off takes at some corner. ``make handoff-damaged`` shows the comparison failing on constraints whose issue inputs arrive 400 ps
 late.
 
 The slice's scan enable has no timing arc in the slice's views, since the sign-off modes hold it constant. A design
 that times ``scan_en`` into the slice does so from the slice's netlist and SPEF.
 
-The top of commit ``950882d`` was built and checked with the slice's LEF and five Liberty views of ``make
+The top of commit ``f5bd93a`` was built and checked with the slice's LEF and five Liberty views of ``make
 abstract-slice``, written as above: ``SS_aged`` (slow), ``SS``, ``TT`` (typical), ``FF`` (fast) and ``FF_aged``. The
 top's sign-off reads at each corner the slice's view of that corner.
 
 Open items
 ----------
 
-- The hand-off SPEF is the router's own extraction. In release 1.0 it put the top's func setup up to 8.40 ps away
-  from sign-off's (``FF_aged``), within the comparison's 10 ps but not its 2 ps.
+- The hand-off SPEF is the router's own extraction. In release 1.1 it put the top's func setup up to 5.97 ps away
+  from sign-off's (``FF``), within the comparison's 10 ps but not its 2 ps.
+- The stand-alone constraints name one reference register a clock for every corner, while sign-off takes the
+  register nearest the mean at each corner. At the top of release 1.1 the two differ by up to 1.86 ps in their
+  early or late arrival, which leaves the comparison's 2 ps little room. Chosen on the router's extraction by
+  midway latency alone, as in release 1.0, the reference put the top's func setup 2.71 ps from sign-off's (``TT``).
 - For the project's own checks on this layout, see the README's Closed and open section.
