@@ -3,8 +3,9 @@ Runs
 
 Each row is one run that decided something. WNS, TNS and hold are the flow's at ``SS_aged``, with ideal clocks and
 wires estimated from placement up to the first clock tree, and with the built tree and the flow's extraction after
-it. The rows of a whole sign-off run (the top at ``d37ecca`` with the drop pending, ``950882d``, ``535fc31``, the
-release and its repeat) give the sign-off's worst slack over every mode and corner instead.
+it. The rows of a whole sign-off run (the top at ``d37ecca`` with the drop pending, ``950882d``, ``535fc31``, both
+releases, the repeat of release 1.0 and the builds of the hold recovery) and of a sign-off slack run give the
+sign-off's worst slack over every mode and corner instead.
 Overflow is from a trial global route. DRC is the router's count after detailed routing.
 
 .. list-table::
@@ -461,3 +462,91 @@ Overflow is from a trial global route. DRC is the router's count after detailed 
      - 0
      - 8,336 top (46,073 cells), 2,834 slice (20,444 cells)
      - Hold recovery and routed clock balance
+   * - the slices out of the output-port padding step: the top redone, sign-off slack and flat timing
+     - ``6a528ba``
+     - ``bfe_top``
+     - sign-off slack, flat timing, clock report
+     - +72.6; flat +62.7
+     - 0
+     - +9.1; flat +7.2
+     - 
+     - 
+     - skew 57.3 ps, slice pins at 252.0 ps
+     - Release 1.1
+   * - make signoff with --record from an empty build
+     - ``f5bd93a``
+     - both
+     - sign-off, SIGNOFF PASS at both levels, every own check PASS
+     - +72.6 top, +151.5 slice; flat +62.7
+     - 0
+     - +9.1 top, +9.2 slice; flat +7.2
+     - 
+     - 0
+     - 8,335.6 top (46,072 cells), 2,834.2 slice (20,444 cells); 3,005 and 380 hold buffers
+     - Release 1.1
+   * - the same at a global placement density of 0.50, the slice of the empty build
+     - ``f5bd93a``
+     - ``bfe_top``
+     - flow to GDS, sign-off slack, clock report
+     - +32.3 (sign-off +42.4)
+     - 0
+     - +10.1 (sign-off +3.8)
+     - 
+     - 
+     - 8,038.7 (45,728 cells), skew 61.6 ps
+     - Release 1.1
+   * - make handoff on that build, reference pins by midway latency on the router's extraction
+     - ``56467b1``
+     - both
+     - hand-off, FAIL at the top (func setup 2.71 ps from sign-off at ``TT``, limit 2 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1
+   * - the same, pins by midway latency on the sign-off's parasitics (uncommitted change of the hand-off's make file)
+     - ``0fb126d``
+     - both
+     - hand-off, FAIL at the top (2.04 ps at ``FF``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1
+   * - the same, pins by early and late arrival on the sign-off's parasitics; make handoff-damaged
+     - ``7c737bb``
+     - both
+     - hand-off PASS (1.66 ps top, 0.11 ps slice); the damaged copy fails as it must
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1
+   * - release 1.1: make signoff from an empty build (``f5bd93a``), make handoff, sign-off with --release
+     - ``7c737bb``
+     - ``bfe_slice``
+     - release, SIGNOFF PASS
+     - +151.5
+     - 0
+     - +9.2
+     - 
+     - 0
+     - 2,834
+     - Release 1.1
+   * - release 1.1: make signoff from an empty build (``f5bd93a``), make handoff, sign-off with --release
+     - ``7c737bb``
+     - ``bfe_top``
+     - release, SIGNOFF PASS
+     - +72.6
+     - 0
+     - +9.1
+     - 
+     - 0
+     - 8,336
+     - Release 1.1
