@@ -7,14 +7,12 @@ serves and its egress record. It is built in ASAP7 at 1.0 GHz for the long-life 
 
 ![Routed top level](doc/bfe_top_routed.png)
 
-Both levels are **signed off** in **release 1.0**, commit `57a455a`: one `make signoff` from an empty build gave
-SIGNOFF PASS for `bfe_slice` (30 checks) and `bfe_top` (31 checks) with every one of the project's own checks
-passing, `make handoff` wrote and checked the hand-off views, and the sign-off command with `--release` gave SIGNOFF
-PASS at both levels (run record "Release 1.0"). Release 1.0 stays buildable from its commit.
-
-The sources after it, up to `612da9f`, recover the top's hold buffers and balance the core clock on the routed
-layout. Their layout gives SIGNOFF PASS at both levels but is **not signed off**: flat timing misses hold by 0.9 ps
-(section After release 1.0, and `signoff/pending`).
+Both levels are **signed off** in **release 1.1**, commit `7c737bb`: one `make signoff` from an empty build of
+`f5bd93a` gave SIGNOFF PASS for `bfe_slice` (29 checks) and `bfe_top` (30 checks) with every one of the project's
+own checks passing, `make handoff` wrote and checked the hand-off views, and the sign-off command with `--release`
+gave SIGNOFF PASS at both levels (run record "Release 1.1"). Release 1.1 recovers the top's hold buffers at their
+causes and balances the core clock on the routed layout. Release 1.0, commit `57a455a`, stays buildable from its
+commit.
 
 ## RTL freeze
 
@@ -23,26 +21,40 @@ every macro clock pin, because each pin's view charges its clock energy on every
 in the sign-off power of `d37ecca` (`power/instances.tsv` of that run). It was reviewed before its RTL (design
 review, memory clock gates). The freeze otherwise stands.
 
-## After release 1.0
+## Release 1.1
 
-Hold repair now buffers only the ends that miss its margin, the scan chains are put in clock order once the tree is
-built, the top's setup repair adds no buffers, and the routed repair pads the early parts of the core clock's tree.
-The RTL, constraints, hold margin, uncertainties, derates, transition limits and port budgets are unchanged. The
-figures below come from `make signoff` with `--record` on the build of `612da9f` (run record "Hold recovery and
-routed clock balance"). No release was made from it.
+Hold repair buffers only the ends that miss its margin, the scan chains are put in clock order once the tree is
+built, the top's setup repair adds no buffers, and the routed repair pads the early parts of the core clock's tree,
+each slice as a whole and each top register that drives an output port one step more. The stand-alone
+constraints of the hand-off pick their reference registers on the sign-off's parasitics, by early and late arrival,
+since the first `make handoff` of this layout missed its 2 ps by 0.71 ps. The RTL, constraints, hold
+margin, uncertainties, derates, transition limits and port budgets are those of release 1.0. The figures come from
+`make signoff` with `--record` from an empty build of `f5bd93a`, `make buffer-breakdown` and `make clock-report` on
+that build (run records "Release 1.1" and "Hold recovery and routed clock balance").
 
-| Figure | Release 1.0 (`57a455a`) | `612da9f` | Target of the work |
+| Figure | Release 1.0 (`57a455a`) | Release 1.1 | Target of the release |
 |---|---|---|---|
 | Hold buffers, top | 11,394 | 3,005 | at most 4,000: met |
 | Hold buffers, slice | 2,006 | 380 | each class explained, scan and boundary classes recovered: met |
-| `core_clk` skew, flat, `SS_aged` | 77.4 ps | 61.6 ps, and 61.6 ps on a placement at density 0.50 (`913fb3c`) | at most 70 ps: met |
-| Worst setup, top and flat | +56.0 and +50.2 ps | +72.4 and +39.0 ps | not below release 1.0: flat missed |
-| Hold, slice, top, flat | +14.1, +14.6, +4.8 ps | +9.2, +9.1, -0.9 ps | positive: flat missed |
-| Cells, top and slice | 53,538 and 22,013 | 46,073 and 20,444 | recorded |
-| Power, top with its slices | 140.6 mW (top's own cells 12.1 mW) | 140.2 mW (11.8 mW) | recorded |
+| `core_clk` skew, flat, `SS_aged` | 77.4 ps | 57.3 ps, and 61.6 ps on a placement at density 0.50 | at most 70 ps on both: met |
+| Worst setup, top and flat | +56.0 and +50.2 ps | +72.6 and +62.7 ps | not below release 1.0: met |
+| Hold, slice, top, flat | +14.1, +14.6, +4.8 ps | +9.2, +9.1, +7.2 ps | positive with the margin unchanged: met |
+| Cells, top and slice | 53,538 and 22,013 | 46,072 and 20,444 | recorded |
+| Power, top with its slices | 140.6 mW (top's own cells 12.1 mW) | 140.15 mW (11.8 mW) | recorded |
 
-The flat misses come from the last fix: the routed balance pads the registers that drive output ports one step
-more, and it took the slices, which drive the scan outputs, as well. Limiting it to registers is the next work.
+| Item | State |
+|---|---|
+| Commit | `7c737bb` |
+| Build | `make signoff` with `--record` from an empty build folder at `f5bd93a`, then `make handoff` and `signoff run signoff/NAME.toml --release`, slice first, at `7c737bb` on that build |
+| `bfe_slice` | SIGNOFF PASS with `--release`, 30 checks passed, not applicable: frozen, antenna, rebuilt, levels |
+| `bfe_top` | SIGNOFF PASS with `--release`, 31 checks passed, not applicable: frozen, antenna, rebuilt |
+| Own checks | all pass: check-slice, check-top, flat-timing, clock-report, cell-report, scan-shift, reset-x, ir-top |
+| Hand-off | every view of both levels with a manifest; timing comparison within 1.66 ps of sign-off with its parasitics and 5.97 ps with the hand-off SPEF; `make handoff-damaged` fails as it must |
+| Open sign-off rows | none (`signoff/pending` is empty at both levels) |
+
+Still open after release 1.1: the parser inputs keep 1,306 of the top's hold buffers, since their registers were not
+clocked earlier, and no repeater attempt was made, because the nets between the slices and the top carry a third of
+the top's repeaters and not most of them (Closed and open).
 
 ## Release 1.0
 
@@ -56,7 +68,7 @@ more, and it took the slices, which drive the scan outputs, as well. Limiting it
 | Hand-off | every view of both levels with a manifest; timing comparison within 0.99 ps of sign-off with its parasitics and 8.40 ps with the hand-off SPEF; `make handoff-damaged` fails as it must |
 | Open sign-off rows | none (`signoff/pending` is empty at both levels) |
 
-The weaknesses that remain are listed under Closed and open. The release's layout is that of `535fc31`: the routed
+The release's layout is that of `535fc31`: the routed
 DEF and netlists of both levels are the same byte for byte in the two empty builds.
 
 The release was built again from an empty build on a fresh machine with sign-off command 1.6d. Its first
@@ -66,50 +78,55 @@ same figures (run record "Release 1.0", Repeat on a fresh machine).
 
 ## Targets and results
 
-Figures come from release 1.0, the `make signoff` run and the release runs of commit `57a455a`, unless a row names
-another. Each equals the figure of `535fc31`. Rows marked *estimate* rest on the kit's memory views, which are
-typical only and are derated by the constraints for the other corners (specification, Memories and Timing budgets).
-The top's own sign-off slack also rests on the slice's abstract timing views. The flat timing row times the same
-paths through the slices' netlists.
+Figures come from release 1.1: the `make signoff` run from an empty build of `f5bd93a` and the release runs of
+`7c737bb` on that build, unless a row names another. Rows marked *estimate* rest on the kit's memory views, which
+are typical only and are derated by the constraints for the other corners (specification, Memories and Timing
+budgets). The top's own sign-off slack also rests on the slice's abstract timing views. The flat timing row times the
+same paths through the slices' netlists.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Conflict-free rate | 8.0 cycles a BitString | 8.00 | `57a455a`, sign-off bench, both levels |
-| Latency, accept to first replica | 28 cycles | 27 | `57a455a`, same |
-| Testbench | every run passes | 13 of 13 items, RTL and both netlists (gatesim) | `57a455a`, sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | top 99.7% / 99.3%, slice 99.5% / 98.9% | `57a455a`, sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 | slice 96.7% and 95%, top 100% and 90% | `57a455a`, sign-off mutants |
-| Setup and hold, every mode and corner | no violation | *estimate*: worst setup: slice +192.6 ps, top +56.0 ps; worst hold: slice +14.1 ps, top +14.6 ps | `57a455a`, sign-off slack |
-| Flat timing on sign-off's parasitics | no violation | *estimate*: worst setup +50.2 ps (func, `SS_aged`), worst hold +4.8 ps (`FF_aged`) | `57a455a`, `make flat-timing` |
-| Clock insertion, flat, `SS_aged` | at most 590 ps | *estimate*: `core_clk` 523.4 ps (222.7 ps to the slice pins, 276.1 ps inside), `ring_clk` 397.3 ps | `57a455a`, `make clock-report` |
-| Clock skew, flat, `SS_aged` | at most 100 ps | *estimate*: `core_clk` 77.4 ps, `ring_clk` 29.2 ps | `57a455a`, same |
-| Clock layers above the leaves | M5, M6 in a slice; M6, M7 at the top | no net off its layers, both levels | `57a455a`, same |
-| Transition | 60 ps data, 40 ps clock | pass at both levels | `57a455a`, sign-off electrical |
-| SLVT share | at most 32% of cells | 0% at both levels | `57a455a`, `make cell-report` |
-| Static IR drop | 0.5% slice, 1.5% top, 2% together | *estimate*: slice 0.144%; top 1.405% VDD, 1.201% VSS | `57a455a`, sign-off ir |
-| Static IR drop, top, current over the slices' pins | 1.5% | *estimate*: 1.237% VDD, 0.799% VSS | `57a455a`, `make ir-top` |
-| DRC, LVS, routing | clean | clean at both levels | `57a455a`, sign-off drc, lvs, routing |
-| Power in the workload | none set | *estimate*: slice 30.3 mW, top 140.6 mW with its slices (90.7 and 382.3 mW before the memory clock gates, at `d37ecca`) | `57a455a`, sign-off power |
-| Scan shift through every chain | every bit returns | 5 chains a level, no mismatch | `57a455a`, `make scan-shift` |
-| No control output unknown after reset | none | none in 400 cycles, both levels | `57a455a`, `make reset-x` |
-| Slice outline | 115.29 um square | 115.29 x 115.29 um | `57a455a`, sign-off goals |
-| Top outline | 3:2, at most 121,300 um2 | 424.44 x 282.96 um, 120,099 um2 | `57a455a`, sign-off goals |
-| Floorplan checks | pass | pass at both levels | `57a455a`, `make check-slice`, `make check-top` |
-| Cells | about 110,000 planned | 141,590 flat: 4 x 22,013 in the slices, 53,538 at the top | `57a455a`, `make cell-report` |
+| Conflict-free rate | 8.0 cycles a BitString | 8.00 | `f5bd93a`, sign-off bench, both levels |
+| Latency, accept to first replica | 28 cycles | 27 | `f5bd93a`, same |
+| Testbench | every run passes | 13 of 13 items, RTL and both netlists (gatesim) | `f5bd93a`, sign-off bench and gatesim |
+| Coverage | 90% of lines and branches | top 99.7% / 99.3%, slice 99.5% / 98.9% | `f5bd93a`, sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 | slice 96.7% and 95%, top 100% and 90% | `f5bd93a`, sign-off mutants |
+| Setup and hold, every mode and corner | no violation | *estimate*: worst setup: slice +151.5 ps, top +72.6 ps; worst hold: slice +9.2 ps, top +9.1 ps | `f5bd93a`, sign-off slack |
+| Flat timing on sign-off's parasitics | no violation | *estimate*: worst setup +62.7 ps (func, `SS_aged`), worst hold +7.2 ps (`FF_aged`) | `f5bd93a`, `make flat-timing` |
+| Clock insertion, flat, `SS_aged` | at most 590 ps | *estimate*: `core_clk` 554.8 ps (252.0 ps to the slice pins, 280.6 ps inside), `ring_clk` 351.9 ps | `f5bd93a`, `make clock-report` |
+| Clock skew, flat, `SS_aged` | at most 100 ps | *estimate*: `core_clk` 57.3 ps, `ring_clk` 19.0 ps | `f5bd93a`, same |
+| Clock layers above the leaves | M5, M6 in a slice; M6, M7 at the top | no net off its layers, both levels | `f5bd93a`, same |
+| Transition | 60 ps data, 40 ps clock | pass at both levels | `f5bd93a`, sign-off electrical |
+| SLVT share | at most 32% of cells | 0% at both levels | `f5bd93a`, `make cell-report` |
+| Static IR drop | 0.5% slice, 1.5% top, 2% together | *estimate*: slice 0.137% VDD, 0.121% VSS; top 1.403% VDD, 1.200% VSS | `f5bd93a`, sign-off ir |
+| Static IR drop, top, current over the slices' pins | 1.5% | *estimate*: 1.230% VDD, 0.798% VSS | `f5bd93a`, `make ir-top` |
+| DRC, LVS, routing | clean | clean at both levels | `f5bd93a`, sign-off drc, lvs, routing |
+| Power in the workload | none set | *estimate*: slice 30.3 mW, top 140.15 mW with its slices (90.7 and 382.3 mW before the memory clock gates, at `d37ecca`) | `f5bd93a`, sign-off power |
+| Scan shift through every chain | every bit returns | 5 chains a level, no mismatch | `f5bd93a`, `make scan-shift` |
+| No control output unknown after reset | none | none in 400 cycles, both levels | `f5bd93a`, `make reset-x` |
+| Slice outline | 115.29 um square | 115.29 x 115.29 um | `f5bd93a`, sign-off goals |
+| Top outline | 3:2, at most 121,300 um2 | 424.44 x 282.96 um, 120,099 um2 | `f5bd93a`, sign-off goals |
+| Floorplan checks | pass | pass at both levels | `f5bd93a`, `make check-slice`, `make check-top` |
+| Cells | about 110,000 planned | 127,848 flat: 4 x 20,444 in the slices, 46,072 at the top | `f5bd93a`, `make cell-report` |
 
 ## Closed and open
 
 Closed: the specification, interface and design review, with the review of the memory clock gates; the RTL at
 `LANES` = 8 with all 66 macros; the testbench with its reference model; constraints by mode; synthesis, placement,
-the top's core clock trunk, clock trees, routing, routed repair (ECO), fill and GDS at both levels at the locked
-outlines; the slice's views for every sign-off corner, one corner a session; the whole sign-off of both levels
-(SIGNOFF PASS, `535fc31`, and release 1.0 at `57a455a`); the project's own checks, each seen to fail on a bad
-input, most of them also as sign-off faults; `make handoff`, which writes the hand-off views and checks the
-stand-alone constraints against sign-off, run for release 1.0.
+the top's core clock trunk, clock trees, routing, routed repair (ECO) with the routed balance of the core clock,
+fill and GDS at both levels at the locked outlines; the slice's views for every sign-off corner, one corner a
+session; the whole sign-off of both levels (release 1.0 at `57a455a`, release 1.1 at `7c737bb`); the project's
+own checks, each seen to fail on a bad input, most of them also as sign-off faults; `make handoff`, which writes the
+hand-off views and checks the stand-alone constraints against sign-off, run for both releases; the recovery of the
+hold buffers (11,394 to 3,005 at the top, 2,006 to 380 in the slice) and a core clock skew that stays under 70 ps
+on a changed placement.
 
 Open:
-- The hand-off SPEF is the router's own extraction. In release 1.0 it put the top's func setup up to 8.40 ps from
+- The hand-off SPEF is the router's own extraction. In release 1.1 it put the top's func setup up to 5.97 ps from
   sign-off's, within 10 ps but not within the 2 ps that sign-off's own parasitics meet.
+- The stand-alone constraints name one reference register a clock for all corners, and at the top it lies up to
+  1.86 ps, early or late, from the register that sign-off takes at some corner. The hand-off comparison passed at
+  1.66 ps against its 2 ps (Integration, section Hand-off views).
 - The slice's timing views leave the late derate out of their clock insertion; the top's trunk scales it.
 - Sign-off's drop check takes each slice's power at one node tied to the middle of its pin shapes; `make ir-top`
   spreads it over the pins.
@@ -117,18 +134,16 @@ Open:
   three steps (specification, Model checking).
 - Surviving mutants: slice 22 and 108, top 102 and 106, none visible at a port in a specified use (run record
   "Closure at the locked outlines", Tests).
-- Release 1.0 carries 11,394 hold buffers at the top. The sources after it carry 3,005, 1,306 of them at the parser
-  inputs, whose minimum input delay of 0 ps counts from the mean register arrival, so the derate on the unshared
-  clock paths sets their need. Clocking those registers earlier was not tried (run record "Hold recovery and
-  routed clock balance").
-- Release 1.0's core clock skew moved between 58.7 and 100.1 ps over placements. In the sources after it the routed
-  balance sets it: 61.6 ps on the layout of `612da9f` and on a placement at another density; a density of 0.60
-  failed the top's legalization and was not judged.
-- The sources after release 1.0 fail flat timing: hold -0.9 ps at the parser inputs (`FF_aged`) and setup +39.0 ps,
-  11.2 ps below release 1.0 (`signoff/pending`). The slices' clock pins are reached at 278.4 ps there, beyond the
-  specification's split of 240 ps (Clocking), for the same reason.
+- 1,306 of the top's 3,005 hold buffers sit at the parser inputs, whose minimum input delay of 0 ps counts from the
+  mean register arrival, so the derate on the unshared clock paths sets their need. Clocking those registers
+  earlier was not tried (run record "Release 1.1").
+- The top's port registers lie within 24.7 ps of their mean arrival at `SS_aged`, against 11.4 ps in release 1.0,
+  since the routed balance pads the registers that drive output ports one step more. Sign-off allows 50 ps
+  (Integration, section Clocks).
+- A global placement density of 0.60 failed the top's legalization (`DPL-0036`), so the skew was judged on one
+  changed placement, at 0.50, only.
 - No repeater attempt was made: the nets between the slices and the top carry a third of the top's repeaters, not
-  most of them (same record, Repeaters).
+  most of them (run record "Release 1.1", Repeaters).
 - `LANES` = 4 is not run. The scan-chain trace would report a chain clocked through clock-tree inverters as mixed.
 
 ## Using the repository
@@ -161,5 +176,5 @@ layout, simulation and equivalence tools and their versions are listed in [tools
 - [doc/integration.rst](doc/integration.rst): outlines, pins, supplies and bumps, clock arrival, port budgets, reset order,
   scan chains and hand-off views, for chip integration
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
-- [runs/](runs/): the table of runs and a record of each run that decided something, release 1.0 included
+- [runs/](runs/): the table of runs and a record of each run that decided something, both releases included
 - [signoff/pending](signoff/pending): every open sign-off item with its figure
