@@ -568,8 +568,8 @@ a manifest that lists them. Each timing view comes from the routed database of i
      - ``func``, ``shift``
      - The level's constraints for one mode with every value resolved, so that a timer needs neither the
        procedures of the sign-off command nor the level's settings. Each port delay counts from the clock pin of one
-       register, the one whose early and late arrivals lie nearest, over all corners, those of the register that
-       sign-off takes at each corner (the one nearest that corner's mean), on sign-off's parasitics.
+       register, the one whose early and late arrivals lie nearest, over all corners, those of the register nearest
+       each corner's mean on sign-off's parasitics. Sign-off counts from a register near the mean at each corner.
    * - SDC, aging derates
      - ``SS_aged``, ``FF_aged``
      - The aged derates alone, read after the mode's constraints at the two aged corners.
@@ -591,9 +591,10 @@ The hand-off SPEF is the router's own extraction. ``make handoff`` times the han
 views with a plain timer at every mode and corner, once with sign-off's parasitics and once with the hand-off SPEF.
 It fails unless the worst slack meets sign-off's within 2 ps with sign-off's parasitics and within 10 ps with the
 hand-off SPEF. In release 1.1 the largest differences were 0.11 and 4.77 ps in the slice and 1.66 and 5.97 ps at the
-top (run record "Release 1.1"). At the top, most of the 1.66 ps is the reference: one pin serves every corner, and
-it lies up to 1.86 ps, early or late, from the register that sign-off takes at some corner. ``make handoff-damaged`` shows the comparison failing on constraints whose issue inputs arrive 400 ps
-late.
+top (run record "Release 1.1"). At the top the 1.66 ps is the reference. One pin serves every corner, and
+registers within a hundredth of a picosecond of the mean differ by more than a picosecond in their late arrival:
+at ``FF`` the register that sign-off counts from arrives 1.67 ps later than the hand-off's. ``make
+handoff-damaged`` shows the comparison failing on constraints whose issue inputs arrive 400 ps late.
 
 The slice's scan enable has no timing arc in the slice's views, since the sign-off modes hold it constant. A design
 that times ``scan_en`` into the slice does so from the slice's netlist and SPEF.
@@ -607,8 +608,8 @@ Open items
 
 - The hand-off SPEF is the router's own extraction. In release 1.1 it put the top's func setup up to 5.97 ps away
   from sign-off's (``FF``), within the comparison's 10 ps but not its 2 ps.
-- The stand-alone constraints name one reference register a clock for every corner, while sign-off takes the
-  register nearest the mean at each corner. At the top of release 1.1 the two differ by up to 1.86 ps in their
-  early or late arrival, which leaves the comparison's 2 ps little room. Chosen on the router's extraction by
+- The stand-alone constraints name one reference register a clock for every corner, while sign-off takes a
+  register near the mean at each corner. At the top of release 1.1 the two differ by up to 1.67 ps in their late
+  arrival and 1.84 ps in their early arrival, which leaves the comparison's 2 ps little room. Chosen on the router's extraction by
   midway latency alone, as in release 1.0, the reference put the top's func setup 2.71 ps from sign-off's (``TT``).
 - For the project's own checks on this layout, see the README's Closed and open section.

@@ -398,8 +398,11 @@ Not run or unchecked
   budgets of the neighbouring blocks (Integration, section Clocks).
 * The changed placement was judged at the clock report and the sign-off's slack only.
 * The stand-alone constraints name one reference register a clock for every corner, which at the top lies up to
-  1.86 ps from the register that sign-off takes at some corner. The hand-off comparison passed with 0.34 ps of its
-  2 ps to spare. Constraints written for each corner would follow sign-off exactly, and were not tried.
+  1.86 ps, early or late, from the register nearest the mean at some corner. The hand-off comparison passed with
+  0.34 ps of its 2 ps to spare. The register that sign-off takes is not always the one found nearest here: at the
+  top it ranked second to fifth at four corners and 40th at ``TT``, all within 0.05 ps of the mean, and the cause of
+  the difference was not traced. Constraints written for each corner, naming
+  sign-off's own register, would follow sign-off exactly, and were not tried.
 * A global placement density of 0.60 failed the top's legalization in the hold recovery's runs (``DPL-0036``) and
   was not tried again.
 * ``LANES`` = 4 is still not run.

@@ -124,9 +124,9 @@ on a changed placement.
 Open:
 - The hand-off SPEF is the router's own extraction. In release 1.1 it put the top's func setup up to 5.97 ps from
   sign-off's, within 10 ps but not within the 2 ps that sign-off's own parasitics meet.
-- The stand-alone constraints name one reference register a clock for all corners, and at the top it lies up to
-  1.86 ps, early or late, from the register that sign-off takes at some corner. The hand-off comparison passed at
-  1.66 ps against its 2 ps (Integration, section Hand-off views).
+- The stand-alone constraints name one reference register a clock for all corners, while sign-off takes a
+  register near the mean at each corner. At the top their late arrivals differ by 1.67 ps at `FF`, and the
+  hand-off comparison passed at 1.66 ps against its 2 ps (Integration, section Hand-off views).
 - The slice's timing views leave the late derate out of their clock insertion; the top's trunk scales it.
 - Sign-off's drop check takes each slice's power at one node tied to the middle of its pin shapes; `make ir-top`
   spreads it over the pins.
