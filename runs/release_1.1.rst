@@ -273,8 +273,8 @@ parasitics, func setup from ``rp_ready`` to the replica queue's output gate came
 The path starts from the port's reference register. The stand-alone constraints named
 ``u_replica_queue.g_slot[6].slot_q[38]``, whose late arrival at ``TT`` is 380.8 ps, while sign-off's procedure
 took ``u_ring_node.u_core_side.table_write_data[104]`` at 378.1 ps. The hand-off had picked its pin by midway
-latency on the router's extraction, where it lay 0.17 ps from the mean at ``TT``. Sign-off takes at each corner the
-register nearest the mean on its own extraction, and on this layout registers within a hundredth of a picosecond of
+latency on the router's extraction, where it lay 0.17 ps from the mean at ``TT``. Sign-off takes at each corner a
+register within a few hundredths of a picosecond of the mean on its own extraction, and on this layout registers within a hundredth of a picosecond of
 that mean differ by more than a picosecond in their late arrival. A second run that picked the pin by midway latency
 on the sign-off's parasitics still failed (+2.04 ps, func setup at ``FF``).
 
@@ -301,8 +301,8 @@ over all corners at once, on the sign-off's parasitics. At the top that is
      - 5.97 ps (func setup, ``FF``)
      - pass at every mode, corner and check
 
-The slice's difference with the hand-off SPEF rose from 1.28 ps in release 1.0 to 4.77 ps, since its reference pin
-now follows the sign-off's parasitics rather than the router's. ``make handoff-damaged`` then timed a copy of the
+The slice's difference with the hand-off SPEF rose from 1.28 ps in release 1.0 to 4.77 ps, with a reference pin
+that is now chosen on the sign-off's parasitics rather than the router's. ``make handoff-damaged`` then timed a copy of the
 slice's func constraints with the issue inputs 400 ps late, and the comparison failed on it, as it must: setup at
 ``SS_aged`` came out at -158.47 ps against sign-off's +151.46 ps.
 
