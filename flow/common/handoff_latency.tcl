@@ -1,6 +1,6 @@
 # Clock latency of every rising-edge register at one corner, midway between early and late and both of these,
-# beside the mean arrival that the sign-off command's procedures give, from which the stand-alone constraints pick
-# their reference pins.
+# beside the mean arrival and the reference register that the sign-off command's procedures give, from which the
+# stand-alone constraints pick their reference pins.
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
@@ -36,6 +36,14 @@ foreach clock [get_clocks *] {
     }
     set mean [mean_clock_arrival $name]
     puts $out "mean\t$name\t$corner\t$mean"
+
+    # the register that the procedures take as this corner's reference
+    set words [at_mean_arrival $name]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+        error "$name at $corner: the procedures give no reference register"
+    }
+    puts $out "nearest\t$name\t$corner\t[get_full_name [lindex $words [expr {$at + 1}]]]"
     puts [format "%s at %s: %d registers, mean latency %.3f ps, procedures' mean %.3f ps" $name $corner $count \
         [expr {$total / $count}] $mean]
     if {abs($total / $count - $mean) > 0.01} {
