@@ -9,8 +9,8 @@ HANDOFF_MODES = func shift
 
 # The hand-off files are timed twice against sign-off's worst slack. With the sign-off's own parasitics only the
 # constraints differ. The sign-off takes at each corner a register nearest the mean, and the one reference pin of
-# the stand-alone constraints lies within 1.86 ps, early and late, of the nearest register of each corner at the
-# top of commit f5bd93a (0.44 ps in the slice), so 2 ps holds them. The hand-off SPEF is the router's own
+# the stand-alone constraints lies within 1.86 ps, early and late, of the register that the procedure gives at
+# each corner at the top of commit f5bd93a (0.44 ps in the slice), so 2 ps holds them. The hand-off SPEF is the router's own
 # extraction, which puts about 14% more capacitance on the median net than the sign-off's extractor and less
 # resistance, so those runs are held to 1% of the core period instead.
 HANDOFF_TOLERANCE_PS ?= 2

@@ -568,8 +568,8 @@ a manifest that lists them. Each timing view comes from the routed database of i
      - ``func``, ``shift``
      - The level's constraints for one mode with every value resolved, so that a timer needs neither the
        procedures of the sign-off command nor the level's settings. Each port delay counts from the clock pin of one
-       register, the one whose early and late arrivals lie nearest, over all corners, those of the register nearest
-       each corner's mean on sign-off's parasitics. Sign-off counts from a register near the mean at each corner.
+       register, the one whose early and late arrivals lie nearest, over all corners, those of the register that the
+       sign-off command's procedure takes at each corner (the one nearest the mean), on sign-off's parasitics.
    * - SDC, aging derates
      - ``SS_aged``, ``FF_aged``
      - The aged derates alone, read after the mode's constraints at the two aged corners.

@@ -550,3 +550,14 @@ Overflow is from a trial global route. DRC is the router's count after detailed 
      - 0
      - 8,336
      - Release 1.1
+   * - make handoff and make handoff-damaged after the release, reference registers from the procedure itself
+     - ``cb3d40a``
+     - both
+     - hand-off PASS with the same pins and figures (1.66 ps top, 0.11 ps slice); the damaged copy fails as it must
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1

@@ -282,7 +282,10 @@ Commit ``7c737bb`` picks the pin whose early and late arrivals lie nearest those
 over all corners at once, on the sign-off's parasitics. At the top that is
 ``u_emission.g_capture_quarter[1].word[47]``, within 1.86 ps of them, and in the slice
 ``u_lane.g_skid[1].stored[107]``, within 0.44 ps. ``make handoff`` then ran again from an empty hand-off folder at
-``7c737bb``, and every view is stamped with that commit.
+``7c737bb``, and every view is stamped with that commit. After the release, commit ``cb3d40a`` takes each corner's
+register from the sign-off command's procedure (``at_mean_arrival``) in the latency session, where the script had
+found it again by the same rule. ``make handoff`` and ``make handoff-damaged`` at ``cb3d40a`` chose the same pins
+and gave the same figures.
 
 .. list-table:: ``make handoff`` at ``7c737bb``, 13 minutes 21 seconds
    :header-rows: 1
@@ -398,11 +401,13 @@ Not run or unchecked
   budgets of the neighbouring blocks (Integration, section Clocks).
 * The changed placement was judged at the clock report and the sign-off's slack only.
 * The stand-alone constraints name one reference register a clock for every corner, which at the top lies up to
-  1.86 ps, early or late, from the register nearest the mean at some corner. The hand-off comparison passed with
-  0.34 ps of its 2 ps to spare. The register that sign-off takes is not always the one found nearest here: at the
-  top it ranked second to fifth at four corners and 40th at ``TT``, all within 0.05 ps of the mean, and the cause of
-  the difference was not traced. Constraints written for each corner, naming
-  sign-off's own register, would follow sign-off exactly, and were not tried.
+  1.86 ps, early or late, from the procedure's register at some corner. The hand-off comparison passed with
+  0.34 ps of its 2 ps to spare. On the same parasitics the procedure does not always give the same register in the
+  hand-off's session as in sign-off's: at the top, sign-off's register ranked second to fifth by distance from the
+  mean in the hand-off's session at four corners and 40th at ``TT``, all within 0.05 ps of the mean. The sessions
+  differ in the database read (sign-off reads its own export) and the slice's views, and which of these moves the
+  choice was not traced. Constraints written for each corner, naming sign-off's own register, would follow
+  sign-off exactly, and were not tried.
 * A global placement density of 0.60 failed the top's legalization in the hold recovery's runs (``DPL-0036``) and
   was not tried again.
 * ``LANES`` = 4 is still not run.
