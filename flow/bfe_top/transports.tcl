@@ -179,41 +179,52 @@ proc box_free {box rows taken row_height} {
 
 # The region grows from the free grid cell nearest its target, a step at a time on every side that stays
 # free, until it holds the group's cells at the region density. In a channel it grows along the channel.
-proc region_box {target area rows taken grid} {
+# A box that ends narrower than the group's widest cell cannot be legalized, so it is refused and the search
+# goes on: one lone register's region grew to 0.4 um by 37 um between two others (DPL-0036).
+proc region_box {target area width rows taken grid} {
     dict with grid {}
     set x [expr {$origin_x + (([lindex $target 0] - $origin_x) / $step_x) * $step_x}]
     set y [expr {$origin_y + (([lindex $target 1] - $origin_y) / $step_y) * $step_y}]
-    set box {}
-    for {set reach 0} {$reach < 1000 && $box eq ""} {incr reach} {
-        foreach {dx dy} {0 0 1 0 -1 0 0 1 0 -1} {
-            set x0 [expr {$x + $dx * $reach * $step_x}]
-            set y0 [expr {$y + $dy * $reach * $step_y}]
-            set cell [list $x0 $y0 [expr {$x0 + $step_x}] [expr {$y0 + $step_y}]]
-            if {[box_free $cell $rows $taken $row_height]} {
-                set box $cell
-                break
+    set refused {}
+    while {1} {
+        set blocked [concat $taken $refused]
+        set box {}
+        for {set reach 0} {$reach < 1000 && $box eq ""} {incr reach} {
+            foreach {dx dy} {0 0 1 0 -1 0 0 1 0 -1} {
+                set x0 [expr {$x + $dx * $reach * $step_x}]
+                set y0 [expr {$y + $dy * $reach * $step_y}]
+                set cell [list $x0 $y0 [expr {$x0 + $step_x}] [expr {$y0 + $step_y}]]
+                if {[box_free $cell $rows $blocked $row_height]} {
+                    set box $cell
+                    break
+                }
             }
         }
-    }
-    if {$box eq ""} {
-        utl::error FLW 542 "no free room near [lmap value $target { expr {$value / 1000.0} }]"
-    }
-    set grown 1
-    while {$grown} {
-        set grown 0
-        foreach {d0 d1 d2 d3} [list -$step_x 0 0 0  0 0 $step_x 0  0 -$step_y 0 0  0 0 0 $step_y] {
-            lassign $box x0 y0 x1 y1
-            if {($x1 - $x0) * double($y1 - $y0) >= $area} {
-                return $box
-            }
-            set next [list [expr {$x0 + $d0}] [expr {$y0 + $d1}] [expr {$x1 + $d2}] [expr {$y1 + $d3}]]
-            if {[box_free $next $rows $taken $row_height]} {
-                set box $next
-                set grown 1
+        if {$box eq ""} {
+            utl::error FLW 542 "no free room near [lmap value $target { expr {$value / 1000.0} }]"
+        }
+        set grown 1
+        while {$grown} {
+            set grown 0
+            foreach {d0 d1 d2 d3} [list -$step_x 0 0 0  0 0 $step_x 0  0 -$step_y 0 0  0 0 0 $step_y] {
+                lassign $box x0 y0 x1 y1
+                if {($x1 - $x0) * double($y1 - $y0) >= $area} {
+                    set grown 0
+                    break
+                }
+                set next [list [expr {$x0 + $d0}] [expr {$y0 + $d1}] [expr {$x1 + $d2}] [expr {$y1 + $d3}]]
+                if {[box_free $next $rows $blocked $row_height]} {
+                    set box $next
+                    set grown 1
+                }
             }
         }
+        lassign $box x0 y0 x1 y1
+        if {$x1 - $x0 >= $width} {
+            return $box
+        }
+        lappend refused $box
     }
-    return $box
 }
 
 # Soft blockages keep global placement out of the channels between the slices. Each channel's blockage is
@@ -344,6 +355,10 @@ proc group_area {insts density least} {
     expr {max($area / $density, $least)}
 }
 
+proc group_width {insts} {
+    tcl::mathfunc::max {*}[lmap inst $insts { [$inst getMaster] getWidth }]
+}
+
 # Transport registers, found by their flat names u_<interface>_transport[<slice>], and the handle queue,
 # which is written from the issue register in the west strip and read by emission in the east.
 set groups [dict create]
@@ -426,7 +441,7 @@ dict for {name ends} $flows {
 set taken {}
 dict for {inst point} $slice_resets {
     set insts [with_followers [list $inst]]
-    set box [region_box $point [group_area $insts $region_density $least_area] $rows $taken $grid]
+    set box [region_box $point [group_area $insts $region_density $least_area] [group_width $insts] $rows $taken $grid]
     hold_in_region $block [region_name $insts] $insts $box
     lappend taken $box
 }
@@ -434,7 +449,7 @@ dict for {inst point} $slice_resets {
 set index 0
 foreach end $strip_ends {
     lassign $end point cells
-    set box [region_box $point [group_area $cells $region_density $least_area] $rows $taken $grid]
+    set box [region_box $point [group_area $cells $region_density $least_area] [group_width $cells] $rows $taken $grid]
     hold_in_region $block strip_end_[incr index] $cells $box
     lappend taken $box
 }
@@ -459,7 +474,7 @@ dict for {name ends} $flows {
         $name {*}[lmap value [concat $start_point $end_point] { expr {$value / 1000.0} }] \
         [dict get $start slack] [dict get $end slack] {*}[lmap value $target { expr {$value / 1000.0} }]]
     set insts [with_followers [dict get $groups $name]]
-    set box [region_box $target [group_area $insts $region_density $least_area] $rows $taken $grid]
+    set box [region_box $target [group_area $insts $region_density $least_area] [group_width $insts] $rows $taken $grid]
     hold_in_region $block [region_name $insts] $insts $box
     lappend taken $box
 }
@@ -467,7 +482,7 @@ dict for {name ends} $flows {
 set insts [with_followers $port_reset]
 set path [route [box_centre [[lindex $handshake 0] getBBox]] [box_centre [[lindex $handshake 1] getBBox]] \
     strip $floorplan]
-set box [region_box [route_point $path 0.5] [group_area $insts $region_density $least_area] $rows $taken $grid]
+set box [region_box [route_point $path 0.5] [group_area $insts $region_density $least_area] [group_width $insts] $rows $taken $grid]
 hold_in_region $block [region_name $insts] $insts $box
 lappend taken $box
 
