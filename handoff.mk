@@ -7,16 +7,16 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = SS SS_aged TT FF FF_aged
 HANDOFF_MODES = func shift
 
-# The hand-off files are timed twice against sign-off's worst slack. With the sign-off's own parasitics only the
-# constraints differ. The sign-off takes at each corner a register nearest the mean, and the one reference pin of
-# the stand-alone constraints lies within 1.86 ps, early and late, of the register that the procedure gives at
-# each corner at the top of commit f5bd93a (0.44 ps in the slice), so 2 ps holds them. The hand-off SPEF is the router's own
-# extraction, which puts about 14% more capacitance on the median net than the sign-off's extractor and less
-# resistance, so those runs are held to 1% of the core period instead.
+# The hand-off files are timed twice against sign-off's worst slack, once with sign-off's own parasitics, where
+# only the constraints differ, and once with the hand-off SPEF. The sign-off takes at each corner a register
+# nearest the mean, and the one reference pin of the stand-alone constraints lies within 1.86 ps, early and late,
+# of the register that the procedure gives at each corner at the top of commit f5bd93a (0.44 ps in the slice), so
+# 2 ps holds them. The hand-off SPEF is extracted as sign-off extracts its own, so it is held to the same 2 ps.
 HANDOFF_TOLERANCE_PS ?= 2
-HANDOFF_PARASITICS_TOLERANCE_PS ?= 10
 STA ?= sta
 TCLSH ?= tclsh
+
+OPENROAD ?= openroad
 
 # $(call handoff_base,CORNER): the kit corner whose views an aged corner reads
 handoff_base = $(firstword $(subst _, ,$(1)))
@@ -41,19 +41,36 @@ $(HANDOFF_WORK)/liberty/%.lib: $(KIT_DIR)/lib/NLDM/%.lib
 HANDOFF_BLOCK_VIEW_bfe_top = $(HANDOFF_DIR)/bfe_slice/bfe_slice_$(1).lib
 HANDOFF_COMMIT := $(shell git describe --always --dirty)
 
+# the layouts' LEFs, the slice's abstract as the top's block
+HANDOFF_LEFS_bfe_slice = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(FLAT_VTS),$(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef)) \
+    $(foreach name,$(MEMORIES_bfe_slice),$(KIT_DIR)/lef/$(name).lef)
+HANDOFF_LEFS_bfe_top = $(filter-out $(foreach name,$(MEMORIES_bfe_slice),%/$(name).lef),$(HANDOFF_LEFS_bfe_slice)) \
+    $(foreach name,$(MEMORIES_bfe_top),$(KIT_DIR)/lef/$(name).lef) $(HANDOFF_DIR)/bfe_slice/bfe_slice.lef
+
 # $(call handoff_level,LEVEL)
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(call RESULTS,$(1))/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_physical.v $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_WORK)/$(1)/$(1).spef \
+$(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_physical.v $(HANDOFF_DIR)/$(1)/$(1).lef \
     $(HANDOFF_WORK)/$(1)/masters.txt &: \
     $(call RESULTS,$(1))/6_final.odb flow/common/handoff_views.tcl
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_WORK)/$(1)
 	$$(call pnr_script,flow/common/handoff_views.tcl,$(HANDOFF_WORK)/$(1)/views.log,DATABASE=$(call RESULTS,$(1))/6_final.odb \
 	    NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v PHYSICAL_NETLIST=$(HANDOFF_DIR)/$(1)/$(1)_physical.v LEF=$(HANDOFF_DIR)/$(1)/$(1).lef \
-	    SPEF=$(HANDOFF_WORK)/$(1)/$(1).spef MASTERS=$(HANDOFF_WORK)/$(1)/masters.txt RCX_RULES=$(KIT_DIR)/rcx_patterns.rules)
+	    MASTERS=$(HANDOFF_WORK)/$(1)/masters.txt)
+
+# The SPEF comes from the routed DEF, which is what sign-off extracts. The router's own extraction put about 14%
+# more capacitance on the median net of commit f5bd93a, and a third less coupling, so the open extractor is used.
+$(HANDOFF_WORK)/$(1)/$(1).spef: $(BUILD)/$(1)/final/6_final.gds $(HANDOFF_LEFS_$(1)) flow/common/handoff_spef.tcl
+	@mkdir -p $$(@D)
+	LEFS="$(HANDOFF_LEFS_$(1))" DEF=$(BUILD)/$(1)/final/6_final.def KIT_RC=$(KIT_DIR)/setRC.tcl \
+	    RCX_RULES=$(KIT_DIR)/rcx_patterns.rules SPEF=$$@.tmp \
+	    $(PIN) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/common/handoff_spef.tcl \
+	    > $(HANDOFF_WORK)/$(1)/spef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/spef.log; exit 1; }
+	@mv $$@.tmp $$@
 
 $(HANDOFF_WORK)/$(1)/reference.tsv: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/latency_$(corner).tsv) \
     scripts/handoff_reference.py
@@ -80,15 +97,24 @@ $(HANDOFF_DIR)/$(1)/$(1)_timing.txt: $(foreach mode,$(HANDOFF_MODES),$(foreach c
     $(HANDOFF_WORK)/$(1)/timing_$(mode)_$(corner)_signoff.log $(HANDOFF_WORK)/$(1)/timing_$(mode)_$(corner)_handoff.log)) \
     $(BUILD)/signoff/$(1)/report.json scripts/handoff_compare.py
 	$(PYTHON) scripts/handoff_compare.py --report $(BUILD)/signoff/$(1)/report.json --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
-	    --parasitics-tolerance-ps $(HANDOFF_PARASITICS_TOLERANCE_PS) \
 	    --constraints $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/timing_$(mode)_$(corner)_signoff.log)) \
 	    --parasitics $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(1)/timing_$(mode)_$(corner)_handoff.log)) \
 	    > $$@.tmp || { cat $$@.tmp; exit 1; }
 	@mv $$@.tmp $$@
 	@cat $$@
 
+# each view's clock insertion against the level's own arrivals in the session that wrote it
+$(HANDOFF_DIR)/$(1)/$(1)_clock_insertion.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib) \
+    scripts/handoff_clock_insertion.py
+	$(PYTHON) scripts/handoff_clock_insertion.py --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+	    $(foreach corner,$(HANDOFF_CORNERS),--pair $(corner) $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib $(HANDOFF_WORK)/$(1)/liberty_$(corner).log) \
+	    > $$@.tmp || { cat $$@.tmp; exit 1; }
+	@mv $$@.tmp $$@
+	@cat $$@
+
 HANDOFF_FILES_$(1) = $(1).gds $(1).lef $(1).v $(1)_physical.v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1)_aged.sdc $(1)_clock_SS_aged.txt $(1)_timing.txt
+    $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1)_aged.sdc $(1)_clock_SS_aged.txt $(1)_timing.txt \
+    $(1)_clock_insertion.txt
 
 $(HANDOFF_DIR)/$(1)/MANIFEST.tsv: $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(HANDOFF_FILES_$(1))) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/$(1) --commit $$(HANDOFF_COMMIT) --output $$@ $$(HANDOFF_FILES_$(1))
@@ -164,7 +190,7 @@ $(HANDOFF_WORK)/clock_report.log: $(call RESULTS,bfe_slice)/6_final.odb $(call R
 	    FLAT_DIR=$(FLAT_DIR) clock-report > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	@mv $@.tmp $@
 
-.PHONY: handoff handoff-slice handoff-top handoff-damaged
+.PHONY: handoff handoff-slice handoff-top handoff-damaged handoff-clock-damaged
 handoff: handoff-slice handoff-top
 handoff-slice: $(HANDOFF_DIR)/bfe_slice/MANIFEST.tsv
 handoff-top: $(HANDOFF_DIR)/bfe_top/MANIFEST.tsv
@@ -184,3 +210,16 @@ handoff-damaged: $(HANDOFF_TIMING_INPUTS_bfe_slice_func_SS_aged) tests/cases/han
 	fi
 	@cat $(HANDOFF_DAMAGED)/comparison.txt
 	@echo "handoff-damaged: the comparison failed on the damaged SDC, as it must"
+
+# The clock insertion check on a copy of the slice's SS_aged view whose latest register is taken without the late
+# derate, as in the views of release 1.1: it must fail.
+handoff-clock-damaged: $(HANDOFF_DIR)/bfe_slice/bfe_slice_SS_aged.lib tests/cases/handoff/underated_insertion.py
+	@mkdir -p $(HANDOFF_DAMAGED)
+	$(PYTHON) tests/cases/handoff/underated_insertion.py $< $(HANDOFF_DAMAGED)/bfe_slice_SS_aged.lib 1.113
+	@if $(PYTHON) scripts/handoff_clock_insertion.py --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+	    --pair SS_aged $(HANDOFF_DAMAGED)/bfe_slice_SS_aged.lib $(HANDOFF_WORK)/bfe_slice/liberty_SS_aged.log \
+	    > $(HANDOFF_DAMAGED)/clock_insertion.txt; then \
+	  cat $(HANDOFF_DAMAGED)/clock_insertion.txt; echo "handoff-clock-damaged: the check passed a damaged view"; exit 1; \
+	fi
+	@cat $(HANDOFF_DAMAGED)/clock_insertion.txt
+	@echo "handoff-clock-damaged: the clock insertion check failed on the damaged view, as it must"

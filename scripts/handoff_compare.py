@@ -1,9 +1,8 @@
 """Worst slack of the hand-off files in a plain timer against the sign-off's, at each mode and corner.
 
 The constraint logs were timed with the sign-off's own parasitics, so they differ from sign-off only by the
-constraints and are held to the tight tolerance. The parasitic logs were timed with the hand-off SPEF, whose
-extraction is not the sign-off's, and are held to the wider one. A log that was not read cleanly fails: a
-warning of the timer, other than the kit Liberty's own, an error, or a missing slack.
+constraints. The parasitic logs were timed with the hand-off SPEF. Both are held to one tolerance. A log that was
+not read cleanly fails: a warning of the timer, other than the kit Liberty's own, an error, or a missing slack.
 """
 import argparse
 import json
@@ -67,7 +66,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, help="the sign-off's report.json")
     parser.add_argument("--tolerance-ps", type=float, required=True)
-    parser.add_argument("--parasitics-tolerance-ps", type=float)
     parser.add_argument("--constraints", nargs="+", required=True, help="logs timed with the sign-off's parasitics")
     parser.add_argument("--parasitics", nargs="*", default=[], help="logs timed with the hand-off parasitics")
     arguments = parser.parse_args()
@@ -78,16 +76,13 @@ def main():
           f"{'diff':>8}  verdict (ps)")
     rows, failed = compare(arguments.constraints, figures, arguments.tolerance_ps, "sign-off")
     if arguments.parasitics:
-        if arguments.parasitics_tolerance_ps is None:
-            sys.exit("--parasitics needs --parasitics-tolerance-ps")
-        more, worse = compare(arguments.parasitics, figures, arguments.parasitics_tolerance_ps, "hand-off")
+        more, worse = compare(arguments.parasitics, figures, arguments.tolerance_ps, "hand-off")
         rows += more
         failed |= worse
     print("\n".join(rows))
-    tolerances = f"within {arguments.tolerance_ps:g} ps with the sign-off's parasitics"
-    if arguments.parasitics:
-        tolerances += f", {arguments.parasitics_tolerance_ps:g} ps with the hand-off's"
-    print(f"hand-off timing against sign-off ({tolerances}): {'FAIL' if failed else 'PASS'}")
+    parasitics = "the sign-off's and the hand-off's parasitics" if arguments.parasitics else "the sign-off's parasitics"
+    print(f"hand-off timing against sign-off (within {arguments.tolerance_ps:g} ps with {parasitics}): "
+          f"{'FAIL' if failed else 'PASS'}")
     sys.exit(1 if failed else 0)
 
 
