@@ -2,22 +2,23 @@
 # trees then arrive up to 25 ps away from them, region by region. Here every group of registers on one leaf net,
 # and every slice, whose earliest register leads the level's latest register by more than BFE_CLOCK_WINDOW asks
 # for padding buffers, as many as keep its own latest register within the latest. Registers are taken at their
-# late arrival, as the clock report takes them.
+# late arrival, as the clock report takes them, but for a slice's earliest register, whose view gives only its
+# early arrival.
 source $::env(BFE_ROOT)/flow/bfe_top/slice_view.tcl
 set slice_master bfe_slice
 set window $::env(BFE_CLOCK_WINDOW)
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
 # {earliest latest pins} of each group of sinks: the registers on one leaf net, or one slice
-proc balance_groups {slice_master early_view late_view derate} {
+proc balance_groups {slice_master early_view late_view} {
     set groups [dict create]
     foreach pin [all_registers -clock core_clk -clock_pins] {
         set cell [get_cells -of_objects $pin]
         set arrival [get_property $pin arrival_max_rise]
         if {[get_property $cell ref_name] eq $slice_master} {
             set slew [get_property $pin slew_max]
-            dict set groups [get_full_name $pin] [list [expr {$arrival + $derate * [view_insertion $slew $early_view]}] \
-                [expr {$arrival + $derate * [view_insertion $slew $late_view]}] [list $pin]]
+            dict set groups [get_full_name $pin] [list [expr {$arrival + [view_insertion $slew $early_view]}] \
+                [expr {$arrival + [view_insertion $slew $late_view]}] [list $pin]]
             continue
         }
         set key [get_full_name [get_nets -of_objects $pin]]
@@ -45,7 +46,6 @@ extract_parasitics -for_timing {*}$extract
 set view_file [slice_view_file $slice_master]
 set early_view [slice_view_table $view_file min_clock_tree_path]
 set late_view [slice_view_table $view_file max_clock_tree_path]
-set derate [late_derate [get_cells clktrunk_root*]]
 
 # the padding buffer's own step, read off the trunk's pads
 set steps {}
@@ -58,7 +58,7 @@ if {![llength $steps]} {
 }
 set step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
 
-set groups [balance_groups $slice_master $early_view $late_view $derate]
+set groups [balance_groups $slice_master $early_view $late_view]
 lassign [balance_spread $groups] earliest latest
 set floor [expr {$latest - $window}]
 
@@ -182,6 +182,6 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_balance_drc.rpt
 
 extract_parasitics -for_timing {*}$extract
-lassign [balance_spread [balance_groups $slice_master $early_view $late_view $derate]] after_early after_late
+lassign [balance_spread [balance_groups $slice_master $early_view $late_view]] after_early after_late
 utl::info FLW 572 "core clock from [format %.1f $earliest] to [format %.1f $latest] ps; $::balance_pads padding buffers of\
     [format %.1f $step] ps ahead of $::balance_padded clock tree cells and pins; now from [format %.1f $after_early] to [format %.1f $after_late] ps"

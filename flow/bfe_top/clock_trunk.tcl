@@ -259,7 +259,7 @@ clock_tree_synthesis {*}$::env(BFE_CORE_CTS_ARGS) -clk_nets $region_nets
 source $::env(BFE_ROOT)/flow/bfe_top/slice_view.tcl
 set view [slice_view_table [slice_view_file $slice_master] max_clock_tree_path]
 
-proc latest_below {tap slice_master view derate} {
+proc latest_below {tap slice_master view} {
     set latest -1e9
     set queue [list [output_net [get_pins $tap/A]]]
     while {[llength $queue]} {
@@ -274,7 +274,7 @@ proc latest_below {tap slice_master view derate} {
             }
             set arrival [get_property $pin arrival_max_rise]
             if {$master eq $slice_master} {
-                set arrival [expr {$arrival + $derate * [view_insertion [get_property $pin slew_max] $view]}]
+                set arrival [expr {$arrival + [view_insertion [get_property $pin slew_max] $view]}]
             }
             set latest [expr {max($latest, $arrival)}]
         }
@@ -283,10 +283,9 @@ proc latest_below {tap slice_master view derate} {
 }
 
 estimate_parasitics -placement
-set derate [late_derate [get_cells -of_objects $root]]
 set arrivals [dict create]
 foreach tap $ends {
-    dict set arrivals $tap [latest_below $tap $slice_master $view $derate]
+    dict set arrivals $tap [latest_below $tap $slice_master $view]
 }
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 set before $arrivals
@@ -303,13 +302,13 @@ for {set round 1} {$round <= $::env(BFE_TRUNK_ROUNDS) && [dict size $arrivals]} 
     }
     estimate_parasitics -placement
     dict for {tap arrival} $arrivals {
-        dict set arrivals $tap [latest_below $tap $slice_master $view $derate]
+        dict set arrivals $tap [latest_below $tap $slice_master $view]
     }
 }
 foreach tap $ends {
     set pads [expr {[dict exists $padding $tap] ? [dict get $padding $tap] : 0}]
     utl::info FLW 557 "trunk end [format %-36s $tap] [format %6.1f [dict get $before $tap]] ps, with $pads padding\
-        buffers [format %6.1f [latest_below $tap $slice_master $view $derate]] ps"
+        buffers [format %6.1f [latest_below $tap $slice_master $view]] ps"
 }
 utl::info FLW 558 "trunk balanced to [format %.1f $target] ps with [tcl::mathop::+ 0 {*}[dict values $padding]] padding buffers"
 

@@ -1,6 +1,6 @@
 # The clock insertion inside a slice, read off its slow timing view as a table by the slew at its clock pin.
-# The view leaves out the late derate that the constraints put on every cell, and that flat timing applies
-# inside the slice as well, so callers scale it by the derate read off a trunk cell's own arc.
+# The view carries the corner's cell derates: the min table is the earliest register's early arrival, the max
+# table the latest register's late arrival.
 
 proc slice_view_file {slice_master} {
     set view_file ""
@@ -37,12 +37,4 @@ proc view_insertion {slew table} {
     set share [expr {max(0.0, min(1.0, ($slew - $low) / ([lindex $view_slews $i] - $low)))}]
     set first [lindex $view_delays [expr {$i - 1}]]
     expr {$first + $share * ([lindex $view_delays $i] - $first)}
-}
-
-# the late derate on cells, as the ratio of a cell's late arrival step to its arc's own delay
-proc late_derate {cell} {
-    set input [get_pins -of_objects $cell -filter "direction == input"]
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    expr {([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]) /
-        [get_property [lindex [get_timing_edges -from $input -to $output] 0] delay_max_rise]}
 }

@@ -10,7 +10,8 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-write_timing_model -library_name bfe_slice_$::env(CORNER_NAME) $::env(VIEW)
+source [file join [file dirname [info script]] view_clock_insertion.tcl]
+write_derated_view bfe_slice_$::env(CORNER_NAME) $::env(VIEW)
 if {[info exists ::env(LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(LEF)
 }

@@ -9,4 +9,5 @@ foreach sdc $::env(SDC) {
     read_sdc $sdc
 }
 read_spef $::env(SPEF)
-write_timing_model -library_name $::env(LIBRARY) $::env(VIEW)
+source [file join [file dirname [info script]] view_clock_insertion.tcl]
+write_derated_view $::env(LIBRARY) $::env(VIEW)
