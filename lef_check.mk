@@ -1,0 +1,38 @@
+# the LEF abstract of each level against its routed DEF
+# The top's slices are read from the slice's hand-off abstract. The flow's own copy is made behind the stage hashes,
+# which would have the check rebuild the slice.
+LEF_CHECK_TECH = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+LEF_CHECK_LIBRARY = $(filter-out $(LEF_CHECK_TECH),$(KIT_LEFS)) $(foreach name,$(MEMORIES_$(1)),$(KIT_DIR)/lef/$(name).lef) \
+    $(foreach block,$(BLACKBOXES_$(1)),$(HANDOFF_DIR)/$(block)/$(block).lef)
+LEF_CHECK_INPUTS = $(call RESULTS,$(1))/6_final.def $(LEF_CHECK_TECH) $(call LEF_CHECK_LIBRARY,$(1)) scripts/handoff_lef_check.py
+
+# $(call lef_check_run,LEVEL,LEF,REPORT)
+lef_check_run = $(PYTHON) scripts/handoff_lef_check.py --lef $(2) --def $(call RESULTS,$(1))/6_final.def \
+    --tech-lef $(LEF_CHECK_TECH) --library-lef $(call LEF_CHECK_LIBRARY,$(1)) > $(3)
+
+define lef_check
+$(HANDOFF_DIR)/$(1)/$(1)_lef_check.txt: $(HANDOFF_DIR)/$(1)/$(1).lef $(call LEF_CHECK_INPUTS,$(1))
+	$(call lef_check_run,$(1),$$<,$$@.tmp) || { cat $$@.tmp; exit 1; }
+	@mv $$@.tmp $$@
+	@cat $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call lef_check,$(level))))
+
+handoff-slice: $(HANDOFF_DIR)/bfe_slice/bfe_slice_lef_check.txt
+handoff-top: $(HANDOFF_DIR)/bfe_top/bfe_top_lef_check.txt
+
+# The check on a copy of the slice's abstract whose acc_done pin is moved to the next M4 track: it must fail on
+# that pin.
+LEF_DAMAGED = $(HANDOFF_WORK)/lef_damaged
+.PHONY: handoff-lef-damaged
+handoff-lef-damaged: $(HANDOFF_DIR)/bfe_slice/bfe_slice.lef $(call LEF_CHECK_INPUTS,bfe_slice) tests/cases/handoff/moved_pin.py
+	@mkdir -p $(LEF_DAMAGED)
+	$(PYTHON) tests/cases/handoff/moved_pin.py $< $(LEF_DAMAGED)/bfe_slice.lef --tech-lef $(LEF_CHECK_TECH) --pin acc_done
+	@if $(call lef_check_run,bfe_slice,$(LEF_DAMAGED)/bfe_slice.lef,$(LEF_DAMAGED)/bfe_slice_lef_check.txt); then \
+	  cat $(LEF_DAMAGED)/bfe_slice_lef_check.txt; echo "handoff-lef-damaged: the check passed a LEF with a moved pin"; exit 1; \
+	fi
+	@cat $(LEF_DAMAGED)/bfe_slice_lef_check.txt
+	@grep -q "^FAIL pin acc_done " $(LEF_DAMAGED)/bfe_slice_lef_check.txt \
+	    || { echo "handoff-lef-damaged: the check failed, but not on the moved pin"; exit 1; }
+	@echo "handoff-lef-damaged: the check failed on the moved pin, as it must"
