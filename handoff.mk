@@ -114,7 +114,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_clock_insertion.txt: $(foreach corner,$(HANDOFF_CORNERS
 
 HANDOFF_FILES_$(1) = $(1).gds $(1).lef $(1).v $(1)_physical.v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1)_aged.sdc $(1)_clock_SS_aged.txt $(1)_timing.txt \
-    $(1)_clock_insertion.txt $(1)_lef_check.txt
+    $(1)_clock_insertion.txt $(1)_lef_check.txt $(1)_liberty.txt
 
 $(HANDOFF_DIR)/$(1)/MANIFEST.tsv: $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(HANDOFF_FILES_$(1))) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/$(1) --commit $$(HANDOFF_COMMIT) --output $$@ $$(HANDOFF_FILES_$(1))
@@ -183,7 +183,7 @@ $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_check,$(level),$(mode),$(corner))))))
 
-include lef_check.mk
+include lef_check.mk liberty_check.mk
 
 # The clock report is make clock-report's, on the databases as they stand.
 $(HANDOFF_WORK)/clock_report.log: $(call RESULTS,bfe_slice)/6_final.odb $(call RESULTS,bfe_top)/6_final.odb
