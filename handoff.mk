@@ -39,6 +39,7 @@ $(HANDOFF_WORK)/liberty/%.lib: $(KIT_DIR)/lib/NLDM/%.lib
 # The top reads the slice's hand-off view of each corner, as sign-off times the top with the slice's own view
 # of each of its five corners.
 HANDOFF_BLOCK_VIEW_bfe_top = $(HANDOFF_DIR)/bfe_slice/bfe_slice_$(1).lib
+HANDOFF_BLOCK_RAW_VIEW_bfe_top = $(HANDOFF_WORK)/bfe_slice/bfe_slice_$(1)_raw.lib
 HANDOFF_COMMIT := $(shell git describe --always --dirty)
 
 # the layouts' LEFs, the slice's abstract as the top's block
@@ -135,13 +136,17 @@ $(HANDOFF_WORK)/$(1)/latency_$(2).tsv: $(call RESULTS,$(1))/6_final.odb $(BUILD)
 	    SPEF=$(BUILD)/signoff/$(1)/parasitics/$(2).spef SDC=constraints/$(1).sdc SIGNOFF_MODE=func SIGNOFF_CORNER=$(2) LATENCIES=$$@.tmp)
 	@mv $$@.tmp $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib: $(call RESULTS,$(1))/6_final.odb $(HANDOFF_WORK)/$(1)/$(1).spef $(HANDOFF_WORK)/$(1)/view.sdc \
-    $(if $(filter %_aged,$(2)),$(HANDOFF_DIR)/$(1)/$(1)_aged.sdc) $(call HANDOFF_LIBS,$(2)) $(call HANDOFF_BLOCK_VIEW_$(1),$(2)) \
-    flow/common/handoff_liberty.tcl
+# The view as the model writer gives it, before its clock insertion takes the derates, is kept for a parent's
+# own view: written with the derated one, the parent's view would derate the block's insertion twice.
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(HANDOFF_WORK)/$(1)/$(1)_$(2)_raw.lib &: $(call RESULTS,$(1))/6_final.odb \
+    $(HANDOFF_WORK)/$(1)/$(1).spef $(HANDOFF_WORK)/$(1)/view.sdc $(if $(filter %_aged,$(2)),$(HANDOFF_DIR)/$(1)/$(1)_aged.sdc) \
+    $(call HANDOFF_LIBS,$(2)) $(call HANDOFF_BLOCK_VIEW_$(1),$(2)) $(call HANDOFF_BLOCK_RAW_VIEW_$(1),$(2)) \
+    flow/common/handoff_liberty.tcl flow/common/view_clock_insertion.tcl flow/common/view_async_inputs.tcl
 	$$(call pnr_script,flow/common/handoff_liberty.tcl,$(HANDOFF_WORK)/$(1)/liberty_$(2).log, \
-	    LIBS="$(call HANDOFF_LIBS,$(2)) $(call HANDOFF_BLOCK_VIEW_$(1),$(2))" DATABASE=$(call RESULTS,$(1))/6_final.odb \
-	    SPEF=$(HANDOFF_WORK)/$(1)/$(1).spef SDC="$(HANDOFF_WORK)/$(1)/view.sdc $(if $(filter %_aged,$(2)),$(HANDOFF_DIR)/$(1)/$(1)_aged.sdc)" \
-	    LIBRARY=$(1)_$(2) VIEW=$$@)
+	    LIBS="$(call HANDOFF_LIBS,$(2)) $(call HANDOFF_BLOCK_RAW_VIEW_$(1),$(2))" BLOCK_VIEWS="$(call HANDOFF_BLOCK_VIEW_$(1),$(2))" \
+	    DATABASE=$(call RESULTS,$(1))/6_final.odb SPEF=$(HANDOFF_WORK)/$(1)/$(1).spef \
+	    SDC="$(HANDOFF_WORK)/$(1)/view.sdc $(if $(filter %_aged,$(2)),$(HANDOFF_DIR)/$(1)/$(1)_aged.sdc)" \
+	    LIBRARY=$(1)_$(2) VIEW=$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib RAW_VIEW=$(HANDOFF_WORK)/$(1)/$(1)_$(2)_raw.lib)
 endef
 
 # $(call handoff_mode,LEVEL,MODE)

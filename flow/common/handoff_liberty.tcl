@@ -11,3 +11,5 @@ foreach sdc $::env(SDC) {
 read_spef $::env(SPEF)
 source [file join [file dirname [info script]] view_clock_insertion.tcl]
 write_derated_view $::env(LIBRARY) $::env(VIEW)
+source [file join [file dirname [info script]] view_async_inputs.tcl]
+bound_async_inputs $::env(VIEW) $::env(SDC)
