@@ -96,7 +96,7 @@ $(BUILD)/%/floorplan/2_floorplan.def: $(BUILD)/%/floorplan.hash
 	$(call write_def,$*,$(call RESULTS,$*)/2_floorplan.odb,$@)
 
 # every timed stage of the top reads the slice's views
-STAGE_VIEWS_bfe_top = $(SLICE_VIEWS)_slow.lib $(SLICE_VIEWS)_fast.lib
+STAGE_VIEWS_bfe_top = $(SLICE_VIEWS)_slow.lib $(SLICE_VIEWS)_fast.lib $(SLICE_VIEWS)_slow_derated.lib
 
 # placement: global placement, scan stitching, repair and detailed placement, then the worst paths at SS_aged
 $(BUILD)/%/place.hash: $(BUILD)/%/floorplan/2_floorplan.def FORCE
@@ -174,27 +174,31 @@ route-top: $(BUILD)/bfe_top/route/5_2_route.def
 final-top: $(BUILD)/bfe_top/final/6_final.gds
 
 # The slice's views for the top, one corner a session and without the SDC's port drivers. The flow reads the
-# slow view, which is aged, and the fast one; sign-off reads the view of each of its corners.
+# slow view, which is aged, and the fast one; sign-off reads the view of each of its corners. These are the views
+# as the model writer gives them, whose clock insertion leaves the derates out: the top's placement takes a
+# slice's insertion as the ideal latency of its clock pins, and with the derated insertion it moved and lost
+# setup, hold and skew (run record "Release 1.2"). The top's clock trunk and balance read the derated slow view.
 $(BUILD)/bfe_slice/abstract.hash: $(BUILD)/bfe_slice/final/6_final.gds FORCE
-	$(call content_hash,$(call RESULTS,bfe_slice)/6_final.odb constraints/bfe_slice.sdc flow/common/abstract.tcl,$(TOOL_VERSIONS) $(SLICE_CORNERS))
+	$(call content_hash,$(call RESULTS,bfe_slice)/6_final.odb constraints/bfe_slice.sdc flow/common/abstract.tcl \
+	    flow/common/view_clock_insertion.tcl,$(TOOL_VERSIONS) $(SLICE_CORNERS))
 
 $(BUILD)/bfe_slice/abstract/bfe_slice.lef: $(BUILD)/bfe_slice/abstract.hash
 	@mkdir -p $(@D)
 	$(call pnr_script,flow/common/abstract.tcl,$(@D)/slow.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_SLOW_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=slow \
-	    VIEW=$(SLICE_VIEWS)_slow.lib SIGNOFF_MODE=func SIGNOFF_CORNER=SS_aged TIMING_VIEW=1)
+	    VIEW=$(SLICE_VIEWS)_slow_derated.lib RAW_VIEW=$(SLICE_VIEWS)_slow.lib SIGNOFF_MODE=func SIGNOFF_CORNER=SS_aged TIMING_VIEW=1)
 	$(call pnr_script,flow/common/abstract.tcl,$(@D)/typical.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_TYPICAL_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=typical \
-	    VIEW=$(SLICE_VIEWS)_typical.lib SIGNOFF_MODE=func SIGNOFF_CORNER=TT TIMING_VIEW=1)
+	    VIEW=$(SLICE_VIEWS)_typical_derated.lib RAW_VIEW=$(SLICE_VIEWS)_typical.lib SIGNOFF_MODE=func SIGNOFF_CORNER=TT TIMING_VIEW=1)
 	$(call pnr_script,flow/common/abstract.tcl,$(@D)/SS.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_SLOW_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=SS \
-	    VIEW=$(SLICE_VIEWS)_SS.lib SIGNOFF_MODE=func SIGNOFF_CORNER=SS TIMING_VIEW=1)
+	    VIEW=$(SLICE_VIEWS)_SS_derated.lib RAW_VIEW=$(SLICE_VIEWS)_SS.lib SIGNOFF_MODE=func SIGNOFF_CORNER=SS TIMING_VIEW=1)
 	$(call pnr_script,flow/common/abstract.tcl,$(@D)/FF_aged.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_FAST_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=FF_aged \
-	    VIEW=$(SLICE_VIEWS)_FF_aged.lib SIGNOFF_MODE=func SIGNOFF_CORNER=FF_aged TIMING_VIEW=1)
+	    VIEW=$(SLICE_VIEWS)_FF_aged_derated.lib RAW_VIEW=$(SLICE_VIEWS)_FF_aged.lib SIGNOFF_MODE=func SIGNOFF_CORNER=FF_aged TIMING_VIEW=1)
 	$(call pnr_script,flow/common/abstract.tcl,$(@D)/fast.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_FAST_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=fast \
-	    VIEW=$(SLICE_VIEWS)_fast.lib SIGNOFF_MODE=func SIGNOFF_CORNER=FF TIMING_VIEW=1 LEF=$@)
+	    VIEW=$(SLICE_VIEWS)_fast_derated.lib RAW_VIEW=$(SLICE_VIEWS)_fast.lib SIGNOFF_MODE=func SIGNOFF_CORNER=FF TIMING_VIEW=1 LEF=$@)
 
 # Pictures of the placed levels, committed under doc/. The picture is drawn at a scale at which the cells
 # show, and then shrunk.

@@ -20,6 +20,8 @@ export ADDITIONAL_LIBS = $(foreach name,$(MEMORIES),$(FLOW_HOME)/platforms/asap7
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE)_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE)_fast.lib
+# the slice's slow view with the derates in its clock insertion, for the clock trunk and balance
+export BFE_SLICE_CLOCK_VIEW = $(SLICE)_slow_derated.lib
 export ADDITIONAL_GDS = $(BFE_BUILD)/bfe_slice/final/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 

@@ -1,16 +1,11 @@
-# The clock insertion inside a slice, read off its slow timing view as a table by the slew at its clock pin.
+# The clock insertion inside a slice, read off its derated slow timing view as a table by the slew at its clock pin.
 # The view carries the corner's cell derates: the min table is the earliest register's early arrival, the max
 # table the latest register's late arrival.
 
 proc slice_view_file {slice_master} {
-    set view_file ""
-    foreach file $::env(SLOW_LIB_FILES) {
-        if {[string match ${slice_master}_* [file tail $file]]} {
-            set view_file $file
-        }
-    }
-    if {$view_file eq ""} {
-        utl::error FLW 554 "no slow timing view of $slice_master among the slow libraries"
+    set view_file $::env(BFE_SLICE_CLOCK_VIEW)
+    if {![string match ${slice_master}_* [file tail $view_file]] || ![file exists $view_file]} {
+        utl::error FLW 554 "no derated slow timing view of $slice_master: $view_file"
     }
     return $view_file
 }
