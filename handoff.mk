@@ -104,6 +104,19 @@ $(HANDOFF_DIR)/$(1)/$(1)_timing.txt: $(foreach mode,$(HANDOFF_MODES),$(foreach c
 	@mv $$@.tmp $$@
 	@cat $$@
 
+# whether the hand-off SPEF equals sign-off's parasitics of each corner, the date line aside; a record only, since
+# the timing comparison judges the SPEF
+$(HANDOFF_DIR)/$(1)/$(1)_spef.txt: $(HANDOFF_WORK)/$(1)/$(1).spef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/signoff/$(1)/parasitics/$(corner).spef)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  if cmp -s <(grep -v '^\*DATE' $$<) <(grep -v '^\*DATE' $(BUILD)/signoff/$(1)/parasitics/$$$$corner.spef); then \
+	    echo "$$$$corner: equal to sign-off's parasitics, the date line aside"; \
+	  else \
+	    echo "$$$$corner: differs from sign-off's parasitics"; \
+	  fi; \
+	done > $$@.tmp
+	@mv $$@.tmp $$@
+	@cat $$@
+
 # each view's clock insertion against the level's own arrivals in the session that wrote it
 $(HANDOFF_DIR)/$(1)/$(1)_clock_insertion.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib) \
     scripts/handoff_clock_insertion.py
@@ -115,7 +128,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_clock_insertion.txt: $(foreach corner,$(HANDOFF_CORNERS
 
 HANDOFF_FILES_$(1) = $(1).gds $(1).lef $(1).v $(1)_physical.v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1)_aged.sdc $(1)_clock_SS_aged.txt $(1)_timing.txt \
-    $(1)_clock_insertion.txt $(1)_lef_check.txt $(1)_liberty.txt
+    $(1)_clock_insertion.txt $(1)_lef_check.txt $(1)_liberty.txt $(1)_spef.txt
 
 $(HANDOFF_DIR)/$(1)/MANIFEST.tsv: $$(addprefix $(HANDOFF_DIR)/$(1)/,$$(HANDOFF_FILES_$(1))) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/$(1) --commit $$(HANDOFF_COMMIT) --output $$@ $$(HANDOFF_FILES_$(1))
