@@ -157,6 +157,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(HANDOFF_WORK)/$(1)/$(1)_$(2)_raw.lib &: $(ca
     flow/common/handoff_liberty.tcl flow/common/view_clock_insertion.tcl flow/common/view_async_inputs.tcl
 	$$(call pnr_script,flow/common/handoff_liberty.tcl,$(HANDOFF_WORK)/$(1)/liberty_$(2).log, \
 	    LIBS="$(call HANDOFF_LIBS,$(2)) $(call HANDOFF_BLOCK_RAW_VIEW_$(1),$(2))" BLOCK_VIEWS="$(call HANDOFF_BLOCK_VIEW_$(1),$(2))" \
+	    BLOCK_RAW_VIEWS="$(call HANDOFF_BLOCK_RAW_VIEW_$(1),$(2))" \
 	    DATABASE=$(call RESULTS,$(1))/6_final.odb SPEF=$(HANDOFF_WORK)/$(1)/$(1).spef \
 	    SDC="$(HANDOFF_WORK)/$(1)/view.sdc $(if $(filter %_aged,$(2)),$(HANDOFF_DIR)/$(1)/$(1)_aged.sdc)" \
 	    LIBRARY=$(1)_$(2) VIEW=$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib RAW_VIEW=$(HANDOFF_WORK)/$(1)/$(1)_$(2)_raw.lib)

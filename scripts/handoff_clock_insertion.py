@@ -8,7 +8,7 @@ import argparse
 import re
 import sys
 
-ARRIVALS = re.compile(r"^clock insertion (\S+): derates (\S+) (\S+), registers from (\S+) to (\S+) ps$")
+ARRIVALS = re.compile(r"^clock insertion (\S+): sinks from (\S+) to (\S+) ps, from \S+ to \S+ ps without the derates$")
 
 
 def level_arrivals(path):
@@ -16,7 +16,7 @@ def level_arrivals(path):
     with open(path) as log:
         for line in log:
             if match := ARRIVALS.match(line.strip()):
-                name, early, late, earliest, latest = match.groups()
+                name, earliest, latest = match.groups()
                 arrivals[name] = (float(earliest), float(latest))
     return arrivals
 

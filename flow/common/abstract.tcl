@@ -11,7 +11,8 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 source [file join [file dirname [info script]] view_clock_insertion.tcl]
-write_derated_view bfe_slice_$::env(CORNER_NAME) $::env(VIEW)
+set arrivals [write_view bfe_slice_$::env(CORNER_NAME) $::env(VIEW)]
+derate_clock_insertion $::env(VIEW) $arrivals
 if {[info exists ::env(LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(LEF)
 }

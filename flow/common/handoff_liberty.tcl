@@ -10,6 +10,7 @@ foreach sdc $::env(SDC) {
 }
 read_spef $::env(SPEF)
 source [file join [file dirname [info script]] view_clock_insertion.tcl]
-write_derated_view $::env(LIBRARY) $::env(VIEW)
 source [file join [file dirname [info script]] view_async_inputs.tcl]
+set arrivals [write_view $::env(LIBRARY) $::env(VIEW)]
 bound_async_inputs $::env(VIEW) $::env(SDC)
+derate_clock_insertion $::env(VIEW) $arrivals

@@ -1,59 +1,8 @@
-# The clock insertion of a written timing view with the corner's derates in it. The model writer leaves every
-# derate out of the clock tree tables, which give the earliest register's early arrival (min_clock_tree_path)
-# and the latest register's late arrival (max_clock_tree_path), and a parent's derates do not reach them. The
-# view therefore carries the cell derates itself, early on the min table and late on the max table.
-
-# {early late} derate on cells, as the ratio of a clock buffer's arrival step to its arc's own delay
-proc clock_cell_derates {clock} {
-    foreach load [get_pins -of_objects [get_nets -of_objects [get_ports [get_property [get_clocks $clock] sources]]] \
-        -filter "direction == input"] {
-        set cell [get_cells -of_objects $load]
-        set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
-        if {[llength $output] != 1 || [catch {get_timing_edges -from $load -to $output} edges] || [llength $edges] == 0} {
-            continue
-        }
-        set edge [lindex $edges 0]
-        if {[get_property $edge delay_min_rise] > 0 && [get_property $edge delay_max_rise] > 0} {
-            return [list \
-                [expr {([get_property $output arrival_min_rise] - [get_property $load arrival_min_rise]) / [get_property $edge delay_min_rise]}] \
-                [expr {([get_property $output arrival_max_rise] - [get_property $load arrival_max_rise]) / [get_property $edge delay_max_rise]}]]
-        }
-    }
-    error "no clock buffer behind the port of $clock to read the derates from"
-}
-
-proc scale_clock_insertion {view early late} {
-    set channel [open $view]
-    set lines [split [read $channel] "\n"]
-    close $channel
-    set scaled 0
-    set inside 0
-    set output {}
-    foreach line $lines {
-        if {[regexp {^\s*(timing|pin|bus|internal_power|cell)\s*\(} $line]} {
-            set inside 0
-        } elseif {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path\s*;} $line -> kind]} {
-            set inside 1
-            set factor [expr {$kind eq "min" ? $early : $late}]
-            incr scaled
-        } elseif {$inside && [regexp {^(.*values\(|\s*)(".*")(.*)$} $line -> head numbers tail]} {
-            set values {}
-            foreach row [regexp -all -inline {"[^"]*"} $numbers] {
-                set row [lmap value [split [string trim $row \"] ,] {format %.3f [expr {$value * $factor}]}]
-                lappend values "\"[join $row ,]\""
-            }
-            set line "$head[join $values {, }]$tail"
-        }
-        lappend output $line
-    }
-    if {$scaled == 0} {
-        error "no clock insertion table in $view"
-    }
-    set channel [open $view w]
-    puts -nonewline $channel [join $output "\n"]
-    close $channel
-    return $scaled
-}
+# The clock insertion of a written timing view with the level's derates in it. The model writer leaves every
+# derate out of the clock tree tables, which give the earliest sink's early arrival (min_clock_tree_path) and the
+# latest sink's late arrival (max_clock_tree_path), and a parent's derates do not reach them. Each table is
+# therefore scaled by the ratio of the level's own arrival with its derates to the one without, both taken in
+# this session at the clock port's slew, which is the table's first.
 
 # {slews delays} of the rising insertion tables of each hard block's clock pins, by cell, pin and kind (min or
 # max), from the block views read in this session
@@ -97,7 +46,7 @@ proc table_value {table slew} {
 
 # Earliest early and latest late arrival at the clock's sinks: the registers' and macros' clock pins, and the
 # registers inside hard blocks, each at its block pin's arrival and the block view's insertion.
-proc register_arrivals {clock blocks} {
+proc sink_arrivals {clock blocks} {
     set earliest 1e9
     set latest -1e9
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -118,28 +67,78 @@ proc register_arrivals {clock blocks} {
     list $earliest $latest
 }
 
-# The level's own arrivals are logged beside the derates, at the clock ports' slew in this session, for the
-# hand-off's comparison with the view. A level with hard blocks is written with their raw views, whose insertion
-# then takes the level's derates with the rest; their derated views give the blocks' insertion here.
-proc write_derated_view {library view} {
+proc env_list {name} {
+    expr {[info exists ::env($name)] ? $::env($name) : {}}
+}
+
+# The view as written, kept for a parent's own view, and {clock {earliest latest}} with the derates. A level with
+# hard blocks is written with their raw views, whose insertion then takes the level's derates with the rest,
+# while their derated views give the blocks' insertion here.
+proc write_view {library view} {
     write_timing_model -library_name $library $view
     if {[info exists ::env(RAW_VIEW)]} {
         file copy -force $view $::env(RAW_VIEW)
     }
-    set blocks [block_insertion [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : {}}]]
-    set derates {}
+    set blocks [block_insertion [env_list BLOCK_VIEWS]]
+    set arrivals {}
     foreach clock [get_clocks *] {
-        set name [get_property $clock name]
-        lassign [clock_cell_derates $name] early late
-        lassign [register_arrivals $name $blocks] earliest latest
-        lappend derates [format "%.4f %.4f" $early $late]
-        puts "clock insertion $name: derates [format %.4f $early] [format %.4f $late], registers from\
-            [format %.3f $earliest] to [format %.3f $latest] ps"
+        dict set arrivals [get_property $clock name] [sink_arrivals [get_property $clock name] $blocks]
     }
-    # every clock's cells carry the level's one pair of derates
-    if {[llength [lsort -unique $derates]] != 1} {
-        error "the clocks' cell derates differ: $derates"
+    return $arrivals
+}
+
+# The derates are taken off the session for the arrivals without them, so this comes last.
+proc derate_clock_insertion {view arrivals} {
+    unset_timing_derate
+    set blocks [block_insertion [env_list BLOCK_RAW_VIEWS]]
+    set factors {}
+    dict for {clock derated} $arrivals {
+        lassign $derated earliest latest
+        lassign [sink_arrivals $clock $blocks] plain_earliest plain_latest
+        set port [get_full_name [get_property [get_clocks $clock] sources]]
+        dict set factors $port [dict create min [expr {$earliest / $plain_earliest}] max [expr {$latest / $plain_latest}]]
+        puts "clock insertion $clock: sinks from [format %.3f $earliest] to [format %.3f $latest] ps, from\
+            [format %.3f $plain_earliest] to [format %.3f $plain_latest] ps without the derates"
     }
-    lassign [lindex $derates 0] early late
-    scale_clock_insertion $view $early $late
+    scale_clock_insertion $view $factors
+}
+
+# each clock pin's tables scaled by its factors, min and max
+proc scale_clock_insertion {view factors} {
+    set channel [open $view]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set scaled {}
+    set pin ""
+    set factor ""
+    set output {}
+    foreach line $lines {
+        if {[regexp {^\s*pin\s*\("([^"]+)"\)} $line -> pin]} {
+            set factor ""
+        } elseif {[regexp {^\s*(timing|bus|internal_power|cell)\s*\(} $line]} {
+            set factor ""
+        } elseif {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path\s*;} $line -> kind]} {
+            if {![dict exists $factors $pin]} {
+                error "$view: clock insertion of $pin, which no clock enters by"
+            }
+            set factor [dict get $factors $pin $kind]
+            dict incr scaled $pin
+        } elseif {$factor ne "" && [regexp {^(.*values\(|\s*)(".*")(.*)$} $line -> head numbers tail]} {
+            set values {}
+            foreach row [regexp -all -inline {"[^"]*"} $numbers] {
+                set row [lmap value [split [string trim $row \"] ,] {format %.3f [expr {$value * $factor}]}]
+                lappend values "\"[join $row ,]\""
+            }
+            set line "$head[join $values {, }]$tail"
+        }
+        lappend output $line
+    }
+    foreach port [dict keys $factors] {
+        if {![dict exists $scaled $port]} {
+            error "$view: no clock insertion table for $port"
+        }
+    }
+    set channel [open $view w]
+    puts -nonewline $channel [join $output "\n"]
+    close $channel
 }
