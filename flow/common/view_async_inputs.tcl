@@ -1,7 +1,9 @@
 # Asynchronous inputs of a written timing view. The level bounds each raw reset by a maximum delay that ignores
 # clock latency, but the model writer gives the port an ordinary setup arc, which credits the capture
-# register's clock latency inside the level. Each such arc is moved, slews and all, so that at this session's
-# slews it equals the bound's own requirement: the port's delay to the register plus the check.
+# register's clock latency inside the level. Each such arc is moved so that at this session's slews it equals the
+# bound's own requirement, the port's delay to the register plus the check. Every row takes the first row's
+# values, the clock's slew at zero: the writer's steps between rows follow the credited latency, and with them
+# the top's resets read 4.4 ps optimistic at SS behind the clock port's driver.
 
 # {port maximum} of every maximum delay that ignores clock latency from a port
 proc async_input_bounds {sdc_files} {
@@ -49,7 +51,9 @@ proc shift_setup_table {lines port transition value} {
                 set row [split [string trim $row \"] ,]
                 if {$offset eq ""} {
                     set offset [expr {$value - [lindex $row 0]}]
+                    set first $row
                 }
+                set row $first
                 lappend rows "\"[join [lmap entry $row { format %.3f [expr {$entry + $offset}] }] ,]\""
             }
             set line "$head[join $rows {, }]$tail"
@@ -63,7 +67,7 @@ proc shift_setup_table {lines port transition value} {
     if {$shifted != 1} {
         error "$port: $shifted setup tables for $transition data, not one"
     }
-    puts "asynchronous input $port: $transition setup [format %.3f $value] ps at zero slew, moved by [format %.3f $offset] ps"
+    puts "asynchronous input $port: $transition setup [format %.3f $value] ps at zero slews, moved by [format %.3f $offset] ps"
     return $output
 }
 
