@@ -213,6 +213,13 @@ $(HANDOFF_WORK)/clock_report.log: $(call RESULTS,bfe_slice)/6_final.odb $(call R
 
 .PHONY: handoff handoff-slice handoff-top handoff-damaged handoff-clock-damaged
 handoff: handoff-slice handoff-top
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  if ! tail -1 $(HANDOFF_DIR)/$$level/$${level}_liberty.txt | grep -q ": PASS$$"; then \
+	    echo "make handoff: the Liberty check of $$level fails, see $(HANDOFF_DIR)/$$level/$${level}_liberty.txt"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 handoff-slice: $(HANDOFF_DIR)/bfe_slice/MANIFEST.tsv
 handoff-top: $(HANDOFF_DIR)/bfe_top/MANIFEST.tsv
 

@@ -56,9 +56,12 @@ $(call liberty_check_dir,$(1))/wrapper.v: $(HANDOFF_DIR)/$(1)/$(1).v flow/common
 LIBERTY_CHECK_PAIRS_$(1) = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     $(call liberty_check_dir,$(1))/netlist_$(mode)_$(corner).log $(call liberty_check_dir,$(1))/view_$(mode)_$(corner).log))
 
+# The report is kept whatever its verdict, so that the hand-off carries it; make handoff fails at its end on a
+# report without a pass.
 $(HANDOFF_DIR)/$(1)/$(1)_liberty.txt: $$(LIBERTY_CHECK_PAIRS_$(1)) scripts/handoff_liberty_check.py
 	$(PYTHON) scripts/handoff_liberty_check.py --level $(1) --optimistic-ps $(LIBERTY_CHECK_OPTIMISTIC_PS) \
-	    --pessimistic-ps $(LIBERTY_CHECK_PESSIMISTIC_PS) --pairs $$(LIBERTY_CHECK_PAIRS_$(1)) > $$@.tmp || { cat $$@.tmp; exit 1; }
+	    --pessimistic-ps $(LIBERTY_CHECK_PESSIMISTIC_PS) --pairs $$(LIBERTY_CHECK_PAIRS_$(1)) > $$@.tmp \
+	    || echo "the check exited with $$$$?" >> $$@.tmp
 	@mv $$@.tmp $$@
 	@cat $$@
 endef
