@@ -14,7 +14,9 @@ document and are not repeated here. This document gives where the ports and supp
 blocks must meet at the ports, how the clocks and resets are to be driven, and how the hand-off views are made.
 
 Positions are given by the rule that places them, and the tables add what the layout of release 1.1 measures.
-That layout was built by ``make signoff`` from an empty build of commit ``f5bd93a``. The run gave SIGNOFF PASS at
+Release 1.2 (commit ``76f77b2``) has the same layout, byte for byte in its routed DEF and netlists, and changes the
+hand-off views and their checks only (section Hand-off views). That layout was built by ``make signoff`` from an
+empty build of commit ``f5bd93a``. The run gave SIGNOFF PASS at
 both levels, and every one of the project's own checks passed (run record "Release 1.1"). The layout has the
 specification's outlines, a slice of 115.29 um square and a top of 424.44 x 282.96 um. Every macro clock pin has a
 clock gate, and the top's core clock is built on a trunk by script and balanced again after routing. Each table
@@ -523,7 +525,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level into ``build/handoff/bfe_slice`` and ``build/handoff/bfe_top``, with
-a manifest that lists them. Each timing view comes from the routed database of its level.
+a manifest that lists them, and checks each view against the layout it comes from. Each timing view comes from the
+routed database of its level.
 
 .. list-table::
    :header-rows: 1
@@ -540,21 +543,14 @@ a manifest that lists them. Each timing view comes from the routed database of i
      - The abstract for placement and routing over the level, with its signal and supply pins. Every layer that
        the level uses is closed over the whole block, M1 to M6 for the slice.
    * - Liberty
-     - ``SS``
-     - Setup without aging.
-   * - Liberty
-     - ``SS_aged``
-     - Setup and hold with the aging derate. The view carries the aged late derate, so that a parent times the
-       level as the level times itself.
+     - ``SS``, ``SS_aged``
+     - Setup, and at ``SS_aged`` setup and hold with the aging derate.
    * - Liberty
      - ``TT``
      - Typical timing.
    * - Liberty
-     - ``FF``
-     - Hold without aging.
-   * - Liberty
-     - ``FF_aged``
-     - Hold with the aging derate.
+     - ``FF``, ``FF_aged``
+     - Hold, without and with the aging derate.
    * - Netlist with physical cells
      -
      - Tap, fill and decap cells and the supply connections included, for LVS against the GDS.
@@ -578,38 +574,165 @@ a manifest that lists them. Each timing view comes from the routed database of i
      - Insertion, skew and the layers of every clock net above the leaf level (``make clock-report``).
    * - Timing comparison
      - every mode and corner
-     - The worst setup and hold slack of the hand-off files against sign-off's, as described below.
+     - The worst setup and hold slack of the hand-off files against sign-off's.
+   * - Liberty check
+     - every mode and corner
+     - Each view against the netlist and SPEF of its level, port by port.
+   * - Clock insertion check
+     - every corner
+     - Each view's clock insertion against the level's own clock arrivals.
+   * - LEF check
+     -
+     - The abstract against the routed DEF.
 
 Each Liberty view is written in a session of its own with one corner loaded, because a session with several corners
 gives every view the slow corner's clock-to-output. The view is written from the level's own SDC with its derates,
-the built tree's latencies and the wires extracted from the layout, and without the SDC's driving cells, since a
-view would otherwise count the driver's delay into every arc from a pin. Setup is judged at ``SS`` and
-``SS_aged`` and hold at the slow and fast corners (specification, section Timing budgets). ASAP7 has one set of
-extraction rules, so the SPEF of each corner carries the same parasitics.
+the built tree's latencies and the hand-off SPEF, and without the SDC's driving cells, since a view would otherwise
+count the driver's delay into every arc from a pin. Setup is judged at ``SS`` and ``SS_aged`` and hold at the slow
+and fast corners (specification, section Timing budgets).
 
-The hand-off SPEF is the router's own extraction. ``make handoff`` times the hand-off netlist, constraints and
-views with a plain timer at every mode and corner, once with sign-off's parasitics and once with the hand-off SPEF.
-It fails unless the worst slack meets sign-off's within 2 ps with sign-off's parasitics and within 10 ps with the
-hand-off SPEF. In release 1.1 the largest differences were 0.11 and 4.77 ps in the slice and 1.66 and 5.97 ps at the
-top (run record "Release 1.1"). At the top the 1.66 ps is the reference. One pin serves every corner, and
-registers within a hundredth of a picosecond of the mean differ by more than a picosecond in their late arrival:
-at ``FF`` the register that sign-off counts from arrives 1.67 ps later than the hand-off's. ``make
-handoff-damaged`` shows the comparison failing on constraints whose issue inputs arrive 400 ps late.
+The model writer treats the derates in three ways, and a parent must read the views accordingly:
+
+- The setup and hold arcs carry the level's derates. A timer applies no cell derate to a check arc.
+- The clock-to-output arcs carry no derate, so the views of ``SS`` and ``SS_aged`` have the same clock-to-output
+  arcs. A parent applies the corner's cell derates to the instance, as the level's SDC does globally
+  (``set_timing_derate -cell_delay``, 0.95 early, 1.05 late and 1.113 late at the aged corners).
+- The clock insertion (``min_clock_tree_path`` and ``max_clock_tree_path``) is the earliest register's early
+  arrival and the latest register's late arrival. The writer leaves every derate out of these tables, and a
+  parent's derates do not reach them, so ``make handoff`` scales each table by the ratio of the level's own
+  arrival with its derates to that without, both at the clock port in the session that writes the view. The top's
+  view is written with the slice's unscaled views, so that the slice's part takes the derates once.
+
+The raw resets ``core_rst_n`` and ``ring_rst_n`` of the top are bounded by a maximum delay that ignores clock
+latency. The writer gives each an ordinary setup arc that credits the internal clock latency of its synchronizer,
+about 450 ps for ``core_rst_n`` at ``SS``. ``make handoff`` writes those arcs from the bound's own requirement,
+the port's delay to the synchronizer plus its recovery time, with the same values at every clock slew. A parent must
+therefore give these ports the same kind of bound, ``set_max_delay -ignore_clock_latency``, as the top's SDC does.
+
+ASAP7 has one set of extraction rules, so the SPEF of each corner carries the same parasitics. The SPEF is extracted
+from the routed DEF by OpenROAD's extractor with the kit's rules file, the kit's cut resistances and the default
+coupling threshold of 0.1 fF, and without any layer setting of the flow, as sign-off describes its own extraction.
+On the layout of releases 1.1 and 1.2 it is equal to sign-off's parasitics byte for byte, the date line aside.
+
+``make handoff`` checks the hand-off files as follows. Each check fails on a missing or unread input, and each was
+seen to fail once on a damaged copy, kept under ``tests/cases/handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - What is compared
+     - Passes when
+   * - Timing comparison
+     - The hand-off netlist with the stand-alone SDC in a plain timer, once with sign-off's parasitics and once
+       with the hand-off SPEF, worst setup and hold slack at every mode and corner against sign-off's report. The
+       top reads the slice's hand-off views.
+     - within 2 ps, both times (``make handoff-damaged``: issue inputs 400 ps late)
+   * - Liberty check
+     - Each view of each corner in a wrapper with one instance of it, under the stand-alone SDC of each mode with
+       every reference pin replaced by its arrival at that corner (late for a maximum delay, early for a minimum),
+       against the netlist with the hand-off SPEF under the stand-alone SDC: the worst setup and hold slack at every
+       input (over the paths from it) and every output (over the paths to it).
+     - the view at most 2 ps optimistic and 5 ps pessimistic at every port (``make handoff-liberty-damaged``:
+       ``acc_done``'s clock-to-output arc 1.2 times slower)
+   * - Clock insertion check
+     - Each view's ``min_clock_tree_path`` and ``max_clock_tree_path`` at its first slew against the earliest
+       early and latest late arrival at the level's clock sinks in the session that wrote it, a hard block's sinks
+       by its view.
+     - within 2 ps (``make handoff-clock-damaged``: the late derate left out)
+   * - LEF check
+     - Each level's LEF, read with the kit's technology LEF, against its routed DEF: outline, every signal and supply
+       pin on its layer and within its routed shapes, and a blockage over the die on every layer that the level
+       uses.
+     - nothing differs (``make handoff-lef-damaged``: ``acc_done`` moved one track)
+
+.. list-table:: Hand-off checks of release 1.2 (commit ``76f77b2``, ``make handoff`` on its release build), largest differences in ps
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Check
+     - ``bfe_slice``
+     - ``bfe_top``
+   * - Timing comparison, sign-off's parasitics
+     - 0.11, pass
+     - 1.66 (func setup at ``FF``), pass
+   * - Timing comparison, hand-off SPEF
+     - 0.11, pass
+     - 1.66, pass
+   * - Liberty check, optimistic and pessimistic
+     - +1.43 and -2.62, pass (9,820 slacks)
+     - +0.35 and -13.92, FAIL: 86 of 14,490 slacks, at the outputs (up to -5.28 at ``SS_aged``) and at
+       ``ring_in_data[31]`` and ``ring_in_valid`` (hold, -13.92 and -5.76 at ``SS``)
+   * - Clock insertion check
+     - 0.00, pass
+     - 0.06, pass
+   * - LEF check
+     - pass, 497 pins
+     - pass, 731 pins
+
+The hand-off SPEF of both levels equals sign-off's parasitics at every corner, the date line aside. In release 1.1
+the router's extraction put the slice 4.77 ps and the top 5.97 ps from sign-off, and the slice's views gave the
+latest core clock register at ``SS_aged`` 30.9 ps early (243.43 against 274.34 ps); the Liberty and LEF checks
+did not exist (run record "Release 1.2").
 
 The slice's scan enable has no timing arc in the slice's views, since the sign-off modes hold it constant. A design
 that times ``scan_en`` into the slice does so from the slice's netlist and SPEF.
 
 The top of commit ``f5bd93a`` was built and checked with the slice's LEF and five Liberty views of ``make
-abstract-slice``, written as above: ``SS_aged`` (slow), ``SS``, ``TT`` (typical), ``FF`` (fast) and ``FF_aged``. The
-top's sign-off reads at each corner the slice's view of that corner.
+abstract-slice``: ``SS_aged`` (slow), ``SS``, ``TT`` (typical), ``FF`` (fast) and ``FF_aged``. These are the views
+as the writer gives them, with the derates left out of their clock insertion, because the top's placement takes a
+slice's insertion as the ideal latency of its clock pins. With the derated insertion the top's placement moved and
+the rebuilt top lost setup, hold and skew (run record "Release 1.2"). The top's clock trunk and routed balance read
+``make abstract-slice``'s derated slow view. The top's sign-off reads at each corner the slice's view of that
+corner.
+
+Using the hand-off
+------------------
+
+After ``make handoff`` in a checkout, ``build/handoff`` holds everything below. Paths are given from that folder,
+and ``$KIT`` stands for the kit's Liberty folder (``platforms/asap7/lib/NLDM`` of the flow scripts). The order
+matters where a later file refers to an earlier one.
+
+For flat timing of the top at one corner and mode, in a plain timer:
+
+#. The kit's Liberty of the corner, ``AO``, ``INVBUF``, ``OA``, ``SEQ`` and ``SIMPLE`` in LVT, RVT and SLVT, and
+   the four memory views ``fakeram7_256x34``, ``fakeregfile_64x64``, ``fakeram7_64x256`` and ``fakeram_256x64``.
+   The aged corners read the views of ``SS`` and ``FF``. For mode ``shift``, read a copy of each ``SEQ`` view
+   without the ``when`` condition ``(ENA) + (!ENA * SE)`` on the clock gates' clock arcs. Otherwise the timer passes
+   no rising edge through a gate whose test enable is held at 1, and the registers behind it go untimed.
+#. ``bfe_slice/bfe_slice.v`` and ``bfe_top/bfe_top.v``, then link ``bfe_top``.
+#. ``bfe_top/bfe_top_func.sdc`` (or ``_shift``), at the aged corners ``bfe_top/bfe_top_aged.sdc`` after it, and the
+   slice memories' derates. The top's SDC derates only the memories in use at the top, so take the lines that name
+   ``fakeram7_256x34`` and ``fakeregfile_64x64`` from ``bfe_slice/bfe_slice_func.sdc`` (at the aged corners from
+   ``bfe_slice/bfe_slice_aged.sdc``).
+#. ``bfe_top/bfe_top_CORNER.spef``, and ``bfe_slice/bfe_slice_CORNER.spef`` once for each of ``u_slice0`` to
+   ``u_slice3`` (``read_spef -path``).
+
+For timing with the views, the same without the slice's netlist, SPEF and memory derates: the kit's Liberty, the
+top's two memory views and ``bfe_slice/bfe_slice_CORNER.lib``, then ``bfe_top/bfe_top.v``, the SDC and
+``bfe_top/bfe_top_CORNER.spef``. A design that places the whole engine reads ``bfe_top/bfe_top_CORNER.lib`` and
+``bfe_top/bfe_top.lef`` instead, applies the corner's cell derates to the instance, and bounds the raw resets as
+described above.
+
+Both recipes were tried as written on the release build, in OpenSTA, at func and ``SS_aged``. Flat timing gave
++71.00 ps of setup and +29.17 ps of hold, and timing with the slice's views gave the same, against the top's sign-off
+at +72.55 and +29.17 ps. ``make flat-timing``, which reads the level's own constraints in the flat session and so
+takes the mean register arrival there, gives +62.7 ps; that difference was not traced further.
 
 Open items
 ----------
 
-- The hand-off SPEF is the router's own extraction. In release 1.1 it put the top's func setup up to 5.97 ps away
-  from sign-off's (``FF``), within the comparison's 10 ps but not its 2 ps.
+- The top's Liberty check fails at its output ports, which read up to 5.28 ps pessimistic at ``SS_aged`` and
+  ``FF_aged`` against the 5 ps allowed. The views' clock-to-output arcs carry no derate, so a parent derates each
+  whole arc by the late cell derate of 1.113, the wires inside the top too, which the top derates by 1.05.
+- The top's Liberty check fails at two ring inputs. Hold at ``ring_in_data[31]`` reads 13.92 ps and at
+  ``ring_in_valid`` 5.76 ps pessimistic at ``SS``. The net of ``ring_in_data[31]`` drives two inputs of one
+  AO32 gate, and the router's timer, which writes the views, takes them as switching as one, 13 ps faster than a
+  plain timer on the netlist.
 - The stand-alone constraints name one reference register a clock for every corner, while sign-off takes a
-  register near the mean at each corner. At the top of release 1.1 the two differ by up to 1.67 ps in their late
-  arrival and 1.84 ps in their early arrival, which leaves the comparison's 2 ps little room. Chosen on the router's extraction by
-  midway latency alone, as in release 1.0, the reference put the top's func setup 2.71 ps from sign-off's (``TT``).
+  register near the mean at each corner. At the top the two differ by up to 1.67 ps in their late arrival and
+  1.84 ps in their early arrival, which leaves the comparison's 2 ps little room.
+- The top's flow times with the slice's views as the writer gives them, whose clock insertion leaves the derates
+  out. Its timing-driven placement takes a slice's insertion as the ideal latency of the slice's clock pins.
 - For the project's own checks on this layout, see the README's Closed and open section.

@@ -4,7 +4,7 @@ Runs
 Each row is one run that decided something. WNS, TNS and hold are the flow's at ``SS_aged``, with ideal clocks and
 wires estimated from placement up to the first clock tree, and with the built tree and the flow's extraction after
 it. The rows of a whole sign-off run (the top at ``d37ecca`` with the drop pending, ``950882d``, ``535fc31``, both
-releases, the repeat of release 1.0 and the builds of the hold recovery) and of a sign-off slack run give the
+releases, the repeat of release 1.0, the builds of the hold recovery and of release 1.2's views) and of a sign-off slack run give the
 sign-off's worst slack over every mode and corner instead.
 Overflow is from a trial global route. DRC is the router's count after detailed routing.
 
@@ -561,3 +561,69 @@ Overflow is from a trial global route. DRC is the router's count after detailed 
      - 
      - 
      - Release 1.1
+   * - make signoff with the derated slice views throughout the top's flow, on the build of ``f5bd93a`` (uncommitted mend of the transport regions, committed as ``272daf7``)
+     - ``d1cbda4``
+     - ``bfe_top``
+     - whole sign-off PASS at both levels; flat timing FAIL (hold -1.1 ps at ``FF_aged``), skew 65.8 ps; not taken
+     - +68.6
+     - 0
+     - +7.1
+     - 
+     - 0
+     - 
+     - Release 1.2
+   * - make signoff, the top timed with the writer's slice views and balanced on the derated slow view
+     - ``852319f``
+     - ``bfe_top``
+     - whole sign-off PASS, every own check passes; routed DEF and netlist equal to release 1.1's
+     - +72.6
+     - 0
+     - +9.1
+     - 
+     - 0
+     - 
+     - Release 1.2
+   * - make handoff on that build, one cell derate over each clock insertion (uncommitted SPEF record and documents)
+     - ``852319f``
+     - both
+     - hand-off FAIL: the top's latest core clock sink 3.68 ps late in its ``SS_aged`` view, limit 2 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - make final-top and make handoff, insertion scaled by the level's own arrivals (uncommitted documents)
+     - ``ba41a76``
+     - both
+     - routed DEF equal to release 1.1's; hand-off: SPEF equal to sign-off's, comparison 0.11 and 1.66 ps, clock insertion and LEF PASS, slice Liberty PASS, top Liberty FAIL (resets +4.5 ps, outputs -5.3 ps, ``ring_in_data[31]`` -13.9 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2
+   * - release 1.2: make signoff from an empty build, make handoff, sign-off with --release
+     - ``76f77b2``
+     - ``bfe_slice``
+     - release, SIGNOFF PASS; hand-off checks pass
+     - +151.5
+     - 0
+     - +9.2
+     - 
+     - 0
+     - 2,834
+     - Release 1.2
+   * - release 1.2: make signoff from an empty build, make handoff, sign-off with --release
+     - ``76f77b2``
+     - ``bfe_top``
+     - release, SIGNOFF PASS; hand-off: the Liberty check fails (listed), the others pass
+     - +72.6
+     - 0
+     - +9.1
+     - 
+     - 0
+     - 8,336
+     - Release 1.2

@@ -7,12 +7,12 @@ serves and its egress record. It is built in ASAP7 at 1.0 GHz for the long-life 
 
 ![Routed top level](doc/bfe_top_routed.png)
 
-Both levels are **signed off** in **release 1.1**, commit `7c737bb`: one `make signoff` from an empty build of
-`f5bd93a` gave SIGNOFF PASS for `bfe_slice` (29 checks) and `bfe_top` (30 checks) with every one of the project's
-own checks passing, `make handoff` wrote and checked the hand-off views, and the sign-off command with `--release`
-gave SIGNOFF PASS at both levels (run record "Release 1.1"). Release 1.1 recovers the top's hold buffers at their
-causes and balances the core clock on the routed layout. Release 1.0, commit `57a455a`, stays buildable from its
-commit.
+Both levels are **signed off** in **release 1.2**, commit `76f77b2`: one `make signoff` from an empty build gave
+SIGNOFF PASS for `bfe_slice` (30 checks) and `bfe_top` (31 checks) with every one of the project's own checks
+passing, and the sign-off command with `--release` gave SIGNOFF PASS at both levels (run record "Release 1.2").
+Release 1.2 keeps the layout of release 1.1 and corrects and checks the hand-off views. `make handoff` fails on
+one listed check, the top's Liberty view at its output ports and at two ring inputs (Release 1.2). Releases 1.1
+(`7c737bb`) and 1.0 (`57a455a`) stay buildable from their commits.
 
 ## RTL freeze
 
@@ -20,6 +20,39 @@ The RTL was frozen at commit `dd9305b`. One change followed, declared here: comm
 every macro clock pin, because each pin's view charges its clock energy on every edge, 66.7 of the slice's 90.7 mW
 in the sign-off power of `d37ecca` (`power/instances.tsv` of that run). It was reviewed before its RTL (design
 review, memory clock gates). The freeze otherwise stands.
+
+## Release 1.2
+
+The hand-off SPEF is now sign-off's own extraction, the timing views carry their derates in the clock insertion,
+the top's raw resets get view arcs that count no clock latency, and `make handoff` checks every view against the
+layout it comes from: the timing comparison with sign-off, a Liberty check of each view against its netlist and
+SPEF, a clock insertion check and a LEF check. The top's clock trunk and balance read the slice's derated view
+without scaling it. The RTL, testbench, constraints and layout are those of release 1.1: the routed DEF and
+netlists of both levels are the same byte for byte. The figures come from the release build of `76f77b2` (run
+record "Release 1.2").
+
+| Figure | Release 1.1 (`7c737bb`) | Release 1.2 (`76f77b2`) | Target of the release |
+|---|---|---|---|
+| Hand-off SPEF against sign-off, worst slack, every mode and corner | slice 4.77 ps, top 5.97 ps | slice 0.11 ps, top 1.66 ps; the SPEF equals sign-off's parasitics | at most 2 ps: met |
+| Stand-alone SDC with sign-off's parasitics | slice 0.11 ps, top 1.66 ps | slice 0.11 ps, top 1.66 ps | at most 2 ps, kept: met |
+| Liberty view against netlist with the hand-off SPEF, every port, mode and corner | not checked | slice +1.43 / -2.62 ps; top +0.35 / -13.92 ps, 86 of 14,490 slacks outside | at most 2 ps optimistic, 5 ps pessimistic: met in the slice, missed at the top (listed) |
+| Slice views' clock insertion at `SS_aged` and `FF_aged` | derate left out: latest register 30.9 and 20.9 ps early | carried, within 0.01 ps of the slice's own arrivals | carried by the view: met |
+| LEF against the routed DEF | not checked | both levels pass, outline equal, 497 and 731 pins | every pin on its layer and within its shapes: met |
+| Layout, timing and clock | release 1.1 | unchanged: routed DEF and netlists equal, top +72.6 / +9.1 ps, flat +62.7 / +7.2 ps, skew 57.3 ps | unchanged or not below: met |
+
+| Item | State |
+|---|---|
+| Commit | `76f77b2` |
+| Build | `make signoff` from an empty build folder (39m56s), `make handoff` (10m48s, failing on the listed Liberty check), the four damaged hand-off cases, then `signoff run signoff/NAME.toml --release`, slice first |
+| `bfe_slice` | SIGNOFF PASS with `--release`, 30 checks passed, not applicable: frozen, antenna, rebuilt, levels (6m57s) |
+| `bfe_top` | SIGNOFF PASS with `--release`, 31 checks passed, not applicable: frozen, antenna, rebuilt (21m01s) |
+| Own checks | all pass in `make signoff`: check-slice, check-top, flat-timing, clock-report, cell-report, scan-shift, reset-x, ir-top |
+| Hand-off | every view of both levels with a manifest; timing comparison, clock insertion and LEF checks pass at both levels, the Liberty check passes in the slice and fails at the top (listed); each check fails on its damaged case |
+| Open rows | `signoff/pending`: the top's Liberty check at its output ports and at two ring inputs; no sign-off row |
+
+Still open after release 1.2: the top's Liberty check fails at its output ports and at two ring inputs, both on the
+pessimistic side (`signoff/pending`), and the top's flow still times with slice views whose clock insertion leaves
+the derates out, since its placement takes that insertion as the slices' ideal clock latency (Closed and open).
 
 ## Release 1.1
 
@@ -79,7 +112,8 @@ same figures (run record "Release 1.0", Repeat on a fresh machine).
 ## Targets and results
 
 Figures come from release 1.1: the `make signoff` run from an empty build of `f5bd93a` and the release runs of
-`7c737bb` on that build, unless a row names another. Rows marked *estimate* rest on the kit's memory views, which
+`7c737bb` on that build, unless a row names another. The release build of `76f77b2` (release 1.2) has the same
+layout and gave the same figures. Rows marked *estimate* rest on the kit's memory views, which
 are typical only and are derated by the constraints for the other corners (specification, Memories and Timing
 budgets). The top's own sign-off slack also rests on the slice's abstract timing views. The flat timing row times the
 same paths through the slices' netlists.
@@ -115,19 +149,25 @@ Closed: the specification, interface and design review, with the review of the m
 `LANES` = 8 with all 66 macros; the testbench with its reference model; constraints by mode; synthesis, placement,
 the top's core clock trunk, clock trees, routing, routed repair (ECO) with the routed balance of the core clock,
 fill and GDS at both levels at the locked outlines; the slice's views for every sign-off corner, one corner a
-session; the whole sign-off of both levels (release 1.0 at `57a455a`, release 1.1 at `7c737bb`); the project's
+session; the whole sign-off of both levels (release 1.0 at `57a455a`, release 1.1 at `7c737bb`, release 1.2 at
+`76f77b2`); the project's
 own checks, each seen to fail on a bad input, most of them also as sign-off faults; `make handoff`, which writes the
-hand-off views and checks the stand-alone constraints against sign-off, run for both releases; the recovery of the
+hand-off views with sign-off's own extraction and derated clock insertion, and checks the stand-alone constraints
+against sign-off, each view against its netlist, and each LEF against its routed DEF, run for every release; the recovery of the
 hold buffers (11,394 to 3,005 at the top, 2,006 to 380 in the slice) and a core clock skew that stays under 70 ps
 on a changed placement.
 
 Open:
-- The hand-off SPEF is the router's own extraction. In release 1.1 it put the top's func setup up to 5.97 ps from
-  sign-off's, within 10 ps but not within the 2 ps that sign-off's own parasitics meet.
+- The top's Liberty check fails (`signoff/pending`). Its output ports read up to OUT_PESS ps pessimistic at the aged
+  corners, since a parent derates each whole clock-to-output arc, the top's wires too, by the late cell derate.
+  Hold at `ring_in_data[31]` reads TIED_DATA ps pessimistic, since its net drives two inputs of one gate, which the
+  view writer's timer switches as one (Integration, section Open items).
 - The stand-alone constraints name one reference register a clock for all corners, while sign-off takes a
   register near the mean at each corner. At the top their late arrivals differ by 1.67 ps at `FF`, and the
   hand-off comparison passed at 1.66 ps against its 2 ps (Integration, section Hand-off views).
-- The slice's timing views leave the late derate out of their clock insertion; the top's trunk scales it.
+- The top's flow times with the slice's views as the writer gives them, whose clock insertion leaves the derates
+  out, because its placement takes that insertion as the slices' ideal clock latency. Built on the derated views,
+  the top lost 4.0 ps of setup and 2.0 ps of hold, and flat timing failed (run record "Release 1.2").
 - Sign-off's drop check takes each slice's power at one node tied to the middle of its pin shapes; `make ir-top`
   spreads it over the pins.
 - The Murphi models were written alongside the RTL rather than before it, and the slice model is cut to packets of
@@ -159,13 +199,14 @@ Open:
 | `make cell-report` | Cells by threshold voltage, SLVT share and utilization of each routed level |
 | `make buffer-breakdown` | Hold buffers of both routed levels by the path, mode and corner that need them, and repeaters by the net they carry, its wire and span, from the final databases and sign-off parasitics |
 | `make signoff` | Every level from its sources to GDS, the sign-off command at both levels, and the project's own checks; fails when any fails |
-| `make handoff` | The hand-off views of both levels under `build/handoff/`, with a manifest and the check of the stand-alone constraints |
+| `make handoff` | The hand-off views of both levels under `build/handoff/`, with a manifest and their checks: timing against sign-off, each Liberty view against its netlist, the views' clock insertion, and each LEF against its routed DEF |
+| `make handoff-damaged`, `handoff-liberty-damaged`, `handoff-clock-damaged`, `handoff-lef-damaged` | Each hand-off check on a damaged copy of its input, which it must fail |
 
 `build/` holds every result. It can be a link to a cache folder; CI starts with none. Every run of the flow takes
 four threads, since the router's result depends on their number.
 
 Tools needed: the sign-off command `signoff` (only its SIGNOFF PASS is sign-off), OpenROAD-flow-scripts with its
-ASAP7 platform (`$FLOW_HOME`), OpenROAD, KLayout, Verilator, Python 3, and `rumur` for the models (make installs
+ASAP7 platform (`$FLOW_HOME`), OpenROAD, OpenSTA (`sta`, for the hand-off checks), KLayout, Verilator, Python 3, and `rumur` for the models (make installs
 Debian's package when it is missing, since the slice's sign-off runs a model). The synthesis,
 layout, simulation and equivalence tools and their versions are listed in [tools/README.rst](tools/README.rst).
 
