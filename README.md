@@ -150,17 +150,16 @@ Closed: the specification, interface and design review, with the review of the m
 the top's core clock trunk, clock trees, routing, routed repair (ECO) with the routed balance of the core clock,
 fill and GDS at both levels at the locked outlines; the slice's views for every sign-off corner, one corner a
 session; the whole sign-off of both levels (release 1.0 at `57a455a`, release 1.1 at `7c737bb`, release 1.2 at
-`76f77b2`); the project's
-own checks, each seen to fail on a bad input, most of them also as sign-off faults; `make handoff`, which writes the
-hand-off views with sign-off's own extraction and derated clock insertion, and checks the stand-alone constraints
-against sign-off, each view against its netlist, and each LEF against its routed DEF, run for every release; the recovery of the
-hold buffers (11,394 to 3,005 at the top, 2,006 to 380 in the slice) and a core clock skew that stays under 70 ps
-on a changed placement.
+`76f77b2`); the project's own checks, each seen to fail on a bad input, most of them also as sign-off faults; `make
+handoff`, which writes the hand-off views with sign-off's own extraction and derated clock insertion, and checks the
+stand-alone constraints against sign-off, each view against its netlist, and each LEF against its routed DEF, run
+for every release; the recovery of the hold buffers (11,394 to 3,005 at the top, 2,006 to 380 in the slice) and a
+core clock skew that stays under 70 ps on a changed placement.
 
 Open:
-- The top's Liberty check fails (`signoff/pending`). Its output ports read up to OUT_PESS ps pessimistic at the aged
+- The top's Liberty check fails (`signoff/pending`). Its output ports read up to 5.28 ps pessimistic at the aged
   corners, since a parent derates each whole clock-to-output arc, the top's wires too, by the late cell derate.
-  Hold at `ring_in_data[31]` reads TIED_DATA ps pessimistic, since its net drives two inputs of one gate, which the
+  Hold at `ring_in_data[31]` reads 13.92 ps pessimistic, since its net drives two inputs of one gate, which the
   view writer's timer switches as one (Integration, section Open items).
 - The stand-alone constraints name one reference register a clock for all corners, while sign-off takes a
   register near the mean at each corner. At the top their late arrivals differ by 1.67 ps at `FF`, and the
