@@ -97,6 +97,8 @@ $(BUILD)/%/floorplan/2_floorplan.def: $(BUILD)/%/floorplan.hash
 
 # every timed stage of the top reads the slice's views
 STAGE_VIEWS_bfe_top = $(SLICE_VIEWS)_slow.lib $(SLICE_VIEWS)_fast.lib $(SLICE_VIEWS)_slow_derated.lib
+# the top's clock trunk and balance read the derated view with these procedures
+CLOCK_VIEW_SCRIPTS_bfe_top = flow/common/view_clock_insertion.tcl
 
 # placement: global placement, scan stitching, repair and detailed placement, then the worst paths at SS_aged
 $(BUILD)/%/place.hash: $(BUILD)/%/floorplan/2_floorplan.def FORCE
@@ -114,7 +116,7 @@ $(BUILD)/%/place/3_place.def: $(BUILD)/%/place.hash
 
 # clock trees: the tree, a buffer at each slow memory clock pin, and repair with propagated clocks
 CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/scan_reorder.tcl flow/common/scan_procedures.tcl \
-    $(wildcard flow/$*/clock_trunk.tcl)
+    $(wildcard flow/$*/clock_trunk.tcl) $(CLOCK_VIEW_SCRIPTS_$*)
 ROUTE_HOOKS = flow/common/pre_grt.tcl flow/common/clock_layers.tcl flow/common/clock_nets.tcl
 # $(call level_timing,LEVEL,DATABASE,LOG,EXTRA): worst paths at SS_aged with the level's views
 define level_timing
@@ -144,7 +146,7 @@ $(BUILD)/%/route/5_2_route.def: $(BUILD)/%/route.hash
 # the routed repair of the last violations (ECO), then the fill cells
 $(BUILD)/%/eco.hash: $(BUILD)/%/route/5_2_route.def FORCE
 	$(call content_hash,$(call RESULTS,$*)/5_2_route.odb $(call RESULTS,$*)/5_1_grt.sdc flow/$*/config.mk flow/common/eco.tcl \
-	    flow/common/clock_layers.tcl $(wildcard flow/$*/clock_balance.tcl flow/$*/slice_view.tcl) $(STAGE_VIEWS_$*),$(TOOL_VERSIONS) $(DONT_USE) $(HOLD_REPAIR_ARGS))
+	    flow/common/clock_layers.tcl $(wildcard flow/$*/clock_balance.tcl flow/$*/slice_view.tcl) $(CLOCK_VIEW_SCRIPTS_$*) $(STAGE_VIEWS_$*),$(TOOL_VERSIONS) $(DONT_USE) $(HOLD_REPAIR_ARGS))
 $(BUILD)/%/eco/5_route.def: $(BUILD)/%/eco.hash
 	rm -rf $(call RESULTS,$*)/5_3_* $(call RESULTS,$*)/5_route.*
 	$(call pnr_stages,$*,do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -186,19 +188,19 @@ $(BUILD)/bfe_slice/abstract/bfe_slice.lef: $(BUILD)/bfe_slice/abstract.hash
 	@mkdir -p $(@D)
 	$(call pnr_script,flow/common/abstract.tcl,$(@D)/slow.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_SLOW_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=slow \
-	    VIEW=$(SLICE_VIEWS)_slow_derated.lib RAW_VIEW=$(SLICE_VIEWS)_slow.lib SIGNOFF_MODE=func SIGNOFF_CORNER=SS_aged TIMING_VIEW=1)
+	    VIEW=$(SLICE_VIEWS)_slow.lib DERATED_VIEW=$(SLICE_VIEWS)_slow_derated.lib SIGNOFF_MODE=func SIGNOFF_CORNER=SS_aged TIMING_VIEW=1)
 	$(call pnr_script,flow/common/abstract.tcl,$(@D)/typical.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_TYPICAL_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=typical \
-	    VIEW=$(SLICE_VIEWS)_typical_derated.lib RAW_VIEW=$(SLICE_VIEWS)_typical.lib SIGNOFF_MODE=func SIGNOFF_CORNER=TT TIMING_VIEW=1)
+	    VIEW=$(SLICE_VIEWS)_typical.lib SIGNOFF_MODE=func SIGNOFF_CORNER=TT TIMING_VIEW=1)
 	$(call pnr_script,flow/common/abstract.tcl,$(@D)/SS.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_SLOW_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=SS \
-	    VIEW=$(SLICE_VIEWS)_SS_derated.lib RAW_VIEW=$(SLICE_VIEWS)_SS.lib SIGNOFF_MODE=func SIGNOFF_CORNER=SS TIMING_VIEW=1)
+	    VIEW=$(SLICE_VIEWS)_SS.lib SIGNOFF_MODE=func SIGNOFF_CORNER=SS TIMING_VIEW=1)
 	$(call pnr_script,flow/common/abstract.tcl,$(@D)/FF_aged.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_FAST_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=FF_aged \
-	    VIEW=$(SLICE_VIEWS)_FF_aged_derated.lib RAW_VIEW=$(SLICE_VIEWS)_FF_aged.lib SIGNOFF_MODE=func SIGNOFF_CORNER=FF_aged TIMING_VIEW=1)
+	    VIEW=$(SLICE_VIEWS)_FF_aged.lib SIGNOFF_MODE=func SIGNOFF_CORNER=FF_aged TIMING_VIEW=1)
 	$(call pnr_script,flow/common/abstract.tcl,$(@D)/fast.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_FAST_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=fast \
-	    VIEW=$(SLICE_VIEWS)_fast_derated.lib RAW_VIEW=$(SLICE_VIEWS)_fast.lib SIGNOFF_MODE=func SIGNOFF_CORNER=FF TIMING_VIEW=1 LEF=$@)
+	    VIEW=$(SLICE_VIEWS)_fast.lib SIGNOFF_MODE=func SIGNOFF_CORNER=FF TIMING_VIEW=1 LEF=$@)
 
 # Pictures of the placed levels, committed under doc/. The picture is drawn at a scale at which the cells
 # show, and then shrunk.

@@ -17,8 +17,8 @@ proc balance_groups {slice_master early_view late_view} {
         set arrival [get_property $pin arrival_max_rise]
         if {[get_property $cell ref_name] eq $slice_master} {
             set slew [get_property $pin slew_max]
-            dict set groups [get_full_name $pin] [list [expr {$arrival + [view_insertion $slew $early_view]}] \
-                [expr {$arrival + [view_insertion $slew $late_view]}] [list $pin]]
+            dict set groups [get_full_name $pin] [list [expr {$arrival + [table_value $early_view $slew]}] \
+                [expr {$arrival + [table_value $late_view $slew]}] [list $pin]]
             continue
         }
         set key [get_full_name [get_nets -of_objects $pin]]
@@ -44,8 +44,8 @@ proc balance_spread {groups} {
 
 extract_parasitics -for_timing {*}$extract
 set view_file [slice_view_file $slice_master]
-set early_view [slice_view_table $view_file min_clock_tree_path]
-set late_view [slice_view_table $view_file max_clock_tree_path]
+set early_view [slice_view_table $view_file min]
+set late_view [slice_view_table $view_file max]
 
 # the padding buffer's own step, read off the trunk's pads
 set steps {}

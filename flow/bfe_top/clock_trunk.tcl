@@ -257,7 +257,7 @@ clock_tree_synthesis {*}$::env(BFE_CORE_CTS_ARGS) -clk_nets $region_nets
 # latest by more than the tolerance gets padding buffers beside its tap, one a round. The latest end is taken
 # before any padding, so that an end padded a little late does not move the aim of the others.
 source $::env(BFE_ROOT)/flow/bfe_top/slice_view.tcl
-set view [slice_view_table [slice_view_file $slice_master] max_clock_tree_path]
+set view [slice_view_table [slice_view_file $slice_master] max]
 
 proc latest_below {tap slice_master view} {
     set latest -1e9
@@ -274,7 +274,7 @@ proc latest_below {tap slice_master view} {
             }
             set arrival [get_property $pin arrival_max_rise]
             if {$master eq $slice_master} {
-                set arrival [expr {$arrival + [view_insertion [get_property $pin slew_max] $view]}]
+                set arrival [expr {$arrival + [table_value $view [get_property $pin slew_max]]}]
             }
             set latest [expr {max($latest, $arrival)}]
         }

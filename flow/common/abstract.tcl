@@ -12,7 +12,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 source [file join [file dirname [info script]] view_clock_insertion.tcl]
 set arrivals [write_view bfe_slice_$::env(CORNER_NAME) $::env(VIEW)]
-derate_clock_insertion $::env(VIEW) $arrivals
+if {[info exists ::env(DERATED_VIEW)]} {
+    file copy -force $::env(VIEW) $::env(DERATED_VIEW)
+    derate_clock_insertion $::env(DERATED_VIEW) $arrivals
+}
 if {[info exists ::env(LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(LEF)
 }
