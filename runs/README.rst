@@ -627,3 +627,14 @@ Overflow is from a trial global route. DRC is the router's count after detailed 
      - 0
      - 8,336
      - Release 1.2
+   * - make final-top on the release build after the release, the derated slice view written for the slow corner alone and read with the shared procedures
+     - ``39991fe``
+     - ``bfe_top``
+     - eco; the trunk's 23 and the balance's 78 padding buffers again, routed DEF equal to the release's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.2

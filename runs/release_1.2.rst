@@ -138,6 +138,10 @@ it must while that check fails. ``make handoff-damaged``, ``handoff-clock-damage
 ``handoff-liberty-damaged`` each failed its check on the damaged copy, as they must. The sign-off command with
 ``--release`` then gave SIGNOFF PASS for the slice (30 checks, 6m57s) and the top (31 checks, 21m01s), each with release=true, nothing left unrun and the record check 27 of 27.
 
+After the release, commit ``39991fe`` writes the slice's derated view for the slow corner alone, the only one that
+the top's trunk and balance read, and has them read it with the procedures that write it. ``make final-top`` on the
+release build then redid the top's stages from its floorplan and gave the same padding and the same routed DEF.
+
 What failed or went unchecked
 -----------------------------
 
