@@ -3,111 +3,23 @@
 Wurzburg-BFE is the per-bit ECMP BIER forwarding engine of a spine router. It takes a 256-bit BitString with its
 set, entropy field and packet handle, and emits one replica per selected neighbor with the bits that the neighbor
 serves and its egress record. It is built in ASAP7 at 1.0 GHz for the long-life grade, as four hardened slices
-(`bfe_slice`) under a shared top (`bfe_top`) with 66 SRAM macros.
+(`bfe_slice`, 115.29 um square) under a shared top (`bfe_top`, 424.44 x 282.96 um) with 66 SRAM macros and
+127,848 cells in all.
 
 ![Routed top level](doc/bfe_top_routed.png)
+
+The routed top level, drawn by `make picture-routed-top` from the `make signoff` build of `f5bd93a` (release 1.1,
+the layout of release 1.2).
+
+## Current release
 
 Both levels are **signed off** in **release 1.2**, commit `76f77b2`: one `make signoff` from an empty build gave
 SIGNOFF PASS for `bfe_slice` (30 checks) and `bfe_top` (31 checks) with every one of the project's own checks
 passing, and the sign-off command with `--release` gave SIGNOFF PASS at both levels (run record "Release 1.2").
 Release 1.2 keeps the layout of release 1.1 and corrects and checks the hand-off views. `make handoff` fails on
-one listed check, the top's Liberty view at its output ports and at two ring inputs (Release 1.2). Releases 1.1
-(`7c737bb`) and 1.0 (`57a455a`) stay buildable from their commits.
-
-## RTL freeze
-
-The RTL was frozen at commit `dd9305b`. One change followed, declared here: commit `d1ab3c8` put a clock gate on
-every macro clock pin, because each pin's view charges its clock energy on every edge, 66.7 of the slice's 90.7 mW
-in the sign-off power of `d37ecca` (`power/instances.tsv` of that run). It was reviewed before its RTL (design
-review, memory clock gates). The freeze otherwise stands.
-
-## Release 1.2
-
-The hand-off SPEF is now sign-off's own extraction, the timing views carry their derates in the clock insertion,
-the top's raw resets get view arcs that count no clock latency, and `make handoff` checks every view against the
-layout it comes from: the timing comparison with sign-off, a Liberty check of each view against its netlist and
-SPEF, a clock insertion check and a LEF check. The top's clock trunk and balance read the slice's derated view
-without scaling it. The RTL, testbench, constraints and layout are those of release 1.1: the routed DEF and
-netlists of both levels are the same byte for byte. The figures come from the release build of `76f77b2` (run
-record "Release 1.2").
-
-| Figure | Release 1.1 (`7c737bb`) | Release 1.2 (`76f77b2`) | Target of the release |
-|---|---|---|---|
-| Hand-off SPEF against sign-off, worst slack, every mode and corner | slice 4.77 ps, top 5.97 ps | slice 0.11 ps, top 1.66 ps; the SPEF equals sign-off's parasitics | at most 2 ps: met |
-| Stand-alone SDC with sign-off's parasitics | slice 0.11 ps, top 1.66 ps | slice 0.11 ps, top 1.66 ps | at most 2 ps, kept: met |
-| Liberty view against netlist with the hand-off SPEF, every port, mode and corner | not checked | slice +1.43 / -2.62 ps; top +0.35 / -13.92 ps, 86 of 14,490 slacks outside | at most 2 ps optimistic, 5 ps pessimistic: met in the slice, missed at the top (listed) |
-| Slice views' clock insertion at `SS_aged` and `FF_aged` | derate left out: latest register 30.9 and 20.9 ps early | carried, within 0.01 ps of the slice's own arrivals | carried by the view: met |
-| LEF against the routed DEF | not checked | both levels pass, outline equal, 497 and 731 pins | every pin on its layer and within its shapes: met |
-| Layout, timing and clock | release 1.1 | unchanged: routed DEF and netlists equal, top +72.6 / +9.1 ps, flat +62.7 / +7.2 ps, skew 57.3 ps | unchanged or not below: met |
-
-| Item | State |
-|---|---|
-| Commit | `76f77b2` |
-| Build | `make signoff` from an empty build folder (39m56s), `make handoff` (10m48s, failing on the listed Liberty check), the four damaged hand-off cases, then `signoff run signoff/NAME.toml --release`, slice first |
-| `bfe_slice` | SIGNOFF PASS with `--release`, 30 checks passed, not applicable: frozen, antenna, rebuilt, levels (6m57s) |
-| `bfe_top` | SIGNOFF PASS with `--release`, 31 checks passed, not applicable: frozen, antenna, rebuilt (21m01s) |
-| Own checks | all pass in `make signoff`: check-slice, check-top, flat-timing, clock-report, cell-report, scan-shift, reset-x, ir-top |
-| Hand-off | every view of both levels with a manifest; timing comparison, clock insertion and LEF checks pass at both levels, the Liberty check passes in the slice and fails at the top (listed); each check fails on its damaged case |
-| Open rows | `signoff/pending`: the top's Liberty check at its output ports and at two ring inputs; no sign-off row |
-
-Still open after release 1.2: the top's Liberty check fails at its output ports and at two ring inputs, both on the
-pessimistic side (`signoff/pending`), and the top's flow still times with slice views whose clock insertion leaves
-the derates out, since its placement takes that insertion as the slices' ideal clock latency (Closed and open).
-
-## Release 1.1
-
-Hold repair buffers only the ends that miss its margin, the scan chains are put in clock order once the tree is
-built, the top's setup repair adds no buffers, and the routed repair pads the early parts of the core clock's tree,
-each slice as a whole and each top register that drives an output port one step more. The stand-alone
-constraints of the hand-off pick their reference registers on the sign-off's parasitics, by early and late arrival,
-since the first `make handoff` of this layout missed its 2 ps by 0.71 ps. The RTL, constraints, hold
-margin, uncertainties, derates, transition limits and port budgets are those of release 1.0. The figures come from
-`make signoff` with `--record` from an empty build of `f5bd93a`, `make buffer-breakdown` and `make clock-report` on
-that build (run records "Release 1.1" and "Hold recovery and routed clock balance").
-
-| Figure | Release 1.0 (`57a455a`) | Release 1.1 | Target of the release |
-|---|---|---|---|
-| Hold buffers, top | 11,394 | 3,005 | at most 4,000: met |
-| Hold buffers, slice | 2,006 | 380 | each class explained, scan and boundary classes recovered: met |
-| `core_clk` skew, flat, `SS_aged` | 77.4 ps | 57.3 ps, and 61.6 ps on a placement at density 0.50 | at most 70 ps on both: met |
-| Worst setup, top and flat | +56.0 and +50.2 ps | +72.6 and +62.7 ps | not below release 1.0: met |
-| Hold, slice, top, flat | +14.1, +14.6, +4.8 ps | +9.2, +9.1, +7.2 ps | positive with the margin unchanged: met |
-| Cells, top and slice | 53,538 and 22,013 | 46,072 and 20,444 | recorded |
-| Power, top with its slices | 140.6 mW (top's own cells 12.1 mW) | 140.15 mW (11.8 mW) | recorded |
-
-| Item | State |
-|---|---|
-| Commit | `7c737bb` |
-| Build | `make signoff` with `--record` from an empty build folder at `f5bd93a`, then `make handoff` and `signoff run signoff/NAME.toml --release`, slice first, at `7c737bb` on that build |
-| `bfe_slice` | SIGNOFF PASS with `--release`, 30 checks passed, not applicable: frozen, antenna, rebuilt, levels |
-| `bfe_top` | SIGNOFF PASS with `--release`, 31 checks passed, not applicable: frozen, antenna, rebuilt |
-| Own checks | all pass: check-slice, check-top, flat-timing, clock-report, cell-report, scan-shift, reset-x, ir-top |
-| Hand-off | every view of both levels with a manifest; timing comparison within 1.66 ps of sign-off with its parasitics and 5.97 ps with the hand-off SPEF; `make handoff-damaged` fails as it must |
-| Open sign-off rows | none (`signoff/pending` is empty at both levels) |
-
-Still open after release 1.1: the parser inputs keep 1,306 of the top's hold buffers, since their registers were not
-clocked earlier, and no repeater attempt was made, because the nets between the slices and the top carry a third of
-the top's repeaters and not most of them (Closed and open).
-
-## Release 1.0
-
-| Item | State |
-|---|---|
-| Commit | `57a455a` |
-| Build | `make signoff` from an empty build folder, then `make handoff`, then `signoff run signoff/NAME.toml --release`, slice first |
-| `bfe_slice` | SIGNOFF PASS with `--release`, 30 checks passed, not applicable: frozen, antenna, rebuilt, levels |
-| `bfe_top` | SIGNOFF PASS with `--release`, 31 checks passed, not applicable: frozen, antenna, rebuilt |
-| Own checks | all pass: check-slice, check-top, flat-timing, clock-report, cell-report, scan-shift, reset-x, ir-top |
-| Hand-off | every view of both levels with a manifest; timing comparison within 0.99 ps of sign-off with its parasitics and 8.40 ps with the hand-off SPEF; `make handoff-damaged` fails as it must |
-| Open sign-off rows | none (`signoff/pending` is empty at both levels) |
-
-The release's layout is that of `535fc31`: the routed
-DEF and netlists of both levels are the same byte for byte in the two empty builds.
-
-The release was built again from an empty build on a fresh machine with sign-off command 1.6d. Its first
-`make signoff` (`70a0907`) failed because the model checker that a slice fault runs was not installed. Since
-`b6839a2` make installs it, and at `00f444d` `make signoff`, `make handoff` and both release runs passed with the
-same figures (run record "Release 1.0", Repeat on a fresh machine).
+one listed check, the top's Liberty view at its output ports and at two ring inputs. Releases 1.1 (`7c737bb`) and
+1.0 (`57a455a`) stay buildable from their commits. Each release's build, figures and open items, and the RTL
+freeze, are given in the [Release notes](doc/release_notes.rst).
 
 ## Targets and results
 
@@ -216,5 +128,6 @@ layout, simulation and equivalence tools and their versions are listed in [tools
 - [doc/integration.rst](doc/integration.rst): outlines, pins, supplies and bumps, clock arrival, port budgets, reset order,
   scan chains and hand-off views, for chip integration
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
+- [doc/release_notes.rst](doc/release_notes.rst): each release with its commit, build, figures and open items, and the RTL freeze
 - [runs/](runs/): the table of runs and a record of each run that decided something, both releases included
 - [signoff/pending](signoff/pending): every open sign-off item with its figure
