@@ -239,15 +239,24 @@ handoff-damaged: $(HANDOFF_TIMING_INPUTS_bfe_slice_func_SS_aged) tests/cases/han
 	@cat $(HANDOFF_DAMAGED)/comparison.txt
 	@echo "handoff-damaged: the comparison failed on the damaged SDC, as it must"
 
-# The clock insertion check on a copy of the slice's SS_aged view whose latest register is taken without the late
-# derate, as in the views of release 1.1: it must fail.
-handoff-clock-damaged: $(HANDOFF_DIR)/bfe_slice/bfe_slice_SS_aged.lib tests/cases/handoff/underated_insertion.py
+# The clock insertion check on two copies of the slice's SS_aged view: one whose latest register is taken without
+# the late derate, as in the views of release 1.1, and one with that fault at the largest clock slew alone, which a
+# check of the first slew passes. Each must fail on core_clk's max table rather than on a missing input.
+HANDOFF_CLOCK_DAMAGED_CASES = underated_insertion underated_last_slew
+handoff-clock-damaged: $(HANDOFF_DIR)/bfe_slice/bfe_slice_SS_aged.lib scripts/handoff_clock_insertion.py \
+    $(foreach case,$(HANDOFF_CLOCK_DAMAGED_CASES),tests/cases/handoff/$(case).py)
 	@mkdir -p $(HANDOFF_DAMAGED)
-	$(PYTHON) tests/cases/handoff/underated_insertion.py $< $(HANDOFF_DAMAGED)/bfe_slice_SS_aged.lib 1.113
-	@if $(PYTHON) scripts/handoff_clock_insertion.py --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
-	    --pair SS_aged $(HANDOFF_DAMAGED)/bfe_slice_SS_aged.lib $(HANDOFF_WORK)/bfe_slice/liberty_SS_aged.log \
-	    > $(HANDOFF_DAMAGED)/clock_insertion.txt; then \
-	  cat $(HANDOFF_DAMAGED)/clock_insertion.txt; echo "handoff-clock-damaged: the check passed a damaged view"; exit 1; \
-	fi
-	@cat $(HANDOFF_DAMAGED)/clock_insertion.txt
-	@echo "handoff-clock-damaged: the clock insertion check failed on the damaged view, as it must"
+	@for case in $(HANDOFF_CLOCK_DAMAGED_CASES); do \
+	  $(PYTHON) tests/cases/handoff/$$case.py $< $(HANDOFF_DAMAGED)/bfe_slice_SS_aged_$$case.lib 1.113 || exit 1; \
+	  if $(PYTHON) scripts/handoff_clock_insertion.py --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+	      --pair SS_aged $(HANDOFF_DAMAGED)/bfe_slice_SS_aged_$$case.lib $(HANDOFF_WORK)/bfe_slice/liberty_SS_aged.log \
+	      > $(HANDOFF_DAMAGED)/clock_insertion_$$case.txt; then \
+	    cat $(HANDOFF_DAMAGED)/clock_insertion_$$case.txt; echo "handoff-clock-damaged: the check passed the damaged view $$case"; exit 1; \
+	  fi; \
+	  cat $(HANDOFF_DAMAGED)/clock_insertion_$$case.txt; \
+	  if grep -q "^FAULT" $(HANDOFF_DAMAGED)/clock_insertion_$$case.txt \
+	      || ! grep -Eq "^SS_aged +core_clk +max .*FAIL$$" $(HANDOFF_DAMAGED)/clock_insertion_$$case.txt; then \
+	    echo "handoff-clock-damaged: the check failed on the damaged view $$case for another reason"; exit 1; \
+	  fi; \
+	  echo "handoff-clock-damaged: the clock insertion check failed on the damaged view $$case, as it must"; \
+	done
