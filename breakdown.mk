@@ -34,6 +34,31 @@ BREAKDOWN_SESSIONS = $(foreach mode,$(BREAKDOWN_MODES),$(foreach corner,$(BREAKD
 BREAKDOWN_SCRIPTS = scripts/buffer_breakdown.py scripts/cell_growth.py scripts/check_floorplan.py \
     scripts/clock_layers.py
 
+# Reach of each repeater buffer on the routing layer pairs within the data transition limit of the top's
+# constraints, from the kit's slow cells and layer RC. The timer is OpenSTA, which the sign-off's slew check runs
+# inside OpenROAD. The committed table in doc/ must equal the regenerated one.
+STA ?= sta
+REACH_TABLE = $(BREAKDOWN_DIR)/repeater_reach.txt
+REACH_VTS = R L
+REACH_CELLS = $(foreach vt,$(REACH_VTS),$(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_$(vt)))
+REACH_REGISTER = SDFHx1_ASAP7_75t_R
+REACH_LIBS = $(foreach vt,$(REACH_VTS),$(firstword $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_*.lib*))) \
+    $(firstword $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib*))
+REACH_LIMIT_PS = $(shell awk '$$1 == "set_max_transition" && $$2 ~ /^[0-9.]+$$/ { print $$2 }' constraints/bfe_top.sdc)
+
+.PHONY: repeater-reach
+repeater-reach: $(REACH_TABLE)
+	@cat $<
+	@cmp -s $< doc/repeater_reach.txt || { echo "doc/repeater_reach.txt differs from $<"; exit 1; }
+
+# A repeater at the end of a full reach hands the limit itself to the next one, so that is the input slew.
+$(REACH_TABLE): scripts/repeater_reach.py $(REACH_LIBS) $(KIT_DIR)/setRC.tcl constraints/bfe_top.sdc
+	@mkdir -p $(@D)
+	$(PIN) $(PYTHON) scripts/repeater_reach.py --liberty $(REACH_LIBS) --layer-rc $(KIT_DIR)/setRC.tcl \
+	    --cells $(REACH_CELLS) --register-pins $(foreach pin,D SI SE,$(REACH_REGISTER)/$(pin)) \
+	    --limit $(REACH_LIMIT_PS) --input-slew $(REACH_LIMIT_PS) --timer "$(STA) -no_init -no_splash -exit" \
+	    --output $@ > $(@:.txt=.log) || { cat $(@:.txt=.log); exit 1; }
+
 .PHONY: buffer-breakdown buffer-breakdown-slice buffer-breakdown-top
 buffer-breakdown: buffer-breakdown-slice buffer-breakdown-top
 buffer-breakdown-slice: $(BREAKDOWN_DIR)/bfe_slice.txt
@@ -50,13 +75,13 @@ $(BREAKDOWN_DIR)/$(1)_buffers.tsv: $(call BREAKDOWN_DEF,$(1)) $(BREAKDOWN_SCRIPT
 
 $(BREAKDOWN_DIR)/$(1).txt $(BREAKDOWN_DIR)/$(1)_hold.tsv $(BREAKDOWN_DIR)/$(1)_repeaters.tsv &: \
     $(foreach session,$(BREAKDOWN_SESSIONS),$(BREAKDOWN_DIR)/sessions/$(1)_$(subst :,_,$(session)).tsv) \
-    $(BREAKDOWN_DIR)/$(1)_buffers.tsv $(call BREAKDOWN_DEF,$(1)) $(BREAKDOWN_SCRIPTS)
+    $(BREAKDOWN_DIR)/$(1)_buffers.tsv $(call BREAKDOWN_DEF,$(1)) $(BREAKDOWN_SCRIPTS) $(REACH_TABLE)
 	@rm -f $(BREAKDOWN_DIR)/$(1).txt $(BREAKDOWN_DIR)/$(1)_hold.tsv $(BREAKDOWN_DIR)/$(1)_repeaters.tsv
 	$(PYTHON) scripts/buffer_breakdown.py report --level $(1) --def $(call BREAKDOWN_DEF,$(1)) \
 	    --lef $(BREAKDOWN_LEFS_$(1)) --buffers $(BREAKDOWN_DIR)/$(1)_buffers.tsv \
 	    $(foreach session,$(BREAKDOWN_SESSIONS),--session $(subst :, ,$(session)) \
 	        $(BREAKDOWN_DIR)/sessions/$(1)_$(subst :,_,$(session)).tsv) \
-	    --hold $(BREAKDOWN_DIR)/$(1)_hold.tsv --repeaters $(BREAKDOWN_DIR)/$(1)_repeaters.tsv \
+	    --hold $(BREAKDOWN_DIR)/$(1)_hold.tsv --repeaters $(BREAKDOWN_DIR)/$(1)_repeaters.tsv --reach $(REACH_TABLE) \
 	    --text $(BREAKDOWN_DIR)/$(1).txt > $(BREAKDOWN_DIR)/$(1).log \
 	    || { cat $(BREAKDOWN_DIR)/$(1).log; exit 1; }
 endef

@@ -568,6 +568,53 @@ slice's clock pin and at most 290 ps inside a slice, with 40 ps held back for th
 alone and in place, which was 20.2 ps on that build (the slice's slow view gives 260.4 ps with a 40 ps edge at its
 pin; run record "Release 1.1").
 
+Wire reach
+----------
+
+At the slow corner the data transition limit, rather than delay, sets how far one buffer can drive a wire. A route
+on a layer pair is modelled as a uniform RC line with half its length on each layer, using the kit's resistance
+and capacitance per um for each layer. Vias and coupling are left out. The line is given to the timer as 50 pi
+sections, so that the far-end slew is the timer's own figure. It ends at the input of the same buffer. The driver
+sees the limit itself at its input, as it does behind a full reach, and slews are not derated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer pair
+     - ohm/um
+     - fF/um
+     - ``BUFx6f`` RVT, um
+     - ``BUFx16f`` RVT, um
+     - ``BUFx24`` LVT, um
+   * - M2-M3
+     - 41.3
+     - 0.169
+     - 64
+     - 68
+     - 70
+   * - M4-M5
+     - 19.8
+     - 0.181
+     - 80
+     - 95
+     - 100
+   * - M6-M7
+     - 12.2
+     - 0.162
+     - 98
+     - 127
+     - 135
+
+``BUFx24`` LVT is the strongest buffer. It drives at most 77 fF of lumped load within the limit, and ``BUFx6f``
+RVT drives 22 fF. On M2 and M3 the wire's own resistance sets the reach. A buffer larger than ``BUFx8`` gains
+little there, because the larger input of the next buffer offsets its extra drive. On M6 and M7 the reach grows
+with the drive. A net that spans 185 um from a slice pin to a register needs at least one repeater on M6 and M7 or on M4
+and M5, and at least two on M2 and M3. These counts assume the strongest buffer at every stage, whereas the driving
+register or slice pin is weaker, and they leave out repeaters that are placed for delay. The figures are generated
+by ``make repeater-reach`` from the kit's libraries and layer RC. The table "Repeater reach" gives every ``BUF``
+size from x2 to x24 in RVT and LVT, with its reach into a register data pin as well, and ``make buffer-breakdown``
+sets each class of repeater against the fewest that this reach allows.
+
 Power
 -----
 

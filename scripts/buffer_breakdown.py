@@ -3,6 +3,7 @@
 import argparse
 import collections
 import glob
+import math
 import os
 import re
 import sys
@@ -26,6 +27,13 @@ TIE_PS = 0.01
 SESSION_FIELDS = ["buffer", "endpoint", "start", "slack", "launch_pin", "launch", "capture_pin", "capture",
                   "capture_minus_launch", "late_skew", "logic_levels", "on_path", "reached", "timed"]
 LENGTH_BINS = [(10.0, "<10"), (30.0, "10-30"), (60.0, "30-60"), (100.0, "60-100"), (float("inf"), ">=100")]
+PAIRS = ["M2-M3", "M4-M5", "M6-M7"]
+PAIR_OF = {"M1": "M2-M3", "M2": "M2-M3", "M3": "M2-M3", "M4": "M4-M5", "M5": "M4-M5", "M6": "M6-M7", "M7": "M6-M7"}
+REACH_PAIR = re.compile(r"^M\d-M\d\s+[\d.]+\s+[\d.]+$")
+REACH_PIN = re.compile(r"^\S+/\S+\s+[\d.]+$")
+REACH_CELL = re.compile(r"^BUF\S+(\s+\d+(\.\d+)?){8}$")
+# sink kinds whose pin load is taken from a register pin other than D
+REGISTER_PIN_OF = {"scan input": "SI", "scan enable": "SE", "clock gate test enable": "SE"}
 
 # ports by interface, for both levels
 PORT_GROUPS = [
@@ -477,7 +485,36 @@ def sink_kind(level, instance, pin):
     return "logic"
 
 
-def repeater_breakdown(level, buffers, routing, report):
+def read_reach(path):
+    """The strongest buffer's reach on each layer pair and its largest load, and the register's pin loads."""
+    pairs = {}
+    pins = {}
+    cells = {}
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if REACH_PAIR.match(line):
+                pairs[line.split()[0]] = line
+            elif REACH_PIN.match(line):
+                name, value = line.split()
+                pins[name.split("/")[1]] = float(value)
+            elif line.startswith("BUF"):
+                if not REACH_CELL.match(line):
+                    raise Fault(f"{path}: unparsed line {line!r}")
+                words = line.split()
+                cells[words[0]] = {"load": float(words[2]), "reach": dict(zip(PAIRS, map(float, words[3:6])))}
+    missing = [pair for pair in PAIRS if pair not in pairs] + [pin for pin in ("D", "SI", "SE") if pin not in pins]
+    if missing or not cells:
+        raise Fault(f"{path}: no {' '.join(missing) or 'buffer'} lines")
+    reach = {}
+    for pair in PAIRS:
+        cell = max(cells, key=lambda name: cells[name]["reach"][pair])
+        reach[pair] = (cells[cell]["reach"][pair], cell)
+    cell = max(cells, key=lambda name: cells[name]["load"])
+    return {"reach": reach, "load": (cells[cell]["load"], cell), "pins": pins}
+
+
+def repeater_breakdown(level, buffers, routing, reach, report):
     repeaters = sorted(name for name, kind in buffers.items() if kind in REPEATER_KINDS)
     transported = {}
     records = []
@@ -502,9 +539,23 @@ def repeater_breakdown(level, buffers, routing, report):
                 function = "reset"
             elif source == "input port (scan)" and pin == "scan_en":
                 function = "scan enable"
+            layers = collections.Counter()
+            for tree_net in [source_net] + [level.output_net(cell) for cell in cells]:
+                if tree_net is None:
+                    continue
+                if tree_net not in routing:
+                    raise Fault(f"net {tree_net} behind {name} is not in the routed DEF")
+                layers.update(routing[tree_net])
+            main = max(layers, key=layers.get) if sum(layers.values()) > 0 else "M1"
+            if main not in PAIR_OF:
+                raise Fault(f"net {source_net} runs mostly on {main}, which has no reach")
+            pair = PAIR_OF[main]
+            load = sum(reach["pins"][REGISTER_PIN_OF.get(sink_kind(level, *sink), "D")] for sink in sinks)
+            minimum = max(math.ceil(span / reach["reach"][pair][0]) - 1, math.ceil(load / reach["load"][0]) - 1, 0)
             transported[source_net] = {"function": function, "source": source, "sinks": kinds, "count": len(sinks),
                                        "span": span, "driver": f"{instance}/{pin}" if instance != "PIN" else pin,
-                                       "repeaters": sum(1 for cell in cells if buffers.get(cell) in REPEATER_KINDS)}
+                                       "repeaters": sum(1 for cell in cells if buffers.get(cell) in REPEATER_KINDS),
+                                       "pair": pair, "load": load, "minimum": minimum}
         net = transported[source_net]
         output = level.output_net(name)
         served, _ = level.tree(output) if output is not None else ([], [])
@@ -524,7 +575,8 @@ def repeater_breakdown(level, buffers, routing, report):
                         "driver": net["driver"], "sinks": " + ".join(net["sinks"]), "sink_count": str(net["count"]),
                         "served": " + ".join(served_kinds) or "none", "served_count": str(len(served)),
                         "output_net": output, "length": f"{length:.2f}", "layer": layer,
-                        "span": f"{net['span']:.1f}", "net_repeaters": str(net["repeaters"]), "net": source_net})
+                        "span": f"{net['span']:.1f}", "net_repeaters": str(net["repeaters"]), "net": source_net,
+                        "net_pair": net["pair"], "net_load": f"{net['load']:.1f}", "net_minimum": str(net["minimum"])})
 
     classes = collections.defaultdict(list)
     for record in records:
@@ -556,6 +608,39 @@ def repeater_breakdown(level, buffers, routing, report):
     for name in order:
         counts = collections.Counter(record["layer"] for record in classes[name])
         report.append(f"{name:<{width}}" + "".join(f"{counts[layer] or '.':>7}" for layer in layers))
+
+    # against the reach of the strongest buffer
+    carried = collections.Counter(record["net"] for record in records)
+    strongest = ", ".join(f"{pair} {reach['reach'][pair][0]:g} um ({reach['reach'][pair][1]})" for pair in PAIRS)
+    pins = reach["pins"]
+    report.append("")
+    report.append("repeaters against the physics minimum of the nets they carry, the fewest repeaters that the repeater "
+                  "reach table allows for a net: max(ceil(span / reach) - 1, ceil(pin load / max load) - 1, 0)")
+    report.append(f"reach: the strongest buffer's into its own input, on the pair of the layer that carries most of the "
+                  f"net's routed length over all its buffered segments (M1 counts as M2-M3, and M6 as M6-M7 in the "
+                  f"slice): {strongest}; max load {reach['load'][0]:g} fF ({reach['load'][1]})")
+    report.append(f"pin load: every sink as the register's D pin ({pins['D']:.2f} fF), scan inputs as SI "
+                  f"({pins['SI']:.2f} fF) and scan enables as SE ({pins['SE']:.2f} fF); wire capacitance and the "
+                  f"driver's own strength are left out, so the minimum is a lower bound")
+    report.append("a net whose repeaters fall in several classes shares its minimum among them by its repeaters; "
+                  "fanout and span are means over the nets, and the pair columns count nets by their main layer pair")
+    report.append(f"{'net class':<{width}}{'count':>7}{'nets':>7}{'per net':>8}{'fanout':>8}{'span um':>9}"
+                  + "".join(f"{pair:>7}" for pair in PAIRS) + f"{'minimum':>9}{'excess':>8}")
+    total_minimum = 0.0
+    for name in order:
+        group = classes[name]
+        nets = {record["net"] for record in group}
+        minimum = sum(transported[record["net"]]["minimum"] / carried[record["net"]] for record in group)
+        total_minimum += minimum
+        pairs = collections.Counter(transported[net]["pair"] for net in nets)
+        report.append(f"{name:<{width}}{len(group):>7}{len(nets):>7}{len(group) / len(nets):>8.1f}"
+                      f"{mean([transported[net]['count'] for net in nets]):>8.1f}"
+                      f"{mean([transported[net]['span'] for net in nets]):>9.1f}"
+                      + "".join(f"{pairs[pair] or '.':>7}" for pair in PAIRS)
+                      + f"{minimum:>9.0f}{len(group) - minimum:>8.0f}")
+    report.append(f"{'total':<{width}}{len(records):>7}{len(carried):>7}{len(records) / len(carried):>8.1f}"
+                  f"{'':>17}" + "".join(f"{'':>7}" for _ in PAIRS)
+                  + f"{total_minimum:>9.0f}{len(records) - total_minimum:>8.0f}")
     return records
 
 
@@ -583,14 +668,15 @@ def write_report(args):
               f"scripts/buffer_breakdown.py)", ""]
     hold = hold_breakdown(level, buffers, args.session, report)
     report.append("")
-    repeaters = repeater_breakdown(level, buffers, routing, report)
+    repeaters = repeater_breakdown(level, buffers, routing, read_reach(args.reach), report)
 
     write_tsv(args.hold, ["buffer", "binding", "slack", "start_class", "endpoint_class", "start", "endpoint", "launch",
                           "capture", "capture_minus_launch", "late_skew", "launch_pin", "capture_pin", "logic_levels",
                           "on_path", "ties", "same_leaf", "same_gate", "launch_tap", "capture_tap", "tap_hops"], hold,
               f"hold buffers of {args.level} by their binding path")
     write_tsv(args.repeaters, ["repeater", "kind", "master", "net_class", "driver", "sinks", "sink_count", "served",
-                               "served_count", "output_net", "length", "layer", "span", "net_repeaters"], repeaters,
+                               "served_count", "output_net", "length", "layer", "span", "net_repeaters", "net_pair",
+                               "net_load", "net_minimum"], repeaters,
               f"repeaters of {args.level} by the net they carry")
     with open(args.text + ".tmp", "w") as output:
         output.write("\n".join(report) + "\n")
@@ -614,11 +700,12 @@ def main():
     report.add_argument("--session", nargs=3, action="append", required=True, metavar=("MODE", "CORNER", "TSV"))
     report.add_argument("--hold", required=True)
     report.add_argument("--repeaters", required=True)
+    report.add_argument("--reach", required=True, help="the repeater reach table")
     report.add_argument("--text", required=True)
     args = parser.parse_args()
 
     try:
-        for path in [args.def_path] + ([args.buffers] + [session[2] for session in args.session]
+        for path in [args.def_path] + ([args.buffers, args.reach] + [session[2] for session in args.session]
                                        if args.command == "report" else []):
             if not os.path.exists(path):
                 raise Fault(f"missing input {path}")
