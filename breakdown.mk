@@ -10,12 +10,7 @@ BREAKDOWN_SLACK_PS = 150
 BREAKDOWN_LOGIC_LEVELS = 3
 
 # the slice's timing view that the top reads at each sign-off corner
-BREAKDOWN_VIEW_SS = SS
-BREAKDOWN_VIEW_SS_aged = slow
-BREAKDOWN_VIEW_TT = typical
-BREAKDOWN_VIEW_FF = fast
-BREAKDOWN_VIEW_FF_aged = FF_aged
-BREAKDOWN_VIEWS_bfe_top = $(SLICE_VIEWS)_$(BREAKDOWN_VIEW_$(1)).lib
+BREAKDOWN_VIEWS_bfe_top = $(SLICE_LIBS)_$(1).lib
 
 # $(call breakdown_libs,LEVEL,CORNER)
 breakdown_libs = $(call FLAT_LIBS,$(firstword $(subst _, ,$(2)))) $(call BREAKDOWN_VIEWS_$(1),$(2))
@@ -103,9 +98,8 @@ $(foreach level,$(BREAKDOWN_LEVELS),$(eval $(call breakdown_level,$(level))))
 $(foreach level,$(BREAKDOWN_LEVELS),$(foreach mode,$(BREAKDOWN_MODES),$(foreach corner,$(BREAKDOWN_CORNERS), \
     $(eval $(call breakdown_session,$(level),$(mode),$(corner))))))
 
-# The layouts and the slice's views come from the flow, and the parasitics from each level's sign-off run. A
-# missing one fails the target rather than being built.
-BREAKDOWN_LAYOUTS = $(foreach level,$(BREAKDOWN_LEVELS),$(call BREAKDOWN_DATABASE,$(level)) \
-    $(call BREAKDOWN_DEF,$(level))) $(foreach corner,$(BREAKDOWN_CORNERS),$(call BREAKDOWN_VIEWS_bfe_top,$(corner)))
+# The layouts come from the flow, and the parasitics from each level's sign-off run. A missing one fails the
+# target rather than being built.
+BREAKDOWN_LAYOUTS = $(foreach level,$(BREAKDOWN_LEVELS),$(call BREAKDOWN_DATABASE,$(level)) $(call BREAKDOWN_DEF,$(level)))
 $(BREAKDOWN_LAYOUTS):
 	@echo "$@ is missing; it comes from make final-slice, abstract-slice or final-top"; exit 1

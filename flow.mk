@@ -36,8 +36,9 @@ MEMORIES_bfe_top = fakeram7_64x256 fakeram_256x64
 BLACKBOXES_bfe_top = bfe_slice
 MEMORY_LIBS = $(foreach name,$(MEMORIES_$(1)),$(KIT_DIR)/lib/NLDM/$(name).lib)
 SLICE_VIEWS = $(BUILD)/bfe_slice/abstract/bfe_slice
-SLICE_CORNERS = slow typical fast SS FF_aged
-VIEWS_bfe_top = $(SLICE_VIEWS)_slow.lib
+# the slice's hand-off views, whose clock insertion carries the derates, as integration receives them
+SLICE_LIBS = $(BUILD)/handoff/bfe_slice/bfe_slice
+VIEWS_bfe_top = $(SLICE_LIBS)_SS_aged.lib
 RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
 
 # $(call content_hash,FILES,SETTINGS)
@@ -83,20 +84,20 @@ $(BUILD)/bfe_top/synth/bfe_top.v: $(BUILD)/bfe_top/synth.hash
 	$(call synthesize,bfe_top,$(RTL),$(BLACKBOXES_bfe_top),$(MEMORIES_bfe_top))
 
 # floorplan: the netlist into a database, the die, scan flops, memories, pins, taps and the power grid
+# every timed stage of the top reads the slice's views of SS_aged and FF, the flow's two corners
+STAGE_VIEWS_bfe_top = $(SLICE_LIBS)_SS_aged.lib $(SLICE_LIBS)_FF.lib
 FLOORPLAN_INPUTS = $(BUILD)/$(1)/synth/$(1).v constraints/$(1).sdc flow/$(1)/config.mk flow/common/scan_swap.tcl \
     $(wildcard flow/$(1)/*.tcl)
 $(BUILD)/bfe_slice/floorplan.hash: $(BUILD)/bfe_slice/synth/bfe_slice.v FORCE
 	$(call content_hash,$(call FLOORPLAN_INPUTS,bfe_slice),$(TOOL_VERSIONS) $(DONT_USE))
-$(BUILD)/bfe_top/floorplan.hash: $(BUILD)/bfe_top/synth/bfe_top.v $(BUILD)/bfe_slice/abstract/bfe_slice.lef FORCE
-	$(call content_hash,$(call FLOORPLAN_INPUTS,bfe_top) $(SLICE_VIEWS).lef $(SLICE_VIEWS)_slow.lib $(SLICE_VIEWS)_fast.lib,$(TOOL_VERSIONS) $(DONT_USE))
+$(BUILD)/bfe_top/floorplan.hash: $(BUILD)/bfe_top/synth/bfe_top.v $(BUILD)/bfe_slice/abstract/bfe_slice.lef $(STAGE_VIEWS_bfe_top) FORCE
+	$(call content_hash,$(call FLOORPLAN_INPUTS,bfe_top) $(SLICE_VIEWS).lef $(STAGE_VIEWS_bfe_top),$(TOOL_VERSIONS) $(DONT_USE))
 
 $(BUILD)/%/floorplan/2_floorplan.def: $(BUILD)/%/floorplan.hash
 	rm -rf $(call RESULTS,$*)/1_* $(call RESULTS,$*)/2_*
 	$(call pnr_stages,$*,do-yosys do-1_synth do-floorplan)
 	$(call write_def,$*,$(call RESULTS,$*)/2_floorplan.odb,$@)
 
-# every timed stage of the top reads the slice's views
-STAGE_VIEWS_bfe_top = $(SLICE_VIEWS)_slow.lib $(SLICE_VIEWS)_fast.lib $(SLICE_VIEWS)_slow_derated.lib
 # the top's clock trunk and balance read the derated view with these procedures
 CLOCK_VIEW_SCRIPTS_bfe_top = flow/common/view_clock_insertion.tcl
 
@@ -175,32 +176,14 @@ cts-top: $(BUILD)/bfe_top/cts/4_cts.def
 route-top: $(BUILD)/bfe_top/route/5_2_route.def
 final-top: $(BUILD)/bfe_top/final/6_final.gds
 
-# The slice's views for the top, one corner a session and without the SDC's port drivers. The flow reads the
-# slow view, which is aged, and the fast one; sign-off reads the view of each of its corners. These are the views
-# as the model writer gives them, whose clock insertion leaves the derates out: the top's placement takes a
-# slice's insertion as the ideal latency of its clock pins, and with the derated insertion it moved and lost
-# setup, hold and skew (run record "Release 1.2"). The top's clock trunk and balance read the derated slow view.
+# The slice's abstract for the top. Its timing views are the hand-off's (make handoff), which the top's flow and
+# sign-off read as integration receives them.
 $(BUILD)/bfe_slice/abstract.hash: $(BUILD)/bfe_slice/final/6_final.gds FORCE
-	$(call content_hash,$(call RESULTS,bfe_slice)/6_final.odb constraints/bfe_slice.sdc flow/common/abstract.tcl \
-	    flow/common/view_clock_insertion.tcl,$(TOOL_VERSIONS) $(SLICE_CORNERS))
+	$(call content_hash,$(call RESULTS,bfe_slice)/6_final.odb flow/common/abstract.tcl,$(TOOL_VERSIONS))
 
 $(BUILD)/bfe_slice/abstract/bfe_slice.lef: $(BUILD)/bfe_slice/abstract.hash
 	@mkdir -p $(@D)
-	$(call pnr_script,flow/common/abstract.tcl,$(@D)/slow.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
-	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_SLOW_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=slow \
-	    VIEW=$(SLICE_VIEWS)_slow.lib DERATED_VIEW=$(SLICE_VIEWS)_slow_derated.lib SIGNOFF_MODE=func SIGNOFF_CORNER=SS_aged TIMING_VIEW=1)
-	$(call pnr_script,flow/common/abstract.tcl,$(@D)/typical.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
-	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_TYPICAL_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=typical \
-	    VIEW=$(SLICE_VIEWS)_typical.lib SIGNOFF_MODE=func SIGNOFF_CORNER=TT TIMING_VIEW=1)
-	$(call pnr_script,flow/common/abstract.tcl,$(@D)/SS.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
-	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_SLOW_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=SS \
-	    VIEW=$(SLICE_VIEWS)_SS.lib SIGNOFF_MODE=func SIGNOFF_CORNER=SS TIMING_VIEW=1)
-	$(call pnr_script,flow/common/abstract.tcl,$(@D)/FF_aged.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
-	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_FAST_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=FF_aged \
-	    VIEW=$(SLICE_VIEWS)_FF_aged.lib SIGNOFF_MODE=func SIGNOFF_CORNER=FF_aged TIMING_VIEW=1)
-	$(call pnr_script,flow/common/abstract.tcl,$(@D)/fast.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
-	    SDC=constraints/bfe_slice.sdc LIBS="$(KIT_FAST_LIBS) $(call MEMORY_LIBS,bfe_slice)" CORNER_NAME=fast \
-	    VIEW=$(SLICE_VIEWS)_fast.lib SIGNOFF_MODE=func SIGNOFF_CORNER=FF TIMING_VIEW=1 LEF=$@)
+	$(call pnr_script,flow/common/abstract.tcl,$(@D)/abstract.log,DATABASE=$(call RESULTS,bfe_slice)/6_final.odb LEF=$@)
 
 # Pictures of the placed levels, committed under doc/. The picture is drawn at a scale at which the cells
 # show, and then shrunk.

@@ -139,14 +139,16 @@ define handoff_corner
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(HANDOFF_WORK)/$(1)/$(1).spef
 	cp $$< $$@
 
-# The reference pins are chosen on the sign-off's own parasitics of each corner, since the stand-alone constraints
-# stand in for the sign-off's reference. Chosen on the router's extraction by midway latency alone, the top's pin
-# of commit f5bd93a arrived 2.7 ps later than the sign-off's at TT.
-$(HANDOFF_WORK)/$(1)/latency_$(2).tsv: $(call RESULTS,$(1))/6_final.odb $(BUILD)/signoff/$(1)/parasitics/$(2).spef \
+# The reference pins are chosen on sign-off's parasitics, since the stand-alone constraints stand in for the
+# sign-off's reference; the hand-off SPEF is extracted as sign-off extracts them ($(1)_spef.txt records that they
+# are equal), so the slice's views, which the top's flow reads, do not wait for the slice's sign-off run. Chosen
+# on the router's extraction by midway latency alone, the top's pin of commit f5bd93a arrived 2.7 ps later than
+# the sign-off's at TT.
+$(HANDOFF_WORK)/$(1)/latency_$(2).tsv: $(call RESULTS,$(1))/6_final.odb $(HANDOFF_WORK)/$(1)/$(1).spef \
     constraints/$(1).sdc $(call HANDOFF_LIBS,$(2)) $(call HANDOFF_BLOCK_VIEW_$(1),$(2)) flow/common/handoff_latency.tcl
 	$$(call pnr_script,flow/common/handoff_latency.tcl,$(HANDOFF_WORK)/$(1)/latency_$(2).log, \
 	    LIBS="$(call HANDOFF_LIBS,$(2)) $(call HANDOFF_BLOCK_VIEW_$(1),$(2))" DATABASE=$(call RESULTS,$(1))/6_final.odb \
-	    SPEF=$(BUILD)/signoff/$(1)/parasitics/$(2).spef SDC=constraints/$(1).sdc SIGNOFF_MODE=func SIGNOFF_CORNER=$(2) LATENCIES=$$@.tmp)
+	    SPEF=$(HANDOFF_WORK)/$(1)/$(1).spef SDC=constraints/$(1).sdc SIGNOFF_MODE=func SIGNOFF_CORNER=$(2) LATENCIES=$$@.tmp)
 	@mv $$@.tmp $$@
 
 # The view as the model writer gives it, before its clock insertion takes the derates, is kept for a parent's

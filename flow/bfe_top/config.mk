@@ -12,16 +12,17 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 export SYNTH_HIERARCHICAL = 0
 
-# the slice's abstract and the top's memories, at both corners
+# the slice's abstract, its hand-off views and the top's memories, at both corners
 SLICE = $(BFE_BUILD)/bfe_slice/abstract/bfe_slice
+SLICE_LIB = $(BFE_BUILD)/handoff/bfe_slice/bfe_slice
 MEMORIES = fakeram7_64x256 fakeram_256x64
 export ADDITIONAL_LEFS = $(foreach name,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef) $(SLICE).lef
 export ADDITIONAL_LIBS = $(foreach name,$(MEMORIES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE)_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE)_fast.lib
-# the slice's slow view with the derates in its clock insertion, for the clock trunk and balance
-export BFE_SLICE_CLOCK_VIEW = $(SLICE)_slow_derated.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_LIB)_SS_aged.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_LIB)_FF.lib
+# the clock trunk and balance read the slice's insertion from its slow view
+export BFE_SLICE_CLOCK_VIEW = $(SLICE_LIB)_SS_aged.lib
 export ADDITIONAL_GDS = $(BFE_BUILD)/bfe_slice/final/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
