@@ -53,7 +53,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(BFE_ROOT)/flow/bfe_top/transports.tcl
 export SCAN_CHAINS = core_clk core_clk core_clk core_clk ring_clk
 export POST_GLOBAL_PLACE_TCL = $(BFE_ROOT)/flow/common/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(BFE_ROOT)/flow/bfe_top/legalize.tcl
+export PRE_RESIZE_TCL = $(BFE_ROOT)/flow/bfe_top/drivers.tcl
+export BFE_DATA_SLEW = 60
+# buffers that the repair at placement may not use as repeaters
+export BFE_SMALL_REPEATERS = $(foreach size,2 3 4 4f 5 6f 8 10,*/BUFx$(size)_ASAP7*)
 export POST_RESIZE_TCL = $(BFE_ROOT)/flow/bfe_top/repair.tcl
 
 # Clock tree: the core clock is built on the specification's trunk by its own hook, with the tree builder only
@@ -75,8 +78,9 @@ export BFE_SCAN_HOP_REACH = 60
 export BFE_SCAN_HOP_BUFFER = BUFx4_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 # Setup repair sizes, swaps and rebuilds logic but adds no buffers. Where nothing failed after the tree, the
-# repair once buffered 23,000 nets to gain 5 ps, and the release's layout had no setup buffer from it.
-export SETUP_MOVE_SEQUENCE = unbuffer,size,swap,vt_swap,remap
+# repair once buffered 23,000 nets to gain 5 ps. With buffer removal allowed it also rebuffers, and on placements
+# with fewer repeaters it kept 6,000 to 9,000 new buffers on paths that met.
+export SETUP_MOVE_SEQUENCE = size,swap,vt_swap,remap
 # LVT buffers: on one placement the RVT ones that the platform gives reached 548 ps, and these 483 ps
 CLOCK_BUFFERS = $(foreach size,4 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 # The trees below the taps stack up to three deep (behind a gate, below a region's registers, below the
@@ -106,6 +110,9 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M2
 export LAYER_PARASITICS_FILE = $(BFE_ROOT)/flow/bfe_top/layer_rc.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BFE_ROOT)/flow/common/pre_grt.tcl
+# No repair after global routing. It buffered 1,382 nets that met the slew limit, for what routing might add, and
+# without it the routed repair on extracted wires found one net over the limit.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = $(BFE_ROOT)/flow/common/clock_layers.tcl
 
 # the routed repair of the last violations, ahead of the fill cells

@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] legalize.tcl]
+
+# The stock step bars its cells only after this hook, and without the bar the sizing below took 340 scan flops
+# to drives that the swap does not give.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# scan flops that miss the transition limit
+# The scan swap keeps synthesis' drive, and at SS a single-drive scan flop reaches 60 ps at about 3 fF, a short
+# net's load. Its strongest twin takes four times that. A register that drives an output port keeps its drive:
+# the port's hold counts from another register's clock, which shares only the trunk with it, and needs the
+# slower path.
+set port_registers [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]
+set strong 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFHx1_*"] -filter "direction == output"] {
+    if {[get_property $pin slew_max] > $::env(BFE_DATA_SLEW) && [get_cells -of_objects $pin] ni $port_registers} {
+        set cell [get_cells -of_objects $pin]
+        replace_cell $cell [string map {SDFHx1 SDFHx4} [get_property $cell ref_name]]
+        incr strong
+    }
+}
+puts "scan flops given the strongest drive: $strong"
+
+# drivers sized before any net is buffered
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -sequence size -setup_margin $::env(BFE_SETUP_MARGIN)
+unset_case_analysis [get_ports scan_en]
+
+# repeaters
+# The repair spaces repeaters well inside the limit whatever their size, so the stronger they are, the fewer: on one
+# placement it placed 12,073 from BUFx6f up and 11,406 from BUFx12 up.
+estimate_parasitics -placement
+set small [get_lib_cells $::env(BFE_SMALL_REPEATERS)]
+set_dont_use $small
+repair_design
+unset_dont_use $small
