@@ -41,7 +41,10 @@ OWN_CHECKS = check-slice check-top flat-timing clock-report cell-report scan-shi
 SIGNOFF_STEPS = $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS)
 SIGNOFF_STEP_LOGS = $(BUILD)/signoff/steps
 
-signoff: final-slice abstract-slice final-top
+# The top's flow reads two of the slice's hand-off views and its sign-off all five.
+SIGNOFF_INPUTS_bfe_top = $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_LIBS)_$(corner).lib)
+
+signoff: final-slice abstract-slice final-top $(SIGNOFF_INPUTS_bfe_top)
 	@mkdir -p $(SIGNOFF_STEP_LOGS); failed=0; summary=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \
@@ -62,3 +65,5 @@ signoff: final-slice abstract-slice final-top
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_ARGS) | tee $(BUILD)/signoff/$*.log
 	@grep "^SIGNOFF " $(BUILD)/signoff/$*.log | tail -1 | grep -q "^SIGNOFF PASS" || { echo "$*: not signed off"; exit 1; }
+
+signoff-bfe_top: $(SIGNOFF_INPUTS_bfe_top)
