@@ -28,8 +28,9 @@ repair_timing -setup -sequence size -setup_margin $::env(BFE_SETUP_MARGIN)
 unset_case_analysis [get_ports scan_en]
 
 # repeaters
-# The repair spaces repeaters well inside the limit whatever their size, so the stronger they are, the fewer: on one
-# placement it placed 12,073 from BUFx6f up and 11,406 from BUFx12 up.
+# The repair spaces repeaters well inside the limit whatever their size, so the stronger they are, the fewer. From
+# BUFx12 up it placed 11,406 where it placed 12,073 from BUFx6f up, but the routed top then lost 8.8 ps of flat
+# setup on a chain of eleven of them and 12.9 ps of skew.
 estimate_parasitics -placement
 set small [get_lib_cells $::env(BFE_SMALL_REPEATERS)]
 set_dont_use $small
