@@ -1,5 +1,3 @@
-source [file join [file dirname [info script]] legalize.tcl]
-
 # The stock step bars its cells only after this hook, and without the bar the sizing below took 340 scan flops
 # to drives that the swap does not give.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -9,7 +7,8 @@ estimate_parasitics -placement
 # The scan swap keeps synthesis' drive, and at SS a single-drive scan flop reaches 60 ps at about 3 fF, a short
 # net's load. Its strongest twin takes four times that. A register that drives an output port keeps its drive:
 # the port's hold counts from another register's clock, which shares only the trunk with it, and needs the
-# slower path.
+# slower path. The swap comes ahead of legalization, while the regions still hold the transport registers and
+# the reset copies: swapped after it, a wider reset copy was legalized under the channel's soft blockage.
 set port_registers [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]
 set strong 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFHx1_*"] -filter "direction == output"] {
@@ -20,6 +19,8 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFHx1_*"] -fi
     }
 }
 puts "scan flops given the strongest drive: $strong"
+
+source [file join [file dirname [info script]] legalize.tcl]
 
 # drivers sized before any net is buffered
 set_case_analysis 0 [get_ports scan_en]
