@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] legalize.tcl]
+
 # The stock step bars its cells only after this hook, and without the bar the sizing below took 340 scan flops
 # to drives that the swap does not give.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -7,9 +9,10 @@ estimate_parasitics -placement
 # The scan swap keeps synthesis' drive, and at SS a single-drive scan flop reaches 60 ps at about 3 fF, a short
 # net's load. Its strongest twin takes four times that. A register that drives an output port keeps its drive:
 # the port's hold counts from another register's clock, which shares only the trunk with it, and needs the
-# slower path. The swap comes ahead of legalization, while the regions still hold the transport registers and
-# the reset copies: swapped after it, a wider reset copy was legalized under the channel's soft blockage.
-set port_registers [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]
+# slower path. The reset copies keep theirs too: each stands at its slice pin in a region cut to its size, and a
+# wider twin of one was legalized under the channel's soft blockage.
+set port_registers [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] \
+    [get_cells -quiet {slice_core_rst* slice_ring_rst*}]]
 set strong 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFHx1_*"] -filter "direction == output"] {
     if {[get_property $pin slew_max] > $::env(BFE_DATA_SLEW) && [get_cells -of_objects $pin] ni $port_registers} {
@@ -19,8 +22,6 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFHx1_*"] -fi
     }
 }
 puts "scan flops given the strongest drive: $strong"
-
-source [file join [file dirname [info script]] legalize.tcl]
 
 # drivers sized before any net is buffered
 set_case_analysis 0 [get_ports scan_en]
