@@ -35,17 +35,17 @@ bfe_top,bench_table_steal_commands,11
 bfe_top,bench_table_steal_cycles,0
 bfe_top,bench_workload_end_ns,46504
 bfe_top,bench_workload_start_ns,38285.5
-bfe_top,cell_area_um2,8335.56
+bfe_top,cell_area_um2,8495.96
 bfe_top,core_area_um2,118576
 bfe_top,die_area_um2,120100
 bfe_top,die_aspect,1.5
 bfe_top,excepted_endpoints,1232
 bfe_top,exceptions,11
-bfe_top,hold_slack_ns,0.009064
+bfe_top,hold_slack_ns,0.009341
 bfe_top,max_delays_ns,11
 bfe_top,period_ns,1
-bfe_top,power_mw,140.15
-bfe_top,setup_slack_ns,0.072551
+bfe_top,power_mw,141.064
+bfe_top,setup_slack_ns,0.081225
 bfe_top,synth_cells,20821
 bfe_top,timed_endpoints,37394
-bfe_top,wire_length_um,661831
+bfe_top,wire_length_um,659135
