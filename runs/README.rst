@@ -638,3 +638,223 @@ Overflow is from a trial global route. DRC is the router's count after detailed 
      - 
      - 
      - Release 1.2
+   * - placement repair on release 1.2's placement, signal wires estimated on M4-M5 and on M6-M7
+     - uncommitted, on ``5d37d26``
+     - ``bfe_top``
+     - placement repair: 16,591 and 13,702 repeaters (18,625 with the platform's estimate)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - the same, with each scan flop over the limit swapped to its strongest twin, cells sized first and repeaters from BUFx6f up
+     - uncommitted, on ``5d37d26``
+     - ``bfe_top``
+     - placement repair: 14,024 (M4-M5) and 8,681 (M6-M7) repeaters; -max_wire_length and -spare_tight_limits change nothing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - top A: the swap, sizing first, repeaters from BUFx6f, M4 estimate, raw slice views
+     - uncommitted, on ``5d37d26``
+     - ``bfe_top``
+     - final; the setup repair after the tree rebuffered 6,120 nets (buffer removal in its moves)
+     - +44.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - top B: as A with the M6 estimate
+     - uncommitted, on ``5d37d26``
+     - ``bfe_top``
+     - final; the repair after global routing added 3,403 repeaters, 14,144 in all
+     - +88.9
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - top C: the slice's hand-off views alone
+     - uncommitted, on ``5d37d26``
+     - ``bfe_top``
+     - final; the setup repair rebuffered 9,135 nets at placement and 5,710 after the tree
+     - +98.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - top D: A on the hand-off views, setup repair without buffer removal
+     - uncommitted, on ``43f1ade``
+     - ``bfe_top``
+     - final; 40,589 cells, 14,566 slew repeaters; flat hold -4.9 ps at FF_aged (output ports), flat setup +47.5 ps
+     - +65.7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - top E: D with the router's layer range M4-M7 on nets over 60 um
+     - uncommitted, on ``43f1ade``
+     - ``bfe_top``
+     - stopped in the routed repair's detailed route, 30,882 violations after 22 passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - placement repair on D's placement: planned scan_en leaves, planned repeaters on point-to-point nets, repeaters from BUFx12 up
+     - uncommitted, on ``43f1ade``
+     - ``bfe_top``
+     - placement repair: no gain from the leaves or the plan (planned inputs at 78 to 99 ps mean); 11,406 from BUFx12 against 12,073
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - top D3 and D4: port registers keep their drive; the kit's bars set before the sizing
+     - uncommitted, on ``43f1ade``
+     - ``bfe_top``
+     - final; D4: 40,265 cells, flat setup +68.7 ps and hold +4.7 ps
+     - +78.0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - top F: D4 without the repair after global routing
+     - uncommitted, on ``43f1ade``
+     - ``bfe_top``
+     - final; 38,725 cells; sign-off slack +70.3 and +8.2 ps, electrical pass; power 140.97 mW
+     - +57.4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - top G: F with repeaters from BUFx12 up
+     - uncommitted, on ``43f1ade``
+     - ``bfe_top``
+     - final; 38,552 cells, 12,711 slew repeaters, 3,194 hold buffers; power 141.07 mW
+     - +57.7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - top H: G without the scan flop swap
+     - uncommitted, on ``43f1ade``
+     - ``bfe_top``
+     - final; flow setup +12.4 ps, 41,496 cells; power 140.27 mW
+     - +12.4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - top S and T: G with the weakest twin that meets the limit, and with power recovery before global routing
+     - uncommitted, on ``43f1ade``
+     - ``bfe_top``
+     - final; S: 472 flops took SDFHx3, flow setup +38.9 ps, power not measured; T: the recovery resized no cell
+     - +38.9
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - make signoff with --record from an empty build, the flow of G
+     - ``e936c52``
+     - ``bfe_top``
+     - SIGNOFF PASS for the slice; the top's sign-off stopped for want of three slice views that the build did not make; flat setup +54.8 ps, hold +7.7 ps (on the open extractor's SPEF), skew 70.8 ps
+     - +57.7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - top V1 and V2: F again, and repeaters from BUFx8 up
+     - uncommitted, on ``17e32d7``
+     - ``bfe_top``
+     - final; V1: skew 57.9 ps, insertion 536.4 ps, as F; V2: insertion 624.9 ps, flow setup +17.9 ps
+     - +57.4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - make signoff with --record from an empty build, repeaters from BUFx6f up
+     - ``b601faa``
+     - ``bfe_top``
+     - SIGNOFF PASS at both levels; check-top fails, a reset copy under the channel's soft blockage; flat +63.6 and +0.8 ps, skew 57.9 ps, 140.97 mW, 38,719 cells
+     - +70.3
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 8,480
+     - Release 1.3
+   * - make signoff with --record from an empty build, the swap ahead of legalization; stopped in the slice's sign-off
+     - ``b1e6a53``
+     - ``bfe_top``
+     - final; 41,143 cells, 14,706 slew repeaters, flow setup +47.1 ps; not taken
+     - +47.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - top V3: the swap after legalization and legalized again within the regions
+     - uncommitted, on ``b1e6a53``
+     - ``bfe_top``
+     - final; check-top passes; insertion 590.3 ps fails the clock report, flow setup +23.7 ps
+     - +23.7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - top V4: the swap after legalization, the slice reset copies keep their drive (the flow of ``c6807b0``)
+     - uncommitted, on ``b1e6a53``
+     - ``bfe_top``
+     - final; check-top passes; skew 57.2 ps, insertion 537.5 ps, 13,590 slew repeaters, 2,885 hold buffers
+     - +68.6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.3
+   * - release 1.3: make signoff with --record from an empty build, make handoff, sign-off with --release
+     - ``c6807b0``, ``916f5b6``
+     - ``bfe_top``
+     - release, SIGNOFF PASS at both levels with --release; hand-off: the Liberty check fails at two ring inputs (listed), the others pass; 14,372 repeaters, 39,144 cells, 141.06 mW
+     - +81.2
+     - 0
+     - +9.3
+     - 
+     - 0
+     - 8,496
+     - Release 1.3
