@@ -330,7 +330,12 @@ level and takes the late arrival at each pin.
    * - Slice's slow view, longest clock path inside the slice
      - 248.8 ps with an ideal edge at the pin, 260.4 ps with a 40 ps edge
      - 79.7 and 90.0 ps
-     - slice view of ``make abstract-slice``
+     - the slice's slow view as ``make abstract-slice`` wrote it until release 1.2
+
+Release 1.3 rebuilt the top. Its clock report (``make clock-report`` on the release build of ``c6807b0``) gives
+``core_clk`` at 537.5 ps latest and 480.3 ps earliest, a skew of 57.2 ps, the slice clock pins reached at 254.7
+ps and at most 280.7 ps inside a slice, and ``ring_clk`` at 375.6 ps with a skew of 54.4 ps. The other figures of
+the table above were not read again on that layout.
 
 The specification splits the insertion limit into at most 260 ps from the port to a slice's clock pin and at most
 290 ps inside a slice, with 40 ps held back (section Clocking).
@@ -671,7 +676,11 @@ seen to fail once on a damaged copy, kept under ``tests/cases/handoff``.
      - pass, 497 pins
      - pass, 731 pins
 
-The hand-off SPEF of both levels equals sign-off's parasitics at every corner, the date line aside. In release 1.1
+The table gives release 1.2's figures. On release 1.3's layout (``make handoff`` at ``916f5b6``) the comparison
+with sign-off is within 0.11 ps in the slice and 0.90 ps at the top, the clock insertion check, now at every slew
+of each table, within 0.08 and 0.13 ps, and the LEF check passes at both levels. The Liberty check passes in the
+slice, and at the top fails only at ``ring_in_data[31]`` (-12.65 ps) and ``ring_in_valid`` (-5.73 ps); the top's
+output ports read 4.96 ps pessimistic at most. The hand-off SPEF of both levels equals sign-off's parasitics at every corner, the date line aside. In release 1.1
 the router's extraction put the slice 4.77 ps and the top 5.97 ps from sign-off, and the slice's views gave the
 latest core clock register at ``SS_aged`` 30.9 ps early (243.43 against 274.34 ps); the Liberty and LEF checks
 did not exist (run record "Release 1.2").
@@ -679,13 +688,13 @@ did not exist (run record "Release 1.2").
 The slice's scan enable has no timing arc in the slice's views, since the sign-off modes hold it constant. A design
 that times ``scan_en`` into the slice does so from the slice's netlist and SPEF.
 
-The top of commit ``f5bd93a`` was built and checked with the slice's LEF and five Liberty views of ``make
-abstract-slice``: ``SS_aged`` (slow), ``SS``, ``TT`` (typical), ``FF`` (fast) and ``FF_aged``. These are the views
-as the writer gives them, with the derates left out of their clock insertion, because the top's placement takes a
-slice's insertion as the ideal latency of its clock pins. With the derated insertion the top's placement moved and
-the rebuilt top lost setup, hold and skew (run record "Release 1.2"). The top's clock trunk and routed balance read
-``make abstract-slice``'s derated slow view. The top's sign-off reads at each corner the slice's view of that
-corner.
+The top of release 1.3 is built and signed off with the slice's LEF of ``make abstract-slice`` and the slice's
+hand-off Liberty views, the same files that ``make handoff`` delivers, whose clock insertion carries the derates:
+its flow reads the ``SS_aged`` and ``FF`` views, its clock trunk and routed balance read ``SS_aged``, and its
+sign-off reads the view of each corner. The hand-off chooses its reference registers on its own SPEF, which equals
+sign-off's parasitics, so the slice's views do not wait for the slice's sign-off run. Until release 1.2 the top
+was built on the views as the writer gives them, with the derates left out of their clock insertion (run records
+"Release 1.2" and "Release 1.3").
 
 Using the hand-off
 ------------------
@@ -723,16 +732,11 @@ takes the mean register arrival there, gives +62.7 ps; that difference was not t
 Open items
 ----------
 
-- The top's Liberty check fails at its output ports, which read up to 5.28 ps pessimistic at ``SS_aged`` and
-  ``FF_aged`` against the 5 ps allowed. The views' clock-to-output arcs carry no derate, so a parent derates each
-  whole arc by the late cell derate of 1.113, the wires inside the top too, which the top derates by 1.05.
-- The top's Liberty check fails at two ring inputs. Hold at ``ring_in_data[31]`` reads 13.92 ps and at
-  ``ring_in_valid`` 5.76 ps pessimistic at ``SS``. The net of ``ring_in_data[31]`` drives two inputs of one
-  AO32 gate, and the router's timer, which writes the views, takes them as switching as one, 13 ps faster than a
-  plain timer on the netlist.
+- The top's Liberty check fails at two ring inputs. Hold at ``ring_in_data[31]`` reads 12.65 ps and at
+  ``ring_in_valid`` 5.73 ps pessimistic at ``SS`` and ``SS_aged`` in release 1.3. The net of ``ring_in_data[31]``
+  drives two inputs of one AO32 gate, and the router's timer, which writes the views, takes them as switching as
+  one, 13 ps faster than a plain timer on the netlist.
 - The stand-alone constraints name one reference register a clock for every corner, while sign-off takes a
   register near the mean at each corner. At the top the two differ by up to 1.67 ps in their late arrival and
   1.84 ps in their early arrival, which leaves the comparison's 2 ps little room.
-- The top's flow times with the slice's views as the writer gives them, whose clock insertion leaves the derates
-  out. Its timing-driven placement takes a slice's insertion as the ideal latency of the slice's clock pins.
 - For the project's own checks on this layout, see the README's Closed and open section.

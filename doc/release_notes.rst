@@ -5,6 +5,94 @@ Wurzburg-BFE is released as both of its levels, the slice ``bfe_slice`` and the 
 Every release below gave SIGNOFF PASS at both levels with the sign-off command's ``--release`` option, and each
 has a run record of its own name. The newest release comes first.
 
+Release 1.3
+-----------
+
+The top is rebuilt with its repeaters recovered at their cause and on the slice's hand-off views, which carry the
+derates in their clock insertion and which its flow and sign-off now read. A scan flop whose output misses the
+transition limit after placement takes its strongest twin, port registers excepted; cells are sized before any net
+is buffered; signal wires are estimated on M4; repeaters at placement come from ``BUFx6f`` up; the setup repair no
+longer rebuffers; and the repair after global routing is left out. The clock insertion check of ``make handoff``
+compares every slew of each table. The RTL, testbench, constraints, outlines and the slice's layout are those of
+release 1.2. The figures come from the release build of ``916f5b6`` (run record "Release 1.3").
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (``76f77b2``)
+     - Release 1.3 (``916f5b6``)
+     - Target of the release
+   * - Repeaters at the top (``make buffer-breakdown``)
+     - 21,157
+     - 14,372
+     - at most 14,000: missed (listed)
+   * - Cells at the top; flat
+     - 46,072; 127,848
+     - 39,144; 120,920
+     - at most 39,000: missed (listed); flat recorded
+   * - Hold buffers at the top
+     - 3,005
+     - 2,885
+     - at most 3,500: met
+   * - Slice views read by the top's flow and sign-off
+     - raw, derates left out of the clock insertion
+     - the hand-off views, with the derates
+     - the views that are handed off: met
+   * - Worst setup, top and flat
+     - +72.6, +62.7 ps
+     - +81.2, +74.5 ps
+     - at least +65 and +58 ps: met
+   * - Worst hold, top and flat, every corner
+     - +9.1, +7.2 ps
+     - +9.3, +3.8 ps
+     - positive, margin unchanged: met
+   * - ``core_clk`` skew and insertion, flat, ``SS_aged``
+     - 57.3, 554.8 ps
+     - 57.2, 537.5 ps
+     - at most 70 and 590 ps: met
+   * - Static IR drop, top
+     - 1.403% VDD, 1.200% VSS
+     - 1.404% VDD, 1.201% VSS
+     - within 1.5%: met
+   * - Power, top with its slices
+     - 140.15 mW
+     - 141.06 mW
+     - not above release 1.2: missed (listed)
+   * - Routing
+     - zero overflow, DRC clean
+     - DRC, LVS and routing clean
+     - unchanged: met
+   * - Clock insertion check of the hand-off
+     - first slew of each table
+     - every slew, within 0.08 ps (slice) and 0.13 ps (top)
+     - every slew: met
+
+
+.. list-table:: Release 1.3 build
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - Commit
+     - ``916f5b6`` (the flow of ``c6807b0`` and the record of its build)
+   * - Build
+     - ``make signoff`` with ``--record`` from an empty build folder at ``c6807b0`` (35m03s), ``make handoff`` (failing on the listed Liberty check), the damaged hand-off cases, then ``signoff run signoff/NAME.toml --release``, slice first
+   * - ``bfe_slice``
+     - SIGNOFF PASS with ``--release``, 30 checks passed, not applicable: frozen, antenna, rebuilt, levels (6m13s)
+   * - ``bfe_top``
+     - SIGNOFF PASS with ``--release``, 31 checks passed, not applicable: frozen, antenna, rebuilt (21m07s)
+   * - Own checks
+     - all pass in ``make signoff``: check-slice, check-top, flat-timing, clock-report, cell-report, scan-shift, reset-x, ir-top
+   * - Hand-off
+     - every view of both levels with a manifest; timing comparison within 0.11 and 0.90 ps, clock insertion and LEF checks pass at both levels; the Liberty check passes in the slice and fails at the top on two ring inputs alone (listed), its output ports now within 4.96 ps; each check fails on its damaged case
+   * - Open rows
+     - ``signoff/pending``: the top's Liberty check at two ring inputs; the release's repeaters, cells and power
+
+Still open after release 1.3: the three missed targets and the top's Liberty check at two ring inputs (``signoff/pending``), and a flat
+hold margin of 3.8 ps at ``FF_aged`` that rests on the register near the mean arrival that each session chooses
+(README, section Closed and open).
+
 Release 1.2
 -----------
 

@@ -615,6 +615,12 @@ by ``make repeater-reach`` from the kit's libraries and layer RC. The table "Rep
 size from x2 to x24 in RVT and LVT, with its reach into a register data pin as well, and ``make buffer-breakdown``
 sets each class of repeater against the fewest that this reach allows.
 
+The drivers set the reach as much as the wire. At ``SS`` a single-drive scan flop reaches the limit at about 3 fF of
+load and its four-drive twin at about 11 fF, so at the top a scan flop whose output misses the limit after placement
+takes the four-drive twin, unless it drives an output port, whose hold needs the slower path (run record "Release
+1.3"). The top's flow estimates signal wires on M4 rather than on an average that holds M2's resistance, and its
+repair at placement places repeaters from ``BUFx6f`` up.
+
 Power
 -----
 
