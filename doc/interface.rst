@@ -248,15 +248,16 @@ Header word
      - 0 for the top, 1 to 4 for slices 0 to 3. A command for nodes 5 to 7 returns unchanged.
    * - 26
      - table
-     - Node 0: 0 for the reachability mask, 1 for the egress records. Slices: must be 0 (bit-index table).
+     - Node 0: 0 for the reachability mask, 1 for the egress records and, from ECO 1 on, the drop counter. Slices:
+       must be 0 (bit-index table).
    * - 25:15
      - address
-     - Reachability mask: the set, 0 to 31. Egress record: the neighbor, 0 to 255. Bit-index table: {set[4:0],
-       bit[5:0]}, where bit is the bit's position in the slice's 64-bit quarter.
+     - Reachability mask: the set, 0 to 31. Egress record: the neighbor, 0 to 255. Drop counter (ECO 1): 256.
+       Bit-index table: {set[4:0], bit[5:0]}, where bit is the bit's position in the slice's 64-bit quarter.
    * - 14:12
      - chunk
      - Which 32 bits of a wide word: 0 to 7 for a reachability mask word (bits 32 * chunk + 31 down to 32 * chunk),
-       0 to 1 for an egress record, 0 for a bit-index entry.
+       0 to 1 for an egress record, 0 for a bit-index entry, 1 for the drop counter.
    * - 11:4
      - reserved
      - Zero in a command, ignored by the engine, zero in a response.
@@ -328,6 +329,55 @@ Tables
 
 Tables keep their contents through both resets.
 
+Drop counter
+~~~~~~~~~~~~
+
+The top built with ECO 1 (release 1.4 on) counts the drop transfers on the replica port. Every rising edge of
+``core_clk`` at which ``rp_valid``, ``rp_ready`` and ``rp_drop`` are all high adds one to a 32-bit counter, which
+stops at 0xFFFFFFFF. The counter is reached over the configuration ring like a table of node 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Table
+     - Address
+     - Chunk
+     - Width
+     - Access
+     - After a core reset
+     - After a ring reset
+   * - 0
+     - 1
+     - 256
+     - 1
+     - 32
+     - read and write
+     - 0
+     - kept
+
+A read returns the count in its data word. A write loads the written data into the counter, so a write of zero
+clears it and a test can preset it to any value. Its response carries the data word of the command, as for a table.
+Every other chunk at address 256 is out of range and is answered with status 2, as are addresses 257 to 2047 of table
+1, so every command that release 1.3 accepted keeps its meaning and its response. The counter takes no cycle from
+the lookups.
+
+A command to the counter never touches the staging register of wide writes. A write at chunk 1 is complete in
+itself, so nothing is staged and the staging register keeps what it held for a later mask or record write. A write at
+address 256 with another chunk is refused with status 2 before anything is staged.
+
+A drop transfer at edge *t* is counted at edge *t* + 1. A command reaches the counter at one ``core_clk`` edge *A*,
+through node 0's crossing like a table access. A read returns the count held after edge *A*, which includes every
+drop transfer up to edge *A* - 1. A write loads the counter at edge *A*. A drop transfer at edge *A* - 1, which
+would be counted at edge *A*, is lost, and transfers from edge *A* on are counted on top of the written value. Reads
+and writes take the same path, so with the two clocks in a fixed phase, edge *A* follows the edge that takes the
+command's data word by the same number of ``core_clk`` cycles for a read and a write.
+
+A core reset clears the counter, which stays at zero while the core logic is in reset. A command to the counter
+while the core logic is in reset is refused with status 1, as for a table, and a command answered with status 1
+leaves no count behind once the reset has ended. A ring reset leaves the counter and its counting alone. A write
+that a ring reset cuts short may or may not have taken place, and no response comes for it.
+
 Resets
 ------
 
@@ -356,12 +406,14 @@ within 10 ``ring_clk`` cycles after ``ring_rst_n`` rises, provided the other res
        core logic is in reset, or if the core reset begins before the command completed. A write answered so may or
        may not have taken place. A command whose data word is taken within 12 ``ring_clk`` cycles after
        ``core_rst_n`` rises may be answered with status 0 or status 1, since the node learns of the end of the reset
-       through a synchronizer. Ring commands that only write the staging register are not affected.
+       through a synchronizer. Ring commands that only write the staging register are not affected. The drop counter
+       of ECO 1 is cleared.
    * - ``ring_rst_n`` alone
      - The frame in the ring is discarded, and no response comes for it. A frame may be cut: a header may leave
        ``ring_out`` without its data word, and a header taken on ``ring_in`` before the reset is forgotten. After a
        ring reset the host drops any partial frame and starts again with a header. A write that was on its way into a table may
-       or may not have taken place. The staging register is cleared. Packets flow on unaffected.
+       or may not have taken place. The staging register is cleared. Packets flow on unaffected, and the drop counter
+       of ECO 1 keeps its count.
    * - both
      - Both of the above.
 
@@ -474,3 +526,9 @@ Meetings on one resource
      - The lower lane's neighbor first, as under `Bank conflicts`_.
    * - ``rp_ready`` low while reads are in flight
      - Reads are issued only with a free entry in the replica queue, so nothing is lost.
+   * - A write of the drop counter and a drop transfer counted at the same edge (ECO 1)
+     - The write wins: the counter takes the written data, and that drop transfer is not counted.
+   * - A read of the drop counter and a drop transfer counted at the same edge (ECO 1)
+     - The read returns the count with that drop transfer in it.
+   * - A drop transfer with the counter at 0xFFFFFFFF (ECO 1)
+     - The counter stays at 0xFFFFFFFF. A write loads its data at any count.

@@ -329,6 +329,47 @@ whole write word. The unit takes the table's port in a cycle of its choice, at m
 one-cycle done with the whole word read. The core side picks the command's 32-bit chunk and, for a bit-index entry,
 the count, and holds them under the acknowledge.
 
+Drop counter (ECO 1)
+--------------------
+
+The top of release 1.4 adds a drop counter, made as ECO 1 on the routed top of release 1.3. The RTL of release 1.3
+stays as it is, and the change stands as a patch to it (``eco/``). The Interface document gives what is seen at the
+ring. The slices and their nodes are not changed.
+
+``u_drop_counter`` (``bfe_drop_counter``) sits in the emission strip on ``core_clk`` and is cleared by the emission
+strip's copy of the core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Register
+     - Bits
+     - Content
+   * - ``drop_taken``
+     - 1
+     - ``rp_valid`` and ``rp_ready`` and ``rp_drop`` at the last edge, registered by the replica port so that
+       ``rp_ready`` gains one load next to its pin
+   * - ``count``
+     - 32
+     - the count; loads the write data on a write, otherwise adds ``drop_taken`` unless it is all ones
+   * - ``done``
+     - 1
+     - one cycle after each access of the counter, read or write
+
+The node's core side offers a command at table 1, address 256, as it offers an egress record command. The top steers
+it to the counter: the emission strip's table select is masked with address bit 8, so neither strip's table port is
+taken, and the counter sees the one-cycle request with the core side's write flag and the write word's bits 63:32
+(where a chunk 1 lands). The counter answers through ``u_record_transport``: its flag is the OR of the record's done
+and the counter's ``done``, and its upper 32 payload bits take ``count`` while ``done`` is high. The core side then
+picks chunk 1 from the returned word as it does for a record. A command reaches the counter at the edge that ends
+the request's cycle (edge *A* in the Interface document), and the read data is the count after that edge.
+
+Node 0's ring side accepts table 1, address 256, chunk 1, besides the ranges of release 1.3. Chunk 1 is the highest
+chunk of a record, so the staging decision leaves the command unstaged without any change, and no other register of
+the node changes its function. The ring side is shared with the slices, but the change lies in the top node's branch
+of the range check, which a slice does not build.
+
 Resets
 ------
 
