@@ -327,7 +327,7 @@ Tables
      - 34
      - undefined until written
 
-Tables keep their contents through both resets.
+Tables keep their contents through both resets. The drop counter of ECO 1 is not a table (see below).
 
 Drop counter
 ~~~~~~~~~~~~
@@ -369,14 +369,23 @@ address 256 with another chunk is refused with status 2 before anything is stage
 A drop transfer at edge *t* is counted at edge *t* + 1. A command reaches the counter at one ``core_clk`` edge *A*,
 through node 0's crossing like a table access. A read returns the count held after edge *A*, which includes every
 drop transfer up to edge *A* - 1. A write loads the counter at edge *A*. A drop transfer at edge *A* - 1, which
-would be counted at edge *A*, is lost, and transfers from edge *A* on are counted on top of the written value. Reads
-and writes take the same path, so with the two clocks in a fixed phase, edge *A* follows the edge that takes the
-command's data word by the same number of ``core_clk`` cycles for a read and a write.
+would be counted at edge *A*, is lost, and transfers from edge *A* on are counted on top of the written value.
 
-A core reset clears the counter, which stays at zero while the core logic is in reset. A command to the counter
+Edge *A* is fixed by the ``ring_clk`` edge *P* at which ``ring_in`` takes the command's data word. Node 0 raises its
+request at the third ``ring_clk`` edge after *P*. Counting the first ``core_clk`` edge strictly later than that
+request edge as the first, edge *A* is the fifth, or the sixth when the first stage of node 0's request synchronizer
+resolves late (never in simulation). With ``ring_clk`` at 100 MHz and ``core_clk`` at 1 GHz on common edges, *A* is
+therefore 35 ``core_clk`` cycles after *P*. Reads and writes take the same path, and *A* always comes before the
+response leaves ``ring_out``. This holds because node 0's previous handshake has always ended by then: the previous
+response passes the four slices before ``ring_in_ready`` rises again.
+
+The drop counter is a register reached at table 1, not a part of the egress record table. A core reset clears the
+counter, which stays at zero while the core logic is in reset. A command to the counter
 while the core logic is in reset is refused with status 1, as for a table, and a command answered with status 1
 leaves no count behind once the reset has ended. A ring reset leaves the counter and its counting alone. A write
-that a ring reset cuts short may or may not have taken place, and no response comes for it.
+that a ring reset cuts short reaches the counter before ``ring_in_ready`` rises again after that reset, or never,
+and no response comes for it. Neither reset can make node 0 deliver a command to the counter twice.
+
 
 Resets
 ------

@@ -357,13 +357,29 @@ strip's copy of the core reset.
      - 1
      - one cycle after each access of the counter, read or write
 
-The node's core side offers a command at table 1, address 256, as it offers an egress record command. The top steers
-it to the counter: the emission strip's table select is masked with address bit 8, so neither strip's table port is
-taken, and the counter sees the one-cycle request with the core side's write flag and the write word's bits 63:32
-(where a chunk 1 lands). The counter answers through ``u_record_transport``: its flag is the OR of the record's done
-and the counter's ``done``, and its upper 32 payload bits take ``count`` while ``done`` is high. The core side then
-picks chunk 1 from the returned word as it does for a record. A command reaches the counter at the edge that ends
-the request's cycle (edge *A* in the Interface document), and the read data is the count after that edge.
+The node's core side offers a command at table 1, address 256, as it offers an egress record command, and the top
+steers it with three terms:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Function
+   * - emission's table select
+     - ``table_select`` and not ``table_address[8]``
+   * - counter access
+     - ``table_request`` and ``table_select`` and ``table_address[8]``
+   * - record transport payload bits 63:32
+     - ``count`` when the counter's ``done`` is high, else the record's read data
+
+The emission strip's ring pipeline, its hold of find-next and its record port all follow the masked select, so a
+counter command takes no record port cycle and holds no lookup. The node's range check admits address bit 8 only
+at address 256, so no record command reaches the counter. The counter takes the core side's write flag and the write
+word's bits 63:32, where a chunk 1 lands. The flag of ``u_record_transport`` is the OR of the record's done and the
+counter's ``done``, and the core side picks chunk 1 from the returned word as it does for a record, after a write as
+after a read. A command reaches the counter at the edge that ends the request's cycle (edge *A* in the Interface
+document), and the read data is the count after that edge.
 
 Node 0's ring side accepts table 1, address 256, chunk 1, besides the ranges of release 1.3. Chunk 1 is the highest
 chunk of a record, so the staging decision leaves the command unstaged without any change, and no other register of
