@@ -17,6 +17,7 @@ include tb/bench.mk
 include tb/gate.mk
 include handoff.mk
 include breakdown.mk
+include eco.mk
 
 # function at every level: lock, design check, bench and mutants on the RTL
 function:
