@@ -30,7 +30,7 @@ early: ci-place-slice synth-top
 	$(SIGNOFF) run signoff/bfe_slice.toml --early build/bfe_slice/place/3_3_place_gp.def --out build/signoff/bfe_slice.early
 	$(SIGNOFF) run signoff/bfe_top.toml --early build/bfe_top/synth/bfe_top.v --out build/signoff/bfe_top.early
 
-test: function ci-place-slice ci-equivalence early check-floorplan
+test: function eco1-function ci-place-slice ci-equivalence early check-floorplan
 
 # Sign-off: both levels rebuilt, the sign-off command at each level and the project's own checks. The slice
 # goes first, since the top's levels check wants the slice's pass on the same GDS. Every step runs even after

@@ -44,3 +44,8 @@ eco1-slice-equivalence-damaged: $(BUILD)/bfe_slice/final/6_final.v $(ECO1)/sourc
 	  grep -h "Verdict" $(ECO1)/damaged/equivalence.log || tail -3 $(ECO1)/damaged/equivalence.log; \
 	  echo "eco1-slice-equivalence fails on the damaged slice RTL, as it must"; \
 	fi
+
+# what CI runs of the ECO: its lock, design and testbench on the patched sources
+.PHONY: eco1-function
+eco1-function: $(ECO1)/source/applied
+	$(SIGNOFF) run signoff/bfe_top_eco1.toml --only lock,design,bench --out build/signoff/bfe_top_eco1.function
