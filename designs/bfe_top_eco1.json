@@ -74,7 +74,9 @@
       "+test=resets +seed=6 +verilator+rand+reset+2",
       "+test=reset_sweep +seed=7",
       "+test=readback +seed=8",
-      "+test=review +seed=9"
+      "+test=review +seed=9",
+      "+test=counter +seed=10",
+      "+test=counter_resets +seed=11 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",
