@@ -49,3 +49,93 @@ eco1-slice-equivalence-damaged: $(BUILD)/bfe_slice/final/6_final.v $(ECO1)/sourc
 .PHONY: eco1-function
 eco1-function: $(ECO1)/source/applied
 	$(SIGNOFF) run signoff/bfe_top_eco1.toml --only lock,design,bench --out build/signoff/bfe_top_eco1.function
+
+# the netlist patch: the changed registers' cones of the patched synthesis, carried into release 1.3's routed
+# netlist
+ECO1_LIBERTY = $(KIT_SLOW_LIBS) $(call MEMORY_LIBS,bfe_top) $(SLICE_LIBS)_SS.lib
+.PHONY: eco1-netlist
+eco1-netlist: $(ECO1)/netlist/patch.tcl
+$(ECO1)/netlist.hash: $(ECO1)/synth/bfe_top.v $(BUILD)/bfe_top/final/6_final.gds $(SLICE_LIBS)_SS.lib FORCE
+	$(call content_hash,$(ECO1)/synth/bfe_top.v $(BUILD)/bfe_top/final/6_final.v scripts/eco_netlist.py $(ECO1_LIBERTY),)
+$(ECO1)/netlist/patch.tcl: $(ECO1)/netlist.hash
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(PYTHON) scripts/eco_netlist.py --old $(BUILD)/bfe_top/final/6_final.v --new $(ECO1)/synth/bfe_top.v \
+	    --liberty $(ECO1_LIBERTY) --top bfe_top --prefix eco1 --patch $@.tmp --report $(@D)/report.txt \
+	    --netlist $(@D)/bfe_top.v > $(@D)/eco_netlist.log 2>&1 || { tail -20 $(@D)/eco_netlist.log; exit 1; }
+	@mv $@.tmp $@
+	@sed -n '/^changed endpoints:/p; /^new registers:/p; /^cells added:/p; /^cells removed:/p' $(@D)/report.txt
+
+# the layout: the patch placed, clocked, stitched, repaired and routed on release 1.3's routed top, then the
+# final report and GDS of the stock flow as the variant eco1, with the slice's GDS as for the top
+ECO1_RESULTS = $(ECO1)/results/asap7/bfe_top/eco1
+ECO1_SCRIPTS = flow/bfe_top_eco1/eco_procedures.tcl flow/common/scan_procedures.tcl flow/common/clock_nets.tcl \
+    flow/common/clock_layers.tcl flow/bfe_top/layer_rc.tcl constraints/bfe_top.sdc flow/bfe_top/config.mk \
+    flow/bfe_top_eco1/config.mk $(STAGE_VIEWS_bfe_top)
+top_setting = $(shell sed -n 's/^export $(1) = //p' flow/bfe_top/config.mk)
+$(eval ECO1_SMALL_REPEATERS := $(call top_setting,BFE_SMALL_REPEATERS))
+ECO1_FILL = $(foreach vt,$(KIT_VTS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+# the isolating buffer keeps a release driver's wire as it was where a new load joins its net
+ECO1_SETTINGS = BFE_ROOT=$(CURDIR) SDC=constraints/bfe_top.sdc LAYER_RC=flow/bfe_top/layer_rc.tcl \
+    SLOW_LIBS="$(KIT_SLOW_LIBS) $(call MEMORY_LIBS,bfe_top) $(SLICE_LIBS)_SS_aged.lib" \
+    FAST_LIBS="$(KIT_FAST_LIBS) $(call MEMORY_LIBS,bfe_top) $(SLICE_LIBS)_FF.lib" \
+    RCX_RULES=$(KIT_DIR)/rcx_patterns.rules DONT_USE_CELLS="$(DONT_USE)" \
+    BFE_CLOCK_SLEW=$(call top_setting,BFE_CLOCK_SLEW) BFE_CLOCK_LAYERS=$(call top_setting,BFE_CLOCK_LAYERS) \
+    BFE_TRUNK_BUFFER=$(call top_setting,BFE_TRUNK_BUFFER) BFE_SMALL_REPEATERS="$(ECO1_SMALL_REPEATERS)" \
+    BFE_SETUP_MARGIN=$(call top_setting,SETUP_SLACK_MARGIN) BFE_HOLD_MARGIN=$(call top_setting,HOLD_SLACK_MARGIN) \
+    BFE_HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" BFE_ISOLATION_BUFFER=BUFx4_ASAP7_75t_R
+
+.PHONY: eco1-place eco1-route eco1-final
+eco1-place: $(ECO1)/place/eco_place.odb
+eco1-route: $(ECO1)/route/6_1_fill.odb
+eco1-final: $(ECO1)/final/6_final.gds
+
+$(ECO1)/place.hash: $(ECO1)/netlist/patch.tcl FORCE
+	$(call content_hash,$(ECO1)/netlist/patch.tcl $(call RESULTS,bfe_top)/6_final.odb flow/bfe_top_eco1/eco_place.tcl \
+	    $(ECO1_SCRIPTS),$(TOOL_VERSIONS) $(ECO1_SETTINGS))
+$(ECO1)/place/eco_place.odb: $(ECO1)/place.hash
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call pnr_script,flow/bfe_top_eco1/eco_place.tcl,$(@D)/eco_place.log,$(ECO1_SETTINGS) \
+	    START_DATABASE=$(call RESULTS,bfe_top)/6_final.odb ECO_PATCH=$(ECO1)/netlist/patch.tcl ECO_DATABASE=$@)
+	@sed -n '/^timing at/,$$p' $(@D)/eco_place.log | grep "^timing\|^  [a-z]" || true
+
+$(ECO1)/route.hash: $(ECO1)/place/eco_place.odb FORCE
+	$(call content_hash,$(ECO1)/place/eco_place.odb $(BUILD)/bfe_top/final/6_final.def flow/bfe_top_eco1/eco_route.tcl \
+	    $(ECO1_SCRIPTS),$(TOOL_VERSIONS) $(ECO1_SETTINGS) $(ECO1_FILL))
+$(ECO1)/route/6_1_fill.odb: $(ECO1)/route.hash
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call pnr_script,flow/bfe_top_eco1/eco_route.tcl,$(@D)/eco_route.log,$(ECO1_SETTINGS) ECO_DATABASE=$(ECO1)/place/eco_place.odb \
+	    ECO_REPORTS=$(@D) ROUTE_DATABASE=$@ ROUTE_SDC=$(@:.odb=.sdc) ROUTE_DEF=$(@D)/eco_route.def \
+	    ROUTE_NETLIST=$(@D)/eco_route.v RELEASE_DEF=$(BUILD)/bfe_top/final/6_final.def FILL_CELLS="$(ECO1_FILL)")
+	@grep "^DRC violations\|^nets rerouted\|^cells added\|^  [a-z]" $(@D)/eco_route.log || true
+
+$(ECO1)/final.hash: $(ECO1)/route/6_1_fill.odb $(FINAL_INPUTS_bfe_top) FORCE
+	$(call content_hash,$(ECO1)/route/6_1_fill.odb $(ECO1)/route/6_1_fill.sdc $(FINAL_INPUTS_bfe_top) flow/bfe_top_eco1/config.mk \
+	    flow/bfe_top/config.mk,$(TOOL_VERSIONS) $(DONT_USE))
+$(ECO1)/final/6_final.gds: $(ECO1)/final.hash
+	rm -rf $(ECO1_RESULTS) $(@D) && mkdir -p $(ECO1_RESULTS) $(@D)
+	cp $(ECO1)/route/6_1_fill.odb $(ECO1)/route/6_1_fill.sdc $(ECO1_RESULTS)/
+	$(call pnr_stages,bfe_top_eco1,do-6_report do-gds)
+	cp $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.v $(@D)/
+	cp $(ECO1_RESULTS)/6_final.gds $@
+
+# the patch tool's own checks: release 1.3's synthesis against its routed netlist changes nothing, and one
+# damaged gate in a copy of the routed netlist must be found
+.PHONY: eco1-netlist-self eco1-netlist-damaged
+eco1-netlist-self: $(BUILD)/bfe_top/final/6_final.gds
+	@mkdir -p $(ECO1)/netlist_self
+	$(PYTHON) scripts/eco_netlist.py --old $(BUILD)/bfe_top/final/6_final.v --new $(BUILD)/bfe_top/synth/bfe_top.v \
+	    --liberty $(ECO1_LIBERTY) --top bfe_top --expect-unchanged --report $(ECO1)/netlist_self/report.txt \
+	    > $(ECO1)/netlist_self/eco_netlist.log 2>&1 || { tail -5 $(ECO1)/netlist_self/eco_netlist.log; exit 1; }
+	@sed -n '/^changed endpoints:/p' $(ECO1)/netlist_self/report.txt
+eco1-netlist-damaged: $(BUILD)/bfe_top/final/6_final.gds
+	@mkdir -p $(ECO1)/netlist_damaged
+	$(PYTHON) tests/cases/eco/damaged_gate.py $(BUILD)/bfe_top/final/6_final.v $(ECO1)/netlist_damaged/damaged.v
+	@if $(PYTHON) scripts/eco_netlist.py --old $(ECO1)/netlist_damaged/damaged.v --new $(BUILD)/bfe_top/synth/bfe_top.v \
+	    --liberty $(ECO1_LIBERTY) --top bfe_top --expect-unchanged --report $(ECO1)/netlist_damaged/report.txt \
+	    > $(ECO1)/netlist_damaged/eco_netlist.log 2>&1; then \
+	  echo "eco_netlist.py found no change in the damaged netlist"; exit 1; \
+	else \
+	  grep "endpoints compared" $(ECO1)/netlist_damaged/eco_netlist.log; \
+	  grep "^FAIL the netlists differ" $(ECO1)/netlist_damaged/eco_netlist.log || exit 1; \
+	  echo "eco_netlist.py finds the damaged gate, as it must"; \
+	fi
