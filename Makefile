@@ -39,13 +39,13 @@ test: function eco1-function ci-place-slice ci-equivalence early check-floorplan
 OWN_CHECKS = check-slice check-top flat-timing clock-report cell-report scan-shift reset-x
 # hook for further own checks: ir.mk, where present, appends the top's static drop check as OWN_CHECKS += ir-top
 -include ir.mk
-SIGNOFF_STEPS = $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS)
+SIGNOFF_STEPS = $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS) $(ECO1_STEPS)
 SIGNOFF_STEP_LOGS = $(BUILD)/signoff/steps
 
 # The top's flow reads two of the slice's hand-off views and its sign-off all five.
 SIGNOFF_INPUTS_bfe_top = $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_LIBS)_$(corner).lib)
 
-signoff: final-slice abstract-slice final-top $(SIGNOFF_INPUTS_bfe_top)
+signoff: final-slice abstract-slice final-top $(SIGNOFF_INPUTS_bfe_top) eco1-final
 	@mkdir -p $(SIGNOFF_STEP_LOGS); failed=0; summary=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \

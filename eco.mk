@@ -139,3 +139,26 @@ eco1-netlist-damaged: $(BUILD)/bfe_top/final/6_final.gds
 	  grep "^FAIL the netlists differ" $(ECO1)/netlist_damaged/eco_netlist.log || exit 1; \
 	  echo "eco_netlist.py finds the damaged gate, as it must"; \
 	fi
+
+# The sign-off configuration's [frozen] table, committed, is written from the patch; eco1-frozen-current fails
+# when the committed table no longer matches the patch.
+.PHONY: eco1-frozen eco1-frozen-current
+ECO1_FROZEN = $(PYTHON) scripts/eco_frozen.py $(ECO1)/netlist/patch.tcl --start build/bfe_top/final/6_final.def \
+    --generator "make eco1-frozen"
+eco1-frozen: $(ECO1)/netlist/patch.tcl
+	$(ECO1_FROZEN) > signoff/bfe_top_eco1.frozen.toml
+eco1-frozen-current: $(ECO1)/netlist/patch.tcl
+	@$(ECO1_FROZEN) | cmp -s - signoff/bfe_top_eco1.frozen.toml \
+	    || { echo "signoff/bfe_top_eco1.frozen.toml does not match the patch: run make eco1-frozen"; exit 1; }
+	@echo "signoff/bfe_top_eco1.frozen.toml matches the patch"
+
+# sign-off of the ECO top, and the steps that make signoff runs after both levels' own: the committed frozen
+# table against the patch, the slice against the patched RTL, the sign-off run and the project's own checks on
+# the ECO top
+.PHONY: signoff-bfe_top_eco1
+signoff-bfe_top_eco1: $(ECO1)/final/6_final.gds $(ECO1)/source/applied $(SIGNOFF_INPUTS_bfe_top)
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/bfe_top_eco1.toml $(SIGNOFF_ARGS) | tee $(BUILD)/signoff/bfe_top_eco1.log
+	@grep "^SIGNOFF " $(BUILD)/signoff/bfe_top_eco1.log | tail -1 | grep -q "^SIGNOFF PASS" \
+	    || { echo "bfe_top_eco1: not signed off"; exit 1; }
+ECO1_STEPS = eco1-frozen-current eco1-slice-equivalence signoff-bfe_top_eco1 $(ECO1_CHECKS)
