@@ -277,3 +277,54 @@ figures come from the kit's Liberty views, whose macro views are typical only, s
      - A memory gate's enable is the access alone, as the specification now states.
      - ``make reset-x``; testbench runs ``resets`` and ``reset_sweep``
 
+
+Review of ECO 1 (drop counter)
+------------------------------
+
+The drop counter of ECO 1 was reviewed before its RTL patch was committed, on the specification's section "Drop
+counter (ECO 1)" and the Interface document alone. The RTL was drafted while the review ran and was checked against
+its findings. Every finding was mended in the documents, and none needed a change to the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The documents gave no place for edge *A*, at which a command reaches the counter. A testbench could not
+       check either meeting of a command and a counted drop, and a counter that counted one edge early, or a write
+       that lost two drops, would pass.
+     - medium
+     - The Interface document fixes *A* from the port edge that takes the data word (the fifth ``core_clk`` edge
+       after node 0's request edge, 35 cycles on common edges) and states that *A* comes before the response.
+     - ``counter:read_edge`` (measures 35), ``counter:write_meets_drop``
+   * - E2
+     - A write cut short by a ring reset "may or may not have taken place" without a bound, so a read after a later
+       write could be judged neither right nor wrong.
+     - low
+     - Such a write lands before ``ring_in_ready`` rises again after the reset, or never, and no reset makes node 0
+       deliver a command twice.
+     - ``counter_resets:reset_sweep``, ``counter_resets:after_ring_reset``
+   * - E3
+     - The steering text could be read so that every chunk 1 record read returns the count, or so that a record
+       write of chunk 1 also loads the counter.
+     - low
+     - The specification gives the three steering terms as a table (the emission's select masked with address bit
+       8, the counter's access, the transport payload's bits 63:32 under the counter's ``done``).
+     - ``readback`` and ``config`` runs (records read and written in traffic), ``counter:staging_kept``
+   * - E4
+     - The Interface said that tables keep their contents through both resets and placed the counter in table 1,
+       while a core reset clears the counter.
+     - low
+     - The counter is a register reached at table 1, not part of the egress record table.
+     - ``counter_resets:core_alone``, ``counter_resets:cleared``
+
+The review also named three cases that the documents did not decide. A command delivered twice after a reset is
+excluded by the crossing's clearing (``counter_resets:reset_sweep``). The record port and the hold of find-next
+follow the masked select, so a counter command takes neither (``workload`` reads the counter mid-stream and checks
+every replica's record). The core side takes the transport's flag after a write as after a read, for records and
+the counter alike (``counter:load_at_limit``).

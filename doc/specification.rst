@@ -336,8 +336,10 @@ The top of release 1.4 adds a drop counter, made as ECO 1 on the routed top of r
 stays as it is, and the change stands as a patch to it (``eco/``). The Interface document gives what is seen at the
 ring. The slices and their nodes are not changed.
 
-``u_drop_counter`` (``bfe_drop_counter``) sits in the emission strip on ``core_clk`` and is cleared by the emission
-strip's copy of the core reset.
+``u_drop_counter`` (``bfe_drop_counter``) runs on ``core_clk`` and is cleared by a copy of its own of the core
+reset's second plain flop (``counter_core_rst``), like the strips and slices, so that the copy can stand beside it.
+The counter is placed by its drivers and loads, between node 0's core side and ``u_record_transport`` in the north
+strip, and ``drop_taken`` stands by the replica port.
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +351,7 @@ strip's copy of the core reset.
    * - ``drop_taken``
      - 1
      - ``rp_valid`` and ``rp_ready`` and ``rp_drop`` at the last edge, registered by the replica port so that
-       ``rp_ready`` gains one load next to its pin
+       ``rp_ready`` gains one load next to its pin; no reset, since ``rp_valid`` is low throughout a core reset
    * - ``count``
      - 32
      - the count; loads the write data on a write, otherwise adds ``drop_taken`` unless it is all ones
@@ -702,6 +704,9 @@ between two leaves then goes to an earlier clock, and the derates on the clock p
 share ask for no hold buffer. A hop longer than 60 um gets repeaters from the launching flop on, because shift paths
 are timed at the functional clock as well. Clock gates are the kit's ICG cells behind ``bfe_clock_gate``, with ``scan_en`` on their
 test enable. In shift mode both raw resets are held inactive.
+
+The 36 registers that ECO 1 adds are scan flops spliced as one run into top chain 0 at the hop where they add the
+least wire, so the top's segment of chain 0 grows from 2,061 to 2,097 flops and the other chains keep their length.
 
 Model checking
 --------------

@@ -1,9 +1,9 @@
 diff --git a/rtl/bfe_drop_counter.sv b/rtl/bfe_drop_counter.sv
 new file mode 100644
-index 0000000..a0039d6
+index 0000000..f2af061
 --- /dev/null
 +++ b/rtl/bfe_drop_counter.sv
-@@ -0,0 +1,41 @@
+@@ -0,0 +1,39 @@
 +module bfe_drop_counter (
 +  input  logic        clk,
 +  input  logic        rst,
@@ -23,11 +23,9 @@ index 0000000..a0039d6
 +
 +  logic drop_taken;
 +
++  // rp_valid is low throughout a core reset, so this register needs no reset of its own
 +  always_ff @(posedge clk)
-+    if (rst)
-+      drop_taken <= 1'b0;
-+    else
-+      drop_taken <= rp_valid & rp_ready & rp_drop;
++    drop_taken <= rp_valid & rp_ready & rp_drop;
 +
 +  // a write wins over the drop counted at the same edge
 +  always_ff @(posedge clk)
@@ -63,10 +61,34 @@ index 5cbdfef..41bd7cf 100644
      assign highest_chunk = command_select ? command_chunk[0] : command_chunk == 3'd7;
      assign stage_write = command_write & ~highest_chunk;
 diff --git a/rtl/bfe_top.sv b/rtl/bfe_top.sv
-index 43de2ee..6dbedec 100644
+index 43de2ee..d7ddb81 100644
 --- a/rtl/bfe_top.sv
 +++ b/rtl/bfe_top.sv
-@@ -171,6 +171,11 @@ module bfe_top
+@@ -46,6 +46,7 @@ module bfe_top
+   logic       ingress_core_rst;
+   logic       emission_core_rst;
+   logic [3:0] slice_core_rst;
++  logic       counter_core_rst;
+   logic       core_rst_slices;
+   logic       ring_rst_sync_n;
+   logic       ring_rst_port;
+@@ -59,13 +60,14 @@ module bfe_top
+     .rst_n     (core_rst_sync_n)
+   );
+ 
+-  // the second flop has a copy for each strip and for each slice, so that every copy can sit next to the
++  // the second flop has a copy for each strip, each slice and the drop counter, so that every copy can sit next to the
+   // logic it clears
+   always_ff @(posedge core_clk) begin
+     core_rst_port <= ~core_rst_sync_n;
+     ingress_core_rst <= core_rst_port;
+     emission_core_rst <= core_rst_port;
+     slice_core_rst <= {4{core_rst_port}};
++    counter_core_rst <= core_rst_port;
+     core_rst_slices <= ingress_core_rst;
+   end
+ 
+@@ -171,6 +173,11 @@ module bfe_top
    logic [RECORD_BITS-1:0]          record_read_data;
    logic                            record_response_done;
    logic [RECORD_BITS-1:0]          record_response_data;
@@ -78,7 +100,7 @@ index 43de2ee..6dbedec 100644
  
    // ring chain and scan chain
    logic [5:0]                      chain_valid;
-@@ -461,7 +466,7 @@ module bfe_top
+@@ -461,7 +468,7 @@ module bfe_top
      .handle_pop        (handle_pop),
      .table_request     (table_request),
      .table_write       (table_write),
@@ -87,7 +109,7 @@ index 43de2ee..6dbedec 100644
      .table_address     (table_address[NEIGHBOR_BITS-1:0]),
      .table_write_data  (table_write_data[RECORD_BITS-1:0]),
      .record_hold       (record_hold),
-@@ -538,6 +543,26 @@ module bfe_top
+@@ -538,6 +545,26 @@ module bfe_top
      .table_read_data  (table_read_data)
    );
  
@@ -97,7 +119,7 @@ index 43de2ee..6dbedec 100644
 +
 +  bfe_drop_counter u_drop_counter (
 +    .clk        (core_clk),
-+    .rst        (emission_core_rst),
++    .rst        (counter_core_rst),
 +    .rp_valid   (rp_valid),
 +    .rp_ready   (rp_ready),
 +    .rp_drop    (rp_drop),
@@ -114,7 +136,7 @@ index 43de2ee..6dbedec 100644
    // the egress record's response crosses from the emission strip to the node through a transport register,
    // which keeps the node's word and chunk select off the long wire
    bfe_transport #(
-@@ -547,7 +572,7 @@ module bfe_top
+@@ -547,7 +574,7 @@ module bfe_top
      .clk      (core_clk),
      .rst      (emission_core_rst),
      .scan_en  (scan_en),
