@@ -13,7 +13,8 @@ import tomllib
 def read_config(path):
     config = tomllib.loads(path.read_text())
     merged = {}
-    for name in ([config["include"]] if "include" in config else []):
+    included = config.get("include", [])
+    for name in ([included] if isinstance(included, str) else included):
         merged.update(tomllib.loads(pathlib.Path(name).read_text()))
     for key, value in config.items():
         if isinstance(value, dict) and isinstance(merged.get(key), dict):
