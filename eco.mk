@@ -29,8 +29,9 @@ $(ECO1)/synth/bfe_top.v: $(ECO1)/synth.hash
 
 # The patch touches the ring node, which the slice shares, so the slice's routed netlist of release 1.3 is proved
 # equal to the patched slice RTL.
+ECO1_SLICE_PROOF = bfe_top_eco1/slice
 eco1-slice-equivalence: $(BUILD)/bfe_slice/final/6_final.v $(ECO1)/source/applied
-	$(call equivalence,bfe_slice,$(ECO1_RTL_SLICE),,$(MEMORIES_bfe_slice),$(BUILD)/bfe_slice/final/6_final.v,bfe_top_eco1/slice)
+	$(call equivalence,bfe_slice,$(ECO1_RTL_SLICE),,$(MEMORIES_bfe_slice),$(BUILD)/bfe_slice/final/6_final.v,$(ECO1_SLICE_PROOF))
 
 # the same proof on a patched copy whose slice range check is damaged, which must fail
 .PHONY: eco1-slice-equivalence-damaged
@@ -38,11 +39,13 @@ eco1-slice-equivalence-damaged: $(BUILD)/bfe_slice/final/6_final.v $(ECO1)/sourc
 	rm -rf $(ECO1)/damaged && mkdir -p $(ECO1)/damaged && cp -r $(ECO1)/source/rtl $(ECO1)/damaged/
 	patch -d $(ECO1)/damaged -p1 --batch --forward -F0 --no-backup-if-mismatch < tests/cases/eco/slice_range.patch > /dev/null
 	@if $(MAKE) --no-print-directory eco1-slice-equivalence ECO1_RTL_SLICE="$(patsubst rtl/%,$(ECO1)/damaged/rtl/%,$(RTL_bfe_slice))" \
+	    ECO1_SLICE_PROOF=bfe_top_eco1/damaged/proof \
 	    > $(ECO1)/damaged/equivalence.log 2>&1; then \
 	  echo "eco1-slice-equivalence passed on the damaged slice RTL"; exit 1; \
-	else \
-	  grep -h "Verdict" $(ECO1)/damaged/equivalence.log || tail -3 $(ECO1)/damaged/equivalence.log; \
+	elif grep -h "Verdict: NOT-EQUIVALENT" $(ECO1)/damaged/equivalence.log; then \
 	  echo "eco1-slice-equivalence fails on the damaged slice RTL, as it must"; \
+	else \
+	  tail -3 $(ECO1)/damaged/equivalence.log; echo "eco1-slice-equivalence failed without a verdict"; exit 1; \
 	fi
 
 # what CI runs of the ECO: its lock, design and testbench on the patched sources
