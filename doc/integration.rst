@@ -13,6 +13,14 @@ What the ports carry, the forwarding rule, the ring frame and the effect of each
 document and are not repeated here. This document gives where the ports and supplies are, what the neighbouring
 blocks must meet at the ports, how the clocks and resets are to be driven, and how the hand-off views are made.
 
+Release 1.4 hands off the top of ECO 1 (``bfe_top_eco1``), release 1.3's routed top with the drop counter added
+on it (run record "Release 1.4"). Its ports, pins, pin order, outline, placement and clock tree are release 1.3's,
+and so are the slice and its views, so the outlines, pins, supplies, port budgets, resets and scan ports below are
+unchanged. Integration takes again the top's GDS, netlists, Liberty views, SPEF and clock report, and keeps the
+top's LEF, which ``make handoff`` holds equal to release 1.3's, and the slice's views. The counter's
+``drop_taken`` register is a new load of ``rp_ready`` beside its pin, and the 36 new registers lengthen the top's
+scan chain 0 (section Scan).
+
 Positions are given by the rule that places them, and the tables add what the layout of release 1.1 measures.
 Release 1.2 (commit ``76f77b2``) has the same layout, byte for byte in its routed DEF and netlists, and changes the
 hand-off views and their checks only (section Hand-off views). That layout was built by ``make signoff`` from an
@@ -287,7 +295,7 @@ against the minimum of 0 ps. The figures below come from two analyses with diffe
 mixed. The sign-off extracts the layout afresh, while the clock report reads the flow's own extraction of each
 level and takes the late arrival at each pin.
 
-.. list-table:: Clock arrival of the rising edge, derates included (commit ``f5bd93a``, runs as listed, estimates)
+.. list-table:: Clock arrival of the rising edge, derates included (ECO top of release 1.4, release build of ``478130e``, runs as listed, estimates)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -296,33 +304,33 @@ level and takes the late arrival at each pin.
      - ``ring_clk``
      - Run
    * - Top port registers, mean at ``SS_aged``
-     - 471.0 ps, 650 registers within 24.7 ps of the mean
-     - 317.4 ps, 71 registers within 4.1 ps of the mean
+     - 459.6 ps, 650 registers within 31.3 ps of the mean
+     - 322.8 ps, 71 registers within 20.7 ps of the mean
      - whole sign-off, clocks
    * - Top port registers, mean at ``SS``, ``TT``, ``FF``, ``FF_aged``
-     - 458.4, 353.8, 293.1, 300.5 ps
-     - 309.0, 233.5, 189.8, 194.5 ps
+     - 447.3, 344.3, 284.6, 291.8 ps
+     - 314.1, 237.6, 193.9, 198.9 ps
      - whole sign-off, clocks
    * - Every register and memory clock pin of the flat design, latest at ``SS_aged``
-     - 554.8 ps of 20,658 pins (``u_issue_transport[1].g_gated.flags``)
-     - 351.9 ps of 989 pins (``u_slice3/u_ring_node.u_ring_side.ring_out_data[6]``)
-     - ``make clock-report``
+     - 537.5 ps of 20,694 pins (``u_replica_queue.rp_bitstring[166]``)
+     - 375.9 ps of 989 pins (``slice_ring_rst[1]``)
+     - ``make eco1-clock-report``
    * - The same, earliest
-     - 497.5 ps (``u_ingress.hash[11]``)
-     - 332.9 ps (``u_slice1/u_ring_node.u_ring_side.command_data[30]``)
-     - ``make clock-report``
+     - 480.3 ps (``u_replica_queue.g_slot[3].slot_q[145]``)
+     - 321.2 ps (``u_slice2/u_ring_node.u_ring_side.command_data[30]``)
+     - ``make eco1-clock-report``
    * - Skew over the flat design
-     - 57.3 ps
-     - 19.0 ps
-     - ``make clock-report``
+     - 57.2 ps
+     - 54.7 ps
+     - ``make eco1-clock-report``
    * - Slice clock pins, latest arrival, and the longest path inside a slice
-     - 252.0 ps to the pins, at most 280.6 ps inside a slice
+     - 254.7 ps to the pins, at most 280.7 ps inside a slice
      -
-     - ``make clock-report``
+     - ``make eco1-clock-report``
    * - Clock nets above the leaf level, off their layers
-     - none of 465 at the top (M6, M7) and 103 in the slice (M5, M6)
-     - none of 39 at the top and 3 in the slice
-     - ``make clock-report``
+     - none of 447 at the top (M6, M7) and 103 in the slice (M5, M6)
+     - none of 45 at the top and 3 in the slice
+     - ``make eco1-clock-report``
    * - Slice port registers from the slice's pin, mean at ``SS_aged``
      - 249.7 ps, 421 registers within 11.7 ps of the mean
      - 87.1 ps, 71 registers within 1.3 ps of the mean
@@ -332,10 +340,11 @@ level and takes the late arrival at each pin.
      - 79.7 and 90.0 ps
      - the slice's slow view as ``make abstract-slice`` wrote it until release 1.2
 
-Release 1.3 rebuilt the top. Its clock report (``make clock-report`` on the release build of ``c6807b0``) gives
-``core_clk`` at 537.5 ps latest and 480.3 ps earliest, a skew of 57.2 ps, the slice clock pins reached at 254.7
-ps and at most 280.7 ps inside a slice, and ``ring_clk`` at 375.6 ps with a skew of 54.4 ps. The other figures of
-the table above were not read again on that layout.
+The slice's rows are those of its own sign-off, whose layout is unchanged since release 1.1, and the last row is
+the slice's view as release 1.1 wrote it. Release 1.3's top gave the same clock report except for ``ring_clk``
+(375.6 ps latest, 54.4 ps of skew) and 649 ``core_clk`` port registers within 31.5 ps of their mean. The counter's
+``drop_taken`` register samples ``rp_ready`` and is the 650th. In release 1.1 the top's port registers lay within
+24.7 ps of their mean, and its latest register at 554.8 ps.
 
 The specification splits the insertion limit into at most 260 ps from the port to a slice's clock pin and at most
 290 ps inside a slice, with 40 ps held back (section Clocking).
@@ -478,7 +487,7 @@ the order of each top chain through the top's segment and the slices are given i
 reset synchronizers are off the chains (specification, section Test). A parity of 1 means that a bit leaves the
 chain inverted.
 
-.. list-table:: Scan chains (commit ``f5bd93a``, ``make scan-shift``, 500 bits through each chain, no mismatch)
+.. list-table:: Scan chains of the ECO top (release build of ``478130e``, ``make eco1-scan-shift``, 500 bits through each chain, no mismatch)
    :header-rows: 1
 
    * - Chain
@@ -490,9 +499,9 @@ chain inverted.
      - Slice parity
    * - 0
      - ``core_clk``
-     - 5,145
+     - 5,181
      - 1
-     - 2,061
+     - 2,097
      - 771
      - 1
    * - 1
@@ -524,13 +533,15 @@ chain inverted.
      - 131
      - 1
 
-The lengths follow the netlist and change with any rebuild.
+The lengths follow the netlist and change with any rebuild. ECO 1 added its 36 registers as one run to chain 0,
+which in release 1.3 had 5,145 flops with a top segment of 2,061; the other chains are release 1.3's.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level into ``build/handoff/bfe_slice`` and ``build/handoff/bfe_top``, with
-a manifest that lists them, and checks each view against the layout it comes from. Each timing view comes from the
+``make handoff`` writes the views of each level into ``build/handoff/bfe_slice`` and ``build/handoff/bfe_top``, and
+those of the ECO top into ``build/handoff/bfe_top_eco1``, each with a manifest that lists them, and checks each view
+against the layout it comes from. The ECO top's views are the hand-off of release 1.4. Each timing view comes from the
 routed database of its level.
 
 .. list-table::
@@ -652,31 +663,34 @@ seen to fail once on a damaged copy, kept under ``tests/cases/handoff``.
        uses.
      - nothing differs (``make handoff-lef-damaged``: ``acc_done`` moved one track)
 
-.. list-table:: Hand-off checks of release 1.2 (commit ``76f77b2``, ``make handoff`` on its release build), largest differences in ps
+.. list-table:: Hand-off checks of release 1.4 (``make handoff`` at ``f34d073`` on the release build of ``478130e``), largest differences in ps
    :header-rows: 1
    :widths: 34 26 40
 
    * - Check
      - ``bfe_slice``
-     - ``bfe_top``
+     - ``bfe_top_eco1``
    * - Timing comparison, sign-off's parasitics
      - 0.11, pass
-     - 1.66 (func setup at ``FF``), pass
+     - 1.67 (func setup at ``FF``), pass
    * - Timing comparison, hand-off SPEF
      - 0.11, pass
-     - 1.66, pass
+     - 1.67, pass
    * - Liberty check, optimistic and pessimistic
      - +1.43 and -2.62, pass (9,820 slacks)
-     - +0.35 and -13.92, FAIL: 86 of 14,490 slacks, at the outputs (up to -5.28 at ``SS_aged``) and at
-       ``ring_in_data[31]`` and ``ring_in_valid`` (hold, -13.92 and -5.76 at ``SS``)
-   * - Clock insertion check
-     - 0.00, pass
-     - 0.06, pass
+     - +0.46 and -12.65, FAIL: 14 of 14,490 slacks, all at ``ring_in_data[31]`` and ``ring_in_valid`` (hold, -12.65 and -5.73 at ``SS_aged``)
+   * - Clock insertion check, every slew
+     - 0.08, pass
+     - 0.13, pass
    * - LEF check
      - pass, 497 pins
-     - pass, 731 pins
+     - pass, 731 pins; equal to release 1.3's LEF
 
-The table gives release 1.2's figures. On release 1.3's layout (``make handoff`` at ``916f5b6``) the comparison
+The hand-off SPEF of both equals sign-off's parasitics at every corner, the date line aside, and the ECO top's LEF
+equals release 1.3's (``bfe_top_lef_release.txt`` in the manifest). The Liberty check of the ECO top fails on the
+same slacks as release 1.3's, at ``ring_in_data[31]`` and ``ring_in_valid``. Release 1.2 gave the top 1.66 ps in
+both comparisons, 0.06 ps in the clock insertion check (first slew only) and its Liberty check failed on 86 of
+14,490 slacks, the output ports included (up to -5.28 ps). On release 1.3's layout (``make handoff`` at ``916f5b6``) the comparison
 with sign-off is within 0.11 ps in the slice and 0.90 ps at the top, the clock insertion check, now at every slew
 of each table, within 0.08 and 0.13 ps, and the LEF check passes at both levels. The Liberty check passes in the
 slice, and at the top fails only at ``ring_in_data[31]`` (-12.65 ps) and ``ring_in_valid`` (-5.73 ps); the top's

@@ -1,9 +1,69 @@
 Release notes
 =============
 
-Wurzburg-BFE is released as both of its levels, the slice ``bfe_slice`` and the top ``bfe_top``, at one commit.
-Every release below gave SIGNOFF PASS at both levels with the sign-off command's ``--release`` option, and each
-has a run record of its own name. The newest release comes first.
+Wurzburg-BFE is released as both of its levels, the slice ``bfe_slice`` and the top ``bfe_top``, at one commit,
+and from release 1.4 on with the top of each ECO made on a released top. Every release below gave SIGNOFF PASS at
+each of its levels with the sign-off command's ``--release`` option, and each has a run record of its own name.
+The newest release comes first.
+
+Release 1.4
+-----------
+
+ECO 1 adds a drop counter at node 0 of the configuration ring, made on the routed top of release 1.3 (Interface,
+Drop counter; specification, Drop counter (ECO 1)). The change's RTL, model and tests are patches in ``eco/eco1/``
+that make applies to a copy of release 1.3's sources, and the ECO is the layout stage ``flow/bfe_top_eco1/`` on
+release 1.3's routed top, with the sign-off configuration ``signoff/bfe_top_eco1.toml``. The ECO top
+(``bfe_top_eco1``) is the hand-off of release 1.4. Its LEF equals release 1.3's, and integration takes again the
+top's GDS, netlists, Liberty views, SPEF and clock report (Integration, Hand-off views). Release 1.3's RTL, testbench,
+constraints, outlines and flow are unchanged, and the release build rebuilt its routed slice and top byte for
+byte. The figures come from the release build of ``f34d073`` (run record "Release 1.4").
+
+.. list-table:: ECO 1 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (``916f5b6``)
+     - ECO 1 (``f34d073``)
+     - Target of the release
+   * - Sign-off with ``--release``
+     - PASS, slice and top
+     - PASS for the slice, release 1.3's top and the ECO top
+     - PASS for all three: met
+   * - Frozen start: ports, pins, pin order, outline, placement, clock tree
+     -
+     - kept; 110 cone cells removed and 36 registers added, each listed
+     - met
+   * - Cells added
+     -
+     - 673
+     - at most 500: missed (listed)
+   * - Worst setup, top and flat
+     - +81.2, +74.5 ps
+     - +69.2, +68.4 ps
+     - at least +65 and +58: met
+   * - Worst hold, top and flat
+     - +9.3, +3.8 ps
+     - +8.6, +3.8 ps
+     - positive: met
+   * - ``core_clk`` skew and insertion, flat, ``SS_aged``
+     - 57.2, 537.5 ps
+     - 57.2, 537.5 ps
+     - at most 70 and 590: met
+   * - Static IR drop, top
+     - 1.404% VDD, 1.201% VSS
+     - 1.404% VDD, 1.200% VSS
+     - within 1.5%: met
+   * - Power, top with its slices
+     - 141.06 mW
+     - 140.63 mW, on the patched workload
+     - at most 141.56 mW: met
+   * - Cells at the top; flat
+     - 39,144; 120,920
+     - 39,707; 121,483
+     - recorded
+
+Open items: the added cells (listed), the top's Liberty check at two tied ring inputs (listed, as in release 1.3),
+and the open items of release 1.3 below that this release does not touch.
 
 Release 1.3
 -----------

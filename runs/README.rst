@@ -858,3 +858,80 @@ Overflow is from a trial global route. DRC is the router's count after detailed 
      - 0
      - 8,496
      - Release 1.3
+   * - ECO 1 layout A: the patch takes the original driver of each proven-equal net
+     - uncommitted, on ``046e24d``
+     - ``bfe_top_eco1``
+     - final GDS; 1,116 cells added (525 repeaters, 130 setup buffers), 278 removed; global route overflow 35 in the north strip
+     - +18.5
+     - 
+     - +10.1
+     - 35
+     - 0
+     - 
+     - Release 1.4
+   * - ECO 1 layout B: the patch takes the copy nearest the changed register in its old cone
+     - uncommitted, on ``046e24d``
+     - ``bfe_top_eco1``
+     - final GDS; 795 cells added, 109 removed; sign-off slack run: worst setup from the emission strip's reset tree to the counter
+     - +22.3
+     - 
+     - +8.4
+     - 
+     - 0
+     - 
+     - Release 1.4
+   * - ECO 1 layout C: the counter's own reset copy, every new register on one leaf with a branch of its own
+     - uncommitted, on ``1244dc1``
+     - ``bfe_top_eco1``
+     - final GDS; 674 cells added, 39 of them clock buffers, the branch at 152 ps of slew on estimates
+     - +13.2
+     - 
+     - +8.7
+     - 
+     - 0
+     - 
+     - Release 1.4
+   * - ECO 1 layout D: new registers placed by the new logic that drives them, each group on its nearest leaf
+     - ``9f4af7c``, ``d2b229f``
+     - ``bfe_top_eco1``
+     - final GDS; 673 cells added, 110 removed; whole sign-off on the dev build: every check passes but the record, which had no row yet
+     - +69.2
+     - 0
+     - +8.6
+     - 
+     - 0
+     - 8,569
+     - Release 1.4
+   * - ECO 1 layout E: as D, every new cell made stronger before buffering
+     - uncommitted, on ``1244dc1``
+     - ``bfe_top_eco1``
+     - final GDS; 568 cells added; the router's setup +50.3 ps, under the target
+     - +50.3
+     - 
+     - +8.4
+     - 
+     - 0
+     - 
+     - Release 1.4
+   * - ECO 1 layout F: as D, only the new registers made stronger
+     - uncommitted, on ``1244dc1``
+     - ``bfe_top_eco1``
+     - final GDS; 600 cells added; the router's setup +45.5 ps
+     - +45.5
+     - 
+     - +8.4
+     - 
+     - 0
+     - 
+     - Release 1.4
+   * - release 1.4: make signoff with --record from an empty build, make handoff, sign-off with --release
+     - ``478130e``, ``f34d073``
+     - ``bfe_top_eco1``
+     - release, SIGNOFF PASS for the slice, release 1.3's top and the ECO top with --release (the tops run again after the slice's run, beside which they had failed levels and record); hand-off: the Liberty check fails at two ring inputs (listed), the others pass, the ECO top's LEF equals release 1.3's; 673 cells added, 39,707 cells, 140.63 mW
+     - +69.2
+     - 0
+     - +8.6
+     - 
+     - 0
+     - 8,569
+     - Release 1.4
