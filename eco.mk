@@ -69,8 +69,7 @@ $(ECO1)/netlist/patch.tcl: $(ECO1)/netlist.hash
 	@sed -n '/^changed endpoints:/p; /^new registers:/p; /^cells added:/p; /^cells removed:/p' $(@D)/report.txt
 
 # the layout: the patch placed, clocked, stitched, repaired and routed on release 1.3's routed top, then the
-# final report and GDS of the stock flow as the variant eco1, with the slice's GDS as for the top; the project's
-# own checks find a level's final database in the base variant's folder, which is linked to it
+# final report and GDS of the stock flow as the variant eco1, with the slice's GDS as for the top
 ECO1_RESULTS = $(ECO1)/results/asap7/bfe_top/eco1
 ECO1_SCRIPTS = flow/bfe_top_eco1/eco_procedures.tcl flow/common/scan_procedures.tcl flow/common/clock_nets.tcl \
     flow/common/clock_layers.tcl flow/bfe_top/layer_rc.tcl constraints/bfe_top.sdc flow/bfe_top/config.mk \
@@ -121,7 +120,6 @@ $(ECO1)/final/6_final.gds: $(ECO1)/final.hash
 	$(call pnr_stages,bfe_top_eco1,do-6_report do-gds)
 	cp $(ECO1_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.v $(@D)/
 	cp $(ECO1_RESULTS)/6_final.gds $@
-	ln -sfn eco1 $(ECO1)/results/asap7/bfe_top/base
 
 # the patch tool's own checks: release 1.3's synthesis against its routed netlist changes nothing, and one
 # damaged gate in a copy of the routed netlist must be found
