@@ -17,7 +17,6 @@ include tb/bench.mk
 include tb/gate.mk
 include handoff.mk
 include breakdown.mk
-include eco.mk
 
 # function at every level: lock, design check, bench and mutants on the RTL
 function:
@@ -30,7 +29,7 @@ early: ci-place-slice synth-top
 	$(SIGNOFF) run signoff/bfe_slice.toml --early build/bfe_slice/place/3_3_place_gp.def --out build/signoff/bfe_slice.early
 	$(SIGNOFF) run signoff/bfe_top.toml --early build/bfe_top/synth/bfe_top.v --out build/signoff/bfe_top.early
 
-test: function eco1-function ci-place-slice ci-equivalence early check-floorplan
+test: function ci-place-slice ci-equivalence early check-floorplan
 
 # Sign-off: both levels rebuilt, the sign-off command at each level and the project's own checks. The slice
 # goes first, since the top's levels check wants the slice's pass on the same GDS. Every step runs even after
@@ -39,13 +38,13 @@ test: function eco1-function ci-place-slice ci-equivalence early check-floorplan
 OWN_CHECKS = check-slice check-top flat-timing clock-report cell-report scan-shift reset-x
 # hook for further own checks: ir.mk, where present, appends the top's static drop check as OWN_CHECKS += ir-top
 -include ir.mk
-SIGNOFF_STEPS = $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS) $(ECO1_STEPS)
+SIGNOFF_STEPS = $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS)
 SIGNOFF_STEP_LOGS = $(BUILD)/signoff/steps
 
 # The top's flow reads two of the slice's hand-off views and its sign-off all five.
 SIGNOFF_INPUTS_bfe_top = $(foreach corner,$(HANDOFF_CORNERS),$(SLICE_LIBS)_$(corner).lib)
 
-signoff: final-slice abstract-slice final-top $(SIGNOFF_INPUTS_bfe_top) eco1-final
+signoff: final-slice abstract-slice final-top $(SIGNOFF_INPUTS_bfe_top)
 	@mkdir -p $(SIGNOFF_STEP_LOGS); failed=0; summary=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; \

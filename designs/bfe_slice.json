@@ -46,6 +46,7 @@
   "bench": {
     "top": "tb",
     "files": [
+      "rtl/bfe_drop_counter.sv",
       "rtl/bfe_egress_record_ram.sv",
       "rtl/bfe_emission.sv",
       "rtl/bfe_find_next.sv",
@@ -74,7 +75,9 @@
       "+test=resets +seed=6 +verilator+rand+reset+2",
       "+test=reset_sweep +seed=7",
       "+test=readback +seed=8",
-      "+test=review +seed=9"
+      "+test=review +seed=9",
+      "+test=counter +seed=10",
+      "+test=counter_resets +seed=11 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

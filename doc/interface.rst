@@ -248,11 +248,11 @@ Header word
      - 0 for the top, 1 to 4 for slices 0 to 3. A command for nodes 5 to 7 returns unchanged.
    * - 26
      - table
-     - Node 0: 0 for the reachability mask, 1 for the egress records and, from ECO 1 on, the drop counter. Slices:
+     - Node 0: 0 for the reachability mask, 1 for the egress records and the drop counter. Slices:
        must be 0 (bit-index table).
    * - 25:15
      - address
-     - Reachability mask: the set, 0 to 31. Egress record: the neighbor, 0 to 255. Drop counter (ECO 1): 256.
+     - Reachability mask: the set, 0 to 31. Egress record: the neighbor, 0 to 255. Drop counter: 256.
        Bit-index table: {set[4:0], bit[5:0]}, where bit is the bit's position in the slice's 64-bit quarter.
    * - 14:12
      - chunk
@@ -327,12 +327,12 @@ Tables
      - 34
      - undefined until written
 
-Tables keep their contents through both resets. The drop counter of ECO 1 is not a table (see below).
+Tables keep their contents through both resets. The drop counter is not a table (see below).
 
 Drop counter
 ~~~~~~~~~~~~
 
-The top built with ECO 1 (release 1.4 on) counts the drop transfers on the replica port. Every rising edge of
+The engine counts the drop transfers on the replica port. Every rising edge of
 ``core_clk`` at which ``rp_valid``, ``rp_ready`` and ``rp_drop`` are all high adds one to a 32-bit counter, which
 stops at 0xFFFFFFFF. The counter is reached over the configuration ring like a table of node 0.
 
@@ -359,7 +359,7 @@ stops at 0xFFFFFFFF. The counter is reached over the configuration ring like a t
 A read returns the count in its data word. A write loads the written data into the counter, so a write of zero
 clears it and a test can preset it to any value. Its response carries the data word of the command, as for a table.
 Every other chunk at address 256 is out of range and is answered with status 2, as are addresses 257 to 2047 of table
-1, so every command that release 1.3 accepted keeps its meaning and its response. The counter takes no cycle from
+1. The counter takes no cycle from
 the lookups.
 
 A command to the counter never touches the staging register of wide writes. A write at chunk 1 is complete in
@@ -416,13 +416,13 @@ within 10 ``ring_clk`` cycles after ``ring_rst_n`` rises, provided the other res
        may not have taken place. A command whose data word is taken within 12 ``ring_clk`` cycles after
        ``core_rst_n`` rises may be answered with status 0 or status 1, since the node learns of the end of the reset
        through a synchronizer. Ring commands that only write the staging register are not affected. The drop counter
-       of ECO 1 is cleared.
+       is cleared.
    * - ``ring_rst_n`` alone
      - The frame in the ring is discarded, and no response comes for it. A frame may be cut: a header may leave
        ``ring_out`` without its data word, and a header taken on ``ring_in`` before the reset is forgotten. After a
        ring reset the host drops any partial frame and starts again with a header. A write that was on its way into a table may
        or may not have taken place. The staging register is cleared. Packets flow on unaffected, and the drop counter
-       of ECO 1 keeps its count.
+       keeps its count.
    * - both
      - Both of the above.
 
@@ -535,9 +535,9 @@ Meetings on one resource
      - The lower lane's neighbor first, as under `Bank conflicts`_.
    * - ``rp_ready`` low while reads are in flight
      - Reads are issued only with a free entry in the replica queue, so nothing is lost.
-   * - A write of the drop counter and a drop transfer counted at the same edge (ECO 1)
+   * - A write of the drop counter and a drop transfer counted at the same edge
      - The write wins: the counter takes the written data, and that drop transfer is not counted.
-   * - A read of the drop counter and a drop transfer counted at the same edge (ECO 1)
+   * - A read of the drop counter and a drop transfer counted at the same edge
      - The read returns the count with that drop transfer in it.
-   * - A drop transfer with the counter at 0xFFFFFFFF (ECO 1)
+   * - A drop transfer with the counter at 0xFFFFFFFF
      - The counter stays at 0xFFFFFFFF. A write loads its data at any count.

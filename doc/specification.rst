@@ -329,17 +329,14 @@ whole write word. The unit takes the table's port in a cycle of its choice, at m
 one-cycle done with the whole word read. The core side picks the command's 32-bit chunk and, for a bit-index entry,
 the count, and holds them under the acknowledge.
 
-Drop counter (ECO 1)
---------------------
+Drop counter
+------------
 
-The top of release 1.4 adds a drop counter, made as ECO 1 on the routed top of release 1.3. The RTL of release 1.3
-stays as it is, and the change stands as a patch to it (``eco/``). The Interface document gives what is seen at the
-ring. The slices and their nodes are not changed.
+The top counts the drop transfers on the replica port. The Interface document gives what is seen at the ring. The
+slices and their nodes do not take part.
 
 ``u_drop_counter`` (``bfe_drop_counter``) runs on ``core_clk`` and is cleared by a copy of its own of the core
 reset's second plain flop (``counter_core_rst``), like the strips and slices, so that the copy can stand beside it.
-The counter is placed by its drivers and loads, between node 0's core side and ``u_record_transport`` in the north
-strip, and ``drop_taken`` stands by the replica port.
 
 .. list-table::
    :header-rows: 1
@@ -383,10 +380,10 @@ counter's ``done``, and the core side picks chunk 1 from the returned word as it
 after a read. A command reaches the counter at the edge that ends the request's cycle (edge *A* in the Interface
 document), and the read data is the count after that edge.
 
-Node 0's ring side accepts table 1, address 256, chunk 1, besides the ranges of release 1.3. Chunk 1 is the highest
-chunk of a record, so the staging decision leaves the command unstaged without any change, and no other register of
-the node changes its function. The ring side is shared with the slices, but the change lies in the top node's branch
-of the range check, which a slice does not build.
+Node 0's ring side accepts table 1, address 256, chunk 1, besides the ranges of its tables. Chunk 1 is the highest
+chunk of a record, so the staging decision leaves the command unstaged, and the staging register keeps its word. The
+ring side is shared with the slices, but the counter's address lies in the top node's branch of the range check,
+which a slice does not build.
 
 Resets
 ------
@@ -704,9 +701,6 @@ between two leaves then goes to an earlier clock, and the derates on the clock p
 share ask for no hold buffer. A hop longer than 60 um gets repeaters from the launching flop on, because shift paths
 are timed at the functional clock as well. Clock gates are the kit's ICG cells behind ``bfe_clock_gate``, with ``scan_en`` on their
 test enable. In shift mode both raw resets are held inactive.
-
-The 36 registers that ECO 1 adds are scan flops spliced as one run into top chain 0 at the hop where they add the
-least wire, so the top's segment of chain 0 grows from 2,061 to 2,097 flops and the other chains keep their length.
 
 Model checking
 --------------

@@ -113,7 +113,11 @@ module bfe_ring_ring_side
   if (TOP_NODE) begin : g_top_range
     logic highest_chunk;
 
-    assign range_ok = command_select ? command_address[10:8] == '0 && command_chunk[2:1] == '0
+    logic counter_address;
+
+    // the drop counter, table 1 address 256 chunk 1, is never staged since chunk 1 is a record's highest
+    assign counter_address = command_address == 11'd256 && command_chunk == 3'd1;
+    assign range_ok = command_select ? command_address[10:8] == '0 && command_chunk[2:1] == '0 || counter_address
                                      : command_address[10:5] == '0;
     assign highest_chunk = command_select ? command_chunk[0] : command_chunk == 3'd7;
     assign stage_write = command_write & ~highest_chunk;

@@ -46,6 +46,7 @@ module bfe_top
   logic       ingress_core_rst;
   logic       emission_core_rst;
   logic [3:0] slice_core_rst;
+  logic       counter_core_rst;
   logic       core_rst_slices;
   logic       ring_rst_sync_n;
   logic       ring_rst_port;
@@ -59,13 +60,14 @@ module bfe_top
     .rst_n     (core_rst_sync_n)
   );
 
-  // the second flop has a copy for each strip and for each slice, so that every copy can sit next to the
+  // the second flop has a copy for each strip, each slice and the drop counter, so that every copy can sit next to the
   // logic it clears
   always_ff @(posedge core_clk) begin
     core_rst_port <= ~core_rst_sync_n;
     ingress_core_rst <= core_rst_port;
     emission_core_rst <= core_rst_port;
     slice_core_rst <= {4{core_rst_port}};
+    counter_core_rst <= core_rst_port;
     core_rst_slices <= ingress_core_rst;
   end
 
@@ -171,6 +173,11 @@ module bfe_top
   logic [RECORD_BITS-1:0]          record_read_data;
   logic                            record_response_done;
   logic [RECORD_BITS-1:0]          record_response_data;
+  logic                            record_select;
+  logic                            counter_access;
+  logic                            counter_done;
+  logic [RING_BITS-1:0]            counter_count;
+  logic [RECORD_BITS-1:0]          record_response_word;
 
   // ring chain and scan chain
   logic [5:0]                      chain_valid;
@@ -461,7 +468,7 @@ module bfe_top
     .handle_pop        (handle_pop),
     .table_request     (table_request),
     .table_write       (table_write),
-    .table_select      (table_select),
+    .table_select      (record_select),
     .table_address     (table_address[NEIGHBOR_BITS-1:0]),
     .table_write_data  (table_write_data[RECORD_BITS-1:0]),
     .record_hold       (record_hold),
@@ -538,6 +545,26 @@ module bfe_top
     .table_read_data  (table_read_data)
   );
 
+  // drop counter at table 1, address 256, which takes neither strip's table port
+  assign counter_access = table_request & table_select & table_address[8];
+  assign record_select = table_select & ~table_address[8];
+
+  bfe_drop_counter u_drop_counter (
+    .clk        (core_clk),
+    .rst        (counter_core_rst),
+    .rp_valid   (rp_valid),
+    .rp_ready   (rp_ready),
+    .rp_drop    (rp_drop),
+    .access     (counter_access),
+    .write      (table_write),
+    .write_data (table_write_data[2*RING_BITS-1:RING_BITS]),
+    .done       (counter_done),
+    .count      (counter_count)
+  );
+
+  // the count returns as chunk 1 of a record word
+  assign record_response_word = counter_done ? {counter_count, record_read_data[RING_BITS-1:0]} : record_read_data;
+
   // the egress record's response crosses from the emission strip to the node through a transport register,
   // which keeps the node's word and chunk select off the long wire
   bfe_transport #(
@@ -547,7 +574,7 @@ module bfe_top
     .clk      (core_clk),
     .rst      (emission_core_rst),
     .scan_en  (scan_en),
-    .data_in  ({record_read_data, record_done}),
+    .data_in  ({record_response_word, record_done | counter_done}),
     .data_out ({record_response_data, record_response_done})
   );
 

@@ -13,8 +13,7 @@ import tomllib
 def read_config(path):
     config = tomllib.loads(path.read_text())
     merged = {}
-    included = config.get("include", [])
-    for name in ([included] if isinstance(included, str) else included):
+    for name in ([config["include"]] if "include" in config else []):
         merged.update(tomllib.loads(pathlib.Path(name).read_text()))
     for key, value in config.items():
         if isinstance(value, dict) and isinstance(merged.get(key), dict):

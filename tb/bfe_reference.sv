@@ -6,6 +6,9 @@ package bfe_reference_pkg;
   localparam int BIT_BASE = 768;
   localparam int ENTRY_IDS = BIT_BASE + 4 * 2048;
   localparam real NEVER = 1.0e30;
+  localparam int COUNTER_ADDRESS = 256;
+  localparam int COUNTER_CHUNK = 1;
+  localparam longint COUNT_LIMIT = 64'hFFFFFFFF;
 
   typedef struct {
     logic [33:0] value;
@@ -39,7 +42,8 @@ package bfe_reference_pkg;
     KIND_PASS,
     KIND_BAD,
     KIND_STAGING,
-    KIND_TABLE
+    KIND_TABLE,
+    KIND_COUNTER
   } command_kind_t;
 
   function automatic logic [15:0] entropy_hash(logic [19:0] entropy);
@@ -89,6 +93,7 @@ package bfe_reference_pkg;
         if (header[30] && chunk != 7) return KIND_STAGING;
         return KIND_TABLE;
       end
+      if (address == COUNTER_ADDRESS && chunk == COUNTER_CHUNK) return KIND_COUNTER;
       if (address >= 256 || chunk > 1) return KIND_BAD;
       if (header[30] && chunk != 1) return KIND_STAGING;
       return KIND_TABLE;
@@ -144,11 +149,21 @@ package bfe_reference_pkg;
 
     bit undefined_seen;
 
+    // drop counter, as the range of counts that it may hold
+    longint count_low;
+    longint count_high;
+    longint window_low;
+    longint window_high;
+    longint window_drops;
+    bit window_reset;
+
     function new();
       revision = 0;
       command_open = 0;
       serial_next = 0;
       prepared_serial = -1;
+      count_low = 0;
+      count_high = 0;
       foreach (newest[i]) newest[i] = -1;
       for (int c = 0; c < 7; c++) begin
         staging[c] = '0;
@@ -237,6 +252,43 @@ package bfe_reference_pkg;
       revision++;
     endfunction
 
+    // drop counter
+
+    function longint saturate(longint count);
+      return count > COUNT_LIMIT ? COUNT_LIMIT : count;
+    endfunction
+
+    function void drop_counted();
+      count_low = saturate(count_low + 1);
+      count_high = saturate(count_high + 1);
+      window_drops++;
+      if (count_high > window_high) window_high = count_high;
+    endfunction
+
+    function void counter_clear();
+      count_low = 0;
+      count_high = 0;
+      window_low = 0;
+      window_reset = 1;
+    endfunction
+
+    // the count where the counter holds one value, else -1
+    function longint count_exact();
+      return count_low == count_high ? count_low : -1;
+    endfunction
+
+    // a write may land at any edge of its command, so drops in the command count on top or not
+    function void counter_load(logic [31:0] data, bit certain);
+      if (certain) begin
+        count_low = longint'(data);
+        count_high = saturate(longint'(data) + window_drops);
+      end else begin
+        if (longint'(data) < count_low) count_low = longint'(data);
+        if (saturate(longint'(data) + window_drops) > count_high)
+          count_high = saturate(longint'(data) + window_drops);
+      end
+    endfunction
+
     // ring commands
 
     function void ring_reset();
@@ -254,6 +306,10 @@ package bfe_reference_pkg;
       command_start_time = t;
       kind = command_kind(header);
       command_ids.delete();
+      window_low = count_low;
+      window_high = count_high;
+      window_drops = 0;
+      window_reset = 0;
       if (kind != KIND_TABLE || !header[30]) return;
       id = command_entry(header);
       if (int'(header[29:27]) != 0) begin
@@ -277,6 +333,7 @@ package bfe_reference_pkg;
     // the command's writes stay possible but unconfirmed
     function void command_lost();
       command_open = 0;
+      if (kind == KIND_COUNTER && command_header[30]) counter_load(command_data, 0);
       revision++;
     endfunction
 
@@ -329,7 +386,9 @@ package bfe_reference_pkg;
         if (data !== command_data)
           return $sformatf("write response to %h carries data %h, expected %h", command_header, data,
                            command_data);
-        if (kind == KIND_STAGING) begin
+        if (kind == KIND_COUNTER) begin
+          counter_load(command_data, !window_reset);
+        end else if (kind == KIND_STAGING) begin
           staging[int'(command_header[14:12])] = command_data;
           staging_known[int'(command_header[14:12])] = 1;
         end else begin
@@ -342,6 +401,18 @@ package bfe_reference_pkg;
             writes[newest[command_ids[i]]] = w;
           end
           revision++;
+        end
+        return "";
+      end
+
+      // a counter read sees the count at one edge of its command, and pins the count
+      if (kind == KIND_COUNTER) begin
+        if ($isunknown(data) || longint'(data) < window_low || longint'(data) > window_high)
+          return $sformatf("counter read returned %h, expected %h to %h", data, window_low, window_high);
+        if (!window_reset) begin
+          if (longint'(data) > count_low) count_low = longint'(data);
+          if (saturate(longint'(data) + window_drops) < count_high)
+            count_high = saturate(longint'(data) + window_drops);
         end
         return "";
       end

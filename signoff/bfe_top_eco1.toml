@@ -1,180 +1,0 @@
-# the [frozen] table, with each exception, is generated from the netlist patch
-include = ["signoff/bfe_top.limits.toml", "signoff/bfe_top_eco1.frozen.toml"]
-design = "designs/bfe_top_eco1.json"
-
-[files]
-synth = "build/bfe_top_eco1/synth/bfe_top.v"
-def = "build/bfe_top_eco1/final/6_final.def"
-gds = "build/bfe_top_eco1/final/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bfe_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bfe_top.sdc"]
-
-# the aged corners read the kit's views unchanged; the SDC raises their late cell derate
-[[corner]]
-name = "SS_aged"
-lib = [
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz",
-]
-
-[[corner]]
-name = "FF_aged"
-lib = [
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_FF_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_SLVT_FF_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_SLVT_FF_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz",
-]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["macros/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_256x34"
-model = ["macros/fakeram7_256x34.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "bfe_slice"
-lef = "build/bfe_slice/abstract/bfe_slice.lef"
-gds = "build/bfe_slice/final/6_final.gds"
-lib = { SS = "build/handoff/bfe_slice/bfe_slice_SS.lib", SS_aged = "build/handoff/bfe_slice/bfe_slice_SS_aged.lib", TT = "build/handoff/bfe_slice/bfe_slice_TT.lib", FF = "build/handoff/bfe_slice/bfe_slice_FF.lib", FF_aged = "build/handoff/bfe_slice/bfe_slice_FF_aged.lib" }
-
-# the ring's ready output, which the interface adds, takes the ring's budget
-[[timing.port]]
-name = "ring_in_ready"
-modes = ["func", "shift"]
-output_ns = [0.0, 4.5]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 4
-
-# scan ports are idle in func, and keep the shift budget there
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_pct = [0, 40]
-output_pct = [0, 40]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 4
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 4
-
-[[inserted]]
-hold = { scan_en = 0, "u_slice0/scan_in[0]" = 0, "u_slice0/scan_in[1]" = 0, "u_slice0/scan_in[2]" = 0, "u_slice0/scan_in[3]" = 0, "u_slice0/scan_in[4]" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement; the top's own segment comes ahead of slice 0, whose scan inputs serve shift mode alone"
-
-[power]
-workload = "test=workload,seed=1"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-# the bump array, 16 um pads on each rail every 50 um, fed onto the M9 straps under each pad; generated by
-# scripts/bump_sources.py from the routed DEF
-sources.VDD = [["M9", 31.080, 25.00], ["M9", 23.080, 25.00], ["M9", 31.080, 75.00], ["M9", 23.080, 75.00], ["M9", 31.080, 125.00], ["M9", 23.080, 125.00], ["M9", 31.080, 175.00], ["M9", 23.080, 175.00], ["M9", 31.080, 225.00], ["M9", 23.080, 225.00], ["M9", 31.080, 275.00], ["M9", 23.080, 275.00], ["M9", 79.080, 25.00], ["M9", 71.080, 25.00], ["M9", 79.080, 75.00], ["M9", 71.080, 75.00], ["M9", 79.080, 125.00], ["M9", 71.080, 125.00], ["M9", 79.080, 175.00], ["M9", 71.080, 175.00], ["M9", 79.080, 225.00], ["M9", 71.080, 225.00], ["M9", 79.080, 275.00], ["M9", 71.080, 275.00], ["M9", 127.080, 25.00], ["M9", 119.080, 25.00], ["M9", 127.080, 75.00], ["M9", 119.080, 75.00], ["M9", 127.080, 125.00], ["M9", 119.080, 125.00], ["M9", 127.080, 175.00], ["M9", 119.080, 175.00], ["M9", 127.080, 225.00], ["M9", 119.080, 225.00], ["M9", 127.080, 275.00], ["M9", 119.080, 275.00], ["M9", 175.080, 25.00], ["M9", 167.080, 25.00], ["M9", 175.080, 75.00], ["M9", 167.080, 75.00], ["M9", 175.080, 125.00], ["M9", 167.080, 125.00], ["M9", 175.080, 175.00], ["M9", 167.080, 175.00], ["M9", 175.080, 225.00], ["M9", 167.080, 225.00], ["M9", 175.080, 275.00], ["M9", 167.080, 275.00], ["M9", 231.080, 25.00], ["M9", 223.080, 25.00], ["M9", 231.080, 75.00], ["M9", 223.080, 75.00], ["M9", 231.080, 125.00], ["M9", 223.080, 125.00], ["M9", 231.080, 175.00], ["M9", 223.080, 175.00], ["M9", 231.080, 225.00], ["M9", 223.080, 225.00], ["M9", 231.080, 275.00], ["M9", 223.080, 275.00], ["M9", 279.080, 25.00], ["M9", 271.080, 25.00], ["M9", 279.080, 75.00], ["M9", 271.080, 75.00], ["M9", 279.080, 125.00], ["M9", 271.080, 125.00], ["M9", 279.080, 175.00], ["M9", 271.080, 175.00], ["M9", 279.080, 225.00], ["M9", 271.080, 225.00], ["M9", 279.080, 275.00], ["M9", 271.080, 275.00], ["M9", 327.080, 25.00], ["M9", 319.080, 25.00], ["M9", 327.080, 75.00], ["M9", 319.080, 75.00], ["M9", 327.080, 125.00], ["M9", 319.080, 125.00], ["M9", 327.080, 175.00], ["M9", 319.080, 175.00], ["M9", 327.080, 225.00], ["M9", 319.080, 225.00], ["M9", 327.080, 275.00], ["M9", 319.080, 275.00], ["M9", 375.080, 25.00], ["M9", 367.080, 25.00], ["M9", 375.080, 75.00], ["M9", 367.080, 75.00], ["M9", 375.080, 125.00], ["M9", 367.080, 125.00], ["M9", 375.080, 175.00], ["M9", 367.080, 175.00], ["M9", 375.080, 225.00], ["M9", 367.080, 225.00], ["M9", 375.080, 275.00], ["M9", 367.080, 275.00]]
-sources.VSS = [["M9", 51.080, 25.00], ["M9", 43.080, 25.00], ["M9", 51.080, 75.00], ["M9", 43.080, 75.00], ["M9", 51.080, 125.00], ["M9", 43.080, 125.00], ["M9", 51.080, 175.00], ["M9", 43.080, 175.00], ["M9", 51.080, 225.00], ["M9", 43.080, 225.00], ["M9", 51.080, 275.00], ["M9", 43.080, 275.00], ["M9", 107.080, 25.00], ["M9", 99.080, 25.00], ["M9", 107.080, 75.00], ["M9", 99.080, 75.00], ["M9", 107.080, 125.00], ["M9", 99.080, 125.00], ["M9", 107.080, 175.00], ["M9", 99.080, 175.00], ["M9", 107.080, 225.00], ["M9", 99.080, 225.00], ["M9", 107.080, 275.00], ["M9", 99.080, 275.00], ["M9", 155.080, 25.00], ["M9", 147.080, 25.00], ["M9", 155.080, 75.00], ["M9", 147.080, 75.00], ["M9", 155.080, 125.00], ["M9", 147.080, 125.00], ["M9", 155.080, 175.00], ["M9", 147.080, 175.00], ["M9", 155.080, 225.00], ["M9", 147.080, 225.00], ["M9", 155.080, 275.00], ["M9", 147.080, 275.00], ["M9", 203.080, 25.00], ["M9", 195.080, 25.00], ["M9", 203.080, 75.00], ["M9", 195.080, 75.00], ["M9", 203.080, 125.00], ["M9", 195.080, 125.00], ["M9", 203.080, 175.00], ["M9", 195.080, 175.00], ["M9", 203.080, 225.00], ["M9", 195.080, 225.00], ["M9", 203.080, 275.00], ["M9", 195.080, 275.00], ["M9", 251.080, 25.00], ["M9", 243.080, 25.00], ["M9", 251.080, 75.00], ["M9", 243.080, 75.00], ["M9", 251.080, 125.00], ["M9", 243.080, 125.00], ["M9", 251.080, 175.00], ["M9", 243.080, 175.00], ["M9", 251.080, 225.00], ["M9", 243.080, 225.00], ["M9", 251.080, 275.00], ["M9", 243.080, 275.00], ["M9", 307.080, 25.00], ["M9", 299.080, 25.00], ["M9", 307.080, 75.00], ["M9", 299.080, 75.00], ["M9", 307.080, 125.00], ["M9", 299.080, 125.00], ["M9", 307.080, 175.00], ["M9", 299.080, 175.00], ["M9", 307.080, 225.00], ["M9", 299.080, 225.00], ["M9", 307.080, 275.00], ["M9", 299.080, 275.00], ["M9", 355.080, 25.00], ["M9", 347.080, 25.00], ["M9", 355.080, 75.00], ["M9", 347.080, 75.00], ["M9", 355.080, 125.00], ["M9", 347.080, 125.00], ["M9", 355.080, 175.00], ["M9", 347.080, 175.00], ["M9", 355.080, 225.00], ["M9", 347.080, 225.00], ["M9", 355.080, 275.00], ["M9", 347.080, 275.00], ["M9", 403.080, 25.00], ["M9", 395.080, 25.00], ["M9", 403.080, 75.00], ["M9", 395.080, 75.00], ["M9", 403.080, 125.00], ["M9", 395.080, 125.00], ["M9", 403.080, 175.00], ["M9", 395.080, 175.00], ["M9", 403.080, 225.00], ["M9", 395.080, 225.00], ["M9", 403.080, 275.00], ["M9", 395.080, 275.00]]
-
-# clock-domain crossings of the top's ring node and resets
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.u_core_side.response_acknowledge", "u_ring_node.u_ring_side.command_request"]
-reason = "the ring node's request and acknowledge levels, each through a three-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.u_ring_side.command_data", "u_ring_node.u_ring_side.g_staging.staging", "u_ring_node.u_ring_side.command_write", "u_ring_node.u_ring_side.command_select", "u_ring_node.u_ring_side.command_address", "u_ring_node.u_ring_side.command_chunk"]
-reason = "command fields, held by the ring side from its request until the acknowledge, are taken by the core side on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_node.u_core_side.response_data"]
-reason = "response data, held by the core side from its acknowledge until the next request, is taken by the ring side on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n", "ingress_core_rst", "ring_rst"]
-modes = ["func"]
-reason = "the asynchronous reset inputs and each domain's registered reset reach other registers only through a reset synchronizer"
-
-# goals of ECO 1 (release 1.4)
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.065
-
-[[goal]]
-figure = "hold_slack_func_FF_aged_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_func_FF_ns"
-min = 0.0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# the target of at most 500 added cells is missed and listed in signoff/pending (eco1_cells_added); the figure is
-# recorded here
-[[goal]]
-figure = "cells_added"
-
-[[goal]]
-figure = "nets_rerouted"
-
-[[goal]]
-figure = "power_mw"
-max = 141.56
-
-[[goal]]
-figure = "clock_skew_ns"
-max = 0.070
-
-[[goal]]
-figure = "clock_latency_ns"
-max = 0.590
