@@ -54,7 +54,6 @@ export PRE_GLOBAL_PLACE_TCL = $(BFE_ROOT)/flow/bfe_top/transports.tcl
 export SCAN_CHAINS = core_clk core_clk core_clk core_clk ring_clk
 export POST_GLOBAL_PLACE_TCL = $(BFE_ROOT)/flow/common/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(BFE_ROOT)/flow/bfe_top/drivers.tcl
-export BFE_DATA_SLEW = 60
 # buffers that the repair at placement may not use as repeaters
 export BFE_SMALL_REPEATERS = $(foreach size,2 3 4 4f 5,*/BUFx$(size)_ASAP7*)
 export POST_RESIZE_TCL = $(BFE_ROOT)/flow/bfe_top/repair.tcl

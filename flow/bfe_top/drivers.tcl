@@ -11,11 +11,15 @@ estimate_parasitics -placement
 # the port's hold counts from another register's clock, which shares only the trunk with it, and needs the
 # slower path. The reset copies keep theirs too: each stands at its slice pin in a region cut to its size, and a
 # wider twin of one was legalized under the channel's soft blockage.
-set port_registers [concat [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] \
-    [get_cells -quiet {slice_core_rst* slice_ring_rst*}]]
+set port_registers [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]
+set reset_copies [get_cells -quiet {slice_core_rst* slice_ring_rst*}]
+set kept_drives [concat $port_registers $reset_copies]
+set constraints [open $::env(BFE_SDC)]
+regexp -line {^set_max_transition\s+([0-9.]+)\s+\[current_design\]} [read $constraints] -> data_slew_limit
+close $constraints
 set strong 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFHx1_*"] -filter "direction == output"] {
-    if {[get_property $pin slew_max] > $::env(BFE_DATA_SLEW) && [get_cells -of_objects $pin] ni $port_registers} {
+    if {[get_property $pin slew_max] > $data_slew_limit && [get_cells -of_objects $pin] ni $kept_drives} {
         set cell [get_cells -of_objects $pin]
         replace_cell $cell [string map {SDFHx1 SDFHx4} [get_property $cell ref_name]]
         incr strong
