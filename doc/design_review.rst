@@ -328,3 +328,73 @@ excluded by the crossing's clearing (``counter_resets:reset_sweep``). The record
 follow the masked select, so a counter command takes neither (``workload`` reads the counter mid-stream and checks
 every replica's record). The core side takes the transport's flag after a write as after a read, for records and
 the counter alike (``counter:load_at_limit``).
+
+Review of the bit-index read gating
+-----------------------------------
+
+The rule that a lookup reads only the banks of its set bits was reviewed before its RTL was committed, on the
+requirements, the specification's change and the Interface document alone. The review worked through the first
+lookup after each reset with a bank never read, ring reads and writes next to a gated step, steps and packets with
+no bit set, replays, the hash pick and compare matrices fed by a held word, scan shift and capture, and the enable's
+timing against the memory's clock gate, and found the design right in each. Its findings concern the documents and
+the checks. The RTL matched the documents after the edits, with one exception: the draft gave each lane's word of the
+bank output register a clock gate of its own, which was dropped (see the run record of release 1.5), so R3 and R7
+were answered for the register's common gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The queue entry and ``in_credit`` were tied to the banks sampling a packet's last step. A slice quarter with no
+       bit in its last step, or an empty quarter (every drop), reads no bank there, so as written the entry is never
+       freed and after two such packets ``pr_ready`` stays low.
+     - medium
+     - The entry is freed and the credit sent on the issue of the last step, whatever its bank enables.
+     - ``drops`` (every quarter empty), ``workload``, ``config:table_steal`` (packets of a set without reach)
+   * - G2
+     - The gating cannot be seen at the ports. A bank read in every step, or with the previous packet's bits,
+       passes every test, and a sign-off mutant that undoes it survives.
+     - medium
+     - An own check counts each bank's lookup reads against the set bits of the quarters that the slice took, and
+       checks each issued step's enables; its damaged copy reads in every step.
+     - ``make bank-reads``, ``make bank-reads-damaged``, the sign-off fault that plants the damaged copy
+   * - G3
+     - Statements made false by the change: every consumer takes a macro word at the edge after the read and never
+       later; a held word equals the read port after a ring write or scan shift; step 0 sampled by every bank; the
+       step's eight bits where ``LANES`` bits are meant, with no word on the two-macro bank at four lanes; the
+       departure from reading every bank in each cycle not stated.
+     - low
+     - Reworded in Issue queue and steps, Lane select and compare, Memories and the pipeline table.
+     - document
+   * - G4
+     - "Compares every pair of requesting lanes" contradicted compare bits computed for every lane and masked in the
+       arbiter.
+     - low
+     - The compare bits are computed for every pair and masked only by *R*.
+     - document
+   * - G5
+     - The claim that no unknown passes the arbiter's masks was wider than the masks defined. A bank without a
+       grant was not said to carry a known neighbor into the delay line.
+     - low
+     - A bank without a leader carries a zero neighbor and no lanes; the claim is narrowed to *R*, grants, writes,
+       write maps, completions, credits and ports.
+     - four-state testbench runs on the RTL (``make bench``) and sign-off's netlist simulation (``gatesim``)
+   * - G6
+     - The power figures of the memories were measured when every bank was read in every step, and "its clock stops
+       in every other cycle" read as alternate cycles.
+     - low
+     - The old figures are marked as such, the new ones come from release 1.5's run, and the IR draws are stated as
+       unchanged.
+     - document; sign-off power of release 1.5
+   * - G7
+     - The edge at which the core side takes a ring read's word was not fixed. A late capture would return the next
+       lookup's word when the next step reads that lane, and a held word now hides it when it does not.
+     - low
+     - The core side registers the word at the edge after the output register loads, never later.
+     - ``readback:full_slice`` (2,048 distinct entries, 40 reads under traffic, compared with the model)

@@ -71,7 +71,7 @@ with ``rp_ready`` high. The register named on each line is loaded at that edge.
      - Slice port registered.
    * - 6
      - bit-index bank macro address (``u_bit_bank[l]``)
-     - Step 0 address {set, step} sampled by every bank.
+     - Step 0 address {set, step} sampled by every bank whose lane bit of step 0 is set.
    * - 7
      - bank output register (``u_lane``)
      - Macro output registered.
@@ -162,25 +162,47 @@ Issue queue and steps
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``u_issue`` holds up to two packets. ``u_step`` takes the oldest and walks its quarter in 64 / ``LANES`` steps, one
-step per cycle while the lane pipeline has room. In step *t* lane *l* handles bit ``LANES`` * *t* + *l* and reads bank
-*l* at address {set, *t*}. When the last step of a packet has been read, the packet's queue entry is freed and
-``in_credit`` pulses once, in the cycle after the edge at which the banks sample the
-packet's last step. Lookups are issued only when the grant stage has room for the step's result, so no stall
-reaches a macro's output: a step issued is always registered one cycle after its read. With only the bank output
+step per cycle while the lane pipeline has room. In step *t* lane *l* handles bit ``LANES`` * *t* + *l*, and reads bank
+*l* at address {set, *t*} only when that bit of the quarter is set. The quarter is the one the slice took at
+``in_quarter``, already masked by the reachability mask, so a step with no bit set reads no bank, and a packet whose
+quarter is empty still walks all its steps without a read. A read whose lane bit is clear would serve no lane, so
+the results are exactly those of a slice that reads all its banks in every step, as the plan has it, and every step
+takes one cycle whatever its bits, so the rate, the latency, the grants and the replays do not change either. When
+the last step of a packet has been issued, the packet's queue entry is freed and ``in_credit`` pulses once, in the
+cycle after the edge at which that step is issued, whether or not any bank reads in it. Lookups are issued only when
+the grant stage has room for the step's result, so no stall reaches a macro's output: a bank read is always
+registered one cycle after it. With only the bank output
 and lane select registers between the macro and the arbiter, that needs a look-ahead on the arbiter's replay, so a
 queue of steps (at least two entries beyond the lane select register) lies between the lane select register and the
 arbiter, and ``u_step`` counts its free entries. In the conflict-free case a step passes the queue without delay.
 
 A ring command for the slice's table takes the port of one bank for one cycle. ``u_step`` issues no lookup in that
-cycle.
+cycle. The bank enables of a lookup are the issue AND the step's ``LANES`` bits of the quarter, selected by the step
+counter from the head packet's quarter, and a ring command's enable replaces them in its cycle. With ``LANES`` = 4
+a bank's enable reaches only the macro that its address selects, as for a ring command. The enable reaches
+the bank's clock gate in the same cycle (Memories).
 
 Lane select and compare
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``u_lane`` registers the macro output, then picks candidate *n*\ :sub:`k`, *k* = *H* mod (*c* + 1), and marks the
-lane as requesting when the quarter's bit is set. In the same cycle it compares every pair of requesting lanes for
-an equal neighbor and for an equal bank (neighbor bits [2:0]). The step's neighbors, request bits and both compare
+lane as requesting when the quarter's bit is set. In the same cycle it compares every pair of lanes for an equal
+neighbor and for an equal bank (neighbor bits [2:0]), whether or not they request. The step's neighbors, request bits and both compare
 matrices are registered together.
+
+The bank output register loads all lanes in the cycle after a lookup or a ring read, and not after a ring write. A
+lane whose bank was not read takes the word that its bank's read port holds, which is the word of the bank's last
+read (a write leaves the port as it was), or a random word after scan shift. That word is stale, or unknown for a
+bank that has not been read since power-up (a reset does not clear a macro or the output register), and it flows on
+into the hash pick, the neighbor and both compare matrices. Only the request bit decides whether it counts. The arbiter takes a lane into *R* only when its request
+bit is set, leads and grants only lanes in *R*, and reads a pair's compare bits only where both lanes are in *R*. A
+bank without a leader carries a zero neighbor and no lanes into the grant register. Neither a stale nor an unknown
+word of a lane without a request therefore reaches *R*, a grant, a write, a write map, a completion, a credit or a
+port. In four-state simulation such a word shows as unknown in the lane select register and the step queue.
+
+A ring read of a bit-index entry loads the output register, and the node's core side registers the addressed lane's
+word at the next edge and never later. A lookup in the following cycle loads the register again one edge after
+that.
 
 Arbiter
 ~~~~~~~
@@ -392,8 +414,8 @@ Each raw reset enters ``bfe_reset_sync`` in the top: three of the kit's asynchro
 at once and release on the third edge of the reset's own clock. Two plain flops follow, so that the logic enters and
 leaves reset on a clock edge. The port handshake registers (``pr_ready``, ``rp_valid``, ``ring_in_ready``,
 ``ring_out_valid``) are cleared synchronously from the first plain flop, and everything else from the second, so the
-ports close one cycle before the logic behind them enters reset. The top keeps one copy of the second plain flop for each slice, one for the ingress strip and one for the emission
-strip, so that each copy lies next to its loads. Each slice registers ``core_rst`` and ``ring_rst``
+ports close one cycle before the logic behind them enters reset. The top keeps one copy of the second plain flop for each slice, one for the ingress strip, one for the emission
+strip and one for the drop counter, so that each copy lies next to its loads. Each slice registers ``core_rst`` and ``ring_rst``
 once more, and ``pr_ready`` and ``ring_in_ready`` rise only after the slices have left reset. No flop other than the
 three synchronizer stages has an asynchronous reset.
 
@@ -454,12 +476,16 @@ its write, and the ``clk`` of the reachability mask and of the egress record by 
 is the access alone, with no reset term, since every macro enable is low in reset. A macro's clock pin draws its
 clock energy on every edge whether or not the macro is enabled (1.345 pJ an edge in the kit's views, 2.69 mW a pin
 at 1 GHz), and sign-off adds the specification's draws for IR analysis to that power. Free-running, the 24 pins of
-a slice took 66.7 mW of its 90.7 mW in the testbench's workload. Gated, they take 6.8 mW, and the slice 30.3 mW,
-of which 21.6 mW are the draws added for IR analysis (run record "Closure at the locked outlines"). A bit-index bank is read in every step of a
-packet, so its clock stops only while the slice has no packet to walk.
+a slice took 66.7 mW of its 90.7 mW in the testbench's workload. Gated by the access alone, with every bit-index
+bank read in every step, they took 6.8 mW, and the slice 30.3 mW, of which 21.6 mW are the draws added for IR
+analysis (run record "Closure at the locked outlines"). A bit-index bank's clock now runs only in the cycles in which
+it is read, for a set lane bit or a ring command. The draws for IR analysis are fixed figures and do not change with
+the gating.
 
 A macro's read port holds its last read while its clock is stopped. Every consumer takes the word into a register
-at the edge after the read and never later, so a stopped clock changes no result. The gate's test enable is
+at the edge after the read. A bit-index bank's word then stays in its lane's register and is used again in later
+steps only under a clear request bit, where it does not count (Lane select and compare), so a stopped clock changes
+no result. The gate's test enable is
 ``scan_en``, so every memory clock runs in shift mode, and the shifting registers then read and write the tables
 at random, as they did before the gates. The tables must be loaded again after a scan test.
 

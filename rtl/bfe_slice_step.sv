@@ -55,6 +55,7 @@ module bfe_slice_step
   logic                      room;
   logic                      issue;
   logic                      last_step;
+  logic [LANES-1:0]          step_bits;
 
   // ring command, one bank port for one cycle
   always_ff @(posedge clk)
@@ -90,8 +91,9 @@ module bfe_slice_step
     else if (issue)
       step <= step + 1'b1;
 
-  // bank port
-  assign bank_enable = ring_pending ? ring_lane : {LANES{issue}};
+  // bank port; a lookup reads only the banks whose bit of the quarter is set
+  assign step_bits = head_quarter[LANES*step +: LANES];
+  assign bank_enable = ring_pending ? ring_lane : {LANES{issue}} & step_bits;
   assign bank_write = ring_pending & ring_write;
   assign bank_address = ring_pending ? ring_address : {head_set, step};
   assign bank_write_data = ring_data;
@@ -111,7 +113,7 @@ module bfe_slice_step
       lookup_step <= step;
       lookup_buffer <= head_buffer;
       lookup_lap <= head_lap;
-      lookup_bits <= head_quarter[LANES*step +: LANES];
+      lookup_bits <= step_bits;
       lookup_choice <= {4'(1) << head_select[5:4], 3'(1) << head_select[3:2], 2'(1) << head_select[1:0]};
     end
 
