@@ -17,6 +17,7 @@ include tb/bench.mk
 include tb/gate.mk
 include handoff.mk
 include breakdown.mk
+include bank_reads.mk
 
 # function at every level: lock, design check, bench and mutants on the RTL
 function:
@@ -29,13 +30,13 @@ early: ci-place-slice synth-top
 	$(SIGNOFF) run signoff/bfe_slice.toml --early build/bfe_slice/place/3_3_place_gp.def --out build/signoff/bfe_slice.early
 	$(SIGNOFF) run signoff/bfe_top.toml --early build/bfe_top/synth/bfe_top.v --out build/signoff/bfe_top.early
 
-test: function ci-place-slice ci-equivalence early check-floorplan
+test: function bank-reads bank-reads-damaged ci-place-slice ci-equivalence early check-floorplan
 
 # Sign-off: both levels rebuilt, the sign-off command at each level and the project's own checks. The slice
 # goes first, since the top's levels check wants the slice's pass on the same GDS. Every step runs even after
 # another has failed, the summary gives a line a step, and the target fails if any step did. A level passes
 # only with SIGNOFF PASS, not OPEN.
-OWN_CHECKS = check-slice check-top flat-timing clock-report cell-report scan-shift reset-x
+OWN_CHECKS = check-slice check-top flat-timing clock-report cell-report scan-shift reset-x bank-reads
 # hook for further own checks: ir.mk, where present, appends the top's static drop check as OWN_CHECKS += ir-top
 -include ir.mk
 SIGNOFF_STEPS = $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS)

@@ -166,3 +166,9 @@ name = "model_without_completion_hold"
 patch = "tests/cases/models/no_completion_hold.patch"
 command = "make -s build/model/slice_pipeline_control.done"
 says = "model slice_pipeline_control: FAIL"
+
+[[fault]]
+name = "bank_read_every_step"
+patch = "tests/cases/bank_reads/read_every_step.patch"
+command = "make bank-reads"
+says = "bank-reads: FAIL, count mismatch"
