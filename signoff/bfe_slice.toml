@@ -132,6 +132,19 @@ from = ["core_reset", "ring_reset"]
 modes = ["func"]
 reason = "each domain's registered reset reaches the other domain only through that domain's reset synchronizer"
 
+# targets of release 1.5
+[[goal]]
+figure = "power_mw"
+max = 27.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.130
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
 # faults of the project's own checks, each a bad input from tests/cases
 [[fault]]
 name = "floorplan_turned_bank"
