@@ -49,28 +49,3 @@ bfe_top,setup_slack_ns,0.052574
 bfe_top,synth_cells,20997
 bfe_top,timed_endpoints,37538
 bfe_top,wire_length_um,668143
-bfe_top_eco1,bench_cycles_per_bitstring,8
-bfe_top_eco1,bench_first_replica_latency,27
-bfe_top_eco1,bench_idle_first_replica_latency,27
-bfe_top_eco1,bench_lane_banks_cycles_per_bitstring,8
-bfe_top_eco1,bench_lane_banks_expected_cycles,8
-bfe_top_eco1,bench_replay_cycles_per_bitstring,19
-bfe_top_eco1,bench_replay_expected_cycles,19
-bfe_top_eco1,bench_table_steal_commands,11
-bfe_top_eco1,bench_table_steal_cycles,0
-bfe_top_eco1,bench_workload_end_ns,46504
-bfe_top_eco1,bench_workload_start_ns,38285.5
-bfe_top_eco1,cell_area_um2,8568.61
-bfe_top_eco1,core_area_um2,118576
-bfe_top_eco1,die_area_um2,120100
-bfe_top_eco1,die_aspect,1.5
-bfe_top_eco1,excepted_endpoints,1236
-bfe_top_eco1,exceptions,11
-bfe_top_eco1,hold_slack_ns,0.008569
-bfe_top_eco1,max_delays_ns,11
-bfe_top_eco1,period_ns,1
-bfe_top_eco1,power_mw,140.628
-bfe_top_eco1,setup_slack_ns,0.069249
-bfe_top_eco1,synth_cells,20997
-bfe_top_eco1,timed_endpoints,37538
-bfe_top_eco1,wire_length_um,669252
