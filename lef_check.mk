@@ -36,3 +36,38 @@ handoff-lef-damaged: $(HANDOFF_DIR)/bfe_slice/bfe_slice.lef $(call LEF_CHECK_INP
 	@grep -q "^FAIL pin acc_done " $(LEF_DAMAGED)/bfe_slice_lef_check.txt \
 	    || { echo "handoff-lef-damaged: the check failed, but not on the moved pin"; exit 1; }
 	@echo "handoff-lef-damaged: the check failed on the moved pin, as it must"
+
+# Each level's abstract against release 1.4's, by its SHA-256, since integration holds that abstract and the pins
+# are placed from it (flow/LEVEL/pin_places.tcl).
+LEF_RELEASE_bfe_slice = 235350c79505d2889e63af96acc2e16f2a2e21ccaabacbb58f2927e2703fd944
+LEF_RELEASE_bfe_top = 607245b1719c15eb1d362905d633b227b88b2e8ae9ed83b8e02437595fba10d3
+
+# $(call lef_release_run,LEVEL,LEF,REPORT)
+lef_release_run = sum=$$(sha256sum $(2) | cut -d' ' -f1); \
+    if [ "$$sum" = "$(LEF_RELEASE_$(1))" ]; then echo "$(1): LEF equal to release 1.4's (SHA-256 $$sum): PASS" > $(3); \
+    else echo "$(1): LEF differs from release 1.4's (SHA-256 $$sum, release 1.4 $(LEF_RELEASE_$(1))): FAIL" > $(3); false; fi
+
+$(HANDOFF_DIR)/bfe_slice/bfe_slice_lef_release.txt: $(HANDOFF_DIR)/bfe_slice/bfe_slice.lef lef_check.mk
+	@$(call lef_release_run,bfe_slice,$<,$@.tmp) || { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
+$(HANDOFF_DIR)/bfe_top/bfe_top_lef_release.txt: $(HANDOFF_DIR)/bfe_top/bfe_top.lef lef_check.mk
+	@$(call lef_release_run,bfe_top,$<,$@.tmp) || { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
+HANDOFF_FILES_bfe_slice += bfe_slice_lef_release.txt
+HANDOFF_FILES_bfe_top += bfe_top_lef_release.txt
+$(HANDOFF_DIR)/bfe_slice/MANIFEST.tsv: $(HANDOFF_DIR)/bfe_slice/bfe_slice_lef_release.txt
+$(HANDOFF_DIR)/bfe_top/MANIFEST.tsv: $(HANDOFF_DIR)/bfe_top/bfe_top_lef_release.txt
+
+handoff-slice: $(HANDOFF_DIR)/bfe_slice/bfe_slice_lef_release.txt
+handoff-top: $(HANDOFF_DIR)/bfe_top/bfe_top_lef_release.txt
+
+# the same comparison on the damaged abstract of handoff-lef-damaged: it must fail
+.PHONY: handoff-lef-release-damaged
+handoff-lef-release-damaged: handoff-lef-damaged
+	@if $(call lef_release_run,bfe_slice,$(LEF_DAMAGED)/bfe_slice.lef,$(LEF_DAMAGED)/bfe_slice_lef_release.txt); then \
+	  cat $(LEF_DAMAGED)/bfe_slice_lef_release.txt; echo "handoff-lef-release-damaged: the comparison passed a LEF with a moved pin"; exit 1; \
+	fi
+	@cat $(LEF_DAMAGED)/bfe_slice_lef_release.txt
+	@echo "handoff-lef-release-damaged: the comparison failed on the damaged abstract, as it must"
