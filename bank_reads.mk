@@ -27,7 +27,7 @@ $(BANK_READS_DIR)/verilator/Vtb: $(BANK_READS_DIR)/files.f
 bank-reads: $(BANK_READS_DIR)/verilator/Vtb
 	@log=$(BANK_READS_DIR)/workload-1.log; code=0; start=$$(date +%s.%N); \
 	$< $(BANK_READS_PLUSARGS) > $$log 2>&1 || code=$$?; \
-	printf 'workload-1 with %s: %.2f s\n' $(BANK_READS_RTL) $$(echo "$$(date +%s.%N) - $$start" | bc); \
+	awk -v start=$$start -v end=$$(date +%s.%N) -v rtl=$(BANK_READS_RTL) 'BEGIN { printf "workload-1 with %s: %.2f s\n", rtl, end - start }'; \
 	grep '^bank-reads slice [0-9]*:' $$log || true; \
 	last=$$(grep -v -e '^- ' -e '^[[:space:]]*$$' -e '^bank-reads ' $$log | tail -1 || true); \
 	missing=; \
