@@ -13,13 +13,13 @@ What the ports carry, the forwarding rule, the ring frame and the effect of each
 document and are not repeated here. This document gives where the ports and supplies are, what the neighbouring
 blocks must meet at the ports, how the clocks and resets are to be driven, and how the hand-off views are made.
 
-Release 1.4 hands off the top of ECO 1 (``bfe_top_eco1``), release 1.3's routed top with the drop counter added
-on it (run record "Release 1.4"). Its ports, pins, pin order, outline, placement and clock tree are release 1.3's,
-and so are the slice and its views, so the outlines, pins, supplies, port budgets, resets and scan ports below are
-unchanged. Integration takes again the top's GDS, netlists, Liberty views, SPEF and clock report, and keeps the
-top's LEF, which ``make handoff`` holds equal to release 1.3's, and the slice's views. The counter's
-``drop_taken`` register is a new load of ``rp_ready`` beside its pin, and the 36 new registers lengthen the top's
-scan chain 0 (section Scan).
+Release 1.5 hands off a full build of both levels from the RTL, in which the drop counter is part of the RTL and
+a slice reads a bit-index bank only for a set bit of the quarter (run record "Release 1.5"). Both levels keep
+release 1.4's outlines, pins and LEF, which ``make handoff`` holds equal to release 1.4's, and the supplies, port
+budgets, resets and scan ports below are unchanged. Integration takes again every other view of both levels: the
+GDS, netlists, Liberty views, SPEF, constraints and clock report, and the scan chain lengths (section Scan). The
+counter's ``drop_taken`` register is a load of ``rp_ready``, placed by the router next to the counter, not next to
+the pin as in release 1.4's ECO top.
 
 Positions are given by the rule that places them, and the tables add what the layout of release 1.1 measures.
 Release 1.2 (commit ``76f77b2``) has the same layout, byte for byte in its routed DEF and netlists, and changes the
@@ -295,7 +295,7 @@ against the minimum of 0 ps. The figures below come from two analyses with diffe
 mixed. The sign-off extracts the layout afresh, while the clock report reads the flow's own extraction of each
 level and takes the late arrival at each pin.
 
-.. list-table:: Clock arrival of the rising edge, derates included (ECO top of release 1.4, release build of ``478130e``, runs as listed, estimates)
+.. list-table:: Clock arrival of the rising edge, derates included (release 1.5, release build of ``598c353``, runs as listed, estimates)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -304,47 +304,41 @@ level and takes the late arrival at each pin.
      - ``ring_clk``
      - Run
    * - Top port registers, mean at ``SS_aged``
-     - 459.6 ps, 650 registers within 31.3 ps of the mean
-     - 322.8 ps, 71 registers within 20.7 ps of the mean
+     - 480.5 ps, 651 registers within 23.9 ps of the mean
+     - 316.1 ps, 71 registers within 2.2 ps of the mean
      - whole sign-off, clocks
    * - Top port registers, mean at ``SS``, ``TT``, ``FF``, ``FF_aged``
-     - 447.3, 344.3, 284.6, 291.8 ps
-     - 314.1, 237.6, 193.9, 198.9 ps
+     - 467.5, 360.1, 297.6, 305.1 ps
+     - 307.3, 229.4, 184.9, 189.8 ps
      - whole sign-off, clocks
    * - Every register and memory clock pin of the flat design, latest at ``SS_aged``
-     - 537.5 ps of 20,694 pins (``u_replica_queue.rp_bitstring[166]``)
-     - 375.9 ps of 989 pins (``slice_ring_rst[1]``)
-     - ``make eco1-clock-report``
+     - 559.5 ps of 20,694 pins (``u_record_transport.g_gated.payload[12]``)
+     - 372.8 ps of 989 pins (``slice_ring_rst[2]``)
+     - ``make clock-report``
    * - The same, earliest
-     - 480.3 ps (``u_replica_queue.g_slot[3].slot_q[145]``)
-     - 321.2 ps (``u_slice2/u_ring_node.u_ring_side.command_data[30]``)
-     - ``make eco1-clock-report``
+     - 492.9 ps (``u_replica_queue.g_slot[8].slot_q[212]``)
+     - 323.7 ps (``u_slice0/u_ring_node.u_ring_side.ring_out_data[19]``)
+     - ``make clock-report``
    * - Skew over the flat design
-     - 57.2 ps
-     - 54.7 ps
-     - ``make eco1-clock-report``
+     - 66.6 ps
+     - 49.2 ps
+     - ``make clock-report``
    * - Slice clock pins, latest arrival, and the longest path inside a slice
-     - 254.7 ps to the pins, at most 280.7 ps inside a slice
+     - 312.0 ps to the pins, at most 247.4 ps inside a slice
      -
-     - ``make eco1-clock-report``
+     - ``make clock-report``
    * - Clock nets above the leaf level, off their layers
-     - none of 447 at the top (M6, M7) and 103 in the slice (M5, M6)
-     - none of 45 at the top and 3 in the slice
-     - ``make eco1-clock-report``
+     - none of 461 at the top (M6, M7) and 98 in the slice (M5, M6)
+     - none of 55 at the top and 3 in the slice
+     - ``make clock-report``
    * - Slice port registers from the slice's pin, mean at ``SS_aged``
-     - 249.7 ps, 421 registers within 11.7 ps of the mean
-     - 87.1 ps, 71 registers within 1.3 ps of the mean
+     - 225.3 ps, 420 registers within 9.5 ps of the mean
+     - 84.7 ps, 71 registers within 1.3 ps of the mean
      - whole sign-off of the slice, clocks
-   * - Slice's slow view, longest clock path inside the slice
-     - 248.8 ps with an ideal edge at the pin, 260.4 ps with a 40 ps edge
-     - 79.7 and 90.0 ps
-     - the slice's slow view as ``make abstract-slice`` wrote it until release 1.2
 
-The slice's rows are those of its own sign-off, whose layout is unchanged since release 1.1, and the last row is
-the slice's view as release 1.1 wrote it. Release 1.3's top gave the same clock report except for ``ring_clk``
-(375.6 ps latest, 54.4 ps of skew) and 649 ``core_clk`` port registers within 31.5 ps of their mean. The counter's
-``drop_taken`` register samples ``rp_ready`` and is the 650th. In release 1.1 the top's port registers lay within
-24.7 ps of their mean, and its latest register at 554.8 ps.
+The slice of release 1.5 reaches its registers 33 ps sooner from its pin than release 1.4's (247.4 against 280.7
+ps), so the top's trunk pads the slices' ends further and the slice pins are reached 57 ps later than in release
+1.4. A block that drives or reads a slice pin directly in another design must allow for the slice's own view.
 
 The specification splits the insertion limit into at most 260 ps from the port to a slice's clock pin and at most
 290 ps inside a slice, with 40 ps held back (section Clocking).
@@ -487,7 +481,7 @@ the order of each top chain through the top's segment and the slices are given i
 reset synchronizers are off the chains (specification, section Test). A parity of 1 means that a bit leaves the
 chain inverted.
 
-.. list-table:: Scan chains of the ECO top (release build of ``478130e``, ``make eco1-scan-shift``, 500 bits through each chain, no mismatch)
+.. list-table:: Scan chains of release 1.5 (release build of ``598c353``, ``make scan-shift``, 500 bits through each chain, no mismatch)
    :header-rows: 1
 
    * - Chain
@@ -499,30 +493,30 @@ chain inverted.
      - Slice parity
    * - 0
      - ``core_clk``
-     - 5,181
-     - 1
-     - 2,097
+     - 5,154
+     - 0
+     - 2,070
      - 771
      - 1
    * - 1
      - ``core_clk``
-     - 5,149
-     - 1
-     - 2,061
+     - 5,158
+     - 0
+     - 2,070
      - 772
      - 0
    * - 2
      - ``core_clk``
-     - 5,145
-     - 1
-     - 2,061
+     - 5,154
+     - 0
+     - 2,070
      - 771
      - 1
    * - 3
      - ``core_clk``
-     - 5,150
-     - 0
-     - 2,062
+     - 5,159
+     - 1
+     - 2,071
      - 772
      - 0
    * - 4
@@ -533,16 +527,16 @@ chain inverted.
      - 131
      - 1
 
-The lengths follow the netlist and change with any rebuild. ECO 1 added its 36 registers as one run to chain 0,
-which in release 1.3 had 5,145 flops with a top segment of 2,061; the other chains are release 1.3's.
+The lengths follow the netlist and change with any rebuild. The slice's chains have release 1.4's lengths. The
+top's four ``core_clk`` segments hold 8,281 flops, the 36 of the drop counter more than release 1.3's, stitched by
+location and balanced like the rest.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level into ``build/handoff/bfe_slice`` and ``build/handoff/bfe_top``, and
-those of the ECO top into ``build/handoff/bfe_top_eco1``, each with a manifest that lists them, and checks each view
-against the layout it comes from. The ECO top's views are the hand-off of release 1.4. Each timing view comes from the
-routed database of its level.
+``make handoff`` writes the views of each level into ``build/handoff/bfe_slice`` and ``build/handoff/bfe_top``,
+each with a manifest that lists them, and checks each view against the layout it comes from and each LEF against
+release 1.4's. Each timing view comes from the routed database of its level.
 
 .. list-table::
    :header-rows: 1
@@ -663,32 +657,31 @@ seen to fail once on a damaged copy, kept under ``tests/cases/handoff``.
        uses.
      - nothing differs (``make handoff-lef-damaged``: ``acc_done`` moved one track)
 
-.. list-table:: Hand-off checks of release 1.4 (``make handoff`` at ``f34d073`` on the release build of ``478130e``), largest differences in ps
+.. list-table:: Hand-off checks of release 1.5 (``make handoff`` on the release build of ``598c353``), largest differences in ps
    :header-rows: 1
    :widths: 34 26 40
 
    * - Check
      - ``bfe_slice``
-     - ``bfe_top_eco1``
-   * - Timing comparison, sign-off's parasitics
-     - 0.11, pass
-     - 1.67 (func setup at ``FF``), pass
-   * - Timing comparison, hand-off SPEF
-     - 0.11, pass
-     - 1.67, pass
+     - ``bfe_top``
+   * - Timing comparison with sign-off
+     - 1.09 (func hold at ``SS_aged``), pass
+     - 0.31 (func hold at ``FF_aged``), pass
    * - Liberty check, optimistic and pessimistic
-     - +1.43 and -2.62, pass (9,820 slacks)
-     - +0.46 and -12.65, FAIL: 14 of 14,490 slacks, all at ``ring_in_data[31]`` and ``ring_in_valid`` (hold, -12.65 and -5.73 at ``SS_aged``)
+     - +1.44 and -2.58, pass (9,820 slacks)
+     - +0.50 and -5.77, FAIL: 4 of 14,490 slacks, all the hold of ``ring_in_valid`` at ``SS`` and ``SS_aged``
    * - Clock insertion check, every slew
-     - 0.08, pass
-     - 0.13, pass
+     - 0.07, pass
+     - 0.36, pass
    * - LEF check
-     - pass, 497 pins
-     - pass, 731 pins; equal to release 1.3's LEF
+     - pass, 497 pins; equal to release 1.4's LEF
+     - pass, 731 pins; equal to release 1.4's LEF
 
-The hand-off SPEF of both equals sign-off's parasitics at every corner, the date line aside, and the ECO top's LEF
-equals release 1.3's (``bfe_top_lef_release.txt`` in the manifest). The Liberty check of the ECO top fails on the
-same slacks as release 1.3's, at ``ring_in_data[31]`` and ``ring_in_valid``. Release 1.2 gave the top 1.66 ps in
+The hand-off SPEF of both equals sign-off's parasitics at every corner, the date line aside, and both LEFs equal
+release 1.4's (``LEVEL_lef_release.txt`` in the manifest). The top's Liberty check now fails only at
+``ring_in_valid``, by 5.77 ps against its 5 ps; ``ring_in_data[31]``, which failed in releases 1.3 and 1.4, reads
+within the limit. In release 1.4 the ECO top's comparison was within 1.67 ps and its Liberty check failed on 14
+slacks at ``ring_in_data[31]`` and ``ring_in_valid``. Release 1.2 gave the top 1.66 ps in
 both comparisons, 0.06 ps in the clock insertion check (first slew only) and its Liberty check failed on 86 of
 14,490 slacks, the output ports included (up to -5.28 ps). On release 1.3's layout (``make handoff`` at ``916f5b6``) the comparison
 with sign-off is within 0.11 ps in the slice and 0.90 ps at the top, the clock insertion check, now at every slew
@@ -702,7 +695,7 @@ did not exist (run record "Release 1.2").
 The slice's scan enable has no timing arc in the slice's views, since the sign-off modes hold it constant. A design
 that times ``scan_en`` into the slice does so from the slice's netlist and SPEF.
 
-The top of release 1.3 is built and signed off with the slice's LEF of ``make abstract-slice`` and the slice's
+The top is built and signed off, since release 1.3, with the slice's LEF of ``make abstract-slice`` and the slice's
 hand-off Liberty views, the same files that ``make handoff`` delivers, whose clock insertion carries the derates:
 its flow reads the ``SS_aged`` and ``FF`` views, its clock trunk and routed balance read ``SS_aged``, and its
 sign-off reads the view of each corner. The hand-off chooses its reference registers on its own SPEF, which equals
@@ -746,10 +739,10 @@ takes the mean register arrival there, gives +62.7 ps; that difference was not t
 Open items
 ----------
 
-- The top's Liberty check fails at two ring inputs. Hold at ``ring_in_data[31]`` reads 12.65 ps and at
-  ``ring_in_valid`` 5.73 ps pessimistic at ``SS`` and ``SS_aged`` in release 1.3. The net of ``ring_in_data[31]``
-  drives two inputs of one AO32 gate, and the router's timer, which writes the views, takes them as switching as
-  one, 13 ps faster than a plain timer on the netlist.
+- The top's Liberty check fails at one ring input: hold at ``ring_in_valid`` reads 5.77 ps pessimistic at ``SS``
+  and ``SS_aged`` in release 1.5, against the check's 5 ps. In releases 1.3 and 1.4 ``ring_in_data[31]`` failed
+  as well, by 12.65 ps, since its net drove two inputs of one AO32 gate, which the router's timer, which writes the
+  views, takes as switching as one.
 - The stand-alone constraints name one reference register a clock for every corner, while sign-off takes a
   register near the mean at each corner. At the top the two differ by up to 1.67 ps in their late arrival and
   1.84 ps in their early arrival, which leaves the comparison's 2 ps little room.

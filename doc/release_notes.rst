@@ -1,16 +1,91 @@
 Release notes
 =============
 
-Wurzburg-BFE is released as both of its levels, the slice ``bfe_slice`` and the top ``bfe_top``, at one commit,
-and from release 1.4 on with the top of each ECO made on a released top. Every release below gave SIGNOFF PASS at
+Wurzburg-BFE is released as both of its levels, the slice ``bfe_slice`` and the top ``bfe_top``, at one commit.
+Release 1.4 added the top of an ECO made on release 1.3's routed top. Every release below gave SIGNOFF PASS at
 each of its levels with the sign-off command's ``--release`` option, and each has a run record of its own name.
 The newest release comes first.
+
+Release 1.5
+-----------
+
+A full build of both levels from the RTL, in which the drop counter of ECO 1 is part of the RTL and a slice reads a
+bit-index bank only for a set bit of the masked quarter (specification, Issue queue and steps). The testbench is
+release 1.3's with ECO 1's patch, which the locked testbench holds. The pins of both levels are placed from tables
+of release 1.4's LEF, and ``make handoff`` holds both LEFs equal to release 1.4's. The own check ``make
+bank-reads`` counts the bank reads. Integration takes again every view but the LEFs (Integration, Hand-off views).
+The figures come from the release build of ``598c353`` (run record "Release 1.5").
+
+.. list-table:: Release 1.5 against release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (``f34d073``)
+     - Release 1.5 (``21cd648``)
+     - Target of the release
+   * - Sign-off with ``--release``
+     - PASS at the slice, release 1.3's top and the ECO top
+     - PASS at the slice (30 checks) and the top (31 checks)
+     - PASS at both levels: met
+   * - Tests
+     - 15 of 15 items on the patched RTL, 22 of 22 on the netlists
+     - 15 of 15 on the RTL at both levels, 22 of 22 on both netlists; scan shift and reset run pass
+     - every item of the locked testbench: met
+   * - Bit-index lookups
+     - 64 a packet in each slice
+     - 5.78 to 5.97 a packet, one for each set bit
+     - one for each set bit (``make bank-reads``): met
+   * - Bit-index banks and their gates, slice, same workload
+     - 4.871 mW
+     - 1.385 mW, 71.6% lower
+     - at least 60% lower: met
+   * - Power, slice; top with its slices
+     - 30.29 mW (30.155 mW on the merged workload); 140.63 mW
+     - 26.43 mW; 124.92 mW
+     - at most 27.5 and 130.0 mW: met
+   * - Rate and latency
+     - 8.00 and 27 cycles
+     - 8.00 and 27 cycles
+     - unchanged: met
+   * - Worst setup: slice, top, flat
+     - +151.5, +69.2 (ECO top), +68.4 ps
+     - +198.1, +52.6, +32.7 ps
+     - at least +130, +70, +65: slice met, top and flat missed (listed)
+   * - Worst hold, every level and corner
+     - +9.2, +8.6, +3.8 ps
+     - +9.3, +6.6, +0.5 ps
+     - positive, hold margin unchanged: met
+   * - ``core_clk`` skew and insertion, flat, ``SS_aged``
+     - 57.2, 537.5 ps
+     - 66.6, 559.5 ps
+     - at most 70 and 560: met
+   * - Cells: slice; top; top repeaters; top hold buffers
+     - 20,444; 39,707; 14,372 (release 1.3); 2,885
+     - 20,203; 39,380; 14,653; 2,680
+     - at most 20,650; 39,700; 14,700; 3,100: met
+   * - Static IR drop
+     - slice 0.137%, top 1.404% / 1.200%
+     - slice 0.164%, top 1.228% / 1.053%
+     - within 0.5% and 1.5%: met
+   * - LEF
+     -
+     - both levels equal to release 1.4's
+     - equal: met
+   * - Routing
+     - zero overflow; DRC, LVS clean
+     - DRC, LVS and routing clean
+     - unchanged: met
+
+Open items: the top's and the flat setup targets (listed), the slice pins reached at 312.0 ps against the
+specification's split of 260 ps, a flat hold of 0.5 ps, the top's Liberty check at ``ring_in_valid`` (listed, now 5.77 ps against 5 ps, ``ring_in_data[31]`` within the limit), and the open items of earlier releases that
+this release does not touch (README, section Closed and open).
 
 Release 1.4
 -----------
 
 ECO 1 adds a drop counter at node 0 of the configuration ring, made on the routed top of release 1.3 (Interface,
-Drop counter; specification, Drop counter (ECO 1)). The change's RTL, model and tests are patches in ``eco/eco1/``
+Drop counter; specification, Drop counter (ECO 1) at ``f34d073``). Its patches, layout stage, configuration and make
+rules named below stand in release 1.4's commit; from release 1.5 on the counter is part of the RTL. The change's RTL, model and tests are patches in ``eco/eco1/``
 that make applies to a copy of release 1.3's sources, and the ECO is the layout stage ``flow/bfe_top_eco1/`` on
 release 1.3's routed top, with the sign-off configuration ``signoff/bfe_top_eco1.toml``. The ECO top
 (``bfe_top_eco1``) is the hand-off of release 1.4. Its LEF equals release 1.3's, and integration takes again the

@@ -369,8 +369,8 @@ reset's second plain flop (``counter_core_rst``), like the strips and slices, so
      - Content
    * - ``drop_taken``
      - 1
-     - ``rp_valid`` and ``rp_ready`` and ``rp_drop`` at the last edge, registered by the replica port so that
-       ``rp_ready`` gains one load next to its pin; no reset, since ``rp_valid`` is low throughout a core reset
+     - ``rp_valid`` and ``rp_ready`` and ``rp_drop`` at the last edge, so that ``rp_ready`` gains one load; no
+       reset, since ``rp_valid`` is low throughout a core reset
    * - ``count``
      - 32
      - the count; loads the write data on a write, otherwise adds ``drop_taken`` unless it is all ones
@@ -648,7 +648,9 @@ latest, and a slice's tree, with its memory clock gates, takes at most 280.6 ps 
 clock-report`` of commit ``f5bd93a``, which prints both). The split is therefore at most 260 ps from the port to a
 slice's clock pin and at most 290 ps inside a slice, with 40 ps held back for the difference between the slice
 alone and in place, which was 20.2 ps on that build (the slice's slow view gives 260.4 ps with a 40 ps edge at its
-pin; run record "Release 1.1").
+pin; run record "Release 1.1"). The slice of release 1.5 takes at most 247.4 ps inside, so the balance pads the
+slices' trunk ends further, and the core clock reaches the slice pins at 312.0 ps, over the 260 ps of the split,
+with the total of 559.5 ps within the limit (``make clock-report`` of the release build of ``598c353``).
 
 Wire reach
 ----------
@@ -713,6 +715,12 @@ M6 pins and an M8 and M9 mesh, fed from a bump array on M9 with VDD and VSS each
 wider than 2 um and M7 takes only the widths of its table, so M8 and M9 carry 2 um straps on 6.4 and 8 um pitches. The static IR limit
 of 2% per rail is shared as 0.5% in a slice and 1.5% at the top, since the drops add. For IR analysis each
 ``fakeram7_256x34`` draws 1.5 mW, each ``fakeregfile_64x64`` 1.2 mW and each top macro 2.0 mW.
+
+In the testbench's workload a slice reads a bit-index bank for 5.8 to 6.0 of the 64 bits of a packet's quarter,
+and the eight banks with their clock gates draw 1.39 mW, of which 1.03 mW is leakage. The slice draws 26.43 mW and
+the top with its slices 124.92 mW, the slice's figure including the 21.6 mW of draws for IR analysis. Release 1.4's
+slice, which read every bank in every step, drew 30.16 mW on the same workload, its banks and gates 4.87 mW (run
+record "Release 1.5", from the release build of ``598c353``).
 
 Test
 ----

@@ -935,3 +935,124 @@ Overflow is from a trial global route. DRC is the router's count after detailed 
      - 0
      - 8,569
      - Release 1.4
+   * - release 1.4's slice on the merged testbench's workload: the power check alone, for the before figure
+     - ``f34d073`` with ECO 1's patches applied to its RTL and testbench
+     - ``bfe_slice``
+     - sign-off power on release 1.4's routed slice; 30.155 mW, of which the bit-index banks and their gates 4.871 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.5
+   * - read gating with a clock gate for each lane's word of the bank output register
+     - uncommitted, on ``27035a4``
+     - ``bfe_slice``
+     - final GDS; sign-off slack and power on the dev build: 26.429 mW, 0.085 mW less than without the lane gates; the flow's worst path, in the crossbar, 86 ps slower in this placement, under the +130 ps target; not taken
+     - +94.7
+     - 
+     - +9.0
+     - 
+     - 
+     - 
+     - Release 1.5
+   * - read gating alone
+     - uncommitted, on ``27035a4`` (the RTL of ``bc34206``)
+     - ``bfe_slice``
+     - final GDS; sign-off slack and power on the dev build: 26.514 mW
+     - +181.3
+     - 
+     - +9.4
+     - 
+     - 
+     - 
+     - Release 1.5
+   * - slice pins from release 1.4's LEF
+     - ``b3cab77``
+     - ``bfe_slice``
+     - final GDS; whole sign-off on the dev build: every check passes but the record, which holds release 1.4's figures; abstract equal to release 1.4's; 26.431 mW
+     - +198.1
+     - 0
+     - +9.3
+     - 
+     - 0
+     - 2,818.7
+     - Release 1.5
+   * - top on the merged RTL with the pin placer
+     - ``bc34206``
+     - ``bfe_top``
+     - final GDS; 717 of 731 pins away from release 1.4's places
+     - +22.8
+     - 0
+     - 
+     - 
+     - 0
+     - 
+     - Release 1.5
+   * - top with its pins from release 1.4's LEF
+     - ``b3cab77``
+     - ``bfe_top``
+     - final GDS; sign-off slack, power, clocks on the dev build: handle credit register held 250 um from its logic by the handle queue's read end; flat insertion 559.5 ps, skew 66.6 ps; 124.92 mW
+     - +52.6
+     - 0
+     - +6.6
+     - 
+     - 0
+     - 8,463.5
+     - Release 1.5
+   * - top A: each strip end held unit by unit
+     - uncommitted, on ``b3cab77``
+     - ``bfe_top``
+     - final GDS; sign-off slack and flat clock report: handle credit by its logic, but the register of ``rp_ready`` follows the counter, 300 um from its pin; insertion 529.5 ps, skew 53.4 ps
+     - +26.9
+     - 0
+     - +3.1
+     - 
+     - 0
+     - 
+     - Release 1.5
+   * - top A with the registers of data inputs kept out of strip ends
+     - uncommitted, on ``b3cab77``
+     - ``bfe_top``
+     - final GDS; equal to A, since the register of ``rp_ready`` was in no strip end
+     - +24.3 (flow)
+     - 0
+     - 
+     - 
+     - 0
+     - 
+     - Release 1.5
+   * - top C: A, and the register of ``rp_ready`` held at its pin
+     - uncommitted, on ``b3cab77``
+     - ``bfe_top``
+     - final GDS; sign-off slack and flat clock report: find-next path now worst; the whole core clock 60 ps later (insertion 598.3 ps, over the 590 ps limit); not taken
+     - +57.6
+     - 0
+     - +2.3
+     - 
+     - 0
+     - 
+     - Release 1.5
+   * - top D: A, and the register of ``rp_ready`` held by the replica port's registers
+     - uncommitted, on ``b3cab77``
+     - ``bfe_top``
+     - final GDS; the routed balance's core clock from 469 to 604 ps, scan output 3 at +3.7 ps in the flow; not taken
+     - +3.7 (flow)
+     - 0
+     - 
+     - 
+     - 0
+     - 
+     - Release 1.5
+   * - release 1.5: make signoff with --record from an empty build, make handoff, sign-off with --release
+     - ``598c353``, ``21cd648``
+     - ``bfe_top``
+     - release, SIGNOFF PASS for the slice (30 checks) and the top (31 checks) with --release; every own check passes; the routed DEF and netlists equal the dev build of ``b3cab77``; hand-off: the Liberty check fails at ``ring_in_valid`` alone (listed), both LEFs equal release 1.4's; 26.43 mW slice, 124.92 mW top; flat +32.7/+0.5 ps
+     - +52.6
+     - 0
+     - +6.6
+     - 
+     - 0
+     - 8,463.5
+     - Release 1.5

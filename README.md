@@ -2,109 +2,118 @@
 
 Wurzburg-BFE is the per-bit ECMP BIER forwarding engine of a spine router. It takes a 256-bit BitString with its
 set, entropy field and packet handle, and emits one replica per selected neighbor with the bits that the neighbor
-serves and its egress record. It is built in ASAP7 at 1.0 GHz for the long-life grade, as four hardened slices
-(`bfe_slice`, 115.29 um square) under a shared top (`bfe_top`, 424.44 x 282.96 um) with 66 SRAM macros and
-120,920 cells in all.
+serves and its egress record. It also counts the drop transfers on its replica port. It is built in ASAP7 at 1.0 GHz
+for the long-life grade, as four hardened slices (`bfe_slice`, 115.29 um square) under a shared top (`bfe_top`,
+424.44 x 282.96 um) with 66 SRAM macros and 120,192 cells in all.
 
-![Routed top level](doc/bfe_top_eco1_routed.png)
+![Routed top level](doc/bfe_top_routed.png)
 
-The routed top level of release 1.4 with ECO 1, drawn by `make picture-routed-top-eco1` from the release build of
-`478130e`.
+The routed top level of release 1.5, drawn by `make picture-routed-top` from the release build of `598c353`.
 
 ## Current release
 
-The current hand-off is **release 1.4**, commit `f34d073`: the slice of release 1.3 and release 1.3's routed top
-with **ECO 1**, a drop counter read and written over the configuration ring, made as an ECO on the routed database
-(`bfe_top_eco1`, run record "Release 1.4"). One `make signoff` with `--record` from an empty build at `478130e`
-gave SIGNOFF PASS for `bfe_slice` (29 checks), release 1.3's `bfe_top` (30 checks) and `bfe_top_eco1` (30 checks),
-with every one of the project's own checks passing on both tops, and the sign-off command with `--release` gave
-SIGNOFF PASS for all three. That build rebuilt release 1.3's routed slice and top byte for byte. The ECO keeps the
-release's ports, pins, outline, placement and clock tree, removes 110 cells of the changed registers' old cones and
-adds 673, against a target of at most 500, which is missed and listed. Release 1.3 (`916f5b6`) and the earlier
-releases stay buildable from their commits, and each release's build, figures and open items are given in the
+The current hand-off is **release 1.5**, commit `21cd648`: a full build of both levels from the RTL, in which
+the drop counter of ECO 1 is part of the RTL and a slice reads a bit-index bank only for a set bit of the quarter
+(run record "Release 1.5"). One `make signoff` with `--record` from an empty build at `598c353` gave SIGNOFF PASS
+for `bfe_slice` (29 checks) and `bfe_top` (30 checks) with every one of the project's own checks passing, and the
+sign-off command with `--release` gave SIGNOFF PASS for both (30 and 31 checks). The
+slice draws 26.43 mW against 30.16 mW for release 1.4's slice on the same workload, and its bit-index banks and
+their clock gates 1.39 mW against 4.87 mW. Both levels keep release 1.4's LEF. Two timing targets of
+the release are missed and listed: the top's worst setup slack is +52.6 ps (target +70 ps) and the flat one +32.7
+ps (target +65 ps). Release 1.4 (`f34d073`), whose top was made as an ECO, and the earlier releases stay buildable
+from their commits, and each release's build, figures and open items are given in the
 [Release notes](doc/release_notes.rst).
 
 ## Targets and results
 
-Figures are those of the current hand-off, the ECO top with its slices, from the `make signoff` run from an empty
-build of `478130e` and the release runs of `f34d073` on that build, unless a row names another. Rows marked
-*estimate* rest on the kit's memory views, which are typical only and are derated by the constraints for the other
-corners (specification, Memories and Timing budgets). The top's own sign-off slack also rests on the slice's
-hand-off timing views. The flat timing row times the same paths through the slices' netlists.
+Figures are those of the current hand-off, from the `make signoff` run from an empty build of `598c353` and the
+release runs on that build, unless a row names another. Rows marked *estimate* rest on the kit's memory views,
+which are typical only and are derated by the constraints for the other corners (specification, Memories and
+Timing budgets). The top's own sign-off slack also rests on the slice's hand-off timing views. The flat timing row
+times the same paths through the slices' netlists.
 
-| Target | Limit | Measured | Commit, run |
+| Target | Limit or target | Measured | Commit, run |
 |---|---|---|---|
-| Conflict-free rate | 8.0 cycles a BitString | 8.00 | `478130e`, sign-off bench, all three |
-| Latency, accept to first replica | 28 cycles | 27 | `478130e`, same |
-| Testbench | every run passes | ECO top: 15 of 15 items on the patched RTL, 22 of 22 on both netlists; slice and release 1.3 top: 13 of 13 | `478130e`, sign-off bench and gatesim |
-| Coverage | 90% of lines and branches | ECO top 99.7% / 99.3%, slice 99.5% / 98.9% | `478130e`, sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 | ECO top 100% and 90%, slice 96.7% and 95% | `478130e`, sign-off mutants |
-| Equivalence | netlists equal to their RTL | ECO netlist equal to the patched RTL and its synthesis; release 1.3's slice netlist equal to the patched slice RTL | `478130e`, sign-off equiv and rtl, `make eco1-slice-equivalence` |
-| Frozen start (ECO) | ports, pins, pin order, outline, placement, clock tree kept | PASS, 110 removed cone cells and 36 added registers listed | `478130e`, sign-off frozen |
-| Cells added by the ECO | at most 500 | **673** (301 logic, 36 flops, 203 repeaters, 49 isolating, 68 setup and 16 hold buffers), 110 removed: missed, listed | `478130e`, sign-off frozen |
-| Setup and hold, every mode and corner | no violation; ECO setup at least +65 ps | *estimate*: worst setup: slice +151.5 ps, ECO top +69.2 ps; worst hold: slice +9.2 ps, ECO top +8.6 ps | `478130e`, sign-off slack |
-| Flat timing on sign-off's parasitics | no violation; ECO setup at least +58 ps | *estimate*: worst setup +68.4 ps (func, `SS_aged`), worst hold +3.8 ps (`FF_aged`) | `478130e`, `make eco1-flat-timing` |
-| Clock insertion, flat, `SS_aged` | at most 590 ps | *estimate*: `core_clk` 537.5 ps (254.7 ps to the slice pins, 280.7 ps inside), `ring_clk` 375.9 ps | `478130e`, `make eco1-clock-report` |
-| Clock skew, flat, `SS_aged` | at most 100 ps; ECO at most 70 ps | *estimate*: `core_clk` 57.2 ps, `ring_clk` 54.7 ps | `478130e`, same |
-| Clock layers above the leaves | M5, M6 in a slice; M6, M7 at the top | no net off its layers, both levels | `478130e`, same |
-| Transition | 60 ps data, 40 ps clock | pass at all three | `478130e`, sign-off electrical |
-| SLVT share | at most 32% of cells | 0% | `478130e`, `make eco1-cell-report` |
-| Static IR drop | 0.5% slice, 1.5% top, 2% together | *estimate*: slice 0.137% VDD, 0.121% VSS; ECO top 1.404% VDD, 1.200% VSS | `478130e`, sign-off ir |
-| Static IR drop, top, current over the slices' pins | 1.5% | *estimate*: 1.195% VDD, 0.767% VSS | `478130e`, `make eco1-ir-top` |
-| DRC, LVS, routing | clean | clean at all three | `478130e`, sign-off drc, lvs, routing |
-| Power in the workload | ECO at most 141.56 mW | *estimate*: slice 30.3 mW, ECO top 140.63 mW with its slices, on the patched workload (release 1.3: 141.06 mW) | `478130e`, sign-off power |
-| Scan shift through every chain | every bit returns | 5 chains a level, no mismatch, ECO top included | `478130e`, `make scan-shift`, `make eco1-scan-shift` |
-| No control output unknown after reset | none | none in 400 cycles, both levels and the ECO top | `478130e`, `make reset-x`, `make eco1-reset-x` |
-| Slice outline | 115.29 um square | 115.29 x 115.29 um | `478130e`, sign-off goals |
-| Top outline | 3:2, at most 121,300 um2 | 424.44 x 282.96 um, 120,099 um2 | `478130e`, sign-off goals |
-| Floorplan checks | pass | pass at both levels and on the ECO top | `478130e`, `make check-slice`, `check-top`, `eco1-check-top` |
-| Cells | about 110,000 planned | 121,483 flat: 4 x 20,444 in the slices, 39,707 at the ECO top | `478130e`, `make eco1-cell-report` |
+| Conflict-free rate | 8.0 cycles a BitString | 8.00 | `598c353`, sign-off bench, both levels |
+| Latency, accept to first replica | 28 cycles; release 1.5: unchanged at 27 | 27 | `598c353`, same |
+| Testbench | every item of the locked testbench | 15 of 15 items on the RTL at both levels, 22 of 22 on both netlists | `598c353`, sign-off bench and gatesim |
+| Bit-index lookups | one for each set bit of the masked quarter, ring accesses apart | 5.78 to 5.97 a packet in each slice (64 in release 1.4), every lookup matching its bit | `598c353`, `make bank-reads` |
+| Coverage | 90% of lines and branches | top 99.7% / 99.3%, slice 99.5% / 98.9% | `598c353`, sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 | top 100% and 90%, slice 96.7% and 95% | `598c353`, sign-off mutants |
+| Equivalence | netlists equal to their RTL | pass at both levels | `598c353`, sign-off equiv and rtl |
+| Setup, every mode and corner | no violation; release 1.5: slice at least +130 ps, top at least +70 ps | *estimate*: slice +198.1 ps; top **+52.6 ps**, missed (listed) | `598c353`, sign-off slack |
+| Hold, every mode and corner | positive, hold margin unchanged | *estimate*: slice +9.3 ps, top +6.6 ps | `598c353`, sign-off slack |
+| Flat timing on sign-off's parasitics | no violation; release 1.5: setup at least +65 ps, hold positive | *estimate*: setup **+32.7 ps** (func, `SS_aged`), missed (listed); hold +0.5 ps (`FF_aged`) | `598c353`, `make flat-timing` |
+| Clock insertion, flat, `SS_aged` | at most 590 ps; release 1.5: at most 560 ps | *estimate*: `core_clk` 559.5 ps (312.0 ps to the slice pins, 247.4 ps inside), `ring_clk` 372.8 ps | `598c353`, `make clock-report` |
+| Clock skew, flat, `SS_aged` | at most 100 ps; release 1.5: at most 70 ps | *estimate*: `core_clk` 66.6 ps, `ring_clk` 49.2 ps | `598c353`, same |
+| Clock layers above the leaves | M5, M6 in a slice; M6, M7 at the top | no net off its layers, both levels | `598c353`, same |
+| Transition | 60 ps data, 40 ps clock | pass at both levels | `598c353`, sign-off electrical |
+| SLVT share | at most 32% of cells | 0% | `598c353`, `make cell-report` |
+| Static IR drop | 0.5% slice, 1.5% top, 2% together | *estimate*: slice 0.164%; top 1.228% VDD, 1.053% VSS | `598c353`, sign-off ir |
+| Static IR drop, top, current over the slices' pins | 1.5% | *estimate*: 1.152% VDD, 0.763% VSS | `598c353`, `make ir-top` |
+| DRC, LVS, routing | clean | clean at both levels | `598c353`, sign-off drc, lvs, routing |
+| Power of the bit-index banks and their gates, slice | release 1.5: at least 60% below release 1.4's slice on the same workload | *estimate*: 1.385 mW against 4.871 mW, 71.6% lower | `598c353`, sign-off power; release 1.4's slice in a scratch run (run record "Release 1.5") |
+| Power in the workload | release 1.5: slice at most 27.5 mW, top with its slices at most 130.0 mW | *estimate*: slice 26.43 mW, top 124.92 mW | `598c353`, sign-off power |
+| Scan shift through every chain | every bit returns | 5 chains a level, no mismatch | `598c353`, `make scan-shift` |
+| No control output unknown after reset | none | none in 400 cycles, both levels | `598c353`, `make reset-x` |
+| Slice outline | 115.29 um square | 115.29 x 115.29 um | `598c353`, sign-off goals |
+| Top outline | 3:2, at most 121,300 um2 | 424.44 x 282.96 um, 120,099 um2 | `598c353`, sign-off goals |
+| LEF | release 1.5: both levels equal to release 1.4's | equal at both levels (slice 497 pins, top 731) | `21cd648`, `make handoff` |
+| Floorplan checks | pass | pass at both levels | `598c353`, `make check-slice`, `check-top` |
+| Cells | release 1.5: slice at most 20,650, top at most 39,700 | slice 20,203, top 39,380, 120,192 flat | `598c353`, `make cell-report` |
+| Repeaters and hold buffers at the top | release 1.5: at most 14,700 and 3,100 | 14,653 repeaters (13,926 for slew and load, 727 at ports) and 2,680 hold buffers | `598c353`, `make buffer-breakdown` |
 
 ## Closed and open
 
-Closed: the specification, interface and design review, with the review of the memory clock gates; the RTL at
-`LANES` = 8 with all 66 macros; the testbench with its reference model; constraints by mode; synthesis, placement,
-the top's core clock trunk, clock trees, routing, routed repair (ECO) with the routed balance of the core clock,
-fill and GDS at both levels at the locked outlines; the slice's views for every sign-off corner, one corner a
+Closed: the specification, interface and design review, with the reviews of the memory clock gates, of ECO 1 and of
+the bit-index read gating; the RTL at `LANES` = 8 with all 66 macros and the drop counter; the testbench with its
+reference model; constraints by mode; synthesis, placement, the top's core clock trunk, clock trees, routing, routed
+repair (ECO) with the routed balance of the core clock, fill and GDS at both levels at the locked outlines, with the
+pins of both levels where release 1.4 placed them; the slice's views for every sign-off corner, one corner a
 session, which the top's flow and sign-off read as they are handed off; the whole sign-off of both levels (release
-1.0 at `57a455a`, release 1.1 at `7c737bb`, release 1.2 at `76f77b2`, release 1.3 at `916f5b6`); the project's own checks, each seen to fail on a bad input, most of them also as sign-off faults; `make
-handoff`, which writes the hand-off views with sign-off's own extraction and derated clock insertion, and checks the
-stand-alone constraints against sign-off, each view against its netlist, and each LEF against its routed DEF, run
-for every release, with the clock insertion checked at every slew; the recovery of the hold buffers (11,394 to 2,885
-at the top, 2,006 to 380 in the slice); the recovery of the top's repeaters at their cause (21,157 to 14,372), with
-each class set against the fewest that the wire reach allows (`make buffer-breakdown`, specification, Wire reach);
-ECO 1, the drop counter, with its review, patches, tests, netlist patch, layout stage on release 1.3's routed top,
-frozen check, sign-off configuration, own checks and hand-off views (release 1.4).
+1.0 at `57a455a`, 1.1 at `7c737bb`, 1.2 at `76f77b2`, 1.3 at `916f5b6`, 1.4 at `f34d073`, 1.5 at
+`21cd648`); the project's own checks, each seen to fail on a bad input, most of them also as sign-off
+faults; `make handoff`, which writes the hand-off views with sign-off's own extraction and derated clock insertion,
+and checks the stand-alone constraints against sign-off, each view against its netlist, each LEF against its routed
+DEF and against release 1.4's, with the clock insertion checked at every slew; the recovery of the hold buffers and
+of the top's repeaters at their cause (`make buffer-breakdown`, specification, Wire reach); the read gating of the
+bit-index banks with its own check (`make bank-reads`).
 
 Open:
-- ECO 1 adds 673 cells against its target of at most 500 (`signoff/pending`). The patch's own 337 cells leave 163
-  for buffering, and three layouts took the count from 1,116 to 673 (run record "Release 1.4").
-- The top's Liberty check fails at two ring inputs (`signoff/pending`), on the ECO top as on release 1.3. Hold at `ring_in_data[31]` reads 12.65 ps
-  pessimistic, since its net drives two inputs of one gate, which the view writer's timer switches as one. The output
-  ports, 5.28 ps pessimistic in release 1.2, read 4.96 ps at most in release 1.3, within the 5 ps (Integration,
-  section Open items).
+- The top's worst setup slack is +52.6 ps against the release's +70 ps, and the flat one +32.7 ps against +65 ps
+  (`signoff/pending`). The flat figure is the scan output of chain 3, which leaves slice 3 after the slice pins'
+  clock. That clock reaches them 57 ps later than in release 1.4, since the new slice's inner insertion is 33 ps
+  shorter and the top's trunk pads the slices' ends to balance their registers with its own. Next come the
+  ingress's handle credit register, which the handle queue's read end holds 250 um from its logic, and the
+  find-next loop. Three layouts that moved those registers gave +26.9 ps, +57.6 ps and less, and the one at
+  +57.6 ps took the core clock's insertion to 598.3 ps, over the 590 ps limit (run record "Release 1.5").
+- The core clock reaches the slice pins at 312.0 ps, over the 260 ps that the specification's split of the
+  insertion limit gives the top, while the slice's tree takes 247.4 of its 290 ps and the total of 559.5 ps stays
+  within the 590 ps limit and the release's 560 ps (specification, Clocking).
+- Flat hold at `FF_aged` keeps 0.5 ps, at the replica port's output ports, whose hold counts from a register near
+  the mean arrival that flat timing and sign-off each choose differently (run record "Release 1.3", Flat hold).
+- The top's Liberty check fails at one ring input (`signoff/pending`): hold at `ring_in_valid` reads 5.77 ps
+  pessimistic at `SS` and `SS_aged`, against the check's 5 ps. `ring_in_data[31]`, which failed by 12.65 ps in
+  releases 1.3 and 1.4, now reads within it (Integration, section Open items).
+- Release 1.3's targets of 14,000 repeaters and 39,000 cells at the top are still missed (`signoff/pending`): the top has
+  14,653 repeaters and 39,380 cells.
 - The stand-alone constraints name one reference register a clock for all corners, while sign-off takes a
-  register near the mean at each corner. At the top their late arrivals differed by 1.67 ps at `FF` in release 1.2,
-  and the hand-off comparison of release 1.3 passed at 0.90 ps against its 2 ps (Integration, section Hand-off views).
-- Three targets of release 1.3 are missed (`signoff/pending`): the top has 14,372 repeaters (at most 14,000),
-  39,144 cells (at most 39,000), and the top with its slices draws 141.06 mW (not above release 1.2's 140.15 mW).
-  The router's repair spaces repeaters well inside the limit, and the scan flops' strongest twins draw about 0.8 mW
-  more (run record "Release 1.3").
-- Flat hold at `FF_aged` keeps 3.8 ps. Output ports and parser inputs count their hold from a register near the
-  mean arrival, which flat timing, the top's sign-off and the flow's own session each choose differently (run
-  record "Release 1.3", Flat hold).
+  register near the mean at each corner (Integration, section Hand-off views).
 - Sign-off's drop check takes each slice's power at one node tied to the middle of its pin shapes; `make ir-top`
   spreads it over the pins.
 - The Murphi models were written alongside the RTL rather than before it, and the slice model is cut to packets of
   three steps (specification, Model checking).
-- Surviving mutants: slice 22 and 108, top 102 and 106, none visible at a port in a specified use (run record
-  "Closure at the locked outlines", Tests).
-- 1,746 of the top's 2,885 hold buffers sit at the parser inputs, whose minimum input delay of 0 ps counts from the
-  mean register arrival, so the derate on the unshared clock paths sets their need. Clocking those registers
-  earlier was not tried (runs of releases 1.1 and 1.3).
-- The top's port registers lie within 31.3 ps of their mean arrival at `SS_aged` on the ECO top (24.7 ps in
-  release 1.1, 11.4 ps in release 1.0), since the routed balance pads the registers that drive output ports one
-  step more. Sign-off allows 50 ps (Integration, section Clocks).
+- Surviving mutants: slice 22 and 108, top 103 and 107, none visible at a port in a specified use. Slice 108 leaves
+  an accumulator bank's read enabled, which changes only power, as would a mutant that undid the read gating, which
+  this draw does not hold; `make bank-reads` counts the bit-index reads, and the accumulator reads have no such
+  check.
+- The ingress's handle credit registers stand 250 um from their logic in this release's top, and the registers of
+  a data input can follow their loads away from their pin; the fixes tried moved the clock tree more than they
+  gained (run record "Release 1.5").
+- A clock gate for each lane's word of the bank output register would save 0.085 mW a slice; its build missed the
+  slice's setup target, and it was left out.
+- 1,746 of the top's hold buffers in release 1.3 sat at the parser inputs, whose minimum input delay of 0 ps counts
+  from the mean register arrival. Clocking those registers earlier was not tried.
 - A global placement density of 0.60 failed the top's legalization (`DPL-0036`), so the skew was judged on one
   changed placement, at 0.50, only.
 - `LANES` = 4 is not run. The scan-chain trace would report a chain clocked through clock-tree inverters as mixed.
@@ -113,8 +122,9 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: function checks of both levels and the ECO configuration's lock, design and bench on the patched sources, the slice through placement with its placement checks, equivalence of the placed slice with the RTL, the early constraint checks of both levels, and the floorplan check |
+| `make test` | What CI runs: function checks of both levels, the count of bit-index bank reads with its damaged case, the slice through placement with its placement checks, equivalence of the placed slice with the RTL, the early constraint checks of both levels, and the floorplan check |
 | `make bench` | The testbench in both simulators |
+| `make bank-reads`, `make bank-reads-damaged` | The RTL workload with a monitor in each slice that counts every bit-index bank's reads against the set bits of the quarters it took; the second runs it on a copy that reads in every step, which must fail |
 | `make model` | The Murphi models of the buffer protocol and the slice pipeline (outside CI) |
 | `make final-slice`, `make final-top` | A level from synthesis to GDS, a database saved after each stage; the top builds the slice and its views first |
 | `make clock-report`, `make flat-timing` | Insertion, skew and clock layers; flat timing of the top with its slices at every corner and mode |
@@ -122,11 +132,9 @@ Open:
 | `make cell-report` | Cells by threshold voltage, SLVT share and utilization of each routed level |
 | `make repeater-reach` | The longest wire that each buffer drives within the 60 ps limit on each layer pair, checked against its committed table |
 | `make buffer-breakdown` | Hold buffers of both routed levels by the path, mode and corner that need them, and repeaters by the net they carry, its wire and span, from the final databases and sign-off parasitics |
-| `make signoff` | Every level from its sources to GDS and the ECO top on release 1.3's routed top, the sign-off command for the slice, release 1.3's top and the ECO top, and the project's own checks on each; fails when any fails |
-| `make handoff` | The hand-off views of both levels and of the ECO top under `build/handoff/`, with a manifest and their checks: timing against sign-off, each Liberty view against its netlist, the views' clock insertion, and each LEF against its routed DEF |
-| `make eco1-final`, `make signoff-bfe_top_eco1` | ECO 1: the patched sources, their synthesis, the netlist patch (`eco1-netlist`), the layout stage on release 1.3's routed top, and the ECO top's sign-off |
-| `make eco1-checks`, `make eco1-handoff` | The project's own checks and the hand-off views of the ECO top, its LEF held equal to release 1.3's |
-| `make handoff-damaged`, `handoff-liberty-damaged`, `handoff-clock-damaged`, `handoff-lef-damaged` | Each hand-off check on a damaged copy of its input, which it must fail |
+| `make signoff` | Both levels from their sources to GDS, the sign-off command for each, and the project's own checks; fails when any fails |
+| `make handoff` | The hand-off views of both levels under `build/handoff/`, with a manifest and their checks: timing against sign-off, each Liberty view against its netlist, the views' clock insertion, and each LEF against its routed DEF |
+| `make handoff-damaged`, `handoff-liberty-damaged`, `handoff-clock-damaged`, `handoff-lef-damaged`, `handoff-lef-release-damaged` | Each hand-off check on a damaged copy of its input, which it must fail |
 
 `build/` holds every result. It can be a link to a cache folder; CI starts with none. Every run of the flow takes
 four threads, since the router's result depends on their number.
