@@ -26,8 +26,9 @@ bits the masked quarter held. Release 1.4's slice power report (``power/instance
 
 Every bank draws the same 0.481 mW of internal power, one clock edge in 2.8 cycles, and the sixteen rows add up to
 4.908 mW of the slice's 30.29 mW. Without the 21.6 mW that sign-off adds for IR analysis, the banks' internal
-power is 3.85 mW of 8.69 mW. In the workload's sets only 16 of a slice's 64 bits are reachable, so most of these
-reads serve no lane, and that share is the reason for the change after the RTL freeze.
+power is 3.85 mW of 8.69 mW. In the workload a packet's masked quarter holds 5.8 to 6.0 set bits in each slice
+(``make bank-reads``), so most of the 64 reads of a packet serve no lane, and that share is the reason for the
+change after the RTL freeze.
 
 The change
 ----------
@@ -52,7 +53,8 @@ slice (26.429 against 26.514 mW on the same workload), but the build that had it
 The full build needed two changes to the flow. The pin placer orders the pins within an edge by the netlist, and
 with the new RTL it moved 717 of the top's 731 pins and most of the slice's. Both levels now place each pin from a
 table made from release 1.4's LEF (``flow/LEVEL/pin_places.tcl``, written by ``scripts/pin_places.py``), and ``make
-handoff`` compares each LEF with release 1.4's. The top's drive swap of scan flops reads the transition limit from
+handoff`` compares each LEF with release 1.4's (added after the release run and run on the release build at
+``08d19d2``: both equal). The top's drive swap of scan flops reads the transition limit from
 the constraints, and its list of drive keepers names the port registers and the reset copies apart.
 
 Review and checks
@@ -87,7 +89,8 @@ Power before and after
 
 The before figure is release 1.4's routed slice on the merged testbench's workload, from a scratch run of the
 power check (``signoff run --only power``) on a copy of ``f34d073`` with ECO 1's patches applied to its RTL and
-testbench, so that both figures come from one workload. The after figure is the release run's.
+testbench and the counter's source added to the slice's bench files, reading release 1.4's release build, so that
+both figures come from one workload. The after figure is the release run's.
 
 .. list-table:: Slice power on the merged workload (mW)
    :header-rows: 1
@@ -213,5 +216,6 @@ What failed or went unchecked
   applied, outside the repository's make rules; the copy and the steps are described above.
 - No sign-off mutant in this draw touches the read gating, so the bench was not seen to miss a mutant that undoes
   it; ``make bank-reads`` and its damaged case stand for that.
-- Surviving mutants are those of release 1.4: slice 22 and 108, top 103 and 107.
+- The surviving mutants are those of release 1.4: slice 22 and 108, and at the top slice 2's ``in_flight`` stuck at
+  1 and slice 3's ``ring_reset`` stuck at 0 (103 and 107 in this draw).
 - ``LANES`` = 4, where a bank spans two macros, was neither built nor run with the gating.

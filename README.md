@@ -58,7 +58,7 @@ times the same paths through the slices' netlists.
 | No control output unknown after reset | none | none in 400 cycles, both levels | `598c353`, `make reset-x` |
 | Slice outline | 115.29 um square | 115.29 x 115.29 um | `598c353`, sign-off goals |
 | Top outline | 3:2, at most 121,300 um2 | 424.44 x 282.96 um, 120,099 um2 | `598c353`, sign-off goals |
-| LEF | release 1.5: both levels equal to release 1.4's | equal at both levels (slice 497 pins, top 731) | `21cd648`, `make handoff` |
+| LEF | release 1.5: both levels equal to release 1.4's | equal at both levels (slice 497 pins, top 731) | `08d19d2`, `make handoff` on the release build |
 | Floorplan checks | pass | pass at both levels | `598c353`, `make check-slice`, `check-top` |
 | Cells | release 1.5: slice at most 20,650, top at most 39,700 | slice 20,203, top 39,380, 120,192 flat | `598c353`, `make cell-report` |
 | Repeaters and hold buffers at the top | release 1.5: at most 14,700 and 3,100 | 14,653 repeaters (13,926 for slew and load, 727 at ports) and 2,680 hold buffers | `598c353`, `make buffer-breakdown` |
