@@ -300,13 +300,12 @@ clock-report: $(FLAT_INPUTS) flow/common/flat_timing.tcl scripts/clock_layers.py
 	    SIGNOFF_CORNER=SS_aged CLOCK_REPORT=1 LIBS="$(call FLAT_LIBS,SS)")
 	@grep "^clock \|^FAULT" $(FLAT_DIR)/clock_SS_aged.log
 	@awk '/^FAULT/ { bad = 1 } /^clock .* insertion/ { for (i = 1; i <= NF; i++) { if ($$i == "insertion") ins = $$(i + 1); \
-	    if ($$i == "skew") skew = $$(i + 1) } found++; if (ins > 590 || skew > 100) bad = 1 } \
-	    END { if (found != 2) bad = 1; print "insertion and skew: " (bad ? "FAIL" : "PASS") " (at most 590 and 100 ps)"; exit bad }' \
-	    $(FLAT_DIR)/clock_SS_aged.log
-	@awk '/^clock core_clk: .* insertion/ { for (i = 1; i <= NF; i++) { if ($$i == "insertion") ins = $$(i + 1); \
-	    if ($$i == "skew") skew = $$(i + 1) } found++ } END { bad = found != 1 || ins > 560 || skew > 70; \
-	    print "core_clk against the targets of release 1.5: " (bad ? "FAIL" : "PASS") " (at most 560 and 70 ps)"; exit bad }' \
-	    $(FLAT_DIR)/clock_SS_aged.log
+	    if ($$i == "skew") skew = $$(i + 1) } found++; if (ins > 590 || skew > 100) bad = 1; \
+	    if ($$2 == "core_clk:") { core++; if (ins > 560 || skew > 70) missed = 1 } } \
+	    END { if (found != 2) bad = 1; if (core != 1) missed = 1; \
+	    print "insertion and skew: " (bad ? "FAIL" : "PASS") " (at most 590 and 100 ps)"; \
+	    print "core_clk against the targets of release 1.5: " (missed ? "FAIL" : "PASS") " (at most 560 and 70 ps)"; \
+	    exit bad || missed }' $(FLAT_DIR)/clock_SS_aged.log
 	$(PYTHON) scripts/clock_layers.py --def $(BUILD)/bfe_slice/final/6_final.def --clock core_clk --clock ring_clk \
 	    --layers M5 M6 > $(FLAT_DIR)/clock_layers_bfe_slice.log || { tail -3 $(FLAT_DIR)/clock_layers_bfe_slice.log; exit 1; }
 	@tail -1 $(FLAT_DIR)/clock_layers_bfe_slice.log

@@ -47,21 +47,13 @@ lef_release_run = sum=$$(sha256sum $(2) | cut -d' ' -f1); \
     if [ "$$sum" = "$(LEF_RELEASE_$(1))" ]; then echo "$(1): LEF equal to release 1.4's (SHA-256 $$sum): PASS" > $(3); \
     else echo "$(1): LEF differs from release 1.4's (SHA-256 $$sum, release 1.4 $(LEF_RELEASE_$(1))): FAIL" > $(3); false; fi
 
-$(HANDOFF_DIR)/bfe_slice/bfe_slice_lef_release.txt: $(HANDOFF_DIR)/bfe_slice/bfe_slice.lef lef_check.mk
-	@$(call lef_release_run,bfe_slice,$<,$@.tmp) || { cat $@.tmp; exit 1; }
+LEF_RELEASE_REPORTS = $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_lef_release.txt)
+$(LEF_RELEASE_REPORTS): $(HANDOFF_DIR)/%_lef_release.txt: $(HANDOFF_DIR)/%.lef lef_check.mk
+	@$(call lef_release_run,$(notdir $*),$<,$@.tmp) || { cat $@.tmp; exit 1; }
 	@mv $@.tmp $@
 	@cat $@
-$(HANDOFF_DIR)/bfe_top/bfe_top_lef_release.txt: $(HANDOFF_DIR)/bfe_top/bfe_top.lef lef_check.mk
-	@$(call lef_release_run,bfe_top,$<,$@.tmp) || { cat $@.tmp; exit 1; }
-	@mv $@.tmp $@
-	@cat $@
-HANDOFF_FILES_bfe_slice += bfe_slice_lef_release.txt
-HANDOFF_FILES_bfe_top += bfe_top_lef_release.txt
-$(HANDOFF_DIR)/bfe_slice/MANIFEST.tsv: $(HANDOFF_DIR)/bfe_slice/bfe_slice_lef_release.txt
-$(HANDOFF_DIR)/bfe_top/MANIFEST.tsv: $(HANDOFF_DIR)/bfe_top/bfe_top_lef_release.txt
-
-handoff-slice: $(HANDOFF_DIR)/bfe_slice/bfe_slice_lef_release.txt
-handoff-top: $(HANDOFF_DIR)/bfe_top/bfe_top_lef_release.txt
+$(foreach level,$(LEVELS),$(eval HANDOFF_FILES_$(level) += $(level)_lef_release.txt))
+$(foreach level,$(LEVELS),$(eval $(HANDOFF_DIR)/$(level)/MANIFEST.tsv: $(HANDOFF_DIR)/$(level)/$(level)_lef_release.txt))
 
 # the same comparison on the damaged abstract of handoff-lef-damaged: it must fail
 .PHONY: handoff-lef-release-damaged

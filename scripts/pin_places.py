@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Write a place_pin command for every signal pin of a LEF abstract, so that a level keeps its pins."""
 import argparse
-import re
 import sys
 
 
