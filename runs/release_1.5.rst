@@ -201,6 +201,26 @@ register of ``rp_ready`` was in none. Each layout moved the core clock's latest 
 routed balance follow, by more than it gained on the paths, so the release goes on from the layout of ``b3cab77``,
 the best of the four on the release's targets.
 
+Sign-off excerpts
+-----------------
+
+From the ``--release`` runs on the release build of ``598c353`` (``build/signoff/NAME/report.json``):
+
+.. code-block:: text
+
+   bfe_slice setup/func/SS_aged 0.19813 ns (at least 0), u_crossbar.g_stage[4].bank_valid[6]$_SDFFE_PP0P_/QN to u_crossbar.first[4]$_DFF_P_/D
+   bfe_slice hold/func/FF_aged 0.009258 ns (at least 0), u_step.ring_data[31]$_DFFE_PP_/QN to u_bit_bank[7].g_macro[0].u_macro/wd_in[31]
+   bfe_slice goal power_mw 26.431 (at most 27.5)
+   bfe_slice goal setup_slack_ns 0.19813 (at least 0.13)
+   PASS  faults       6 of 6 items passed, 202 s
+   SIGNOFF PASS bfe_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   bfe_top setup/func/SS_aged 0.052574 ns (at least 0), u_ingress.handle_credit[1]$_DFF_P_/QN to u_ingress.handle_credit[3]$_DFF_P_/D
+   bfe_top hold/func/FF_aged 0.006584 ns (at least 0), pr_entropy[16] to u_ingress.input_entropy[16]$_DFF_P_/D
+   bfe_top goal power_mw 124.92 (at most 130)
+   bfe_top ir drop/VDD 1.2277 % (at most 1.5), 8.59 mV at u_slice1 (254.877, 203.832)
+   PASS  faults       7 of 7 items passed, 65 s
+   SIGNOFF PASS bfe_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
 What failed or went unchecked
 -----------------------------
 
