@@ -18,6 +18,7 @@ module bfe_find_next
 
   // neighbor taken, to the union and the replica queue
   output logic                         issue,
+  output logic                         issue_lost,
   output logic [1:0]                   take,
   output logic [1:0][NEIGHBORS-1:0]    take_map,
   output logic [1:0][GROUPS-1:0]       emptied_groups,
@@ -119,11 +120,13 @@ module bfe_find_next
       rd_valid <= 1'b0;
       rd_drop <= 1'b0;
       rd_last <= 1'b0;
+      issue_lost <= 1'b0;
     end else begin
       active <= active ^ release_now;
       rd_valid <= |take;
       rd_drop <= drop;
       rd_last <= release_now;
+      issue_lost <= complete[active] & space & hold;
     end
 
   always_ff @(posedge clk)

@@ -21,6 +21,9 @@ module bfe_ingress
   input  logic [3:0]                slice_credit,
   input  logic                      handle_returned,
 
+  // a lookup or emission cycle taken by a table command
+  input  logic                      cycle_lost,
+
   // issue register, to the slices and the handle queue
   output logic                      in_valid,
   output logic                      in_buffer,
@@ -80,6 +83,8 @@ module bfe_ingress
 
   logic                      accepted;
   logic [STEP_BITS-1:0]      pace;
+  logic                      lag;
+  logic                      lag_taken;
   logic                      ring_request;
   logic                      ring_write;
   logic [5:0]                ring_address;
@@ -111,22 +116,27 @@ module bfe_ingress
   logic                      ring_data_clk;
 
   // input register
-  // pr_ready falls after every cycle in which it was high, because an accept is seen one edge late, and
-  // stays low for 64 / LANES - 1 cycles after an accept, which paces the engine at its conflict-free rate
+  // pr_ready stays low for 64 / LANES - 1 cycles after an accept, which paces the engine at its conflict-free
+  // rate, and for one more cycle for each lookup or emission cycle that a table command took, so that the
+  // packets behind it wait at the port rather than in the engine
+  assign lag_taken = lag & (pace == '0) & ~accepted & ~(pr_valid & pr_ready);
+
   always_ff @(posedge clk)
     if (port_rst)
       pr_ready <= 1'b0;
     else
-      pr_ready <= ~pr_ready & ~accepted & (pace == '0) & (~input_valid | read_go) & ~slices_in_reset;
+      pr_ready <= ~(pr_valid & pr_ready) & ~accepted & (pace == '0) & ~lag & (~input_valid | read_go) & ~slices_in_reset;
 
   always_ff @(posedge clk)
     if (rst) begin
       accepted <= 1'b0;
       pace <= '0;
+      lag <= 1'b0;
       input_valid <= 1'b0;
     end else begin
       accepted <= pr_valid & pr_ready;
       pace <= accepted ? STEP_BITS'(PACE_CYCLES) : pace - STEP_BITS'(pace != '0);
+      lag <= cycle_lost | (lag & ~lag_taken);
       input_valid <= (pr_valid & pr_ready) | (input_valid & ~read_go);
     end
 

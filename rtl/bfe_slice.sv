@@ -13,6 +13,7 @@ module bfe_slice
   input  logic [SET_BITS-1:0]      in_set,
   input  logic [SELECT_BITS-1:0]   in_select,
   output logic                     in_credit,
+  output logic                     in_lost,
 
   // completion
   output logic                     acc_done,
@@ -194,6 +195,7 @@ module bfe_slice
     .head_set          (head_set),
     .head_select       (head_select),
     .head_done         (head_done),
+    .step_lost         (in_lost),
     .retire            (retire),
     .table_request     (table_request),
     .table_write       (table_write),

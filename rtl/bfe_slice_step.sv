@@ -15,6 +15,7 @@ module bfe_slice_step
   input  logic [SET_BITS-1:0]       head_set,
   input  logic [SELECT_BITS-1:0]    head_select,
   output logic                      head_done,
+  output logic                      step_lost,
 
   // a step leaves the lane select register at the next edge
   input  logic                      retire,
@@ -78,6 +79,13 @@ module bfe_slice_step
   assign issue = head_valid & ~ring_pending & room;
   assign last_step = step == STEP_BITS'(STEPS - 1);
   assign head_done = issue & last_step;
+
+  // a step that was ready lost this cycle to the ring command
+  always_ff @(posedge clk)
+    if (rst)
+      step_lost <= 1'b0;
+    else
+      step_lost <= head_valid & ring_pending & room;
 
   always_ff @(posedge clk)
     if (rst)

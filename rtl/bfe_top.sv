@@ -92,6 +92,7 @@ module bfe_top
   logic [SELECT_BITS-1:0]          in_select;
   logic [HANDLE_BITS-1:0]          in_handle;
   logic [3:0]                      in_credit;
+  logic [3:0]                      in_lost;
 
   // completion and read data, at the emission strip
   logic [3:0]                      acc_done;
@@ -118,6 +119,7 @@ module bfe_top
   logic [3:0][SET_BITS-1:0]        slice_in_set;
   logic [3:0][SELECT_BITS-1:0]     slice_in_select;
   logic [3:0]                      slice_in_credit;
+  logic [3:0]                      slice_in_lost;
   logic [3:0]                      slice_acc_done;
   logic [3:0]                      slice_acc_done_buffer;
   logic [3:0][NEIGHBORS-1:0]       slice_acc_touched;
@@ -138,6 +140,8 @@ module bfe_top
   logic [1:0][NEIGHBORS-1:0]       union_map;
   logic [1:0][15:0]                summary;
   logic [1:0]                      complete;
+  logic                            issue_lost;
+  logic                            cycle_lost;
   logic                            read_issue;
   logic [1:0]                      take;
   logic [1:0][NEIGHBORS-1:0]       take_map;
@@ -185,6 +189,8 @@ module bfe_top
   logic [4:0][4:0]                 scan_chain;
 
   // ingress
+  assign cycle_lost = (|in_lost) | issue_lost;
+
   bfe_ingress #(
     .HANDLES (HANDLES)
   ) u_ingress (
@@ -201,6 +207,7 @@ module bfe_top
     .pr_handle        (pr_handle),
     .slice_credit     (in_credit),
     .handle_returned  (handle_returned),
+    .cycle_lost       (cycle_lost),
     .in_valid         (in_valid),
     .in_buffer        (in_buffer),
     .in_bitstring     (in_bitstring),
@@ -265,6 +272,17 @@ module bfe_top
   );
 
   bfe_transport #(
+    .WIDTH (1),
+    .FLAGS (1)
+  ) u_lost_transport [3:0] (
+    .clk      (core_clk),
+    .rst      (slice_core_rst),
+    .scan_en  (scan_en),
+    .data_in  (slice_in_lost),
+    .data_out (in_lost)
+  );
+
+  bfe_transport #(
     .WIDTH (DONE_BITS),
     .FLAGS (1)
   ) u_done_transport [3:0] (
@@ -309,6 +327,7 @@ module bfe_top
     .in_set             (slice_in_set[0]),
     .in_select          (slice_in_select[0]),
     .in_credit          (slice_in_credit[0]),
+    .in_lost            (slice_in_lost[0]),
     .acc_done           (slice_acc_done[0]),
     .acc_done_buffer    (slice_acc_done_buffer[0]),
     .acc_touched        (slice_acc_touched[0]),
@@ -339,6 +358,7 @@ module bfe_top
     .in_set             (slice_in_set[1]),
     .in_select          (slice_in_select[1]),
     .in_credit          (slice_in_credit[1]),
+    .in_lost            (slice_in_lost[1]),
     .acc_done           (slice_acc_done[1]),
     .acc_done_buffer    (slice_acc_done_buffer[1]),
     .acc_touched        (slice_acc_touched[1]),
@@ -369,6 +389,7 @@ module bfe_top
     .in_set             (slice_in_set[2]),
     .in_select          (slice_in_select[2]),
     .in_credit          (slice_in_credit[2]),
+    .in_lost            (slice_in_lost[2]),
     .acc_done           (slice_acc_done[2]),
     .acc_done_buffer    (slice_acc_done_buffer[2]),
     .acc_touched        (slice_acc_touched[2]),
@@ -399,6 +420,7 @@ module bfe_top
     .in_set             (slice_in_set[3]),
     .in_select          (slice_in_select[3]),
     .in_credit          (slice_in_credit[3]),
+    .in_lost            (slice_in_lost[3]),
     .acc_done           (slice_acc_done[3]),
     .acc_done_buffer    (slice_acc_done_buffer[3]),
     .acc_touched        (slice_acc_touched[3]),
@@ -445,6 +467,7 @@ module bfe_top
     .space          (queue_space),
     .hold           (record_hold),
     .issue          (read_issue),
+    .issue_lost     (issue_lost),
     .take           (take),
     .take_map       (take_map),
     .emptied_groups (emptied_groups),
