@@ -38,14 +38,22 @@ handoff-lef-damaged: $(HANDOFF_DIR)/bfe_slice/bfe_slice.lef $(call LEF_CHECK_INP
 	@echo "handoff-lef-damaged: the check failed on the moved pin, as it must"
 
 # Each level's abstract against release 1.4's, by its SHA-256, since integration holds that abstract and the pins
-# are placed from it (flow/LEVEL/pin_places.tcl).
+# are placed from it (flow/LEVEL/pin_places.tcl). A pin added since then must be present, and is left out of the
+# comparison (in_lost of the slice, placed in flow/bfe_slice/pins.tcl).
 LEF_RELEASE_bfe_slice = 235350c79505d2889e63af96acc2e16f2a2e21ccaabacbb58f2927e2703fd944
 LEF_RELEASE_bfe_top = 607245b1719c15eb1d362905d633b227b88b2e8ae9ed83b8e02437595fba10d3
+LEF_ADDED_bfe_slice = in_lost
+LEF_ADDED_bfe_top =
 
 # $(call lef_release_run,LEVEL,LEF,REPORT)
-lef_release_run = sum=$$(sha256sum $(2) | cut -d' ' -f1); \
-    if [ "$$sum" = "$(LEF_RELEASE_$(1))" ]; then echo "$(1): LEF equal to release 1.4's (SHA-256 $$sum): PASS" > $(3); \
-    else echo "$(1): LEF differs from release 1.4's (SHA-256 $$sum, release 1.4 $(LEF_RELEASE_$(1))): FAIL" > $(3); false; fi
+lef_release_run = added="$(LEF_ADDED_$(1))"; missing=; \
+    for pin in $$added; do grep -q "^ *PIN $$pin$$" $(2) || missing="$$missing $$pin"; done; \
+    sum=$$(awk -v added=" $$added " '$$1 == "PIN" && index(added, " " $$2 " ") { skip = $$2 } !skip { print } \
+        skip != "" && $$1 == "END" && $$2 == skip { skip = "" }' $(2) | sha256sum | cut -d' ' -f1); \
+    if [ -n "$$missing" ]; then echo "$(1): LEF lacks the added pins$$missing: FAIL" > $(3); false; \
+    elif [ "$$sum" = "$(LEF_RELEASE_$(1))" ]; then \
+      echo "$(1): LEF equal to release 1.4's$${added:+ apart from the added pins $$added} (SHA-256 $$sum): PASS" > $(3); \
+    else echo "$(1): LEF differs from release 1.4's$${added:+ apart from the added pins $$added} (SHA-256 $$sum, release 1.4 $(LEF_RELEASE_$(1))): FAIL" > $(3); false; fi
 
 LEF_RELEASE_REPORTS = $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_lef_release.txt)
 $(LEF_RELEASE_REPORTS): $(HANDOFF_DIR)/%_lef_release.txt: $(HANDOFF_DIR)/%.lef lef_check.mk

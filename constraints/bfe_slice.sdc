@@ -67,12 +67,12 @@ set_input_delay {*}$core -min 0 [get_ports core_rst]
 set_input_delay {*}$ring -max $ring_half [get_ports ring_rst]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst]
 
-# packet issue and credit
+# packet issue, credit and lost steps
 set issue_in [get_ports {in_valid in_buffer in_quarter[*] in_set[*] in_select[*]}]
 set_input_delay {*}$core -max $core_half $issue_in
 set_input_delay {*}$core -min 0 $issue_in
-set_output_delay {*}$core -max $core_half [get_ports in_credit]
-set_output_delay {*}$core -min 0 [get_ports in_credit]
+set_output_delay {*}$core -max $core_half [get_ports {in_credit in_lost}]
+set_output_delay {*}$core -min 0 [get_ports {in_credit in_lost}]
 
 # completion
 set completion [get_ports {acc_done acc_done_buffer acc_touched[*]}]

@@ -6,6 +6,9 @@
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] pin_places.tcl]
 
+# in_lost came after release 1.4, and takes the free M4 track beside in_credit
+place_pin -pin_name {in_lost} -layer M4 -location {0.0420 61.5480} -pin_size {0.0840 0.0240}
+
 # fixed, so that the flow's own pin step leaves them
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
