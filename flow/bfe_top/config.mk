@@ -28,7 +28,7 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan: 2x2 slices with a 12 um channel and 20 um margins north and south set the height, the 3:2
 # outline the width. The ingress strip in the west is 70 um, and the emission strip in the east takes the
-# rest, 120 um for a 126 um slice.
+# rest.
 SLICE_SIDE := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(SLICE).lef 2>/dev/null)
 TOP_OUTLINE := $(shell awk -v side=$(SLICE_SIDE) 'BEGIN { \
     height = int((2 * side + 12 + 40) / 0.54 + 0.999) * 0.54; printf "%.3f %.3f", 1.5 * height, height }')

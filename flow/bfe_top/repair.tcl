@@ -2,9 +2,8 @@
 # and buffering for slew and load alone leaves them short of the period.
 estimate_parasitics -placement
 
-# The flow's constraints time scan_en at the functional clock, where its tree to every scan flop misses by
-# far more than any functional path. It would set the target of the repair, which then gives up early, so
-# scan is held off while setup is repaired, as in the functional mode of sign-off.
+# Scan is held off while setup is repaired, as in the functional mode of sign-off, so that the repair works on
+# the functional paths alone. The flow's constraints give the scan_en tree one shift period.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
 unset_case_analysis [get_ports scan_en]
