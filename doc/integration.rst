@@ -179,7 +179,8 @@ supply pins.
      - Rule
      - Position
    * - Issue and credit
-     - ``in_valid``, ``in_buffer``, ``in_quarter[63:0]``, ``in_set[4:0]``, ``in_select[5:0]``, ``in_credit``
+     - ``in_valid``, ``in_buffer``, ``in_quarter[63:0]``, ``in_set[4:0]``, ``in_select[5:0]``, ``in_credit``,
+       ``in_lost``
      - west, M4
      - 40 um of the free stretch, starting 2 um from its inner end
      - y 50.796 to 66.924
@@ -436,7 +437,7 @@ arrival at the slice's port registers (249.7 ps after the slice's ``core_clk`` p
      - Delay outside, max and min
    * - ``in_valid``, ``in_buffer``, ``in_quarter``, ``in_set``, ``in_select``, ``acc_rd_valid``, ``acc_rd_buffer``,
        ``acc_rd_neighbor``, ``acc_release``, ``acc_release_buffer``, ``core_rst``, ``scan_en``, ``scan_in[3:0]``
-       (inputs), ``in_credit``, ``acc_done``, ``acc_done_buffer``, ``acc_touched``, ``acc_rd_data``, ``scan_out[3:0]``
+       (inputs), ``in_credit``, ``in_lost``, ``acc_done``, ``acc_done_buffer``, ``acc_touched``, ``acc_rd_data``, ``scan_out[3:0]``
        (outputs)
      - ``core_clk``
      - 50% of the period (500 ps in func, 5 ns in shift), 0

@@ -131,8 +131,9 @@ Handshakes
 Both packet interfaces use valid and ready. A transfer takes place at a rising edge of ``core_clk`` at which valid
 and ready are both high. Once ``pr_valid`` is high it is not required to stay high, and the engine never relies on
 it. ``rp_valid`` stays high, with every ``rp_`` output stable, until the transfer takes place. While ``rp_valid`` is
-low the other ``rp_`` outputs carry no meaning, and after reset they may be unknown until the first replica. ``pr_ready`` may fall
-and rise in any cycle. ``rp_ready`` may be held low for any time, and the engine then stops taking packets once its
+low the other ``rp_`` outputs carry no meaning, and after reset they may be unknown until the first replica. ``pr_ready`` is high
+in every cycle in which the engine can take a packet, so an idle engine holds it high until a packet is taken. It is
+low after a transfer as `Rate and latency`_ gives, while the engine's queues are full, and in reset. ``rp_ready`` may be held low for any time, and the engine then stops taking packets once its
 queues are full, without losing or reordering anything.
 
 Forwarding
@@ -205,7 +206,10 @@ The first replica of such a packet is offered (``rp_valid`` high) at most 28 cyc
 packet was accepted, counted to the edge that raises ``rp_valid``, whenever ``rp_ready`` has been high and the packets
 ahead of it met no conflict and had at most eight replicas. This holds for a parser that offers packets in every
 cycle: the engine takes at most one packet every 8 cycles, its conflict-free rate, so that no packet waits in a queue
-inside the engine when nothing ahead of it was slowed. With ``LANES`` = 4 these figures are 16 and 36.
+inside the engine when nothing ahead of it was slowed. It holds with table commands in service too. A command that
+takes a lookup or replica cycle from a packet in the engine (see `Table access and lookups`_) delays the packets
+already accepted by one cycle at most, and adds one cycle to the wait for the next transfer, so the packets after it
+are not delayed. With ``LANES`` = 4 these figures are 16 and 36.
 
 Bank conflicts
 ~~~~~~~~~~~~~~
@@ -294,7 +298,10 @@ table, never from the staging register.
 Table access and lookups
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A command that reaches a table takes one cycle of the table's port from the lookups, which wait for that cycle. The
+A command that reaches a table takes one cycle of the table's port from the lookups, which wait for that cycle. For
+a bit-index entry or an egress record that cycle is lost to a packet in the engine whenever the packet had a step or a
+replica ready in it, and ``pr_ready`` then stays low for one more cycle before the next transfer (see `Rate and
+latency`_). A reachability mask command takes the port in a cycle without a lookup, and costs no packet a cycle. The
 order between a table write and a lookup of the same entry is free: a packet that is being looked up while the write
 takes place may see the old or the new entry, and packets accepted after the response has left ``ring_out`` see the
 new entry. Within one packet, bit-index entries read before the write are old and those read after are new, since a
@@ -473,6 +480,10 @@ sign-off. Every slice input is registered inside the slice, and every output is 
    * - ``in_credit``
      - out
      - One pulse for each entry of the slice's two-entry issue queue that is freed. The top starts with two credits.
+   * - ``in_lost``
+     - out
+     - One pulse for each cycle in which a ring command for the bit-index table took the bank port while a step was
+       ready to issue. The top delays its next accept by one cycle for each.
    * - ``acc_done``
      - out
      - One pulse for each packet, in packet order, when its accumulator words can be read.

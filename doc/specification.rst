@@ -152,7 +152,20 @@ Each slice starts with two credits. An issue uses one credit of every slice, and
 conflict-free packet time. Without that pacing a parser that offers a packet in every cycle fills both issue queue
 entries and the ingress registers, and a packet accepted into a full pipeline waits up to 18 cycles before its first
 step, which breaks the latency limit (a testbench run before the pacing was added, not recorded, measured 41 cycles). With the pacing a packet
-reaches a slice just as the previous one finishes its last step.
+reaches a slice just as the previous one finishes its last step. ``pr_ready`` falls at the edge that takes a packet,
+so an idle engine holds it high in every cycle.
+
+A ring command that takes a cycle from a step or from find-next leaves the engine one cycle late, and at the full rate
+the packets behind it would wait that cycle in a queue for the rest of the stream. The lost cycle is therefore
+reported to the ingress, which gives it back at the port. A slice pulses ``in_lost`` when its command took a cycle in
+which a step was ready, and find-next flags a cycle that a record command held while its buffer was complete and the
+replica queue had room. The slices' pulses pass a transport register like the credits, and with find-next's flag they
+set the ingress register ``lag`` two or three cycles after the lost cycle. Once the pace has run out, ``lag`` holds
+``pr_ready`` low for one more cycle and clears. The packets accepted before that take the lost cycle, one cycle at
+most each, and the packet after it meets an engine that has caught up. One bit is enough: only one command is on the
+ring at a time, so two table cycles lie at least five ``ring_clk`` cycles (50 core cycles) apart, and ``lag`` clears
+within 64 / ``LANES`` cycles of being set. Commands for the reachability mask, the drop counter and the staging
+register take no lookup cycle and set nothing.
 The buffer bit alternates with every issue, starting at 0 after reset, in the top and in every slice alike.
 
 Slice
@@ -177,7 +190,8 @@ queue of steps (at least two entries beyond the lane select register) lies betwe
 arbiter, and ``u_step`` counts its free entries. In the conflict-free case a step passes the queue without delay.
 
 A ring command for the slice's table takes the port of one bank for one cycle. ``u_step`` issues no lookup in that
-cycle. The bank enables of a lookup are the issue AND the step's ``LANES`` bits of the quarter, selected by the step
+cycle, and if a step was ready in it (a packet at the head and room in the grant stage) it pulses ``in_lost`` at the
+next edge (see `Ingress`_). The bank enables of a lookup are the issue AND the step's ``LANES`` bits of the quarter, selected by the step
 counter from the head packet's quarter, and a ring command's enable replaces them in its cycle. With ``LANES`` = 4
 a bank's enable reaches only the macro that its address selects, as for a ring command. The enable reaches
 the bank's clock gate in the same cycle (Memories).
@@ -298,6 +312,9 @@ capture), so the queue holds ten entries, its output register included. With eig
 packet in a workload run that was not recorded. The queue's output register drives every ``rp_`` port. Back
 pressure from ``rp_ready`` stops the reads, which holds the release of the buffer, then the slices' writes and
 completions, then their credits and finally ``pr_ready``.
+
+A record command holds find-next for one cycle, so that the record port is free for it four cycles later. A held
+cycle in which find-next had a read or a drop to issue is flagged to the ingress (see `Ingress`_).
 
 ``u_handle_queue`` holds the handles of accepted packets in order. It is written from the issue register, and
 ingress holds one credit for each of its eight entries, which the queue returns from a register, so that no path
