@@ -131,9 +131,12 @@ Handshakes
 Both packet interfaces use valid and ready. A transfer takes place at a rising edge of ``core_clk`` at which valid
 and ready are both high. Once ``pr_valid`` is high it is not required to stay high, and the engine never relies on
 it. ``rp_valid`` stays high, with every ``rp_`` output stable, until the transfer takes place. While ``rp_valid`` is
-low the other ``rp_`` outputs carry no meaning, and after reset they may be unknown until the first replica. ``pr_ready`` is high
-in every cycle in which the engine can take a packet, so an idle engine holds it high until a packet is taken. It is
-low after a transfer as `Rate and latency`_ gives, while the engine's queues are full, and in reset. ``rp_ready`` may be held low for any time, and the engine then stops taking packets once its
+low the other ``rp_`` outputs carry no meaning, and after reset they may be unknown until the first replica. After a
+transfer at edge *A*, ``pr_ready`` is low for the next 64 / ``LANES`` - 1 cycles, so the earliest next transfer is at
+edge *A* + 64 / ``LANES``, and it is then high until the next transfer. An idle engine therefore holds it high in
+every cycle. It is also low while the engine's queues are full, in reset (see `Resets`_), and for one further cycle
+for each command for a bit-index entry or an egress record that took a lookup or replica cycle from a packet in the
+engine (see `Table access and lookups`_). ``rp_ready`` may be held low for any time, and the engine then stops taking packets once its
 queues are full, without losing or reordering anything.
 
 Forwarding
@@ -207,9 +210,9 @@ packet was accepted, counted to the edge that raises ``rp_valid``, whenever ``rp
 ahead of it met no conflict and had at most eight replicas. This holds for a parser that offers packets in every
 cycle: the engine takes at most one packet every 8 cycles, its conflict-free rate, so that no packet waits in a queue
 inside the engine when nothing ahead of it was slowed. It holds with table commands in service too. A command that
-takes a lookup or replica cycle from a packet in the engine (see `Table access and lookups`_) delays the packets
-already accepted by one cycle at most, and adds one cycle to the wait for the next transfer, so the packets after it
-are not delayed. With ``LANES`` = 4 these figures are 16 and 36.
+takes a lookup or replica cycle from a packet in the engine (see `Table access and lookups`_) adds one low cycle of
+``pr_ready`` before a later transfer. Every packet accepted before that cycle is delayed by one cycle at most, and the
+packets accepted after it are not delayed. With ``LANES`` = 4 these figures are 16 and 36.
 
 Bank conflicts
 ~~~~~~~~~~~~~~
@@ -300,8 +303,8 @@ Table access and lookups
 
 A command that reaches a table takes one cycle of the table's port from the lookups, which wait for that cycle. For
 a bit-index entry or an egress record that cycle is lost to a packet in the engine whenever the packet had a step or a
-replica ready in it, and ``pr_ready`` then stays low for one more cycle before the next transfer (see `Rate and
-latency`_). A reachability mask command takes the port in a cycle without a lookup, and costs no packet a cycle. The
+replica ready in it. The lost cycle adds one low cycle of ``pr_ready`` (see `Rate and latency`_), which falls after
+the command's data word has been taken and before its response has left ``ring_out``. A reachability mask command takes the port in a cycle without a lookup, and costs no packet a cycle. The
 order between a table write and a lookup of the same entry is free: a packet that is being looked up while the write
 takes place may see the old or the new entry, and packets accepted after the response has left ``ring_out`` see the
 new entry. Within one packet, bit-index entries read before the write are old and those read after are new, since a
@@ -482,8 +485,10 @@ sign-off. Every slice input is registered inside the slice, and every output is 
      - One pulse for each entry of the slice's two-entry issue queue that is freed. The top starts with two credits.
    * - ``in_lost``
      - out
-     - One pulse for each cycle in which a ring command for the bit-index table took the bank port while a step was
-       ready to issue. The top delays its next accept by one cycle for each.
+     - One pulse, in the cycle after it, for each cycle in which a command for the bit-index table took the bank port
+       while a packet was walking its steps (after its ``in_valid`` and before its ``in_credit``) and no replay held
+       the walk. The bank cycle lies after the slice has taken the command's data word from ``ring_in`` and before
+       the response's first word leaves ``ring_out``. The top gives each pulse one low cycle of ``pr_ready``.
    * - ``acc_done``
      - out
      - One pulse for each packet, in packet order, when its accumulator words can be read.

@@ -130,8 +130,8 @@ packet *k*. At the full rate both hold only with *D* = *T* + 1, so a register ad
 other. With the transport registers *T* is 5 and the delay line has *D* = 6 registers (``WRITE_DELAY`` in the
 package). Writes of steps 0 to 7 land at edges 15 to 22, and the first read samples the register file at edge 23.
 
-One cycle is left for a further wire stage, which placement may add only ahead of the slice input register or after
-the top capture register.
+The one cycle left under the limit is spent by a table command that takes a lookup or replica cycle (see
+`Ingress`_), so no further register may be added on the packet's path.
 
 Ingress
 -------
@@ -164,7 +164,9 @@ set the ingress register ``lag`` two or three cycles after the lost cycle. Once 
 ``pr_ready`` low for one more cycle and clears. The packets accepted before that take the lost cycle, one cycle at
 most each, and the packet after it meets an engine that has caught up. One bit is enough: only one command is on the
 ring at a time, so two table cycles lie at least five ``ring_clk`` cycles (50 core cycles) apart, and ``lag`` clears
-within 64 / ``LANES`` cycles of being set. Commands for the reachability mask, the drop counter and the staging
+within 64 / ``LANES`` + 1 cycles of being set. ``lag`` is set by every lost cycle, also when the parser has left a gap
+after the packet that lost it and no later packet would meet the delay. ``pr_ready`` then falls for one cycle that an
+exact rule would spare. The rule is kept simple, since the port protocol allows it and the rate is unchanged. Commands for the reachability mask, the drop counter and the staging
 register take no lookup cycle and set nothing.
 The buffer bit alternates with every issue, starting at 0 after reset, in the top and in every slice alike.
 
