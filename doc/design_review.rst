@@ -398,3 +398,55 @@ were answered for the register's common gate.
      - low
      - The core side registers the word at the edge after the output register loads, never later.
      - ``readback:full_slice`` (2,048 distinct entries, 40 reads under traffic, compared with the model)
+
+Review of the ingress pacing
+----------------------------
+
+The rule that ``pr_ready`` falls on the accept, and that a lookup or replica cycle taken by a table command delays
+the next accept rather than the later packets, was reviewed after its RTL was written and before the testbench's
+checks of it were committed, on the requirements and the specification documents alone. The review worked lost
+steps at each phase of a walk at both lane counts, record commands holding find-next at the full rate, the credits
+and the handle queue, back pressure, conflicts, resets of either domain with a command in flight, the closest
+spacing of two table cycles that the ring allows (about 100 core cycles, against ``lag``'s life of at most
+64 / ``LANES`` + 1 cycles), and parsers that drop and raise ``pr_valid`` in any pattern, and found no packet over
+the latency limit. Its findings concern the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The specification still let placement add a wire stage on the packet's path in the one cycle left under the
+       latency limit. With that stage the idle latency is 28, and a lost table cycle takes a packet to 29.
+     - medium
+     - The spare cycle is stated as spent by a lost table cycle, and no register may be added on the packet's path.
+     - document; ``ring_latency:first_replica`` (worst 28 cycles against 28)
+   * - H2
+     - A cycle lost by the last packet before a gap in the parser's offers still sets ``lag``, so ``pr_ready`` falls
+       for one cycle in which the engine could take a packet without delaying it. The interface did not state that
+       ``pr_ready`` is low for exactly 64 / ``LANES`` - 1 cycles after a transfer, nor where the extra low cycle
+       may fall, so a port check could neither pass nor fail such a cycle.
+     - medium
+     - The interface states the port rule, with one further low cycle for each lost table cycle, falling between
+       the command's data word and its response. The spare low cycle is kept and stated: it costs no rate, and an
+       exact rule would need the accept history at the time of the loss.
+     - ``pacing:idle_ready``, ``pacing:ready_after_accept``, ``ring_latency:quiet_interval``,
+       ``ring_latency:command_cost``
+   * - H3
+     - The flag reaches ``lag`` two or three cycles after the lost cycle, so the packet accepted in that time is
+       delayed too, while the interface said that the packets after the command are not delayed. ``in_lost`` was
+       defined by the slice's internal state.
+     - low
+     - The interface says that the packets accepted before the extra low cycle are delayed by one cycle at most,
+       and defines ``in_lost`` from ``in_valid``, ``in_credit`` and the ring ports.
+     - ``ring_latency:first_replica`` (every packet within 28 cycles, 832 packets, back-to-back and spaced
+       commands)
+
+The review also noted that find-next's flag crosses from the east strip to the ingress in the west strip in one
+cycle without a transport register, and did not show that it fails timing. The sign-off of release 1.6 times that
+path with the rest of the top.
