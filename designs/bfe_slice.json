@@ -77,7 +77,9 @@
       "+test=readback +seed=8",
       "+test=review +seed=9",
       "+test=counter +seed=10",
-      "+test=counter_resets +seed=11 +verilator+rand+reset+2"
+      "+test=counter_resets +seed=11 +verilator+rand+reset+2",
+      "+test=pacing +seed=12",
+      "+test=ring_latency +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,6 +11,11 @@ module tb;
   localparam int STATUS_WINDOW_RING_CYCLES = 12;
   localparam int STREAM_PACKETS = 1024;
 
+  // parser styles that the handshake allows
+  localparam int PARSER_EVERY_CYCLE = 0;
+  localparam int PARSER_ALTERNATE = 1;
+  localparam int PARSER_AFTER_READY = 2;
+
   // clocks, resets, ports
   real core_period = 1.0;
   real ring_period = 10.0;
@@ -216,6 +221,8 @@ module tb;
   bit core_was_low = 1;
   bit core_judging = 0;
   int offer_gap_percent = 0;
+  int parser_style = PARSER_EVERY_CYCLE;
+  int parser_parity = 0;
   int rp_ready_percent = 100;
   int stall_percent = 0;
   int stall_max = 0;
@@ -251,7 +258,17 @@ module tb;
   longint accept_cycles[$];
   int latency_max = -1;
   int latency_last = -1;
+  int latency_bound = -1;
   longint offer_first_cycle = 0;
+
+  // pr_valid for the next edge, which is edge core_cycle + 1; pr_ready is the value that this edge sampled
+  function automatic bit parser_offers();
+    case (parser_style)
+      PARSER_ALTERNATE: return (core_cycle + 1) % 2 == parser_parity;
+      PARSER_AFTER_READY: return pr_ready === 1'b1;
+      default: return 1;
+    endcase
+  endfunction
 
   always @(posedge core_clk) begin
     string message;
@@ -366,7 +383,7 @@ module tb;
     end
 
     // drive the parser port
-    if (offers.size() > 0 && !chance(1, offer_gap_percent)) begin
+    if (offers.size() > 0 && parser_offers() && !chance(1, offer_gap_percent)) begin
       pr_valid <= 1'b1;
       pr_bitstring <= offers[0].bitstring;
       pr_set <= offers[0].set;
@@ -390,6 +407,19 @@ module tb;
     end else begin
       rp_ready <= chance(1, rp_ready_percent);
     end
+  end
+
+  // A first replica that the next edge takes is judged at the negedge after it, once latency_last holds its figure.
+  bit first_coming = 0;
+  logic [15:0] first_handle;
+
+  always @(negedge core_clk) begin
+    if (first_coming && latency_bound >= 0 && latency_last > latency_bound)
+      miss("first_replica", $sformatf("handle %h: first replica %0d cycles after the accept edge, limit %0d",
+                                      first_handle, latency_last, latency_bound));
+    first_coming = core_judging && rp_valid === 1'b1 && rp_ready === 1'b1 && model.flights.size() > 0 &&
+                   model.flights[0].replicas == 0;
+    if (first_coming) first_handle = model.flights[0].packet.handle;
   end
 
   // ring side state
@@ -2512,6 +2542,315 @@ module tb;
     counter_sweep();
   endtask
 
+  // pr_ready when the input register can take a packet, and parsers that offer only now and then
+
+  // one step in each slice whose lane l maps to neighbor 8 * g + l of bank l, so any packet is conflict-free
+  task automatic config_lane_step(int set, int neighbors[8], output logic [255:0] mask);
+    int step;
+    mask = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      step = below(0, 8);
+      for (int l = 0; l < 8; l++) begin
+        write_entry(slice, set, 8 * step + l, {4{8'(neighbors[l])}}, 0);
+        mask[64 * slice + 8 * step + l] = 1'b1;
+      end
+    end
+    ring_idle();
+    write_reach(set, mask, 1);
+    ring_idle();
+  endtask
+
+  // pr_ready must be high in each of the next cycles
+  task automatic ready_window(string check, int cycles);
+    int low;
+    longint first_low;
+    low = 0;
+    first_low = -1;
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge core_clk);
+      if (pr_ready !== 1'b1) begin
+        low++;
+        if (first_low < 0) first_low = i;
+      end
+    end
+    $display("FIGURE %s_low_cycles %0d", check, low);
+    if (low > 0)
+      miss(check, $sformatf("pr_ready low in %0d of %0d cycles of an idle engine, first in cycle %0d", low, cycles,
+                            first_low));
+  endtask
+
+  // A lone packet into an idle engine: pr_ready is high again from the 64 / LANES-th edge after its accept.
+  task automatic ready_after_lone(string check, int set, logic [255:0] mask, int cycles);
+    longint accepted_at;
+    int low;
+    int first_low;
+    accept_cycles.delete();
+    measuring = 1;
+    offer(mask & draw_bits(0, 60), set, 20'(draw(0)));
+    while (accept_cycles.size() == 0) @(negedge core_clk);
+    measuring = 0;
+    accepted_at = accept_cycles[0];
+    low = 0;
+    first_low = -1;
+
+    // at a negedge after edge n, pr_ready holds the value that edge n + 1 samples
+    while (core_cycle + 1 < accepted_at + 64 / bfe_pkg::LANES) @(negedge core_clk);
+    for (int i = 0; i < cycles; i++) begin
+      if (pr_ready !== 1'b1) begin
+        low++;
+        if (first_low < 0) first_low = int'(core_cycle + 1 - accepted_at);
+      end
+      @(negedge core_clk);
+    end
+    if (low > 0)
+      miss(check, $sformatf("pr_ready low at %0d of the %0d edges from %0d after a lone accept, first at edge %0d",
+                            low, cycles, 64 / bfe_pkg::LANES, first_low));
+    drain();
+  endtask
+
+  // a parser of the given style offers packets and must have every one taken within the bound
+  task automatic parser_run(string check, int style, int parity, int set, logic [255:0] mask, int packets);
+    longint start;
+    int bound;
+    int taken;
+    int span;
+    drain();
+    core_cycles(16 + below(0, 2));
+
+    // 64 / LANES cycles a packet at the conflict-free rate, one for the parser's parity or reaction, one spare
+    bound = packets * (64 / bfe_pkg::LANES + 2);
+    accept_cycles.delete();
+    measuring = 1;
+    parser_style = style;
+    parser_parity = parity;
+    start = core_cycle;
+    for (int i = 0; i < packets; i++) offer(mask & draw_bits(0, 60), set, 20'(draw(0)));
+    while (accept_cycles.size() < packets && core_cycle < start + 6 * bound) @(negedge core_clk);
+    taken = 0;
+    foreach (accept_cycles[i]) if (accept_cycles[i] <= start + bound) taken++;
+    span = accept_cycles.size() > 0 ? int'(accept_cycles[accept_cycles.size() - 1] - start) : -1;
+    $display("FIGURE %s_taken %0d", check, taken);
+    $display("FIGURE %s_last_accept_cycle %0d", check, span);
+    judge(check, taken == packets,
+          $sformatf("%0d of %0d packets taken within %0d cycles (%0d within %0d)", taken, packets, bound,
+                    accept_cycles.size(), 6 * bound));
+
+    // the remaining packets leave through the plain parser, so the scoreboard still sees them all
+    parser_style = PARSER_EVERY_CYCLE;
+    drain();
+    measuring = 0;
+  endtask
+
+  task automatic test_pacing();
+    int set;
+    int neighbors[8];
+    logic [255:0] mask;
+    for (int l = 0; l < 8; l++) begin
+      neighbors[l] = 8 * below(0, 32) + l;
+      write_egress(neighbors[l], draw64(0));
+    end
+    ring_idle();
+    set = pick_set();
+    config_lane_step(set, neighbors, mask);
+    rp_ready_percent = 100;
+    core_cycles(20);
+
+    // idle engine before its first packet, after lone packets, and after a drain
+    ready_window("idle_ready", 64);
+    settled("idle_ready");
+    for (int i = 0; i < 4; i++) begin
+      core_cycles(10 + below(0, 8));
+      ready_after_lone("ready_after_accept", set, mask, 64);
+    end
+    settled("ready_after_accept");
+    core_cycles(40);
+    ready_window("idle_ready_after_packets", 64);
+    settled("idle_ready_after_packets");
+
+    parser_run("alternate_even", PARSER_ALTERNATE, 0, set, mask, 10);
+    parser_run("alternate_odd", PARSER_ALTERNATE, 1, set, mask, 10);
+    parser_run("after_ready", PARSER_AFTER_READY, 0, set, mask, 10);
+  endtask
+
+  // a sustained conflict-free stream while ring reads take table port cycles
+
+  bit steal_on = 0;
+  bit steal_running = 0;
+  int steal_sent = 0;
+
+  // bit-index reads of the slices in turn and egress record reads, alternating, one command at a time
+  task automatic steal_commands(bit spaced, int set, int neighbors[8]);
+    int slice;
+    slice = 0;
+    while (steal_on) begin
+      if (spaced) begin
+        ring_idle();
+        core_cycles(20 + below(0, 300));
+      end else begin
+        while (host_queue.size() > 0) @(negedge ring_clk);
+      end
+      if (!steal_on) break;
+      if (steal_sent % 2 == 0) begin
+        read_entry(pick_written(bit_entry(slice, set, 0), bit_entry(slice, set, 63)));
+        slice = (slice + 1) % 4;
+      end else begin
+        read_entry(EGRESS_BASE + 2 * neighbors[below(0, 8)] + below(0, 2));
+      end
+      steal_sent++;
+    end
+    steal_running = 0;
+  endtask
+
+  // core cycles in which a command was between its data word and its response
+  longint command_starts[$];
+  longint command_ends[$];
+
+  task automatic command_windows();
+    bit open;
+    open = 0;
+    forever begin
+      @(negedge core_clk);
+      if (model.command_open && !open) command_starts.push_back(core_cycle);
+      if (!model.command_open && open) command_ends.push_back(core_cycle);
+      open = model.command_open;
+    end
+  endtask
+
+  int stream_packets = 0;
+  int stream_commands = 0;
+  int stream_lost = 0;
+  int quiet_intervals = 0;
+
+  // A saturating stream of one packet shape. A lost table cycle lowers pr_ready for one cycle between the
+  // command's data word and its response, so an accept interval that meets no command must be 64 / LANES.
+  task automatic steal_stream(int set, logic [255:0] bits, int packets, int style, int steal_set, int neighbors[8]);
+    packet_t probe;
+    int sent;
+    longint earlier;
+    longint later;
+    bit quiet;
+    probe.bitstring = bits;
+    probe.set = 5'(set);
+    probe.entropy = '0;
+
+    // the reference counts steps of eight lanes, and a step free of conflicts at 8 lanes is free at 4 too
+    if (model.lookup_cycles(probe, $realtime / 1ns) != 8) fail("stimulus: a stream packet meets a bank conflict");
+    drain();
+    ring_idle();
+    core_cycles(20);
+    for (int i = 0; i < packets; i++) offer(bits, set, 20'(draw(3)));
+    accept_cycles.delete();
+    measuring = 1;
+    @(posedge core_clk iff pr_valid === 1'b1);
+    parser_gaps = 0;
+    saturating = 1;
+    sent = steal_sent;
+    if (style != 0) begin
+      steal_on = 1;
+      steal_running = 1;
+      fork
+        steal_commands(style == 2, steal_set, neighbors);
+      join_none
+    end
+    while (offers.size() > 0) @(negedge core_clk);
+    steal_on = 0;
+    while (steal_running) @(negedge core_clk);
+    drain();
+    saturating = 0;
+    measuring = 0;
+    ring_idle();
+    if (parser_gaps != 0) fail($sformatf("stimulus: pr_valid low in %0d cycles of the stream", parser_gaps));
+    if (accept_cycles.size() != packets)
+      fail($sformatf("stimulus: %0d of %0d stream packets accepted", accept_cycles.size(), packets));
+    stream_packets += packets;
+    stream_commands += steal_sent - sent;
+    stream_lost += int'(accept_cycles[packets - 1] - accept_cycles[0]) - (packets - 1) * (64 / bfe_pkg::LANES);
+
+    for (int i = 1; i < packets; i++) begin
+      earlier = accept_cycles[i - 1];
+      later = accept_cycles[i];
+      quiet = 1;
+      foreach (command_starts[c])
+        if (command_starts[c] <= later && (c >= command_ends.size() || command_ends[c] >= earlier)) quiet = 0;
+      if (!quiet) continue;
+      quiet_intervals++;
+      if (later - earlier != 64 / bfe_pkg::LANES)
+        miss("quiet_interval", $sformatf("accepts at cycles %0d and %0d with no ring command in flight, %0d apart",
+                                         earlier, later, later - earlier));
+    end
+  endtask
+
+  task automatic test_ring_latency();
+    int sparse;
+    int full;
+    int slice;
+    int neighbors[8];
+    logic [255:0] sparse_mask;
+    longint command_cycles;
+    int latency_limit;
+    latency_limit = 64 / bfe_pkg::LANES + 20;
+
+    // neighbor l in bank l; full: every bit of the set, bit 8k + l to neighbor l; sparse: one bit of each lane class
+    for (int l = 0; l < 8; l++) begin
+      neighbors[l] = 8 * below(0, 32) + l;
+      write_egress(neighbors[l], draw64(0));
+    end
+    ring_idle();
+    full = pick_set();
+    for (int i = 0; i < 256; i++) write_entry(i / 64, full, i % 64, {4{8'(neighbors[i % 8])}}, 0);
+    sparse = pick_set();
+    slice = below(0, 4);
+    sparse_mask = '0;
+    for (int l = 0; l < 8; l++) begin
+      int position;
+      position = 8 * below(0, 8) + l;
+      write_entry(slice, sparse, position, {4{8'(neighbors[l])}}, 0);
+      sparse_mask[64 * slice + position] = 1'b1;
+    end
+    ring_idle();
+    write_reach(full, '1, 1);
+    write_reach(sparse, sparse_mask, 1);
+    ring_idle();
+    rp_ready_percent = 100;
+    core_cycles(20);
+
+    fork
+      command_windows();
+    join_none
+    latency_max = -1;
+    latency_on = 1;
+    latency_bound = latency_limit;
+
+    // quiet, back to back over both shapes, then spaced
+    steal_stream(sparse, sparse_mask | draw_bits(3, 30), 64, 0, full, neighbors);
+    steal_stream(sparse, sparse_mask, 256, 1, full, neighbors);
+    steal_stream(full, '1, 256, 1, full, neighbors);
+    steal_stream(full, '1, 128, 2, full, neighbors);
+    steal_stream(sparse, sparse_mask, 128, 2, full, neighbors);
+    latency_bound = -1;
+    latency_on = 0;
+
+    command_cycles = 0;
+    foreach (command_ends[c]) command_cycles += command_ends[c] - command_starts[c];
+    $display("FIGURE ring_latency_first_replica_max %0d", latency_max);
+    $display("FIGURE ring_latency_limit %0d", latency_limit);
+    $display("FIGURE ring_latency_packets %0d", stream_packets);
+    $display("FIGURE ring_latency_commands %0d", stream_commands);
+    $display("FIGURE ring_latency_command_cycles_mean %0d", command_ends.size() > 0 ?
+             int'(command_cycles / command_ends.size()) : -1);
+    $display("FIGURE ring_latency_accept_cycles_lost %0d", stream_lost);
+    $display("FIGURE ring_latency_quiet_intervals %0d", quiet_intervals);
+    if (stream_commands < 16 || quiet_intervals < 100)
+      fail($sformatf("stimulus: %0d commands and %0d quiet intervals in the streams", stream_commands,
+                     quiet_intervals));
+    settled("first_replica");
+    settled("quiet_interval");
+
+    // each command takes at most one cycle from a packet, and costs the port at most that cycle
+    judge("command_cost", stream_lost <= stream_commands,
+          $sformatf("%0d accept cycles lost to %0d table commands", stream_lost, stream_commands));
+  endtask
+
   initial begin
     model = new();
     fork
@@ -2537,6 +2876,8 @@ module tb;
       "review": test_review();
       "counter": test_counter();
       "counter_resets": test_counter_resets();
+      "pacing": test_pacing();
+      "ring_latency": test_ring_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
@@ -2548,6 +2889,8 @@ module tb;
     #(0.01ns);
     case (test_name)
       "workload", "drops", "counter": limit_us = 120.0;
+      "pacing": limit_us = 30.0;
+      "ring_latency": limit_us = 150.0;
       "counter_resets": limit_us = 250.0;
       "conflicts", "reset_sweep": limit_us = 250.0;
       "backpressure", "resets", "review": limit_us = 450.0;
