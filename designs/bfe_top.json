@@ -77,8 +77,7 @@
       "+test=review +seed=9",
       "+test=counter +seed=10",
       "+test=counter_resets +seed=11 +verilator+rand+reset+2",
-      "+test=pacing +seed=12",
-      "+test=ring_latency +seed=13"
+      "+test=pacing +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -425,7 +425,7 @@ the latency limit. Its findings concern the documents.
        latency limit. With that stage the idle latency is 28, and a lost table cycle takes a packet to 29.
      - medium
      - The spare cycle is stated as spent by a lost table cycle, and no register may be added on the packet's path.
-     - document; ``ring_latency:first_replica`` (worst 28 cycles against 28)
+     - document; ``pacing:first_replica`` (worst 28 cycles against 28)
    * - H2
      - A cycle lost by the last packet before a gap in the parser's offers still sets ``lag``, so ``pr_ready`` falls
        for one cycle in which the engine could take a packet without delaying it. The interface did not state that
@@ -435,8 +435,8 @@ the latency limit. Its findings concern the documents.
      - The interface states the port rule, with one further low cycle for each lost table cycle, falling between
        the command's data word and its response. The spare low cycle is kept and stated: it costs no rate, and an
        exact rule would need the accept history at the time of the loss.
-     - ``pacing:idle_ready``, ``pacing:ready_after_accept``, ``ring_latency:quiet_interval``,
-       ``ring_latency:command_cost``
+     - ``pacing:idle_ready``, ``pacing:ready_after_accept``, ``pacing:quiet_interval``,
+       ``pacing:command_cost``
    * - H3
      - The flag reaches ``lag`` two or three cycles after the lost cycle, so the packet accepted in that time is
        delayed too, while the interface said that the packets after the command are not delayed. ``in_lost`` was
@@ -444,7 +444,7 @@ the latency limit. Its findings concern the documents.
      - low
      - The interface says that the packets accepted before the extra low cycle are delayed by one cycle at most,
        and defines ``in_lost`` from ``in_valid``, ``in_credit`` and the ring ports.
-     - ``ring_latency:first_replica`` (every packet within 28 cycles, 832 packets, back-to-back and spaced
+     - ``pacing:first_replica`` (every packet within 28 cycles, 832 packets, back-to-back and spaced
        commands)
 
 The review also noted that find-next's flag crosses from the east strip to the ingress in the west strip in one

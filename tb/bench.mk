@@ -8,7 +8,7 @@ BENCH_PERIOD ?= 1.0
 
 # one word a run: test/seed, then any further plusargs after a colon, separated by commas
 BENCH_RUNS ?= workload/1 conflicts/2 backpressure/3 config/4 drops/5 \
-  resets/6:+verilator+rand+reset+2,+verilator+seed+6 reset_sweep/7 readback/8 review/9 pacing/12 ring_latency/13
+  resets/6:+verilator+rand+reset+2,+verilator+seed+6 reset_sweep/7 readback/8 review/9 pacing/12
 
 # the four-state simulator's command comes from the tools include, as $(call BENCH_SIM_RUN,FILELIST,TOP,SEED,PLUSARGS)
 BENCH_SIM_INCLUDE ?= tools/tools.mk

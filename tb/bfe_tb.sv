@@ -2876,8 +2876,10 @@ module tb;
       "review": test_review();
       "counter": test_counter();
       "counter_resets": test_counter_resets();
-      "pacing": test_pacing();
-      "ring_latency": test_ring_latency();
+      "pacing": begin
+        test_pacing();
+        test_ring_latency();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
@@ -2889,8 +2891,7 @@ module tb;
     #(0.01ns);
     case (test_name)
       "workload", "drops", "counter": limit_us = 120.0;
-      "pacing": limit_us = 30.0;
-      "ring_latency": limit_us = 150.0;
+      "pacing": limit_us = 180.0;
       "counter_resets": limit_us = 250.0;
       "conflicts", "reset_sweep": limit_us = 250.0;
       "backpressure", "resets", "review": limit_us = 450.0;
