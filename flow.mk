@@ -117,7 +117,7 @@ $(BUILD)/%/place/3_place.def: $(BUILD)/%/place.hash
 
 # clock trees: the tree, a buffer at each slow memory clock pin, and repair with propagated clocks
 CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/scan_reorder.tcl flow/common/scan_procedures.tcl \
-    $(wildcard flow/$*/clock_trunk.tcl) $(CLOCK_VIEW_SCRIPTS_$*)
+    $(wildcard flow/$*/clock_trunk.tcl flow/$*/post_cts.tcl flow/$*/port_hold.tcl) $(CLOCK_VIEW_SCRIPTS_$*)
 ROUTE_HOOKS = flow/common/pre_grt.tcl flow/common/clock_layers.tcl flow/common/clock_nets.tcl
 # $(call level_timing,LEVEL,DATABASE,LOG,EXTRA): worst paths at SS_aged with the level's views
 define level_timing

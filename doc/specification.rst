@@ -528,7 +528,12 @@ the late cell derate to 1.05 x 1.06 = 1.113 in the SDC, on macros too (1.10 x 1.
 typical only). Early arcs are never aged, so a capture clock is never credited with aging. A flow session that loads
 several corners applies the aged late derate at all of them, so that repair covers the fresh and aged corners at once.
 The flow's repairs aim at 10 ps of setup and hold slack, and hold repair buffers only the ends that miss that
-margin, so a hold buffer stands only where a path needs it.
+margin, so a hold buffer stands only where a path needs it. At an input port the repair puts its buffers ahead of
+the port's input buffer, where they delay every load of the port. At the top, where such a chain leaves a setup path
+through the port under the release's setup target of 70 ps, it is moved behind the input buffer onto the loads that
+need it (``flow/bfe_top/port_hold.tcl``). For ``rp_ready`` the chain serves the drop counter's ``drop_taken`` alone,
+whose clock arrives 50 ps after the port's reference register at ``FF_aged``, and ahead of the input buffer it would
+cost the replica queue's output gate 74 ps.
 
 At ``SS_aged`` one cycle of ``core_clk`` leaves this much for logic:
 

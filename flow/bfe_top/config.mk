@@ -69,7 +69,9 @@ export BFE_CLOCK_SLEW = 40
 export BFE_CLOCK_PIN_BUFFER = BUFx12f_ASAP7_75t_L
 export BFE_MEMORY_GATE = ICGx4_ASAP7_75t_L
 export PRE_CTS_TCL = $(BFE_ROOT)/flow/bfe_top/clock_trunk.tcl
-export POST_CTS_TCL = $(BFE_ROOT)/flow/common/post_cts.tcl
+export POST_CTS_TCL = $(BFE_ROOT)/flow/bfe_top/post_cts.tcl
+# hold buffers ahead of an input buffer move behind it where they hold a port's setup under this slack (ps)
+export BFE_PORT_SETUP_TARGET = 70
 # Scan chains are put in order again after the tree, from the latest clock to the earliest in steps of this
 # many ps, so that a shift hop seldom goes to a later clock.
 export BFE_SCAN_ARRIVAL_STEP = 10
