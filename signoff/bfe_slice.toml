@@ -132,7 +132,7 @@ from = ["core_reset", "ring_reset"]
 modes = ["func"]
 reason = "each domain's registered reset reaches the other domain only through that domain's reset synchronizer"
 
-# targets of release 1.5
+# targets of release 1.5, which release 1.6 keeps
 [[goal]]
 figure = "power_mw"
 max = 27.5
