@@ -13,13 +13,16 @@ What the ports carry, the forwarding rule, the ring frame and the effect of each
 document and are not repeated here. This document gives where the ports and supplies are, what the neighbouring
 blocks must meet at the ports, how the clocks and resets are to be driven, and how the hand-off views are made.
 
-Release 1.5 hands off a full build of both levels from the RTL, in which the drop counter is part of the RTL and
-a slice reads a bit-index bank only for a set bit of the quarter (run record "Release 1.5"). Both levels keep
-release 1.4's outlines, pins and LEF, which ``make handoff`` holds equal to release 1.4's, and the supplies, port
-budgets, resets and scan ports below are unchanged. Integration takes again every other view of both levels: the
-GDS, netlists, Liberty views, SPEF, constraints and clock report, and the scan chain lengths (section Scan). The
-counter's ``drop_taken`` register is a load of ``rp_ready``, placed by the router next to the counter, not next to
-the pin as in release 1.4's ECO top.
+Release 1.6 hands off a full build of both levels from the RTL, in which a table command that takes a lookup or
+replica cycle delays the next accept instead of the later packets, and ``pr_ready`` is high in every cycle of an
+idle engine (run record "Release 1.6"). The slice has one more output, ``in_lost``, on the free M4 track beside
+``in_credit``, which the top connects to its lost-cycle transport. Every other pin of both levels keeps release
+1.4's place, and ``make handoff`` holds the top's LEF equal to release 1.4's and the slice's equal to it apart from
+``in_lost``. The outlines, supplies, port budgets, resets and scan ports below are unchanged. Integration takes again
+every view of both levels: the slice's LEF, the GDS, netlists, Liberty views, SPEF, constraints and clock report, and
+the scan chain lengths (section Scan). The counter's ``drop_taken`` register is a load of ``rp_ready``, placed by
+the router next to the counter, and the hold buffers that it needs stand between ``rp_ready``'s input buffer and
+that register.
 
 Positions are given by the rule that places them, and the tables add what the layout of release 1.1 measures.
 Release 1.2 (commit ``76f77b2``) has the same layout, byte for byte in its routed DEF and netlists, and changes the
@@ -296,7 +299,7 @@ against the minimum of 0 ps. The figures below come from two analyses with diffe
 mixed. The sign-off extracts the layout afresh, while the clock report reads the flow's own extraction of each
 level and takes the late arrival at each pin.
 
-.. list-table:: Clock arrival of the rising edge, derates included (release 1.5, release build of ``598c353``, runs as listed, estimates)
+.. list-table:: Clock arrival of the rising edge, derates included (release 1.6, release build of ``726ec00``, runs as listed, estimates)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -305,41 +308,41 @@ level and takes the late arrival at each pin.
      - ``ring_clk``
      - Run
    * - Top port registers, mean at ``SS_aged``
-     - 480.5 ps, 651 registers within 23.9 ps of the mean
-     - 316.1 ps, 71 registers within 2.2 ps of the mean
+     - 445.3 ps, 652 registers within 25.5 ps of the mean
+     - 311.8 ps, 71 registers within 3.1 ps of the mean
      - whole sign-off, clocks
    * - Top port registers, mean at ``SS``, ``TT``, ``FF``, ``FF_aged``
-     - 467.5, 360.1, 297.6, 305.1 ps
-     - 307.3, 229.4, 184.9, 189.8 ps
+     - 433.5, 334.8, 277.4, 284.3 ps
+     - 303.4, 229.2, 186.3, 191.1 ps
      - whole sign-off, clocks
    * - Every register and memory clock pin of the flat design, latest at ``SS_aged``
-     - 559.5 ps of 20,694 pins (``u_record_transport.g_gated.payload[12]``)
-     - 372.8 ps of 989 pins (``slice_ring_rst[2]``)
+     - 515.4 ps of 20,704 pins (``u_replica_queue.g_slot[4].slot_q[263]``)
+     - 341.3 ps of 989 pins (``u_ring_node.u_ring_side.command_data[0]``)
      - ``make clock-report``
    * - The same, earliest
-     - 492.9 ps (``u_replica_queue.g_slot[8].slot_q[212]``)
-     - 323.7 ps (``u_slice0/u_ring_node.u_ring_side.ring_out_data[19]``)
+     - 460.2 ps (``u_data_transport[3].data_out[0]``)
+     - 327.0 ps (``u_slice2/u_ring_node.u_ring_side.expect_data``)
      - ``make clock-report``
    * - Skew over the flat design
-     - 66.6 ps
-     - 49.2 ps
+     - 55.2 ps
+     - 14.2 ps
      - ``make clock-report``
    * - Slice clock pins, latest arrival, and the longest path inside a slice
-     - 312.0 ps to the pins, at most 247.4 ps inside a slice
+     - 226.7 ps to the pins, at most 272.3 ps inside a slice
      -
      - ``make clock-report``
    * - Clock nets above the leaf level, off their layers
-     - none of 461 at the top (M6, M7) and 98 in the slice (M5, M6)
-     - none of 55 at the top and 3 in the slice
+     - none of 398 at the top (M6, M7) and 115 in the slice (M5, M6)
+     - none of 30 at the top and 3 in the slice
      - ``make clock-report``
    * - Slice port registers from the slice's pin, mean at ``SS_aged``
-     - 225.3 ps, 420 registers within 9.5 ps of the mean
-     - 84.7 ps, 71 registers within 1.3 ps of the mean
+     - 250.8 ps, 421 registers within 6.3 ps of the mean
+     - 85.5 ps, 71 registers within 1.0 ps of the mean
      - whole sign-off of the slice, clocks
 
-The slice of release 1.5 reaches its registers 33 ps sooner from its pin than release 1.4's (247.4 against 280.7
-ps), so the top's trunk pads the slices' ends further and the slice pins are reached 57 ps later than in release
-1.4. A block that drives or reads a slice pin directly in another design must allow for the slice's own view.
+The slice of release 1.6 takes 272.3 ps from its pin to its latest register, 25 ps more than release 1.5's, and the
+top's trunk reaches the slice pins 85 ps sooner, so the slice pins now lie within the specification's split. A block
+that drives or reads a slice pin directly in another design must allow for the slice's own view.
 
 The specification splits the insertion limit into at most 260 ps from the port to a slice's clock pin and at most
 290 ps inside a slice, with 40 ps held back (section Clocking).
@@ -482,7 +485,7 @@ the order of each top chain through the top's segment and the slices are given i
 reset synchronizers are off the chains (specification, section Test). A parity of 1 means that a bit leaves the
 chain inverted.
 
-.. list-table:: Scan chains of release 1.5 (release build of ``598c353``, ``make scan-shift``, 500 bits through each chain, no mismatch)
+.. list-table:: Scan chains of release 1.6 (release build of ``726ec00``, ``make scan-shift``, 500 bits through each chain, no mismatch)
    :header-rows: 1
 
    * - Chain
@@ -494,30 +497,30 @@ chain inverted.
      - Slice parity
    * - 0
      - ``core_clk``
-     - 5,154
-     - 0
-     - 2,070
+     - 5,155
+     - 1
+     - 2,071
      - 771
      - 1
    * - 1
      - ``core_clk``
-     - 5,158
+     - 5,160
      - 0
-     - 2,070
+     - 2,072
      - 772
      - 0
    * - 2
      - ``core_clk``
-     - 5,154
+     - 5,160
      - 0
-     - 2,070
-     - 771
-     - 1
+     - 2,072
+     - 772
+     - 0
    * - 3
      - ``core_clk``
-     - 5,159
-     - 1
-     - 2,071
+     - 5,160
+     - 0
+     - 2,072
      - 772
      - 0
    * - 4
@@ -528,9 +531,9 @@ chain inverted.
      - 131
      - 1
 
-The lengths follow the netlist and change with any rebuild. The slice's chains have release 1.4's lengths. The
-top's four ``core_clk`` segments hold 8,281 flops, the 36 of the drop counter more than release 1.3's, stitched by
-location and balanced like the rest.
+The lengths follow the netlist and change with any rebuild. The slice's chains hold 3,218 flops, the lost-step
+register more than release 1.5's. The top's four ``core_clk`` segments hold 8,287 flops, six more than release 1.5's
+(the four lost-step transports, find-next's flag and ``lag``), stitched by location and balanced like the rest.
 
 Hand-off views
 --------------
@@ -658,7 +661,7 @@ seen to fail once on a damaged copy, kept under ``tests/cases/handoff``.
        uses.
      - nothing differs (``make handoff-lef-damaged``: ``acc_done`` moved one track)
 
-.. list-table:: Hand-off checks of release 1.5 (``make handoff`` on the release build of ``598c353``), largest differences in ps
+.. list-table:: Hand-off checks of release 1.6 (``make handoff`` on the release build of ``726ec00``), largest differences in ps
    :header-rows: 1
    :widths: 34 26 40
 
@@ -666,29 +669,32 @@ seen to fail once on a damaged copy, kept under ``tests/cases/handoff``.
      - ``bfe_slice``
      - ``bfe_top``
    * - Timing comparison with sign-off
-     - 1.09 (func hold at ``SS_aged``), pass
-     - 0.31 (func hold at ``FF_aged``), pass
+     - 0.25 (func setup at ``TT``), pass
+     - 0.43 (func setup at ``TT``), pass
    * - Liberty check, optimistic and pessimistic
-     - +1.44 and -2.58, pass (9,820 slacks)
-     - +0.50 and -5.77, FAIL: 4 of 14,490 slacks, all the hold of ``ring_in_valid`` at ``SS`` and ``SS_aged``
+     - +1.62 and -2.67, pass (9,840 slacks)
+     - +0.39 and -5.81, FAIL: 4 of 14,490 slacks, all the hold of ``ring_in_valid`` at ``SS`` and ``SS_aged``
    * - Clock insertion check, every slew
-     - 0.07, pass
-     - 0.36, pass
+     - 0.08, pass
+     - 0.15, pass
    * - LEF check
-     - pass, 497 pins; equal to release 1.4's LEF
+     - pass, 498 pins; equal to release 1.4's LEF apart from ``in_lost``
      - pass, 731 pins; equal to release 1.4's LEF
 
-The hand-off SPEF of both equals sign-off's parasitics at every corner, the date line aside, and both LEFs equal
-release 1.4's (``LEVEL_lef_release.txt`` in the manifest). The top's Liberty check now fails only at
-``ring_in_valid``, by 5.77 ps against its 5 ps; ``ring_in_data[31]``, which failed in releases 1.3 and 1.4, reads
-within the limit. In release 1.4 the ECO top's comparison was within 1.67 ps and its Liberty check failed on 14
-slacks at ``ring_in_data[31]`` and ``ring_in_valid``. Release 1.2 gave the top 1.66 ps in
+The hand-off SPEF of both equals sign-off's parasitics at every corner, the date line aside. The top's LEF equals
+release 1.4's, and the slice's equals it once the PIN block of ``in_lost`` is left out (``LEVEL_lef_release.txt`` in
+the manifest). The top's Liberty check fails only at ``ring_in_valid``, by 5.81 ps against its 5 ps (5.77 ps in
+release 1.5). The views and the manifest carry the stamp ``726ec00-dirty``, since they were written while the new
+record of sign-off figures was not yet committed; commit ``9a3586d`` holds that record unchanged and nothing else.
+In release 1.5 the comparison with sign-off was within 1.09 ps in the slice and 0.31 ps at the top, and the clock
+insertion check within 0.07 and 0.36 ps. In release 1.4 the ECO top's comparison was within 1.67 ps and its Liberty
+check failed on 14 slacks at ``ring_in_data[31]`` and ``ring_in_valid``. Release 1.2 gave the top 1.66 ps in
 both comparisons, 0.06 ps in the clock insertion check (first slew only) and its Liberty check failed on 86 of
 14,490 slacks, the output ports included (up to -5.28 ps). On release 1.3's layout (``make handoff`` at ``916f5b6``) the comparison
 with sign-off is within 0.11 ps in the slice and 0.90 ps at the top, the clock insertion check, now at every slew
 of each table, within 0.08 and 0.13 ps, and the LEF check passes at both levels. The Liberty check passes in the
 slice, and at the top fails only at ``ring_in_data[31]`` (-12.65 ps) and ``ring_in_valid`` (-5.73 ps); the top's
-output ports read 4.96 ps pessimistic at most. The hand-off SPEF of both levels equals sign-off's parasitics at every corner, the date line aside. In release 1.1
+output ports read 4.96 ps pessimistic at most. In release 1.1
 the router's extraction put the slice 4.77 ps and the top 5.97 ps from sign-off, and the slice's views gave the
 latest core clock register at ``SS_aged`` 30.9 ps early (243.43 against 274.34 ps); the Liberty and LEF checks
 did not exist (run record "Release 1.2").
@@ -740,8 +746,8 @@ takes the mean register arrival there, gives +62.7 ps; that difference was not t
 Open items
 ----------
 
-- The top's Liberty check fails at one ring input: hold at ``ring_in_valid`` reads 5.77 ps pessimistic at ``SS``
-  and ``SS_aged`` in release 1.5, against the check's 5 ps. In releases 1.3 and 1.4 ``ring_in_data[31]`` failed
+- The top's Liberty check fails at one ring input: hold at ``ring_in_valid`` reads 5.81 ps pessimistic at ``SS``
+  and ``SS_aged`` in release 1.6 (5.77 ps in release 1.5), against the check's 5 ps. In releases 1.3 and 1.4 ``ring_in_data[31]`` failed
   as well, by 12.65 ps, since its net drove two inputs of one AO32 gate, which the router's timer, which writes the
   views, takes as switching as one.
 - The stand-alone constraints name one reference register a clock for every corner, while sign-off takes a

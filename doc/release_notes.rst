@@ -6,6 +6,86 @@ Release 1.4 added the top of an ECO made on release 1.3's routed top. Every rele
 each of its levels with the sign-off command's ``--release`` option, and each has a run record of its own name.
 The newest release comes first.
 
+Release 1.6
+-----------
+
+A full build of both levels from the RTL that mends the pacing of the parser port. ``pr_ready`` falls on the accept
+itself, so an idle engine holds it high in every cycle, and a cycle that a ring command for a bit-index entry or an
+egress record takes from a packet delays the next accept, instead of every later packet (Interface, Handshakes and
+Rate and latency; specification, Ingress). The slice has one more output, ``in_lost``; every other pin of both
+levels stays where release 1.4 placed it, and ``make handoff`` holds the top's LEF equal to release 1.4's and the
+slice's equal to it apart from ``in_lost``. The top's flow moves hold buffers that sit ahead of an input port's
+buffer onto the loads that need them, where they would hold a setup path through the port under the release's
+target. The testbench gains the ``pacing`` run. Integration takes again every view of both levels, the slice's LEF
+included (Integration, Hand-off views). The figures come from the release build of ``726ec00`` (run record
+"Release 1.6").
+
+.. list-table:: Release 1.6 against release 1.5
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (``21cd648``)
+     - Release 1.6 (``9a3586d``)
+     - Target of the release
+   * - Sign-off with ``--release``
+     - PASS at the slice (30 checks) and the top (31 checks)
+     - PASS at the slice (30 checks) and the top (31 checks)
+     - PASS at both levels: met
+   * - ``pr_ready`` in an idle engine; parsers that drop ``pr_valid``
+     - low in 32 of 64 cycles; 0 of 10 packets for two of three parsers
+     - high in 64 of 64 cycles; 10 of 10 for each parser
+     - high in every cycle, every parser served: met
+   * - Worst first replica, stream at the full rate with ring reads
+     - 37 cycles (release 1.5's RTL with the new testbench)
+     - 28 cycles over 832 packets and 27 commands
+     - at most 28: met
+   * - Rate and idle latency
+     - 8.00 and 27 cycles
+     - 8.00 and 27 cycles
+     - unchanged: met
+   * - Tests
+     - 15 of 15 items on the RTL, 22 of 22 on the netlists
+     - 16 of 16 on the RTL at both levels, 24 of 24 on both netlists; scan shift and reset run pass
+     - every item of the testbench: met
+   * - Worst setup: slice, top, flat
+     - +198.1, +52.6, +32.7 ps
+     - +144.7, +79.6, +77.5 ps
+     - at least +130, +70, +65: met
+   * - Worst hold, every level and corner
+     - +9.3, +6.6, +0.5 ps
+     - +9.0, +9.3, +7.2 ps
+     - positive, hold margin unchanged: met
+   * - ``core_clk`` skew and insertion, flat, ``SS_aged``
+     - 66.6, 559.5 ps
+     - 55.2, 515.4 ps
+     - at most 70 and 560: met
+   * - Power, slice; top with its slices
+     - 26.43 mW; 124.92 mW
+     - 26.53 mW; 125.79 mW
+     - at most 27.5 and 130.0 mW: met
+   * - Cells: slice; top; top repeaters; top hold buffers
+     - 20,203; 39,380; 14,653; 2,680
+     - 20,241; 39,011; 14,378; 2,445
+     - at most 20,650; 39,700; 14,700; 3,100: met
+   * - Static IR drop
+     - slice 0.164%, top 1.228% / 1.053%
+     - slice 0.157%, top 1.232% / 1.057%
+     - within 0.5% and 1.5%: met
+   * - LEF
+     - both levels equal to release 1.4's
+     - top equal to release 1.4's, slice equal apart from ``in_lost``
+     - equal but for the added pin: met
+   * - Routing
+     - DRC, LVS and routing clean
+     - DRC, LVS and routing clean
+     - unchanged: met
+
+Open items: the top's Liberty check at ``ring_in_valid`` (listed, 5.81 ps against 5 ps), release 1.3's targets of
+14,000 repeaters and 39,000 cells at the top (listed, 14,378 and 39,011), the hand-off views' stamp
+``726ec00-dirty``, the spent spare cycle under the latency limit, and the open items of earlier releases that this
+release does not touch (README, section Closed and open). The slice pins' arrival (226.7 ps against the
+specification's split of 260 ps) and the flat hold (+7.2 ps) are no longer open.
+
 Release 1.5
 -----------
 

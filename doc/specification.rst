@@ -615,8 +615,8 @@ the root 40 um away and the port's driver gave too slow an edge. Each memory is 
 edge that carries the clock pins faces the band, where a strong buffer beside each memory clock pin keeps its edge
 within the limit. Neighbouring pairs stand 0.864 um apart, so that their edge metal keeps its spacing.
 
-The top is a 3:2 rectangle. With 124 to 126 um slices, 12 um channels, a 70 um west strip, a 120 um east strip and
-20 um margins along the north and south edges, it measures about 456 x 304 um. The four slices sit as a 2x2 block,
+The top is a 3:2 rectangle. With 115.29 um slices, 12 um channels and 20 um margins along the north and south
+edges, it measures 424.44 x 282.96 um, which leaves a 70 um west strip and an east strip of about 112 um. The four slices sit as a 2x2 block,
 the north row in R0 and the south row in MX, so that every slice's inner edge faces the horizontal channel. The west
 strip holds ingress and the reach-mask macro, and the east strip holds emission and the egress-record macro. Parser
 pins lie on the west edge, replica pins on the east edge, ring pins on the north edge, and ``core_clk`` and the scan
@@ -672,9 +672,9 @@ latest, and a slice's tree, with its memory clock gates, takes at most 280.6 ps 
 clock-report`` of commit ``f5bd93a``, which prints both). The split is therefore at most 260 ps from the port to a
 slice's clock pin and at most 290 ps inside a slice, with 40 ps held back for the difference between the slice
 alone and in place, which was 20.2 ps on that build (the slice's slow view gives 260.4 ps with a 40 ps edge at its
-pin; run record "Release 1.1"). The slice of release 1.5 takes at most 247.4 ps inside, so the balance pads the
-slices' trunk ends further, and the core clock reaches the slice pins at 312.0 ps, over the 260 ps of the split,
-with the total of 559.5 ps within the limit (``make clock-report`` of the release build of ``598c353``).
+pin; run record "Release 1.1"). The slice of release 1.6 takes at most 272.3 ps inside, and the core clock reaches
+the slice pins at 226.7 ps, within both parts of the split, with the total of 515.4 ps (``make clock-report`` of the
+release build of ``726ec00``).
 
 Wire reach
 ----------
@@ -741,10 +741,10 @@ of 2% per rail is shared as 0.5% in a slice and 1.5% at the top, since the drops
 ``fakeram7_256x34`` draws 1.5 mW, each ``fakeregfile_64x64`` 1.2 mW and each top macro 2.0 mW.
 
 In the testbench's workload a slice reads a bit-index bank for 5.8 to 6.0 of the 64 bits of a packet's quarter,
-and the eight banks with their clock gates draw 1.39 mW, of which 1.03 mW is leakage. The slice draws 26.43 mW and
-the top with its slices 124.92 mW, the slice's figure including the 21.6 mW of draws for IR analysis. Release 1.4's
-slice, which read every bank in every step, drew 30.16 mW on the same workload, its banks and gates 4.87 mW (run
-record "Release 1.5", from the release build of ``598c353``).
+and the eight banks with their clock gates draw 1.39 mW, of which 1.03 mW is leakage. The slice draws 26.53 mW and
+the top with its slices 125.79 mW, the slice's figure including the 21.6 mW of draws for IR analysis (release build
+of ``726ec00``). Release 1.4's slice, which read every bank in every step, drew 30.16 mW on the same workload, its
+banks and gates 4.87 mW (run record "Release 1.5").
 
 Test
 ----

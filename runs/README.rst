@@ -1056,3 +1056,58 @@ Overflow is from a trial global route. DRC is the router's count after detailed 
      - 0
      - 8,463.5
      - Release 1.5
+   * - slice with the lost-step output ``in_lost``
+     - ``4589486``
+     - ``bfe_slice``
+     - final GDS; sign-off timing on the dev build; abstract equal to release 1.4's apart from ``in_lost``
+     - +144.7
+     - 0
+     - +9.0
+     - 
+     - 0
+     - 2,834.4
+     - Release 1.6
+   * - top on the pacing RTL
+     - ``572a9c3``
+     - ``bfe_top``
+     - final GDS; sign-off timing on the dev build: ``rp_ready`` to the replica queue's output gate through two hold buffers that only the drop counter's ``drop_taken`` needs
+     - +40.5
+     - 0
+     - +8.5
+     - 
+     - 0
+     - 
+     - Release 1.6
+   * - top with the input port's hold buffers moved behind its input buffer
+     - uncommitted, on ``3f2c0be`` (committed as ``726ec00``)
+     - ``bfe_top``
+     - final GDS; sign-off timing on the dev build: ``rp_ready``'s two hold buffers moved onto one of its two loads; find-next loop now worst; the same DEF with the step inside or after the common post-tree script
+     - +79.6
+     - 0
+     - +9.3
+     - 
+     - 0
+     - 
+     - Release 1.6
+   * - release build of ``3f2c0be``
+     - ``3f2c0be``
+     - ``bfe_slice``
+     - stopped: sign-off's design check failed, 13 bench runs against at most 12
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.6
+   * - release 1.6: make signoff with --record from an empty build, make handoff, sign-off with --release
+     - ``726ec00``, ``9a3586d``
+     - ``bfe_top``
+     - release, SIGNOFF PASS for the slice (30 checks) and the top (31 checks) with --release; every own check passes; hand-off: the Liberty check fails at ``ring_in_valid`` alone (listed), the top's LEF equal to release 1.4's, the slice's apart from ``in_lost``; 26.53 mW slice, 125.79 mW top; flat +77.5/+7.2 ps
+     - +79.6
+     - 0
+     - +9.3
+     - 
+     - 0
+     - 8,369.5
+     - Release 1.6
