@@ -3,6 +3,7 @@
 # release's setup target, the chain is moved behind the input buffer onto the loads that miss hold without it.
 set block [ord::get_db_block]
 set target $::env(BFE_PORT_SETUP_TARGET)
+source $::env(BFE_ROOT)/flow/common/scan_procedures.tcl
 
 proc net_loads {net} {
     set loads {}
@@ -12,15 +13,6 @@ proc net_loads {net} {
         }
     }
     return $loads
-}
-
-proc inst_pin {inst input} {
-    foreach iterm [$inst getITerms] {
-        if {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    utl::error FLW 560 "[$inst getName] has no [expr {$input ? "input" : "output"}] pin"
 }
 
 proc arrival_min {iterm} {
@@ -44,7 +36,7 @@ foreach bterm [$block getBTerms] {
     while {[llength $loads] == 1 && [string match hold* [[[lindex $loads 0] getInst] getName]]} {
         set inst [[lindex $loads 0] getInst]
         lappend chain $inst
-        set tail [[inst_pin $inst 0] getNet]
+        set tail [[scan_port_buffer_pin $inst output] getNet]
         set loads [net_loads $tail]
     }
     if {[llength $chain] == 0 || [llength $loads] != 1} {
@@ -58,15 +50,16 @@ foreach bterm [$block getBTerms] {
 
     # the loads whose hold slack the chain's delay makes up
     set buffer [[lindex $loads 0] getInst]
-    set buffer_in [inst_pin $buffer 1]
-    set chain_delay [expr {[arrival_min $buffer_in] - [arrival_min [inst_pin [lindex $chain 0] 1]]}]
+    set buffer_in [scan_port_buffer_pin $buffer input]
+    set chain_in [scan_port_buffer_pin [lindex $chain 0] input]
+    set chain_delay [expr {[arrival_min $buffer_in] - [arrival_min $chain_in]}]
+    set buffer_net [[scan_port_buffer_pin $buffer output] getNet]
     set needing {}
-    foreach load [net_loads [[inst_pin $buffer 0] getNet]] {
+    foreach load [net_loads $buffer_net] {
         if {[get_property [sta::db_to_sta_pin $load] slack_min] < $chain_delay + $::env(HOLD_SLACK_MARGIN)} {
             lappend needing $load
         }
     }
-    set buffer_net [[inst_pin $buffer 0] getNet]
     set fanout [llength [net_loads $buffer_net]]
     if {[llength $needing] == 0 || [llength $needing] == $fanout} {
         continue
@@ -75,7 +68,6 @@ foreach bterm [$block getBTerms] {
     # port to input buffer, input buffer to chain, chain to the loads that need it
     $buffer_in disconnect
     $buffer_in connect $port_net
-    set chain_in [inst_pin [lindex $chain 0] 1]
     $chain_in disconnect
     $chain_in connect $buffer_net
     set x 0
