@@ -258,7 +258,6 @@ module tb;
   longint accept_cycles[$];
   int latency_max = -1;
   int latency_last = -1;
-  int latency_bound = -1;
   longint offer_first_cycle = 0;
 
   // pr_valid for the next edge, which is edge core_cycle + 1; pr_ready is the value that this edge sampled
@@ -407,19 +406,6 @@ module tb;
     end else begin
       rp_ready <= chance(1, rp_ready_percent);
     end
-  end
-
-  // A first replica that the next edge takes is judged at the negedge after it, once latency_last holds its figure.
-  bit first_coming = 0;
-  logic [15:0] first_handle;
-
-  always @(negedge core_clk) begin
-    if (first_coming && latency_bound >= 0 && latency_last > latency_bound)
-      miss("first_replica", $sformatf("handle %h: first replica %0d cycles after the accept edge, limit %0d",
-                                      first_handle, latency_last, latency_bound));
-    first_coming = core_judging && rp_valid === 1'b1 && rp_ready === 1'b1 && model.flights.size() > 0 &&
-                   model.flights[0].replicas == 0;
-    if (first_coming) first_handle = model.flights[0].packet.handle;
   end
 
   // ring side state
@@ -2819,7 +2805,6 @@ module tb;
     join_none
     latency_max = -1;
     latency_on = 1;
-    latency_bound = latency_limit;
 
     // quiet, back to back over both shapes, then spaced
     steal_stream(sparse, sparse_mask | draw_bits(3, 30), 64, 0, full, neighbors);
@@ -2827,7 +2812,6 @@ module tb;
     steal_stream(full, '1, 256, 1, full, neighbors);
     steal_stream(full, '1, 128, 2, full, neighbors);
     steal_stream(sparse, sparse_mask, 128, 2, full, neighbors);
-    latency_bound = -1;
     latency_on = 0;
 
     command_cycles = 0;
@@ -2843,7 +2827,8 @@ module tb;
     if (stream_commands < 16 || quiet_intervals < 100)
       fail($sformatf("stimulus: %0d commands and %0d quiet intervals in the streams", stream_commands,
                      quiet_intervals));
-    settled("first_replica");
+    judge("first_replica", latency_max >= 0 && latency_max <= latency_limit,
+          $sformatf("first replica %0d cycles after the accept edge at worst, limit %0d", latency_max, latency_limit));
     settled("quiet_interval");
 
     // each command takes at most one cycle from a packet, and costs the port at most that cycle
