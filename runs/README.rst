@@ -1111,3 +1111,14 @@ Overflow is from a trial global route. DRC is the router's count after detailed 
      - 0
      - 8,369.5
      - Release 1.6
+   * - top rebuilt after the port hold step's second reading
+     - ``13be587``
+     - ``bfe_top``
+     - final GDS from the release build's placement: routed DEF, netlist and GDS equal to the release build of ``726ec00``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.6

@@ -194,6 +194,16 @@ check within 0.08 and 0.15 ps, and the slice's Liberty check passes. Every damag
 ``handoff-liberty-damaged`` and ``bank-reads-damaged``). The views carry the stamp ``726ec00-dirty``, since the
 record of ``--record`` was not yet committed when they were written; ``9a3586d`` commits it unchanged.
 
+Second reading
+--------------
+
+After the release two mends came from reading the change again, neither a layout or check input of the release
+build. ``port_hold.tcl`` now takes cell pins with the shared scan procedures' ``scan_port_buffer_pin`` instead of a
+copy of its own; ``make final-top`` from the release build's placement rebuilt the top's routed DEF, netlist and GDS
+byte for byte. The ``pacing`` run judges its first replicas with the testbench's existing latency figure instead of a
+monitor block of its own, equally strict: on the release RTL it passes in both simulators (worst 28), and on a copy
+with ``lag`` stuck at 0 it fails with a worst first replica of 37 cycles.
+
 Not run or open
 ---------------
 
