@@ -166,7 +166,8 @@ the same way, by a reviewer who had only the requirements and the specification.
      - With a late first synchronizer stage, the slices leave reset seven edges after the raw reset rises, outside
        the stated three to six.
      - low
-     - Four to seven edges, one more for a late first stage.
+     - The edge is given for each group: the port registers at the fourth, the top's other logic at the fifth and
+       the slices at the sixth, one more for a late first stage (Interface, Resets).
      - port checks in ``resets`` and ``reset_sweep``
    * - R7
      - A ring reset between the two words of a frame cuts it on ``ring_out`` or leaves a lone header taken on

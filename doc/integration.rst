@@ -456,7 +456,8 @@ Resets
 the top (specification, section Resets). The chip can therefore assert and release either reset at any time
 relative to either clock, and needs no synchronizer of its own. The minimum length of each reset and what a reset
 of one domain alone does are given in Interface, section Resets. The minimum length counts edges of both clocks, so
-both clocks must run while either reset is asserted. The two resets need no order between them, and either can be
+both clocks must run while either reset is asserted. ``ring_clk`` may stop while ``ring_in_ready`` is high and neither
+reset is asserted, and packets do not depend on it. The two resets need no order between them, and either can be
 asserted alone in traffic.
 
 The tables' content after power-up and through resets is given in Interface, section Tables. At power-up the
@@ -465,8 +466,9 @@ engine is brought up in this order:
 1. Both resets are asserted with both clocks running, for at least the minimum length.
 2. Both resets are released, in either order.
 3. The host writes every table entry that the traffic will use through the ring once ``ring_in_ready`` is high,
-   and checks that every response has status 0. A command answered with status 1 came while the core logic was in
-   reset, or within the cycles after ``core_rst_n`` rose that Interface, section Resets gives, and is sent again.
+   and checks that every response has status 0. A command answered with status 1 reached its node while the core
+   logic was in reset, or within the cycles after ``core_rst_n`` rose that Interface, section Resets gives, and is
+   sent again.
 4. The parser starts to offer packets.
 
 The level of both raw resets in shift mode is given in Interface, section Resets.

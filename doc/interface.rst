@@ -205,14 +205,17 @@ Rate and latency
 
 With ``LANES`` = 8, a packet whose bits meet no bank conflict (see `Bank conflicts`_) and that has at most eight
 replicas takes 8 cycles of the engine, so a sustained stream of such packets is accepted at one packet every 8 cycles.
-The first replica of such a packet is offered (``rp_valid`` high) at most 28 cycles after the edge at which the
-packet was accepted, counted to the edge that raises ``rp_valid``, whenever ``rp_ready`` has been high and the packets
-ahead of it met no conflict and had at most eight replicas. This holds for a parser that offers packets in every
-cycle: the engine takes at most one packet every 8 cycles, its conflict-free rate, so that no packet waits in a queue
-inside the engine when nothing ahead of it was slowed. It holds with table commands in service too. A command that
-takes a lookup or replica cycle from a packet in the engine (see `Table access and lookups`_) adds one low cycle of
-``pr_ready`` before a later transfer. Every packet accepted before that cycle is delayed by one cycle at most, and the
-packets accepted after it are not delayed. With ``LANES`` = 4 these figures are 16 and 36.
+In general a stream of equal packets, with ``rp_ready`` high, is accepted once every max(64 / ``LANES``, *S*, *R*)
+cycles, where *S* is the number of cycles that the slowest slice takes for the packet's steps (see `Bank conflicts`_)
+and *R* is the packet's number of replicas. The first replica of a packet is offered (``rp_valid`` high) at most 28
+cycles after the edge at which the packet was accepted, counted to the edge that raises ``rp_valid``, provided that
+since the engine last held no packet ``rp_ready`` has been high and every packet accepted has met no conflict and had at
+most eight replicas. This holds for a parser that offers packets in every cycle: the engine takes at most one packet
+every 8 cycles, its conflict-free rate, so that no packet waits in a queue inside the engine when nothing ahead of it
+was slowed. It holds with table commands in service too. A command that takes a lookup or replica cycle from a packet in
+the engine (see `Table access and lookups`_) adds one low cycle of ``pr_ready`` before a later transfer. Every packet
+accepted before that cycle is delayed by one cycle at most, and the packets accepted after it are not delayed. With
+``LANES`` = 4 these figures are 16 and 36.
 
 Bank conflicts
 ~~~~~~~~~~~~~~
@@ -229,10 +232,19 @@ Configuration ring
 
 The ring carries frames of two 32-bit words: a header word and a data word. The host sends a command frame into
 ``ring_in``, and receives exactly one frame for it from ``ring_out``: the response, or the command itself if no node
-took it. Only one command may be outstanding. ``ring_in_ready`` enforces this: it falls after the data word of a
-command has been taken, and rises again no earlier than the cycle in which the last word of that command's frame
-leaves ``ring_out``. The host may leave idle cycles between a header and its data word. Words on
-``ring_out`` leave in consecutive ``ring_clk`` cycles with ``ring_out_valid`` high.
+took it. Only one command may be outstanding. ``ring_in_ready`` enforces this: it is low from the ``ring_clk`` cycle
+after the one in which the data word of a command is taken, and rises again no earlier than the cycle in which the last
+word of that command's frame leaves ``ring_out``. The host may leave idle cycles between a header and its data word.
+Words on ``ring_out`` leave in consecutive ``ring_clk`` cycles with ``ring_out_valid`` high.
+
+The last word of the response is on ``ring_out`` at most 19 ``ring_clk`` cycles after the edge at which ``ring_in``
+takes the command's data word, whatever the packet traffic, or 20 when the first stage of a synchronizer resolves late.
+A frame that no node takes passes the 12 registers between ``ring_in`` and ``ring_out``, so its last word is on
+``ring_out`` after 12 cycles. A node that takes a command raises its request two edges after it would have passed the
+frame on. Its core side raises the acknowledge within 12 ``core_clk`` cycles, so the first stage of the acknowledge's
+synchronizer takes it at the second ``ring_clk`` edge after the request at the latest. The third stage follows two edges
+later, and the response header is registered at the next edge, five edges after the request. The node therefore holds a
+frame at most 7 cycles longer than a node that passes it on.
 
 Header word
 ~~~~~~~~~~~
@@ -276,13 +288,13 @@ Header word
      - count
      - Bit-index entry only: the count *c* (entry bits 33:32) to write, or the count read. Zero otherwise.
 
-The data word holds the 32 bits to write, or the 32 bits read. A write's response carries the data word of its
-command, and a refused response carries zero. A bit-index entry's data
-word holds the candidates: *n*\ :sub:`0` in bits 7:0, *n*\ :sub:`1` in 15:8, *n*\ :sub:`2` in 23:16 and
-*n*\ :sub:`3` in 31:24. A response copies every header field of its command except response and status, and the count of a bit-index read
-that is done, which is the count read. Reserved bits are zero in a response. ``ring_out_data`` is zero while
-``ring_out_valid`` is low, in reset too. A read of an entry that was never written returns undefined data and, for a
-bit-index entry, an undefined count. A refused write of a lower chunk leaves the staging register unchanged.
+The data word holds the 32 bits to write, or the 32 bits read. The data word of a read command is ignored. A write's
+response carries the data word of its command, and a refused response carries zero. A bit-index entry's data word holds
+the candidates: *n*\ :sub:`0` in bits 7:0, *n*\ :sub:`1` in 15:8, *n*\ :sub:`2` in 23:16 and *n*\ :sub:`3` in 31:24. A
+response copies every header field of its command except response and status, and the count of a bit-index read that is
+done, which is the count read. Reserved bits are zero in a response. ``ring_out_data`` is zero while ``ring_out_valid``
+is low, in reset too. A read of an entry that was never written returns undefined data and, for a bit-index entry, an
+undefined count. A refused write of a lower chunk leaves the staging register unchanged.
 
 A node checks a command in this order: a command out of range is answered with status 2, then a write of a lower chunk
 is answered with status 0, and only then can the core-in-reset flag give status 1. A word that follows a header is
@@ -293,10 +305,12 @@ Writes of wide words
 
 A bit-index entry is written in one command. A reachability mask word or an egress record is written chunk by chunk,
 with the highest chunk last (chunk 7 and chunk 1). Node 0 keeps the lower chunks in a staging register and writes the
-whole word to the table when the highest chunk arrives, so a lookup sees either the old word or the new one. A write of
-a lower chunk is answered at once with status 0 and does not reach the table. The staging register is shared by both
-tables, is not cleared by the highest chunk, and is cleared by a ring reset. Reads take one chunk at a time from the
-table, never from the staging register.
+whole word to the table when the highest chunk arrives, so a lookup sees either the old word or the new one. A lower
+chunk *c* is kept in bits 32 * *c* + 31 to 32 * *c* of the staging register whichever table it is for. A record's chunk
+0 and a mask word's chunk 0 therefore share one place, and a chunk-7 mask write takes whichever of them was staged last
+as its chunk 0. A write of a lower chunk is answered at once with status 0 and does not reach the table. The staging
+register is shared by both tables, is not cleared by the highest chunk, and is cleared by a ring reset. Reads take one
+chunk at a time from the table, never from the staging register.
 
 Table access and lookups
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,13 +418,15 @@ Each clock domain has its own reset. ``core_rst_n`` and ``ring_rst_n`` are asser
 be held low for at least 16 ``ring_clk`` periods (160 ns). A reset that is shorter may leave a command half done. The
 length is derived in the specification, section Resets.
 
-Each raw reset enters a synchronizer in its own clock domain. The engine's logic enters reset two to four rising
-edges of that clock after the raw reset falls, and leaves it four to seven rising edges after it rises (one more if the
-synchronizer's first stage resolves late). No port takes or offers a
-transfer while the logic behind it is in reset: ``pr_ready`` and ``rp_valid`` are low from the cycle before the core
-logic enters reset until it has left reset in every slice, and ``ring_in_ready`` and ``ring_out_valid`` likewise for
-the ring logic. ``pr_ready`` rises within 10 ``core_clk`` cycles after ``core_rst_n`` rises, and ``ring_in_ready``
-within 10 ``ring_clk`` cycles after ``ring_rst_n`` rises, provided the other reset is not asserted.
+Each raw reset enters a synchronizer in its own clock domain. The engine's logic enters reset two to four rising edges
+of that clock after the raw reset falls (the first edge that clears it). After the raw reset rises, the port registers
+leave reset at the fourth rising edge, the top's other logic at the fifth and the slices at the sixth (the last edge
+that clears them), and ``pr_ready`` and ``ring_in_ready`` are high from the seventh, each one edge later when the
+synchronizer's first stage resolves late. No port takes or offers a transfer while the logic behind it is in reset:
+``pr_ready`` and ``rp_valid`` are low from the cycle before the core logic enters reset until it has left reset in every
+slice, and ``ring_in_ready`` and ``ring_out_valid`` likewise for the ring logic. ``pr_ready`` rises within 10
+``core_clk`` cycles after ``core_rst_n`` rises, and ``ring_in_ready`` within 10 ``ring_clk`` cycles after ``ring_rst_n``
+rises, whether or not the other reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -420,13 +436,16 @@ within 10 ``ring_clk`` cycles after ``ring_rst_n`` rises, provided the other res
      - Effect
    * - ``core_rst_n`` alone
      - Every packet in the engine is discarded, including a packet that was accepted in the last cycles before the
-       reset. Its handle does not return, and a replica that was being offered is withdrawn. Tables keep their
-       contents. A command whose table is in a node's core logic is answered with status 1 if it arrives while the
-       core logic is in reset, or if the core reset begins before the command completed. A write answered so may or
-       may not have taken place. A command whose data word is taken within 12 ``ring_clk`` cycles after
-       ``core_rst_n`` rises may be answered with status 0 or status 1, since the node learns of the end of the reset
-       through a synchronizer. Ring commands that only write the staging register are not affected. The drop counter
-       is cleared.
+       reset. Its handle does not return, and a replica that was being offered is withdrawn. Tables keep their contents.
+       A command whose table is in a node's core logic is answered with status 1 if it reaches its node while the core
+       logic is in reset, or if the core reset begins before the command completed. A write answered so may or may not
+       have taken place. The node decides when the command reaches it, not when the command enters ``ring_in``. A
+       command reaches node *n* at the (2 *n* + 3)th ``ring_clk`` edge after the edge that takes its data word. A
+       command that reaches its node after ``core_rst_n`` rises, and whose data word is taken no later than 12
+       ``ring_clk`` cycles after the rise, may be answered with status 0 or status 1, since the node learns of the end
+       of the reset through a synchronizer. A command taken just before the rise can therefore be answered with status
+       0, and has then taken place. Ring commands that only write the staging register are not affected. The drop
+       counter is cleared.
    * - ``ring_rst_n`` alone
      - The frame in the ring is discarded, and no response comes for it. A frame may be cut: a header may leave
        ``ring_out`` without its data word, and a header taken on ``ring_in`` before the reset is forgotten. After a

@@ -113,6 +113,11 @@ Open:
   slice's setup target in release 1.5, and it was left out.
 - A global placement density of 0.60 failed the top's legalization (`DPL-0036`), so the skew was judged on one
   changed placement, at 0.50, only.
+- Four rules of the Interface have no check in the testbench: the last word of a response within 19 `ring_clk`
+  cycles of its data word, the edge at which a command reaches its node, the accept rate of a stream of equal
+  packets with more than eight replicas, and `pr_ready` and `ring_in_ready` rising while the other reset is held
+  (the testbench's 10-cycle check stands aside while the other reset is low). Each was measured once, on a scratch
+  copy of the testbench (commit of the Interface's ring and reset figures).
 - `LANES` = 4 is not run. The scan-chain trace would report a chain clocked through clock-tree inverters as mixed.
 
 ## Using the repository
