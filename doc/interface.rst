@@ -239,12 +239,12 @@ Words on ``ring_out`` leave in consecutive ``ring_clk`` cycles with ``ring_out_v
 
 The last word of the response is on ``ring_out`` at most 19 ``ring_clk`` cycles after the edge at which ``ring_in``
 takes the command's data word, whatever the packet traffic, or 20 when the first stage of a synchronizer resolves late.
-A frame that no node takes passes the 12 registers between ``ring_in`` and ``ring_out``, so its last word is on
-``ring_out`` after 12 cycles. A node that takes a command raises its request two edges after it would have passed the
-frame on. Its core side raises the acknowledge within 12 ``core_clk`` cycles, so the first stage of the acknowledge's
-synchronizer takes it at the second ``ring_clk`` edge after the request at the latest. The third stage follows two edges
-later, and the response header is registered at the next edge, five edges after the request. The node therefore holds a
-frame at most 7 cycles longer than a node that passes it on.
+The data word passes 13 registers from ``ring_in`` to ``ring_out``, the first at that edge, so a frame that no node
+takes has its last word on ``ring_out`` 12 cycles later. A node that takes a command raises its request two edges after
+the edge at which it would have passed the header on. Its core side raises the acknowledge within 12 ``core_clk``
+cycles, so the first stage of the acknowledge's synchronizer takes it at the second ``ring_clk`` edge after the request
+at the latest. The third stage follows two edges later, and the response header is registered at the next edge, five
+edges after the request. The node therefore holds a frame at most 7 cycles longer than a node that passes it on.
 
 Header word
 ~~~~~~~~~~~
