@@ -421,12 +421,11 @@ length is derived in the specification, section Resets.
 Each raw reset enters a synchronizer in its own clock domain. The engine's logic enters reset two to four rising edges
 of that clock after the raw reset falls (the first edge that clears it). After the raw reset rises, the port registers
 leave reset at the fourth rising edge, the top's other logic at the fifth and the slices at the sixth (the last edge
-that clears them), and ``pr_ready`` and ``ring_in_ready`` are high from the seventh, each one edge later when the
-synchronizer's first stage resolves late. No port takes or offers a transfer while the logic behind it is in reset:
+that clears them). ``pr_ready`` rises at the seventh ``core_clk`` edge after ``core_rst_n`` rises and ``ring_in_ready``
+at the seventh ``ring_clk`` edge after ``ring_rst_n`` rises, each one edge later when the synchronizer's first stage
+resolves late, and whether or not the other reset is asserted. No port takes or offers a transfer while the logic behind it is in reset:
 ``pr_ready`` and ``rp_valid`` are low from the cycle before the core logic enters reset until it has left reset in every
-slice, and ``ring_in_ready`` and ``ring_out_valid`` likewise for the ring logic. ``pr_ready`` rises within 10
-``core_clk`` cycles after ``core_rst_n`` rises, and ``ring_in_ready`` within 10 ``ring_clk`` cycles after ``ring_rst_n``
-rises, whether or not the other reset is asserted.
+slice, and ``ring_in_ready`` and ``ring_out_valid`` likewise for the ring logic.
 
 .. list-table::
    :header-rows: 1

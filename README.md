@@ -115,8 +115,9 @@ Open:
   changed placement, at 0.50, only.
 - Four rules of the Interface have no check in the testbench: the last word of a response within 19 `ring_clk`
   cycles of its data word, the edge at which a command reaches its node, the accept rate of a stream of equal
-  packets with more than eight replicas, and `pr_ready` and `ring_in_ready` rising while the other reset is held
-  (the testbench's 10-cycle check stands aside while the other reset is low). Each was measured once, on a scratch
+  packets with more than eight replicas, and the seventh edge at which `pr_ready` and `ring_in_ready` rise after a
+  reset, also while the other reset is held (the testbench checks that each rises within 10 cycles, and stands
+  aside while the other reset is low). Each was measured once, on a scratch
   copy of the testbench on the RTL of `6731614` (its commit message gives the figures).
 - `LANES` = 4 is not run. The scan-chain trace would report a chain clocked through clock-tree inverters as mixed.
 
