@@ -1122,3 +1122,14 @@ Overflow is from a trial global route. DRC is the router's count after detailed 
      - 
      - 
      - Release 1.6
+   * - Interface figures: ring monitor on the sign-off list and seven more seeds, reset, rate and ring clock probe (scratch testbench copy, simulator only)
+     - ``6731614``
+     - ``bfe_top``
+     - RTL simulation: request edge 2n + 3, responses at most 19 cycles, reset release 4/5/6/7, rate max(8, S, R), packets with ``ring_clk`` stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Interface figures of the ring and the resets

@@ -118,7 +118,7 @@ Open:
   packets with more than eight replicas, and the seventh edge at which `pr_ready` and `ring_in_ready` rise after a
   reset, also while the other reset is held (the testbench checks that each rises within 10 cycles, and stands
   aside while the other reset is low). Each was measured once, on a scratch
-  copy of the testbench on the RTL of `6731614` (its commit message gives the figures).
+  copy of the testbench on the RTL of `6731614` (run record "Interface figures of the ring and the resets").
 - `LANES` = 4 is not run. The scan-chain trace would report a chain clocked through clock-tree inverters as mixed.
 
 ## Using the repository
